@@ -1,0 +1,37 @@
+include = "signoff/hunza_div.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/hunza_div/1_synth.v"
+odb = "build/hunza_div/6_final.odb"
+gds = "build/hunza_div/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "cap_adc"
+sdc = ["constraints/cap_adc.sdc"]
+
+[[mode]]
+name = "cap_dsp"
+sdc = ["constraints/cap_dsp.sdc"]
+
+[[mode]]
+name = "cap_hclk"
+sdc = ["constraints/cap_hclk.sdc"]
