@@ -69,6 +69,11 @@ module gi_correlator (
   logic [63:0] delay_write1;
   logic [63:0] product_write;
   logic        delay_enable;
+  logic [5:0]  delay_shift;
+  logic [5:0]  product_shift;
+  logic [63:0] delay_group0;
+  logic [63:0] delay_group1;
+  logic [63:0] product_group;
   logic        product_enable;
 
   // Products and moving sums
@@ -202,20 +207,15 @@ module gi_correlator (
     end
   end
 
-  always_comb begin
-    delay_write0 = delay_read0;
-    delay_write0[{delay_index, 2'b00} +: 4] = {code_new[1], code_new[0]};
-  end
-
-  always_comb begin
-    delay_write1 = delay_read1;
-    delay_write1[{delay_index, 2'b00} +: 4] = {code_new[3], code_new[2]};
-  end
-
-  always_comb begin
-    product_write = product_read;
-    product_write[{delay_index[2:0], 3'b000} +: 8] = {product_code[3], product_code[2], product_code[1], product_code[0]};
-  end
+  assign delay_shift = {delay_index, 2'b00};
+  assign product_shift = {delay_index[2:0], 3'b000};
+  assign delay_write0 = (delay_read0 & ~(64'hF << delay_shift)) | (64'({code_new[1], code_new[0]}) << delay_shift);
+  assign delay_write1 = (delay_read1 & ~(64'hF << delay_shift)) | (64'({code_new[3], code_new[2]}) << delay_shift);
+  assign product_write = (product_read & ~(64'hFF << product_shift)) |
+                         (64'({product_code[3], product_code[2], product_code[1], product_code[0]}) << product_shift);
+  assign delay_group0 = delay_read0 >> delay_shift;
+  assign delay_group1 = delay_read1 >> delay_shift;
+  assign product_group = product_read >> product_shift;
 
   sram_1p_512x64 u_gdl0 (
     .clk   (clk),
@@ -245,10 +245,10 @@ module gi_correlator (
   );
 
   // Product codes
-  assign code_old[0] = delay_read0[{delay_index, 2'b00} +: 2];
-  assign code_old[1] = delay_read0[{delay_index, 2'b10} +: 2];
-  assign code_old[2] = delay_read1[{delay_index, 2'b00} +: 2];
-  assign code_old[3] = delay_read1[{delay_index, 2'b10} +: 2];
+  assign code_old[0] = delay_group0[1:0];
+  assign code_old[1] = delay_group0[3:2];
+  assign code_old[2] = delay_group1[1:0];
+  assign code_old[3] = delay_group1[3:2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -259,7 +259,7 @@ module gi_correlator (
     end else if (stage[2]) begin
       for (int b = 0; b < 4; b++) begin
         product_code[b] <= code_new[b] - code_old[b];
-        product_old[b] <= product_read[{delay_index[2:0], 3'b000} + 6'(2 * b) +: 2];
+        product_old[b] <= product_group[2 * b +: 2];
       end
     end
   end

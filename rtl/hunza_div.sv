@@ -180,6 +180,7 @@ module hunza_div #(
 
   // resets
   logic buffer_rst_n;
+  logic adc_restart;
   logic buffer_wrst_n;
   logic buffer_rrst_n;
 
@@ -204,8 +205,9 @@ module hunza_div #(
     .rst_out_n (hclk_rst_n)
   );
 
-  // A reset of either domain resets both buffer ends, each end released on its own clock
-  assign buffer_rst_n = adc_rst_n & dsp_rst_n;
+  // A reset of either domain, or a restart of the front, resets both buffer ends, each end released on its own
+  // clock. Restarting only one end would move a pointer by many Gray bits under the other end's synchronizer.
+  assign buffer_rst_n = adc_rst_n & dsp_rst_n & !adc_restart;
 
   reset_sync u_rst_buffer_write (
     .clk       (adc_root),
@@ -351,7 +353,6 @@ module hunza_div #(
   logic [11:0] adc_ng_len;
   logic [14:0] adc_l_len;
   logic [5:0]  adc_frame_key;
-  logic        adc_restart;
   logic [13:0] dsp_n_len;
   logic [11:0] dsp_ng_len;
   logic [14:0] dsp_l_len;
@@ -752,7 +753,7 @@ module hunza_div #(
   logic [8:0]  offset2;
   logic [8:0]  offset3;
 
-  // The read end restarts on its own release and on every restart of the front's configuration
+  // The read end restarts on its own release, which also follows every restart of the front
   always_ff @(posedge dsp_clk or negedge buffer_rrst_n) begin
     if (!buffer_rrst_n)
       read_released <= 1'b0;
@@ -760,7 +761,7 @@ module hunza_div #(
       read_released <= 1'b1;
   end
 
-  assign buffer_restart = !read_released || dsp_restart;
+  assign buffer_restart = !read_released;
 
   window_aligner u_aligner (
     .clk            (dsp_clk),
@@ -927,6 +928,7 @@ module hunza_div #(
     .cfg_restart  (dsp_restart),
     .freq_loop_en (dsp_freq_loop_en),
     .time_loop_en (dsp_time_loop_en),
+    .align_en     (dsp_align_en),
     .isdbt        (dsp_std),
     .fft_mode     (dsp_fft_mode),
     .guard        (dsp_guard),

@@ -28,6 +28,7 @@ module loop_controller (
   input  logic        cfg_restart,
   input  logic        freq_loop_en,
   input  logic        time_loop_en,
+  input  logic        align_en,
   input  logic        isdbt,
   input  logic [1:0]  fft_mode,
   input  logic [1:0]  guard,
@@ -365,7 +366,7 @@ module loop_controller (
       end else if (state == UPDATE) begin
         // A new offset moves the branch at the next reference mark, so the window after next still straddles
         // the jump and two results are held
-        if (time_loop_en && active && offset_move && offset_next != offset[branch]) begin
+        if (time_loop_en && align_en && active && offset_move && offset_next != offset[branch]) begin
           hold_count <= 2'd2;
         end
       end else if (load && slip != 14'sd0 && hold_count == 2'd0) begin
@@ -444,7 +445,7 @@ module loop_controller (
         freq_base <= freq_init[branch] + 24'(freq_proportional);
         faded[branch] <= faded_now;
         ev_faded <= faded_now && !faded[branch];
-        if (time_loop_en && active && offset_move) begin
+        if (time_loop_en && align_en && active && offset_move) begin
           offset[branch] <= offset_next;
           clamped[branch] <= offset_clamp;
           ev_clamp <= offset_clamp && !clamped[branch];

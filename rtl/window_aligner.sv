@@ -221,7 +221,7 @@ module window_aligner (
     end
   end
 
-  // Common read position, released to the write side after the data reads
+  // Common read position, released to the write side as the data reads are taken
   assign rd_common_next = rd_common + 10'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -1,0 +1,1144 @@
+Hunza-DIV specification
+=======================
+
+Hunza-DIV is the front of a four-tuner ISDB-T/DVB-T diversity demodulator. It sits between the four tuner ADC
+interfaces and the FFT, one instance per die. Every tuner delivers a 2 x 10-bit I/Q stream at 16.254 MS/s. The block
+derotates each branch with its own NCO, resamples it with a cubic Farrow interpolator to the OFDM sample rate of the
+selected standard, and moves it into the core clock through its own elastic buffer. Guard-interval correlators measure
+the timing and the fractional frequency offset of every branch. A loop controller steers each branch's NCO and
+resampler and aligns all four branches to one FFT window. After the FFT, a maximum-ratio combiner merges the four
+branches carrier by carrier and returns the combined carrier and the summed channel power to the demapper.
+
+The block is implemented flat as one level, ``hunza_div``, in IHP SG13G2, with about 31,000 cells and seven SRAMs.
+What is seen at the ports and registers is specified in the interface specification (``interface.rst``), and what the
+chip has to provide in the integration notes (``integration.rst``).
+
+Numbers are two's complement unless they are called unsigned. ``x >>> k`` is an arithmetic right shift, which rounds
+toward minus infinity, and ``sat_W(x)`` clamps x to the range of a W-bit signed number. N is the FFT size, Ng the
+guard length and L = N + Ng the symbol length, all counted in resampled samples.
+
+
+Data flow
+---------
+
+::
+
+    clk_adc                                                        clk_dsp
+    tun_strobe, tunK_i/q                                           FFT port (fft_*)
+        |                                                              ^
+    tuner_capture -> nco_derotator -> farrow_resampler -> u_eb0..3 -> window_aligner -> gi_correlator
+                         ^                  ^               (SRAM)        ^                  |
+                         +-- loop_update_rx <--- toggle crossing ---- loop_update_tx <-- loop_controller
+                                                                          offsets <---------+
+
+    mrc_inK_* (FFT outputs and channel estimates) -> mrc_combiner -> mrc_out_* (to the demapper)
+
+    hclk: AHB-Lite -> ahb_regs -> configuration to both domains, status copies from both domains
+
+The front runs on clk_adc (65.016 MHz, 8 times the ISDB-T sample rate). One tuner sample of all four branches arrives
+every four clk_adc cycles, and the front treats the branches in turn, one per cycle, on one datapath. The core
+runs on clk_dsp (121.905 MHz) in sample slots of 13 cycles and reads one sample of every branch in each slot. The
+combiner also runs on clk_dsp. The registers run on hclk (60 MHz), the only clock without a gate.
+
+.. list-table:: Rates
+   :header-rows: 1
+
+   * - Quantity
+     - ISDB-T (CTRL.STD = 1)
+     - DVB-T (CTRL.STD = 0)
+   * - Tuner rate per branch
+     - 16.254 MS/s (clk_adc / 4)
+     - 16.254 MS/s
+   * - Resampling ratio
+     - 1/2
+     - 9/16
+   * - Resampled rate per branch
+     - 8.127 MS/s
+     - 9.143 MS/s
+   * - Nominal resampler step (2.24 format)
+     - 0x2000000 (2.0)
+     - 0x1C71C72 (16/9)
+   * - Core read rate per branch (one sample per 13 clk_dsp cycles)
+     - 9.377 MS/s
+     - 9.377 MS/s
+   * - Spare read rate
+     - 15.4%
+     - 2.6%
+
+Because the core reads faster than the front writes in both standards, the buffers drain after every hold, and in
+normal operation the core waits for the front.
+
+
+Front
+-----
+
+Tuner capture
+~~~~~~~~~~~~~
+
+``tun_strobe`` is high for one clk_adc cycle per tuner sample, every fourth cycle at the nominal rate. On the strobe
+the eight tuner inputs are registered. In the four cycles that follow, ``tuner_capture`` hands branch 0, 1, 2 and 3 to
+the NCO, one per cycle. Strobes closer than four cycles apart are outside the tuner interface and their outcome is
+undefined. The tuner port has no back-pressure, so a sample that the front cannot take is lost.
+
+The front is pipelined as below. A sample of branch 0 whose strobe is registered at clk_adc edge S is written into its
+buffer at edge S + 11, and branch k follows k edges later.
+
+.. list-table:: Front pipeline (edges after the strobe edge S, branch 0)
+   :header-rows: 1
+
+   * - Edge
+     - Register stage
+   * - S
+     - tuner port registers
+   * - S + 1
+     - branch round (branch 0 at S + 1, branch 3 at S + 4)
+   * - S + 2
+     - NCO table address, taken from the phase before the step
+   * - S + 3
+     - sine and cosine
+   * - S + 4
+     - four partial products
+   * - S + 5
+     - derotated sample, rounded to 12 bits
+   * - S + 6
+     - resampler window of four samples, output decision, symbol position sum
+   * - S + 7
+     - Farrow coefficients, new symbol position, mark and tag
+   * - S + 8
+     - Horner step t2
+   * - S + 9
+     - Horner step t1
+   * - S + 10
+     - resampled sample, saturated to 12 bits
+   * - S + 11
+     - SRAM write
+
+NCO derotator
+~~~~~~~~~~~~~
+
+Each branch b has a 24-bit unsigned phase ph_b and a 24-bit signed frequency word freq_b. For every input sample x of
+branch b:
+
+::
+
+    idx   = ph_b[23:14]                                  (10 bits)
+    Q[k]  = round(2047 * sin(pi/2 * k/256)), k = 0..256  (11-bit unsigned quarter-wave table, Q[256] = 2047)
+    sin   = Q[k], Q[256-k], -Q[k], -Q[256-k]             for idx[9:8] = 0, 1, 2, 3 and k = idx[7:0]
+    cos   = sin of (idx + 256) mod 1024
+    y_i   = (x_i * cos + x_q * sin + 512) >>> 10
+    y_q   = (x_q * cos - x_i * sin + 512) >>> 10
+    ph_b <= (ph_b + freq_b) mod 2^24
+
+The sample uses the phase from before the step. The output needs no saturation, since the largest input vector
+(724 LSB) times 2047 / 1024 gives 1447, well inside 12 bits. One LSB of freq_b is 16.254 MHz / 2^24 = 0.969 Hz, and a
+positive word removes a positive frequency offset. One DVB-T 2K carrier spacing is 4608 LSB (9/16 x 2^24 / 2048).
+
+The table is a generated constant function (``nco_sine_table``), used twice for sine and cosine. After a restart the
+NCO takes samples again from the next branch 0 on, so every round it passes on is complete.
+
+Farrow resampler
+~~~~~~~~~~~~~~~~
+
+Each branch keeps the last four NCO outputs h0 to h3 (h3 newest), a distance dist_b to its next output in unsigned
+2.24 format (26 bits), and a step adjustment step_adj_b (26-bit signed, 2.24). For every input sample x of branch b,
+the history shifts first (h0 <= h1, h1 <= h2, h2 <= h3, h3 <= x), and p0 to p3 below are the values after the shift.
+
+::
+
+    if dist_b < 2^24:  emit one output with mu = dist_b[23:14]       (10 bits, 0 <= mu < 1024)
+                       dist_b <= dist_b + step_b - 2^24
+    else:              no output
+                       dist_b <= dist_b - 2^24
+    step_b = nominal step + step_adj_b
+
+The output lies between p1 and p2, mu / 1024 of a sample after p1, and is the Catmull-Rom cubic in Horner form,
+computed separately for I and Q:
+
+::
+
+    D3 = -p0 + 3*p1 - 3*p2 + p3        (15 bits)
+    D2 = 2*p0 - 5*p1 + 4*p2 - p3       (16 bits)
+    D1 = p2 - p0                       (13 bits)
+    D0 = 2*p1
+    t2 = D2 + ((D3 * mu) >>> 10)       (17 bits)
+    t1 = D1 + ((t2 * mu) >>> 10)       (17 bits)
+    t0 = D0 + ((t1 * mu) >>> 10)
+    y  = sat_12((t0 + 1) >>> 1)
+
+The word widths hold the full range of 12-bit inputs. In the RTL each Horner step is one multiply with the next
+coefficient added as a row shifted left by 10, and the last step folds D0 + 1 = 2 * p1 + 1 into the product, which
+gives the same floor results as the formulas.
+
+As an example, take p0 to p3 = -40, 120, 610, 355 and mu = 300 (0.293 of a sample). Then D3 = -1075, D2 = 1405,
+D1 = 650 and D0 = 240. D3 * mu = -322500, and the floor shift gives -315, so t2 = 1090. Next, t2 * mu = 327000 gives
+319 and t1 = 969, and t1 * mu = 290700 gives 283 and t0 = 523. The output is (523 + 1) >>> 1 = 262, against 261.995
+for the exact cubic.
+
+In DVB-T the step is 16/9, so nine outputs come from every sixteen inputs. From dist = 0 the inputs give:
+
+.. list-table:: DVB-T output pattern from dist = 0
+   :header-rows: 1
+
+   * - Input
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+   * - mu of the output
+     - 0
+     - 796
+     - none
+     - 568
+     - none
+     - 341
+     - none
+     - 113
+     - 910
+     - none
+     - 682
+     - none
+     - 455
+     - none
+     - 227
+     - none
+
+In ISDB-T the step is exactly 2.0 and every second input gives an output with mu = 0.
+
+Symbol position, marks and tags
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each branch keeps its own symbol position pos_b (14 bits) and tag tag_b (7 bits). For every output, pos_b <= (pos_b +
+1) mod L, unless a slip is pending. The output whose new position equals Ng is the first sample of the FFT window and
+carries the mark. At a mark tag_b increments modulo 128, and the marked word already carries the new tag.
+
+A slip slip_b (14-bit signed, magnitude below L/2) arrives with a loop update and is applied on that branch's next
+output as pos_b <= (pos_b + 1 - slip_b) mod L. The mark rule uses the new position, so a positive slip moves the window
+later. The slip is the same for all four branches.
+
+Loop updates
+~~~~~~~~~~~~
+
+A loop update carries the four frequency words, the four step adjustments and the slip. Each stage of the front loads
+its part when it takes branch 0: the NCO loads all four freq_b, and the resampler loads all four step_adj_b and slips.
+Branch 0's own step in that cycle already uses the new value, and branches 1 to 3 follow in the same round, so within
+each stage all four branches change on the same tuner sample. The resampler sees branch 0 four edges after the NCO, so
+both stages see a branch 0 in the same clock cycles and load on the same edge, the NCO from tuner sample m on and the
+resampler from sample m - 1 on. Until the first update after a restart, freq_b is FREQ_INIT_b and step_adj_b is zero.
+
+Restart
+~~~~~~~
+
+The front restarts after its reset and whenever it loads a configuration in which RUN, STD, FFT_MODE or GUARD differ
+from the configuration it held before. A restart sets ph_b = 0, dist_b = 0, the history to zero, pos_b = 0, tag_b = 0,
+step_adj_b = 0, the pending slips to zero and freq_b = FREQ_INIT_b, for all four branches. With RUN = 0 the NCO and the
+resampler keep running, but nothing is written into the buffers.
+
+
+Elastic buffers
+---------------
+
+Each branch crosses from clk_adc to clk_dsp through its own two-port 512 x 32 SRAM (``u_eb0`` to ``u_eb3``), written
+on port A with clk_adc and read on port B with clk_dsp. A word holds one resampled sample:
+
+.. list-table:: Buffer word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:25
+     - tag (7 bits)
+   * - 24
+     - mark (first sample of an FFT window)
+   * - 23:12
+     - q (12 bits)
+   * - 11:0
+     - i (12 bits)
+
+The write side keeps a 10-bit binary write pointer wr_ptr and writes at address wr_ptr[8:0]. The read side has no
+pointer of its own per branch. The aligner keeps one common read position rd_common (10 bits), and branch b reads at
+(rd_common + offset_b) mod 512, with offset_b in [-192, 192]. Only two things cross: each wr_ptr, Gray-coded, through
+a two-flop synchronizer into clk_dsp, and rd_common, Gray-coded, through a two-flop synchronizer into clk_adc. Both
+move by one at a time, so a synchronized Gray value is always either the old or the new pointer.
+
+Start rule
+~~~~~~~~~~
+
+After the write end of the buffers is released from reset, and after every front restart, the front chooses one start
+tag for all four branches, T = (tag_0 + 2) mod 128, where tag_0 is branch 0's tag in the cycle after the restart ends.
+Each branch then waits for its own mark whose tag equals T, writes that word at address 0 and goes on writing one word
+per output. The branches run within a few samples of one another, so near a mark a branch's tag can differ from
+tag_0 by one. Adding two leaves every branch at least one whole symbol to reach the mark with tag T. After a restart
+all tags start at 0, so T = 2, and writing starts with the second window, L + Ng outputs after the restart.
+
+A front restart also resets both ends of the four buffers, each end released through its own synchronizer, exactly
+as a reset of either domain does. Restarting one end alone would move its pointer by many Gray bits at once under
+the other end's synchronizer, and the read end could take stale words for the start of the new stream.
+
+The read side starts at rd_common = 0 after its own release. A slot starts only
+when all four buffers hold a sample (see the window aligner), so the first slot reads the four words at address 0,
+which are the four branches' marks with tag T. The first window after any restart carries tag T, and no word written
+before the restart is read after it.
+
+Full and empty tests
+~~~~~~~~~~~~~~~~~~~~
+
+Branch b holds the sample at position p when (wr_ptr_sync_b - p) mod 1024 lies in [1, 512], where wr_ptr_sync_b is
+the write pointer as synchronized into clk_dsp. The write side drops a sample, and sets the branch's sticky overflow
+flag, when
+
+::
+
+    occupancy = (wr_ptr - rd_common_sync) mod 1024 >= 320
+
+The reserve of 192 words follows from the offsets. The oldest word that any branch may still read is at rd_common -
+192, and the newest word written is at wr_ptr - 1, so the words in use span wr_ptr - rd_common + 192 addresses, which
+must not exceed 512. A write is therefore allowed only while wr_ptr - rd_common is at most 319. The synchronized
+rd_common lags the true one by two or three clk_adc cycles, which only makes the test more cautious. A full buffer
+holds 320 words ahead of rd_common, so a branch reading 192 behind it finds its sample exactly 512 words behind the
+write pointer. That is why the holding test goes up to 512 rather than 511: a limit of 511 would stall the aligner on
+a full buffer for good, and its writer would then drop every sample. The word 512 behind the write pointer is the next one
+to be written, and it stays intact, because the writer is full until the read position that follows the read has
+crossed back to clk_adc. So a word is never written while it may still be read. In normal
+operation the occupancy stays below the largest positive offset plus a few samples of synchronizer delay, far below
+320. A buffer reaches the limit only when reading stops, for example when another branch's buffer has nothing to give,
+and at 9.143 MS/s the 320 words last 35 us.
+
+A front restart clears the sticky overflow flags.
+
+
+Window aligner
+--------------
+
+``window_aligner`` reads the four buffers in lockstep, one sample slot at a time. A slot lasts exactly 13 clk_dsp
+cycles, and a new slot starts only when the previous one is 13 cycles old and every buffer holds its sample, which
+means:
+
+* buffer 0 holds rd_common (the reference word),
+* every buffer b holds rd_common + offset_b with the offsets in force, and
+* every buffer b holds rd_common + offset_b with the offsets that will take effect at the next mark.
+
+The third condition lets the next reference mark switch to new offsets without waiting inside the slot. In each slot
+the aligner reads the reference word first. If it carries a mark, the pending offsets take effect for the data reads
+of that same slot, so a window never tears and its first sample already uses the new offsets. Every SRAM read goes
+straight into a register at the macro pins.
+
+.. list-table:: Slot timeline (clk_dsp cycles, counted from the cycle after the start decision)
+   :header-rows: 1
+
+   * - Cycle
+     - Action
+   * - 0
+     - buffer 0 is read at rd_common (the reference read is clocked at the end of the cycle)
+   * - 1
+     - reference word leaves the macro into its read register
+   * - 2
+     - mark and tag of the reference word decoded; on a mark the pending offsets take effect; the four data addresses
+       rd_common + offset_b are registered
+   * - 3
+     - four data reads; the controller's offsets are sampled as the pending offsets; rd_common steps by one and its
+       Gray code goes to the write side
+   * - 4
+     - data words leave the macros into their read registers
+   * - 5
+     - symbol position updated; FFT and correlator registers load at the end of the cycle
+   * - 6
+     - FFT beat on the port (if inside a window) and the slot's samples to the correlator
+   * - 7 to 12
+     - read positions and holding flags recomputed from the new rd_common; at the end of cycle 12 the next slot may
+       start
+
+The common symbol position sym_pos (14 bits) follows the reference words. On a reference mark sym_pos = Ng, and
+otherwise it steps by one modulo L. The slot of a reference mark and the N - 1 slots after it are inside the window,
+and each of them gives one FFT beat: ``fft_valid`` for one cycle, ``fft_start`` on the mark beat, ``fft_tag`` equal to
+the reference tag and ``fft_bK_i/q`` equal to branch K's sample. A reference mark inside a window, which only a slip
+larger than the guard can cause, ends that window early and starts a new one. No beat leaves outside windows, and the
+FFT has no back-pressure. Every slot, inside or outside windows, also gives the correlator the four samples, sym_pos,
+and a restart flag on the first slot after a buffer restart.
+
+The offsets come from the loop controller and become pending in cycle 3 of every slot. With CTRL.ALIGN_EN = 0 the
+pending offsets are forced to zero.
+
+With a backlog the FFT port carries one beat every 13 clk_dsp cycles, which meets the limit of 13 cycles per sample in
+DVB-T and 15 in ISDB-T. The slot reads 121.905 / 13 = 9.377 MS/s against 9.143 MS/s written in DVB-T, a spare of
+2.6%, and against 8.127 MS/s in ISDB-T, a spare of 15%. A 15-cycle slot in ISDB-T would read 8.127000 MS/s against
+8.126984 MS/s written, which leaves no margin for a slow clk_dsp, so the slot is 13 cycles in both standards.
+
+
+Guard-interval correlator
+-------------------------
+
+``gi_correlator`` correlates every branch with itself one FFT length earlier, over the guard length, on
+sign-quantized samples. It works once per slot on the four samples from the aligner.
+
+Sign codes and products
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each sample s = (i, q) is reduced to a two-bit sign code k(n):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signs
+     - i >= 0, q >= 0
+     - i < 0, q >= 0
+     - i < 0, q < 0
+     - i >= 0, q < 0
+   * - k
+     - 0
+     - 1
+     - 2
+     - 3
+
+The product of a sample with the conjugate of the sample N earlier is then one of 2, 2j, -2 and -2j, so it is also two
+bits: c(n) = (k(n) - k(n-N)) mod 4 stands for p(n)/2 = +1, +j, -1 and -j for c = 0, 1, 2, 3.
+
+Memories and word packing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The delay line must hold N = 8192 sign codes of four branches, 4 x 8192 x 2 = 65,536 bits, which is exactly two
+512 x 64 SRAMs. ``u_gdl0`` holds branches 0 and 1 and ``u_gdl1`` branches 2 and 3. A word holds 16 sample times of two
+branches, 2 bits each: sample n of the first branch of the pair sits at bits 4*(n mod 16) + 1 to 4*(n mod 16), and the
+second branch at the two bits above. The ring is N/16 words long (128, 256 or 512 words) and sample n sits at word
+floor(n/16) mod (N/16), so the word read for sample n holds k(n-N) at the same place.
+
+The product ring must hold Ng = 2048 product codes of four branches, 4 x 2048 x 2 = 16,384 bits, which is exactly one
+256 x 64 SRAM, ``u_gsum``. A word holds 8 sample times of all four branches: product n of branch b sits at bits
+8*(n mod 8) + 2b + 1 to 8*(n mod 8) + 2b. The ring is Ng/8 words long (8 to 256 words) at word floor(n/8) mod (Ng/8).
+
+Each memory is single-ported and is accessed twice per 13-cycle slot, a read of the word and a write of the same word
+with one group of codes replaced. The correlator pipeline runs from the slot's samples (cycle 6 of the slot) as below.
+
+.. list-table:: Correlator pipeline (cycles after the samples arrive)
+   :header-rows: 1
+
+   * - Cycle
+     - Action
+   * - 0
+     - sign codes, ring indexes and fill counter registered
+   * - 1
+     - delay-line words and product-ring word read
+   * - 2
+     - words leave the macros into their read registers
+   * - 3
+     - product codes c(n) and the old product c(n-Ng) registered; delay-line words written back with k(n)
+   * - 4
+     - moving sums updated; product-ring word written back with c(n)
+   * - 5
+     - branch metrics
+   * - 6
+     - sum metric
+   * - 7
+     - peak search
+
+Moving sums and fill counters
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each branch the correlator keeps the moving sum of p/2 over the last Ng samples, in unit steps:
+
+::
+
+    M_b(n) = M_b(n-1) + [F_b >= N] * p(n)/2 - [F_b >= N + Ng] * p(n-Ng)/2
+
+Re M_b and Im M_b are 13-bit signed. Each step adds or removes a unit on one axis, and at most Ng terms are in the sum,
+so neither part of M_b ever exceeds Ng = 2048 in magnitude. A 12-bit sum would wrap at +2048, and summing p itself
+instead of p/2 would reach 4096, which wraps in 13 bits. A clean 8K signal with guard 1/4 reaches exactly 2048.
+
+F_b is the number of slots since the correlator restarted, saturating at L. One counter serves all four branches,
+since they always restart together. It is read before it steps, so the first
+slot after a restart has F_b = 0. A product is added only from F_b = N on, when the delay line holds the sample N
+earlier, and removed only from F_b = N + Ng on, when the product ring holds the product Ng earlier. Memory that has not
+been written since the restart therefore never enters a sum, and M_b starts from zero. The correlator restarts after
+its reset, on the first slot after a buffer restart, and when the core loads a configuration in which RUN, STD,
+FFT_MODE or GUARD changed. A restart that arrives between slots takes effect on the next slot.
+
+Metric and peak search
+~~~~~~~~~~~~~~~~~~~~~~
+
+The branch metric is the magnitude of M_b, approximated as
+
+::
+
+    m_b = max(|Re M_b|, |Im M_b|) + (min(|Re M_b|, |Im M_b|) >> 1)      (13-bit unsigned)
+    m_s = m_0 + m_1 + m_2 + m_3                                          (15-bit unsigned)
+
+The peak search runs once F >= N + Ng. A search window opens at the slot whose sym_pos equals floor(L/2) and lasts L
+slots. In it, for each branch and for the sum, the first maximum is kept (a later slot replaces it only with a
+strictly greater metric) with its sym_pos, and for the branches also M_b at the peak. At the end of the window the
+correlator hands the result to the loop controller: peak_pos_b, peak_m_b, Re and Im of M_b at its peak, and
+peak_pos_s. With correct timing the peak falls on the last sample of the symbol, sym_pos = L - 1, and the result
+arrives half a symbol later, near sym_pos = floor(L/2) of the following symbol.
+
+
+Loop controller
+---------------
+
+``loop_controller`` turns every correlator result into one loop update for the front and new read offsets for the
+aligner. It handles the four branches one after another on one datapath with a single CORDIC.
+
+Sequence
+~~~~~~~~
+
+On each result the controller first takes the common timing and counts the result. Unless the result is ignored or
+both loops are off, it then goes through the branches, each in the steps angle (CORDIC), measure, prepare, update and
+output, and finally stages the update for the front. The CORDIC normalizes its input with s left shifts (0 to 15) and
+then runs 16 micro-rotations, so a branch takes 23 + s clk_dsp cycles. From the result to the staging write the
+controller takes 95 + s_0 + s_1 + s_2 + s_3 cycles, at most 155 cycles (1.3 us), if the crossing is free. A sum whose
+larger component is near 2000 needs six shifts.
+
+CORDIC
+~~~~~~
+
+``cordic_vector`` finds atan2(Im, Re) of M_b at the peak as a 16-bit angle, 2^16 to one turn. A vector in the left
+half-plane is first turned by a quarter turn, then both components are shifted left together until one of them
+reaches 2^16 in the 20-bit datapath, so small sums keep their precision. Sixteen vectoring micro-rotations follow,
+one per cycle, with the angle accumulated in 18 bits (2^18 to one turn, atan 2^-i rounded) and rounded to 16 bits at
+the end. A zero vector gives angle zero.
+
+Frequency loop
+~~~~~~~~~~~~~~
+
+The angle of M_b is the phase turned in N resampled samples, so the frequency error in NCO units is
+
+::
+
+    e_f,b = (angle_b * 9 * 2^4) >>> log2(N)     DVB-T (angle * 9/16 * 2^8 / N)
+    e_f,b = (angle_b * 8 * 2^4) >>> log2(N)     ISDB-T (angle * 1/2 * 2^8 / N)
+
+which is 14 bits signed. Half a turn is half a carrier spacing, 2304 LSB in DVB-T 2K. Each branch has a PI filter with
+right-shift gains from LOOP_GAIN:
+
+::
+
+    integ_f,b = sat_24(integ_f,b + (e_f,b >>> KI_F))
+    freq_b    = (FREQ_INIT_b + integ_f,b + (e_f,b >>> KP_F)) mod 2^24
+
+so the first update after a restart gives freq_b = FREQ_INIT_b + (e_f,b >>> KI_F) + (e_f,b >>> KP_F). The frequency
+loop acts only with CTRL.FREQ_LOOP_EN = 1.
+
+Common timing and slips
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The common timing error is the distance of the summed peak from the end of the symbol, wrapped into [-L/2, L/2):
+
+::
+
+    e_t = wrap(peak_pos_s - (L - 1))
+
+With CTRL.TIME_LOOP_EN = 1 and e_t not zero, the update carries slip = e_t for all four branches. The next result
+after an update with a slip is ignored, because the buffers still hold samples with the old timing.
+
+Branch offsets
+~~~~~~~~~~~~~~
+
+Each branch's own peak gives its offset from the common timing, raw_b = wrap(peak_pos_b - peak_pos_s). The correlator
+already sees the aligned samples, so the offsets accumulate. With CTRL.TIME_LOOP_EN = 1 and CTRL.ALIGN_EN = 1, on
+each result that is not ignored:
+
+::
+
+    if raw_b >= 2 or raw_b <= -2:
+        clamp flag of branch b = (offset_b + raw_b > 192) or (offset_b + raw_b < -192)
+        offset_b = clamp(offset_b + raw_b, -192, 192)
+
+The threshold of two samples keeps ties between neighbouring samples from churning the offset. With CTRL.ALIGN_EN = 0
+the offsets stay zero and the clamp flags stay clear. An offset goes straight to the aligner, which takes it at the
+next reference mark, at most half a symbol after the result. After an update in which any offset changed, the next
+two results are ignored, because the jump at the mark disturbs the correlation of the symbol that follows.
+
+Timing drift loop
+~~~~~~~~~~~~~~~~~
+
+The resampler's step follows the slow drift between the tuner clock and the transmitter. Whole samples are taken by the
+slip and the offsets, and would pull the resampler far off its rate, so the drift loop uses only the fine error of the
+branch. That is its own timing error e_t + raw_b, clipped to plus or minus one sample and taken only while it lies
+within two samples. One sample of error counts as 2^10 in the 2.24 step, or 2^-14 of a tuner sample:
+
+::
+
+    e_b        = e_t + raw_b
+    e_d,b      = clip(e_b, -1, 1) * 2^10   when -2 <= e_b <= 2, else 0
+    integ_t,b  = sat_22(integ_t,b + (e_d,b >>> KI_T))
+    step_adj_b = sat_22(integ_t,b + (e_d,b >>> KP_T))
+
+The drift loop acts only with CTRL.TIME_LOOP_EN = 1.
+
+Faded branches and ignored results
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A branch whose peak metric peak_m_b is below THRESHOLD is faded. A faded branch keeps its offset and its clamp flag,
+and its errors count as zero, so its integrators hold and its proportional terms are zero. Its frequency word is then
+FREQ_INIT_b plus the integrator, and its step adjustment the integrator. It stays in lockstep with the others, so the
+aligner never waits for it. The faded flags are set and cleared by every result that is not ignored.
+
+An ignored result still counts in SYMBOLS and updates TIMING, LOCKED and the peak metrics, but not the faded or clamp
+flags, the offsets, the frequency words or the step adjustments, and no update is sent for it. After an update with a
+slip the next result is ignored, and after an update in which an offset changed the next two are ignored, also when the
+same update carried a slip.
+
+With both CTRL.FREQ_LOOP_EN and CTRL.TIME_LOOP_EN at zero the controller still counts results and updates TIMING,
+LOCKED and the peak metrics, but it sends no update and leaves FADED and CLAMP as they are. The front then runs on
+FREQ_INIT and the nominal step, and the FFT output is predictable bit for bit.
+
+Update to the front
+~~~~~~~~~~~~~~~~~~~
+
+The controller writes the four frequency words, the four step adjustments and the slip into the staging bank of
+``loop_update_tx`` and toggles the request. No new update is sent before the acknowledge of the previous one has
+returned. ``loop_update_rx`` synchronizes the toggle into clk_adc with two flops and drives the load enables of both
+front stages straight from the edge detect. The bank stays unchanged from the toggle until the acknowledge, so the
+front reads it without a register of its own. The acknowledge toggles back once both stages have loaded.
+
+The worst case from the clk_dsp edge that writes the staging bank is 7 clk_adc cycles, against the limit of 9:
+
+.. list-table:: Loop update timeline, worst case
+   :header-rows: 1
+
+   * - clk_adc edge
+     - Event
+   * - 1
+     - the first synchronizer stage misses the new toggle, which changed just before the edge
+   * - 2
+     - the first stage takes the toggle
+   * - 3
+     - the second stage takes it, and the edge detect raises the load request in the following cycle
+   * - 4
+     - the load would happen here if branch 0 were in the NCO and resampler in this cycle, but it passed one cycle
+       earlier
+   * - 5, 6
+     - branches 1 to 3 of the round
+   * - 7
+     - branch 0 enters both stages, and all four branches load their new words on this edge
+
+Seven cycles are 107.7 ns. There is no room for another register stage in the receiver.
+
+
+Maximum-ratio combiner
+----------------------
+
+``mrc_combiner`` merges the four branches after the FFT. A carrier is one beat from each of the four branch streams,
+and the k-th beat of every branch belongs to carrier k. Every beat carries the FFT output y and the channel estimate h,
+12 bits each for I and Q. For each carrier:
+
+::
+
+    acc_re = sum over k of (h_i * y_i + h_q * y_q)          (27-bit signed)
+    acc_im = sum over k of (h_i * y_q - h_q * y_i)          (27-bit signed)
+    acc_p  = sum over k of (h_i * h_i + h_q * h_q)          (26-bit unsigned)
+    mrc_out_i     = sat_16((acc_re + 512) >>> 10)
+    mrc_out_q     = sat_16((acc_im + 512) >>> 10)
+    mrc_out_power = (acc_p + 512) >> 10                     (16-bit unsigned)
+    mrc_out_first = first flag of branch 0's beat
+
+The magnitude of acc_re is at most 4 x 2 x 2048^2 = 2^25, so 27 bits hold every sum. Only one saturation is reachable:
+with every input at -2048, acc_re = 2^25 and mrc_out_i = 32767. acc_p is at most 2^25 and mrc_out_power at most 32768,
+which fits 16 unsigned bits. The rounding constant 512 is the accumulator's start value, so the output needs no adder
+of its own.
+
+Each branch port has one holding register and a registered ready, which is high only while the holding register is
+empty. A beat is taken on a clock edge with valid and ready high. The block has ``MRC_LANES`` lanes (1 planned, 1 or 2
+accepted). Each lane takes one held beat of the current carrier per cycle, lowest branch first, through a two-stage
+multiply-accumulate: partial products reduced to a sum row and a carry row in the first stage, the final add and
+accumulation in the second. The last accumulate of a carrier loads the output register. A held beat whose branch has
+already been issued for the current carrier belongs to the next carrier and waits. So at most one carrier is in the
+lanes, and a branch's next beat is taken only once its previous beat has been issued.
+
+With one lane and all four beats taken in the same cycle:
+
+.. list-table:: Combiner timeline, one lane, all branches in cycle 0
+   :header-rows: 1
+
+   * - Cycle
+     - Action
+   * - 0
+     - handshake of all four branches; the readys fall
+   * - 1
+     - branch 0 issues
+   * - 2
+     - branch 1 issues; branch 0's products are accumulated; ready 0 is high again
+   * - 3
+     - branch 2 issues; ready 1 is high again
+   * - 4
+     - branch 3 issues; ready 2 is high again
+   * - 5
+     - branch 3's products are accumulated into the output register; ready 3 is high again
+   * - 6
+     - ``mrc_out_valid`` is high with the carrier
+
+That is 6 cycles from the last handshake, exactly the limit, with no spare cycle. With carriers back to back, branch
+k's next beat is taken in cycle k + 2, the next carrier issues in cycles 5 to 8 and leaves in cycle 10. That is 5
+cycles after its last handshake (cycle 5), at one carrier every 4 cycles. With two lanes the branches issue in pairs,
+the first case leaves in cycle 4 and carriers follow every 2 cycles.
+
+The output follows valid/ready. While ``mrc_out_valid`` is high and ``mrc_out_ready`` is low the outputs hold. A
+finished carrier that cannot reach the output register stays in the accumulator, and no beat issues until it has
+moved on, so the branch readys fall in turn and back-pressure reaches the four inputs. The latency limit holds while
+``mrc_out_ready`` is high.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Kit macro
+     - Size (um)
+     - Clocks
+     - Contents
+     - Accesses
+   * - ``u_eb0`` to ``u_eb3``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 685.49 x 219.77
+     - A port clk_adc (write), B port clk_dsp (read)
+     - one branch's samples, 512 words of one sample each
+     - one write per output, two reads per slot (buffer 0), one read per slot (buffers 1 to 3)
+   * - ``u_corr/u_gdl0``, ``u_corr/u_gdl1``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - clk_dsp
+     - sign codes s(n-N) of branches 0 and 1, and 2 and 3, 16 sample times per word
+     - one read and one write per slot
+   * - ``u_corr/u_gsum``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - clk_dsp
+     - product codes p(n-Ng) of all four branches, 8 sample times per word
+     - one read and one write per slot
+
+The sizes are the kit's, without halos. The seven macros cover 0.996 mm2: 4 x 0.1506 + 2 x 0.1501 + 0.0932. Every
+macro sits behind a wrapper (``sram_2p_512x32``, ``sram_1p_512x64``, ``sram_1p_256x64``) with the macro instance
+``u_macro``, the delay pins tied high, all bits of the bit mask enabled and the BIST inputs tied off. Read data is
+valid in the cycle after the read and held by the macro until the next read.
+
+The macros' clock-to-output at the slow corner is 6.62 ns for the 512-word macros and 5.2 ns for the 256-word one,
+against the clk_dsp period of 8.203 ns. A read of a 512-word macro therefore needs
+
+::
+
+    6.62 ns x 1.05 (late derate) + 0.45 ns (capture setup and pin wire) + 0.25 ns (uncertainty) = 7.65 ns
+
+of the 8.203 ns, which leaves 0.55 ns. This is less than the 0.6 ns of skew allowed in the domain, so read data goes
+straight into a register placed at the macro pins, with no logic in between, and that register loads every cycle
+without an enable. The macros' clock pins are balanced to the early end of the tree rather than the late end. An
+early macro clock adds to the read path's margin, and the paths into the macro, which come straight from registers
+and meet a negative address setup, can afford it. The 256-word macro has 2.0 ns to spare. On clk_adc the buffers are
+only written, with a period of 15.38 ns.
+
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (ns)
+     - Setup / hold uncertainty (ns)
+     - Root
+     - Modes
+   * - clk_adc
+     - 15.380 (65.016 MHz)
+     - 0.40 / 0.05
+     - mux, one gate, OCC
+     - func, cap_adc
+   * - clk_dsp
+     - 8.203 (121.905 MHz)
+     - 0.25 / 0.05
+     - mux, one gate, OCC
+     - func, cap_dsp
+   * - hclk
+     - 16.666 (60 MHz)
+     - 0.50 / 0.05
+     - mux only
+     - func, cap_hclk
+   * - test_clk
+     - 40.0 (25 MHz)
+     - 0.50 / 0.05
+     - reaches every root through its mux
+     - shift, cap_adc, cap_dsp, cap_hclk
+
+The three functional clocks are asynchronous to one another. Each root sits in a ``clock_control`` instance
+(``u_clk_adc``, ``u_clk_dsp``, ``u_clk_hclk``) beside the domain's clock pin. The root mux (``clock_mux``, kit cell
+sg13g2_mux2_2) selects the functional clock or test_clk, and on clk_adc and clk_dsp it is followed by exactly one clock
+gate (``clock_gate``, kit cell sg13g2_lgcp_1). The mux is a plain mux, so its select may only change while the gate
+behind it is closed and test_clk is low. The mux select and the gate enable are:
+
+::
+
+    sel_func = !test_mode | occ_sel_func
+    gate_en  = test_mode ? occ_gate_en : idle_gate_en
+
+For hclk the select is ``!test_mode | (test_cap_hclk & !scan_en)``, which is static within each mode.
+
+OCC
+~~~
+
+The OCC of clk_adc and clk_dsp runs on the functional clock ahead of the mux, and synchronizes scan_en into it with
+two flops. While its domain is not being captured (test_cap low) it selects test_clk and keeps the gate open. In its
+own capture mode it steps through these states:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Mux
+     - Gate
+     - Length
+     - Next
+   * - SHIFT
+     - test_clk
+     - open
+     - while the synchronized scan_en is high
+     - CLOSE
+   * - CLOSE
+     - test_clk
+     - closed
+     - 2 cycles
+     - SWITCH
+   * - SWITCH
+     - functional
+     - closed
+     - 2 cycles
+     - PULSE
+   * - PULSE
+     - functional
+     - open
+     - 2 cycles, so exactly one launch and one capture edge at the functional period
+     - DONE
+   * - DONE
+     - functional
+     - closed
+     - until the synchronized scan_en rises
+     - BACK
+   * - BACK
+     - test_clk
+     - closed
+     - 2 cycles
+     - SHIFT
+
+The tester's dead time around the scan_en edges, during which test_clk stays low, is given in the integration notes.
+In cap_hclk the hclk root takes hclk, and the chip's test controller gives its two pulses. The idle enable is held at
+zero in test mode, so only the OCC drives the gate and there is never a second gating level. The flops on the ungated
+roots (OCC state, idle-enable flop and wake-up flops) see the free-running clock during capture and are kept out of the
+scan chains. Sixteen chains run from scan_in to scan_out, none mixes clock domains, and none ends on a synchronizer's
+first stage. In test mode the reset synchronizers are bypassed and the domain resets come straight from the pins.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - Pins
+     - clk_adc root
+     - clk_dsp root
+     - hclk root
+   * - func
+     - test_mode = 0
+     - clk_adc, idle gate
+     - clk_dsp, idle gate
+     - hclk
+   * - shift
+     - test_mode = 1, scan_en = 1
+     - test_clk, gate open
+     - test_clk, gate open
+     - test_clk
+   * - cap_adc
+     - test_mode = 1, scan_en = 0, test_cap_adc = 1
+     - two clk_adc pulses from the OCC
+     - test_clk, held quiet
+     - test_clk, held quiet
+   * - cap_dsp
+     - test_mode = 1, scan_en = 0, test_cap_dsp = 1
+     - test_clk, held quiet
+     - two clk_dsp pulses from the OCC
+     - test_clk, held quiet
+   * - cap_hclk
+     - test_mode = 1, scan_en = 0, test_cap_hclk = 1
+     - test_clk, held quiet
+     - test_clk, held quiet
+     - two hclk pulses from the test controller
+
+Idle gating and wake-up
+~~~~~~~~~~~~~~~~~~~~~~~
+
+For handheld standby the idle standard-cell power (tuners quiet, registers polled) must stay at most 15% of full load,
+so with CTRL.IDLE_EN = 1 each of the clk_adc and clk_dsp domains stops its own root clock when it has nothing to do.
+The gate's enable is a flop on the ungated root placed beside the gate (``idle_gate_en``). It is fed by ``stay_on``, a
+register inside the gated domain, or by the wake-up flops. The deep logic behind stay_on has a whole cycle, and the path
+into the gate is a short flop-to-gate hop, which matters because the gate sits at the root, where the clock arrives
+early.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - stay_on falls when
+     - Wake-up sources (flops on the ungated root)
+   * - clk_adc
+     - no tun_strobe for 64 cycles, no configuration transfer outstanding and no status push outstanding
+     - tun_strobe (one flop), configuration transfer outstanding (two-flop synchronizer)
+   * - clk_dsp
+     - all four buffers empty at the read side, combiner holding nothing and no output pending, no mrc_inK_valid, no
+       configuration or status transfer outstanding, all for 64 cycles
+     - any mrc_inK_valid (one flop), front writing into the buffers (two-flop synchronizer), configuration transfer
+       outstanding (two-flop synchronizer)
+
+A wake-up is held for eight cycles, so that a pulse such as the tuner strobe arrives again while the gate is open. The
+combiner readys fall on the edge on which stay_on falls, one cycle before the last gated edge, and rise on the first
+gated edge after the clock runs again, so no beat is taken while the domain is stopped. Before a domain lets its gate
+close it pushes a final status snapshot, and polls are answered from the hclk copies, so status reads never wake a
+domain. hclk has no gate, so every AHB transfer is answered with no wait state, except in the two cycles after
+hresetn rises.
+
+A stopped front loses the tuner samples that arrive before its gate opens, normally the first strobe after the pause.
+All four branches lose the same samples, so they stay aligned, and the loops take up the timing step at the next
+symbol. A loop update that reaches a stopped front is loaded in the first round after the clock runs.
+
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+     - Scheme
+   * - clk_adc
+     - clk_dsp
+     - buffer data, write pointers
+     - SRAM data, Gray write pointer (10 bits) per branch through ``sync_2ff``
+   * - clk_dsp
+     - clk_adc
+     - common read position
+     - one Gray pointer rd_common (10 bits, steps by one) through ``sync_2ff``
+   * - clk_dsp
+     - clk_adc
+     - loop updates
+     - held bank (256 bits) qualified by a toggle request, with a returned acknowledge
+   * - hclk
+     - clk_adc, clk_dsp
+     - configuration
+     - held bank (160 bits) qualified by a toggle request, with a returned acknowledge (``config_tx``, ``config_rx``)
+   * - clk_adc, clk_dsp
+     - hclk
+     - status
+     - snapshot pushed as a held bank with a toggle and a returned acknowledge (``status_tx``, ``status_rx``)
+   * - clk_adc, clk_dsp
+     - hclk
+     - clock running flags
+     - two-flop synchronizer
+   * - clk_adc, clk_dsp, hclk
+     - clk_adc, clk_dsp
+     - wake-up requests
+     - two-flop synchronizers on the ungated roots
+   * - adc_rst_n, dsp_rst_n
+     - both buffer ends, both ends of the update crossing
+     - buffer reset
+     - the AND of both pins through a ``reset_sync`` on each end
+
+Every held bank stays unchanged from its toggle until its acknowledge, and each toggle passes through two flops, so the
+receiver loads a stable bank. The synchronizer flops are plain registers named stage1 and stage2 in ``sync_2ff``.
+
+A configuration write on hclk marks the transfer pending. Whenever the previous transfer has been acknowledged, the
+sender copies the current registers into its held bank and toggles. Writes made while a transfer is outstanding only
+update the hclk registers, and the latest values then go out with one new toggle. After its reset the sender sends the
+bank once, and after its own reset a receiver loads the held bank once its synchronizer has settled, since the sender
+may have toggled an even number of times in the meantime.
+
+A domain pushes a status snapshot whenever its status differs from the last snapshot and the previous push has been
+acknowledged, and always once after its reset. An event (a new result, a branch that became faded or clamped, a
+dropped sample) stays flagged in its domain until a snapshot has carried it.
+
+
+Resets
+------
+
+Each domain has its own reset pin, asserted asynchronously and released through a two-flop reset synchronizer
+(``reset_sync``) on the domain's root clock: ``adc_rst_n``, ``dsp_rst_n`` and ``hresetn``. A reset of either clk_adc
+or clk_dsp resets both ends of every elastic buffer and both ends of the loop update crossing, each end released
+through its own synchronizer. Clearing one end of a buffer alone would move its pointer by many Gray bits at once
+while the other end is running, and the other end would see a false fill. Clearing one end of the update crossing
+alone would make the other end load a cleared or stale bank.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+
+   * - Reset
+     - Its own domain
+     - The other domains
+   * - adc_rst_n
+     - The front, the configuration receiver and the status sender reset, and so do both buffer ends and both ends
+       of the update crossing. After release the configuration receiver loads the current bank, and the front
+       restarts (with RUN = 0 nothing is written).
+     - The core restarts its aligner and correlator on the buffer restart. The loop controller keeps its integrators,
+       offsets and result count. The front runs on FREQ_INIT and the nominal step until the next loop update. The
+       hclk status copy keeps the old front status until the front's first snapshot after reset.
+   * - dsp_rst_n
+     - The aligner, correlator, loop controller, combiner, configuration receiver and status sender reset, and so do
+       both buffer ends and both ends of the update crossing. The combiner readys and mrc_out_valid are low during
+       the reset, and beats held in the combiner are lost.
+     - The front keeps its NCO and resampler state and its last loop update, and restarts writing at start tag T =
+       (tag_0 + 2) mod 128. The hclk status copy keeps the old core status until the core's first snapshot after reset.
+   * - hresetn
+     - Registers take their reset values, IRQ_STATUS and irq clear, and the status copies reload from the domains'
+       held snapshots. Writes during the reset are ignored.
+     - The configuration senders send the reset values to both domains. RUN goes to 0, so both domains restart and the
+       front writes nothing. Until that configuration arrives the domains keep their state.
+
+No port accepts a transfer while the logic behind it is in reset. The per-port rules are in the interface
+specification.
+
+
+Latency and throughput
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Design value
+     - Derivation
+   * - Loop update to all four branches, same tuner sample
+     - 9 clk_adc cycles
+     - 7 clk_adc cycles
+     - synchronizer miss (2), second stage (1), load enable from the edge detect (1), next round start (3)
+   * - Combined carrier after its last branch
+     - 6 clk_dsp cycles
+     - 6 (simultaneous arrival), 5 (back to back)
+     - four issues in cycles 1 to 4, accumulate in 5, output in 6
+   * - Combiner throughput
+     - 4 cycles per carrier (1 lane), 2 (2 lanes)
+     - 4 (1 lane), 2 (2 lanes)
+     - one branch beat per lane and cycle
+   * - Core slot, DVB-T
+     - 13 clk_dsp cycles per sample
+     - 13, with 2.6% spare read rate
+     - 9.377 MS/s read against 9.143 MS/s written
+   * - Core slot, ISDB-T
+     - 15 clk_dsp cycles per sample
+     - 13, with 15% spare read rate
+     - 9.377 MS/s read against 8.127 MS/s written
+   * - Buffer reserve for the branch offsets
+     - offsets up to plus or minus 192
+     - 192 words, full at 320 words
+     - 512 - 192 = 320
+   * - Loop controller, result to update
+     - none
+     - 95 to 155 clk_dsp cycles
+     - 23 + s cycles per branch, plus the common step and the staging
+   * - Front, strobe to buffer write
+     - none
+     - 11 clk_adc cycles (branch 0)
+     - front pipeline table
+
+The testbench measures the cycles per sample in both standards and the combiner's cycles per carrier and worst
+latency in its workload, and asserts the combiner latency on every carrier.
+
+
+Floorplan
+---------
+
+The block is one flat level in a 1.3:1 rectangle at 53% utilization, counting standard cells and macros over the core
+area. The seven macros cover 0.996 mm2, and the standard cells are expected at about 0.79 mm2 after scan, clock tree
+and repair, so the core needs (0.996 + 0.79) / 0.53 = 3.37 mm2. At 1.3:1 that is sqrt(3.37 x 1.3) = 2.09 mm wide and
+1.61 mm high. The outline is fixed from the measured area at RTL freeze. Coordinates below are from the core's
+south-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place
+     - Contents
+   * - Front
+     - west band, x below 0.26 mm
+     - tuner capture, NCO, resampler, update receiver, clk_adc root beside its pin
+   * - Buffer column
+     - x 0.26 to 0.99 mm, y 0.31 to 1.47 mm
+     - u_eb0 and u_eb1 across channel A, u_eb2 and u_eb3 across channel B, write logic and read registers in the
+       channels
+   * - Core
+     - x 0.99 to 1.28 mm, and the band above the buffer column
+     - clk_dsp root, mux, gate and OCC beside its pin, aligner and FFT output registers at the north edge, correlator
+       datapath, loop controller
+   * - Combiner
+     - north-east, x above 1.28 mm, y above 0.76 mm
+     - readys and input registers under their pins, lanes, output registers beside the east pins
+   * - Correlator memories
+     - south-east corner, x from 1.28 mm, y below 0.74 mm
+     - u_gdl1, u_gdl0 and u_gsum
+   * - Registers and test
+     - south band, y below 0.31 mm, x below 1.28 mm
+     - AHB slave and registers, hclk root, reset synchronizers, test pins
+
+Every macro keeps a 20 um halo, and rows are cut under macros and halos. A channel that carries pins is 100 um wide
+between macro edges, halos included, which leaves 60 um for cells. Soft blockages keep the placer out of the first
+30 um of every channel mouth, where the pin wiring leaves.
+
+The buffer column must be 685.49 + 2 x 20 = 725.5 um wide, and x 0.26 to 0.99 mm gives 730 um. From the north it
+stacks u_eb0 (R0, pins down), channel A, u_eb1 (MX, pins up), u_eb2 (R0, back to back with u_eb1 across their two
+halos), channel B and u_eb3 (MX). Its height is 4 x 219.77 + 2 x 100 + 40 + 2 x 20 = 1159 um, from y 0.311 to 1.470 mm.
+Each channel then holds both buffers' pins, so a pair's write logic and read registers share one channel, with the
+write side toward the front to the west and the read side toward the core to the east.
+
+The correlator memories stand flush with the south edge and 0.5 um off the east edge, without a halo at the core
+edge: u_gdl1 (MX, pins up) at the bottom, u_gdl0 (R0, pins down) above it across one 100 um channel, and u_gsum (MX,
+pins up) above u_gdl0, its pins toward the correlator. The stack reaches 191.34 + 100 + 191.34 + 40 + 118.78 = 641 um,
+plus the halo and a pin channel above u_gsum, below 0.74 mm. Its width is 784.48 + 20 = 804.5 um, and its west halo
+starts at x 1.285 mm.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - Side
+     - Interfaces
+     - Pins
+   * - West
+     - tuners (branches 0 and 1 toward the upper buffer pair, 2 and 3 toward the lower), clk_adc and adc_rst_n between
+       the two groups
+     - 83
+   * - North
+     - FFT over the aligner, clk_dsp and dsp_rst_n between the FFT and combiner pins, combiner inputs over the lanes
+     - 311
+   * - East
+     - combiner outputs beside the output registers
+     - 51
+   * - South
+     - AHB-Lite, hclk and hresetn, test_clk and the test pins under the register band
+     - 127
+
+Pins on the north and south edges are on Metal2, those on the west and east edges on Metal3. The combiner inputs are
+the densest group, 204 pins over 0.79 mm of the north edge, about 3.9 um apart.
+
+Clock tree
+~~~~~~~~~~
+
+Insertion delay is at most 2.7 ns and skew at most 0.6 ns per domain. Each root sits beside its pin, so clk_dsp enters
+at the north edge between the FFT and combiner pins, and its mux, gate and OCC stand there too. A root in the south band
+would add about 1.3 mm of trunk, or 0.4 to 0.6 ns. The farthest clk_dsp sinks are the correlator memories in the
+south-east corner, about 2.2 mm of wire from the root, which at the same rate is 0.7 to 1.0 ns of wire before the
+root cells and the leaf buffers. The first clock tree must therefore show the 2.7 ns met at the slow corner on that
+branch. If it does not, the memory stack moves west along the south edge toward the root. The memory clock pins are
+balanced early, as the read budget above requires, which shortens rather than lengthens the longest branch.
+
+Power grid
+~~~~~~~~~~
+
+The grid uses Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 straps, and the block's supply pins are on
+TopMetal1. Metal5 straps cross every SRAM's Metal4 supply pins. Signals route on Metal1 to Metal5 only. The block is
+flat, so it holds the whole limit of 3% static IR drop on each rail.
