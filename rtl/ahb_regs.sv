@@ -62,7 +62,19 @@ module ahb_regs (
   localparam int IRQ_OVERFLOW = 2;
   localparam int IRQ_CLAMP    = 3;
 
-  assign hreadyout = 1'b1;
+  // The reset synchronizer holds the registers for two edges after hresetn rises, so the bus waits that long
+  // instead of losing a transfer. After that every transfer takes no wait state.
+  logic bus_ready;
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      bus_ready <= 1'b0;
+    end else begin
+      bus_ready <= 1'b1;
+    end
+  end
+
+  assign hreadyout = bus_ready;
   assign hresp     = 1'b0;
 
   // address phase

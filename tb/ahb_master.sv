@@ -10,7 +10,7 @@ module ahb_master (
   output logic        hwrite,
   output logic [2:0]  hsize,
   output logic [31:0] hwdata,
-  input  logic        hreadyout,
+  input  logic        hready,
   input  logic        hresp,
   input  logic [31:0] hrdata
 );
@@ -19,10 +19,23 @@ module ahb_master (
   localparam logic [1:0] BUSY = 2'b01;
   localparam logic [1:0] NONSEQ = 2'b10;
 
-  int  errors = 0;
+  // The slave holds hready low from hresetn until the third hclk edge after its release
+  localparam int RELEASE_EDGES = 3;
+
+  typedef struct {
+    logic [11:0] addr;
+    logic        write;
+    logic [2:0]  size;
+    logic [1:0]  trans;
+    logic        select;
+    logic [31:0] data;
+  } beat_t;
+
+  int     errors = 0;
   longint transfers = 0;
-  bit  busy = 0;
-  bit  check_bus = 0;
+  longint wait_states = 0;
+  bit     busy = 0;
+  bit     check_bus = 0;
 
   initial begin
     hsel = 1'b0;
@@ -33,12 +46,42 @@ module ahb_master (
     hwdata = '0;
   end
 
-  // Zero wait states and OKAY on every cycle, in reset too
-  always @(negedge hclk) begin
-    if (check_bus && (hreadyout !== 1'b1 || hresp !== 1'b0)) begin
-      errors++;
-      if (errors < 20)
-        $display("ERROR %0t ahb: hreadyout=%b hresp=%b", $time, hreadyout, hresp);
+  function automatic void bus_error(input string text);
+    errors++;
+    if (errors < 20)
+      $display("ERROR %0t ahb: %s", $time, text);
+  endfunction
+
+  // Bus check on every hclk edge, in reset too. It reads the values that the edge samples, before the flops update.
+  int release_edges = 0;
+  int release_waits = 0;
+  int releases = 0;
+
+  always @(posedge hclk) begin
+    if (check_bus) begin
+      if (hresp !== 1'b0)
+        bus_error($sformatf("hresp=%b", hresp));
+      if (hresetn !== 1'b1) begin
+        if (hready !== 1'b0)
+          bus_error($sformatf("hreadyout=%b while hresetn is low", hready));
+        release_edges = 0;
+        release_waits = 0;
+      end else begin
+        if (release_edges <= RELEASE_EDGES)
+          release_edges++;
+        if (hready !== 1'b1)
+          release_waits++;
+        if (release_edges <= RELEASE_EDGES && hready !== 1'b0)
+          bus_error($sformatf("hreadyout=%b on edge %0d after hresetn, registers still held", hready,
+                              release_edges));
+        if (release_edges > RELEASE_EDGES && hready !== 1'b1)
+          bus_error($sformatf("hreadyout=%b, %0d wait states since hresetn rose, window is %0d edges", hready,
+                              release_waits, RELEASE_EDGES));
+        if (release_edges == RELEASE_EDGES) begin
+          releases++;
+          $display("ahb: hresetn release %0d at %0t, %0d wait states", releases, $time, release_waits);
+        end
+      end
     end
   end
 
@@ -67,93 +110,126 @@ module ahb_master (
     hwrite = 1'b0;
   endtask
 
-  // Single transfers, driven on the falling edge
-  task automatic write(input logic [11:0] addr, input logic [31:0] data, input logic [2:0] size = 3'd2);
+  function automatic beat_t beat(input logic [11:0] addr, input logic write, input logic [31:0] data = '0,
+                                 input logic [2:0] size = 3'd2, input logic [1:0] trans = NONSEQ,
+                                 input logic select = 1'b1);
+    beat_t item;
+    item.addr = addr;
+    item.write = write;
+    item.size = size;
+    item.trans = trans;
+    item.select = select;
+    item.data = data;
+    return item;
+  endfunction
+
+  // Pipelined beats, driven on the falling edge. hready is stable from one rising edge to the next, so its
+  // value at the falling edge tells whether the coming rising edge ends the address and data phases.
+  task automatic run_beats(input beat_t plan[$], output logic [31:0] read_data[$], input bit this_cycle = 0);
+    int address;
+    int data;
+    bit last_write;
+    address = 0;
+    data = -1;
+    last_write = 0;
+    read_data = {};
     acquire();
-    @(negedge hclk);
-    address_phase(addr, 1'b1, size);
-    @(negedge hclk);
-    bus_idle();
-    hwdata = data;
-    transfers++;
-    @(negedge hclk);
+    if (!this_cycle)
+      @(negedge hclk);
+    forever begin
+      if (address < plan.size())
+        address_phase(plan[address].addr, plan[address].write, plan[address].size, plan[address].trans,
+                      plan[address].select);
+      else
+        bus_idle();
+      if (data >= 0 && plan[data].write)
+        hwdata = plan[data].data;
+
+      // A master in reset drops its transfer, so no beat waits for hready then
+      if (hresetn === 1'b1 && hready !== 1'b1) begin
+        wait_states++;
+      end else begin
+        if (data >= 0) begin
+          if (!plan[data].write)
+            read_data.push_back(hrdata);
+          if (hresetn === 1'b1 && plan[data].select && plan[data].trans[1])
+            transfers++;
+          last_write = plan[data].write;
+        end
+        if (address < plan.size()) begin
+          data = address;
+          address++;
+        end else begin
+          data = -1;
+        end
+      end
+      if (data < 0 && address >= plan.size())
+        break;
+      @(negedge hclk);
+    end
+
+    // Write data stays on the bus through the edge that ends its data phase
+    if (last_write)
+      @(negedge hclk);
     release_bus();
+  endtask
+
+  // Single transfers
+  task automatic write(input logic [11:0] addr, input logic [31:0] data, input logic [2:0] size = 3'd2);
+    beat_t plan[$];
+    logic [31:0] unused[$];
+    plan.push_back(beat(addr, 1'b1, data, size));
+    run_beats(plan, unused);
   endtask
 
   task automatic read(input logic [11:0] addr, output logic [31:0] data, input logic [2:0] size = 3'd2);
-    acquire();
-    @(negedge hclk);
-    address_phase(addr, 1'b0, size);
-    @(negedge hclk);
-    bus_idle();
-    data = hrdata;
-    transfers++;
-    release_bus();
+    beat_t plan[$];
+    logic [31:0] result[$];
+    plan.push_back(beat(addr, 1'b0, '0, size));
+    run_beats(plan, result);
+    data = result[0];
   endtask
 
-  // Two writes with their address phases one hclk apart
+  // Two writes with their address phases back to back
   task automatic write_pair(input logic [11:0] addr0, input logic [31:0] data0,
                             input logic [11:0] addr1, input logic [31:0] data1);
-    acquire();
-    @(negedge hclk);
-    address_phase(addr0, 1'b1, 3'd2);
-    @(negedge hclk);
-    address_phase(addr1, 1'b1, 3'd2);
-    hwdata = data0;
-    @(negedge hclk);
-    bus_idle();
-    hwdata = data1;
-    transfers += 2;
-    @(negedge hclk);
-    release_bus();
+    beat_t plan[$];
+    logic [31:0] unused[$];
+    plan.push_back(beat(addr0, 1'b1, data0));
+    plan.push_back(beat(addr1, 1'b1, data1));
+    run_beats(plan, unused);
   endtask
 
-  // A write directly followed by a read of the same address
-  task automatic write_read(input logic [11:0] addr, input logic [31:0] data, output logic [31:0] rdata);
-    acquire();
-    @(negedge hclk);
-    address_phase(addr, 1'b1, 3'd2);
-    @(negedge hclk);
-    address_phase(addr, 1'b0, 3'd2);
-    hwdata = data;
-    @(negedge hclk);
-    bus_idle();
-    rdata = hrdata;
-    transfers += 2;
-    release_bus();
+  // A write directly followed by a read of the same address, optionally from the current cycle on
+  task automatic write_read(input logic [11:0] addr, input logic [31:0] data, output logic [31:0] rdata,
+                            input bit this_cycle = 0);
+    beat_t plan[$];
+    logic [31:0] result[$];
+    plan.push_back(beat(addr, 1'b1, data));
+    plan.push_back(beat(addr, 1'b0));
+    run_beats(plan, result, this_cycle);
+    rdata = result[0];
   endtask
 
   // Cycles that are no transfer: deselected, IDLE and BUSY
   task automatic write_ignored(input logic [11:0] addr, input logic [31:0] data, input int kind);
-    acquire();
-    @(negedge hclk);
+    beat_t plan[$];
+    logic [31:0] unused[$];
     case (kind)
-      0: address_phase(addr, 1'b1, 3'd2, NONSEQ, 1'b0);
-      1: address_phase(addr, 1'b1, 3'd2, IDLE, 1'b1);
-      default: address_phase(addr, 1'b1, 3'd2, BUSY, 1'b1);
+      0: plan.push_back(beat(addr, 1'b1, data, 3'd2, NONSEQ, 1'b0));
+      1: plan.push_back(beat(addr, 1'b1, data, 3'd2, IDLE, 1'b1));
+      default: plan.push_back(beat(addr, 1'b1, data, 3'd2, BUSY, 1'b1));
     endcase
-    @(negedge hclk);
-    bus_idle();
-    hwdata = data;
-    @(negedge hclk);
-    release_bus();
+    run_beats(plan, unused);
   endtask
 
   // Write-one-to-clear on every hclk edge for a stretch, while irq is watched
   task automatic clear_stream(input logic [11:0] addr, input logic [31:0] data, input int cycles);
-    acquire();
-    @(negedge hclk);
-    address_phase(addr, 1'b1, 3'd2);
-    repeat (cycles - 1) begin
-      @(negedge hclk);
-      hwdata = data;
-    end
-    @(negedge hclk);
-    bus_idle();
-    hwdata = data;
-    transfers += cycles;
-    @(negedge hclk);
-    release_bus();
+    beat_t plan[$];
+    logic [31:0] unused[$];
+    repeat (cycles)
+      plan.push_back(beat(addr, 1'b1, data));
+    run_beats(plan, unused);
   endtask
 
 endmodule

@@ -267,7 +267,7 @@ module hunza_div_tb;
     .hwrite    (hwrite),
     .hsize     (hsize),
     .hwdata    (hwdata),
-    .hreadyout (hreadyout),
+    .hready    (hready),
     .hresp     (hresp),
     .hrdata    (hrdata)
   );
@@ -405,13 +405,14 @@ module hunza_div_tb;
     hresetn = 1'b0;
     #(200.0);
     @(negedge hclk);
+    u_ahb.check_bus = 1;
+    @(negedge hclk);
     hresetn = 1'b1;
     @(negedge clk_adc);
     adc_rst_n = 1'b1;
     @(negedge clk_dsp);
     dsp_rst_n = 1'b1;
     #(300.0);
-    u_ahb.check_bus = 1;
   endtask
 
   function automatic int fft_n(input int fft_mode);
@@ -858,6 +859,7 @@ module hunza_div_tb;
   task automatic test_resets();
     logic [31:0] data;
     longint windows;
+    longint wait_states;
     watchdog_us = 2500.0;
     reset_all();
     start_polling(1500.0);
@@ -901,7 +903,8 @@ module hunza_div_tb;
       fail("combiner idle after dsp_rst_n");
     u_mrc.mode = u_mrc.RANDOM;
 
-    // hresetn alone: a write inside the reset and one in the first cycle after it are not taken
+    // hresetn alone: writes inside the reset are ignored, and a write in the first cycle after it is held by
+    // hready until the registers leave reset, then takes effect
     $display("hresetn alone at %0t", $time);
     stop_polling();
     reg_write(ADDR_THRESHOLD, 32'd100);
@@ -911,27 +914,28 @@ module hunza_div_tb;
     @(negedge hclk);
     hresetn = 1'b0;
     reg_write(ADDR_THRESHOLD, 32'd200);
+    reg_write(ADDR_LOOP_GAIN, 32'h5678);
+    reg_write(ADDR_CTRL, ctrl_word(0, 0, 0, 0));
+    reg_write(ADDR_IRQ_ENABLE, 32'hF);
     wait_us(0.5);
-    u_ahb.acquire();
+    wait_states = u_ahb.wait_states;
     @(negedge hclk);
     hresetn = 1'b1;
-    u_ahb.address_phase(ADDR_THRESHOLD, 1'b1, 3'd2);
-    @(negedge hclk);
-    u_ahb.address_phase(ADDR_ID, 1'b0, 3'd2);
-    u_ahb.hwdata = 32'd300;
-    @(negedge hclk);
-    u_ahb.bus_idle();
-    data = u_ahb.hrdata;
-    u_ahb.release_bus();
-    if (data !== ID_VALUE && data !== 32'd0)
-      fail($sformatf("read in the second cycle after hresetn returns %08h", data));
+    u_ahb.write_read(ADDR_FREQ_INIT + 12, 32'h00A5C3, data, 1'b1);
+    if (data !== 32'h00A5C3)
+      fail($sformatf("read behind the write in the first cycle after hresetn returns %08h", data));
+    if (u_ahb.wait_states - wait_states != u_ahb.RELEASE_EDGES)
+      fail($sformatf("write in the first cycle after hresetn held for %0d edges",
+                     u_ahb.wait_states - wait_states));
     wait_us(0.2);
+    expect_reg(ADDR_FREQ_INIT + 12, 32'hFFFFFFFF, 32'h00A5C3, "FREQ_INIT3 written in the first cycle");
     expect_reg(ADDR_THRESHOLD, 32'h1FFF, 32'd64, "THRESHOLD after hresetn, writes in reset ignored");
     expect_reg(ADDR_LOOP_GAIN, 32'hFFFF, 32'h4321, "LOOP_GAIN after hresetn");
     expect_reg(ADDR_CTRL, 32'h3FF, 32'h0, "CTRL after hresetn");
     expect_reg(ADDR_IRQ_ENABLE, 32'hF, 32'h0, "IRQ_ENABLE after hresetn");
     reg_write(ADDR_THRESHOLD, 32'd77);
     expect_reg(ADDR_THRESHOLD, 32'h1FFF, 32'd77, "THRESHOLD written after hresetn");
+    reg_write(ADDR_FREQ_INIT + 12, 32'h0);
 
     // RUN went to 0 with the reset, so the FFT port falls quiet
     wait_us(60.0);
