@@ -1,0 +1,69 @@
+# Hunza-DIV block settings, by stage
+
+set design hunza_div
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# Kit views
+set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set cell_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell
+
+set macros {
+  RM_IHPSG13_2P_512x32_c2_bm_bist
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+}
+set macro_lefs {}
+foreach macro $macros {
+  lappend macro_lefs $kit/sg13g2_sram/lef/$macro.lef
+}
+
+# The SRAMs ship no -40 C view, so their -55 C view stands in at the fast corner.
+set corners {slow fast}
+set corner_libs [dict create \
+  slow [list ${cell_lib}_slow_1p08V_125C.lib] \
+  fast [list ${cell_lib}_fast_1p32V_m40C.lib]]
+foreach macro $macros {
+  dict lappend corner_libs slow $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+  dict lappend corner_libs fast $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
+}
+
+# Synthesis
+set rtl_top hunza_div
+
+# ABC maps for the clk_dsp period, the fastest functional clock.
+set synth_period_ps 8203
+
+# Kept out of mapping as in the kit's reference platform. The clock gate is instantiated only
+# through the clock_gate wrapper.
+set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+
+# Floorplan
+# The outline follows the specification's 2.09 x 1.61 mm core (1.3:1) until RTL freeze fixes it from
+# the measured area. The die keeps a margin of about 10 um for the pins, a whole number of sites
+# and rows wide.
+set core_width 2090.4
+set core_height 1610.28
+set die_margin_x 10.08
+set die_margin_y 11.34
+set utilization_target 53.0
+set aspect_target 1.3
+set site CoreSite
+set macro_halo 20.0
+set signal_layers {Metal2 Metal5}
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set supply_pin_layer TopMetal1
+
+# Scan
+set scan_flops {
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+
+# Placement
+set place_density 0.65

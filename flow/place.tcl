@@ -1,0 +1,26 @@
+# Global placement
+
+source [file dirname [info script]]/common.tcl
+
+load_stage 2_3_pdn.odb
+
+# Clock cells of the wrappers stay as instantiated
+set wrapper_cells [get_cells -quiet {*/u_mux/u_cell */g_gate.u_gate/u_cell}]
+if {[llength $wrapper_cells] == 0} {
+  utl::error FLW 11 "no clock mux or gate cell found"
+}
+set_dont_touch $wrapper_cells
+set_dont_use $dont_use
+
+# A buffer at each port
+buffer_ports
+
+global_placement -density $place_density -timing_driven -routability_driven
+connect_supplies
+estimate_parasitics -placement
+
+check_macros
+check_constraints
+check_supplies
+report_stage 3_1_place_gp
+save_stage 3_1_place_gp
