@@ -22,7 +22,7 @@
     },
     {
       "port": "test_clk",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -67,7 +67,9 @@
       "+test=resets",
       "+test=idle",
       "+test=ahb",
-      "+test=combiner"
+      "+test=combiner",
+      "+test=lockstep",
+      "+test=shift"
     ],
     "timescale": "1ns/1ps"
   },

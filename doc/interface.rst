@@ -703,10 +703,12 @@ and once more before a domain stops its clock. A read never waits, never wakes a
      - the common timing error was zero on the last result
    * - 13
      - ADC_ON
-     - the clk_adc gate is open (1 also while the domain is in reset)
+     - the idle enable of the clk_adc gate is set, so the domain's clock runs in functional mode (1 also while the
+       domain is in reset). The idle enable is held at 0 in test mode, where the OCC drives the gate, so the bit
+       reads 0 there.
    * - 14
      - DSP_ON
-     - the clk_dsp gate is open (1 also while the domain is in reset)
+     - the same for the clk_dsp gate
 
 .. list-table:: Other status registers
    :header-rows: 1

@@ -37,6 +37,10 @@ module fft_monitor #(
   int     max_spacing = 0;
   bit     in_reset = 0;
 
+  // Identical inputs on all four branches give identical beats
+  bit     lockstep = 0;
+  longint lockstep_beats = 0;
+
   // Spacing while a backlog is held
   bit     measure = 0;
   int     measure_max = 0;
@@ -135,6 +139,15 @@ module fft_monitor #(
           if (spacing > measure_max)
             measure_max = spacing;
         end
+      end
+
+      if (lockstep) begin
+        lockstep_beats++;
+        if ({fft_b1_q, fft_b1_i} !== {fft_b0_q, fft_b0_i} || {fft_b2_q, fft_b2_i} !== {fft_b0_q, fft_b0_i} ||
+            {fft_b3_q, fft_b3_i} !== {fft_b0_q, fft_b0_i})
+          fail($sformatf("beat %0d of tag %0d differs between branches with identical inputs: %h %h %h %h",
+                         beat_in_window, fft_tag, {fft_b0_q, fft_b0_i}, {fft_b1_q, fft_b1_i},
+                         {fft_b2_q, fft_b2_i}, {fft_b3_q, fft_b3_i}));
       end
 
       if (compare) begin

@@ -44,16 +44,27 @@ module hunza_div_tb;
   real  dsp_period = 8.203;
   real  adc_period = 15.380;
   real  hclk_period = 16.666;
+  real  test_period = 40.0;
   bit   dsp_hold = 0;
   bit   clocks_on = 0;
+  bit   scan_shift = 0;
+
+  // The agents follow their domain's root clock, which is test_clk in scan shift
+  logic front_clk;
+  logic core_clk;
+  logic bus_clk;
+
+  assign front_clk = scan_shift ? test_clk : clk_adc;
+  assign core_clk = scan_shift ? test_clk : clk_dsp;
+  assign bus_clk = scan_shift ? test_clk : hclk;
 
   longint dsp_cycle = 0;
   longint adc_cycle = 0;
   longint hclk_cycle = 0;
 
-  always @(posedge clk_dsp) dsp_cycle <= dsp_cycle + 1;
-  always @(posedge clk_adc) adc_cycle <= adc_cycle + 1;
-  always @(posedge hclk) hclk_cycle <= hclk_cycle + 1;
+  always @(posedge core_clk) dsp_cycle <= dsp_cycle + 1;
+  always @(posedge front_clk) adc_cycle <= adc_cycle + 1;
+  always @(posedge bus_clk) hclk_cycle <= hclk_cycle + 1;
 
   // clk_dsp stops low while dsp_hold is set, to build a backlog in the buffers
   initial begin
@@ -78,6 +89,13 @@ module hunza_div_tb;
     wait (clocks_on);
     #(5.13);
     forever #(hclk_period / 2.0) hclk = ~hclk;
+  end
+
+  // test_clk runs only in scan shift, with the functional clocks stopped
+  initial begin
+    wait (scan_shift);
+    #(7.0);
+    forever #(test_period / 2.0) test_clk = ~test_clk;
   end
 
   // Resets and test pins
@@ -209,7 +227,7 @@ module hunza_div_tb;
 
   // Stream drivers and monitors
   tuner_source u_tuner (
-    .clk        (clk_adc),
+    .clk        (front_clk),
     .tun_strobe (tun_strobe),
     .tun0_i     (tun0_i),
     .tun0_q     (tun0_q),
@@ -222,7 +240,7 @@ module hunza_div_tb;
   );
 
   fft_monitor u_fft (
-    .clk           (clk_dsp),
+    .clk           (core_clk),
     .rst_n         (dsp_rst_n),
     .cycle         (dsp_cycle),
     .tuner_strobes (u_tuner.strobes),
@@ -240,7 +258,7 @@ module hunza_div_tb;
   );
 
   mrc_agent u_mrc (
-    .clk       (clk_dsp),
+    .clk       (core_clk),
     .rst_n     (dsp_rst_n),
     .cycle     (dsp_cycle),
     .in_valid  (mrc_in_valid),
@@ -259,7 +277,7 @@ module hunza_div_tb;
   );
 
   ahb_master u_ahb (
-    .hclk      (hclk),
+    .hclk      (bus_clk),
     .hresetn   (hresetn),
     .hsel      (hsel),
     .haddr     (haddr),
@@ -346,7 +364,7 @@ module hunza_div_tb;
   endtask
 
   task automatic wait_dsp(input int cycles);
-    repeat (cycles) @(negedge clk_dsp);
+    repeat (cycles) @(negedge core_clk);
   endtask
 
   task automatic wait_windows(input longint count, input real limit_us, input string text);
@@ -894,7 +912,13 @@ module hunza_div_tb;
     wait_us(1.0);
     @(negedge clk_dsp);
     dsp_rst_n = 1'b1;
-    wait_dsp(200);
+    for (int edges = 1; edges <= 3; edges++) begin
+      @(negedge clk_dsp);
+      if (mrc_in_ready !== ((edges == 3) ? 4'b1111 : 4'b0000))
+        fail($sformatf("combiner readys %b after clk_dsp edge %0d from dsp_rst_n, they rise on edge 3",
+                       mrc_in_ready, edges));
+    end
+    wait_dsp(197);
     u_mrc.mode = u_mrc.RANDOM;
     wait_windows(2, 800.0, "after dsp_rst_n");
     drain_combiner();
@@ -959,7 +983,11 @@ module hunza_div_tb;
     real idle_from;
     real period_ns;
     int last;
-    watchdog_us = 2000.0;
+    int first;
+    longint sent;
+    real lost;
+    int pauses = 16;
+    watchdog_us = 2600.0;
     reset_all();
     u_mrc.mode = u_mrc.OFF;
     u_fft.n_len = 2048;
@@ -1008,9 +1036,125 @@ module hunza_div_tb;
           period_ns > 1.01 * (2048 + 128) * cycles_per_sample(0) * dsp_period)
         fail($sformatf("window period %0.0f ns does not fit guard 1/8", period_ns));
     end
+
+    // Pauses in which the front's gate closes, from the window that has just started: each pause loses the
+    // strobe that wakes the front
+    first = u_fft.start_strobes.size() - 1;
+    u_tuner.start_bursts(pauses, 12, 300);
+    wait_windows(1, 700.0, "window after the pauses");
+    if (u_fft.start_strobes.size() > first + 1) begin
+      sent = u_fft.start_strobes[first + 1] - u_fft.start_strobes[first];
+      lost = real'(sent) - real'(2048 + fft_ng(0, 1)) / front_ratio(0);
+      $display("%0d strobes in a window period with %0d pauses, %0.1f lost", sent, pauses, lost);
+      if (lost < pauses - 3.0 || lost > pauses + 3.0)
+        fail($sformatf("%0.1f strobes lost over %0d pauses of the front, one a pause expected", lost, pauses));
+    end
     u_tuner.start(u_tuner.QUIET);
     stop_polling();
     check_carrier_count();
+  endtask
+
+  // Identical samples on all four branches with the frequency loop on. Each update reaches the four NCOs on one
+  // tuner sample, so the branches of every beat stay equal through every change of the frequency word.
+  task automatic test_lockstep();
+    logic [31:0] freq [4];
+    logic [31:0] data;
+    logic [31:0] last_freq;
+    int changes;
+    real start;
+    watchdog_us = 2500.0;
+    reset_all();
+    start_polling(3000.0);
+    for (int b = 0; b < 4; b++)
+      reg_write(ADDR_FREQ_INIT + 12'(4 * b), 32'h001234);
+
+    // With no branch faded, every result moves the frequency words
+    reg_write(ADDR_THRESHOLD, 32'd0);
+    u_tuner.mirror = 1;
+    u_tuner.start(u_tuner.RANDOM);
+    u_fft.n_len = 2048;
+    u_fft.lockstep = 1;
+    reg_write(ADDR_CTRL, ctrl_word(0, 0, 0, CTRL_FREQ_LOOP));
+
+    // Three new frequency words, all four branches alike
+    last_freq = 32'h001234;
+    changes = 0;
+    start = $realtime;
+    while (changes < 3) begin
+      wait_us(10.0);
+      for (int b = 0; b < 4; b++)
+        reg_read(ADDR_FREQ + 12'(4 * b), freq[b]);
+      reg_read(ADDR_FREQ, data);
+      if (data == freq[0] && (freq[1] != freq[0] || freq[2] != freq[0] || freq[3] != freq[0]))
+        fail($sformatf("FREQ0 to FREQ3 read %06h %06h %06h %06h with identical inputs", freq[0], freq[1], freq[2],
+                       freq[3]));
+      if (data == freq[0] && freq[0] != last_freq) begin
+        changes++;
+        last_freq = freq[0];
+        $display("frequency word %06h at %0t", freq[0], $time);
+      end
+      if ($realtime - start > 2000000.0) begin
+        fail($sformatf("%0d frequency updates in 2 ms", changes));
+        break;
+      end
+    end
+    wait_windows(1, 300.0, "window after the last update");
+    stop_polling();
+    $display("lockstep: %0d beats compared across the branches", u_fft.lockstep_beats);
+    if (u_fft.lockstep_beats < 4 * 2048)
+      fail("fewer than four windows compared across the branches");
+  endtask
+
+  // Scan shift with the functional clocks stopped: every root takes test_clk, and with no chains stitched the
+  // flops work as in func, so all four ports carry traffic on test_clk. Strobes come every seventh cycle, since
+  // the core reads one sample per 13 cycles of the same clock.
+  task automatic test_shift();
+    logic [31:0] data;
+    watchdog_us = 2500.0;
+
+    // The OCC flops see no clock edge in shift, so their reset must come from a falling edge of the pins. The
+    // pulse ends before the first edge of test_clk.
+    #(1.0);
+    adc_rst_n = 1'b1;
+    dsp_rst_n = 1'b1;
+    hresetn = 1'b1;
+    #(1.0);
+    adc_rst_n = 1'b0;
+    dsp_rst_n = 1'b0;
+    hresetn = 1'b0;
+    repeat (4) @(negedge test_clk);
+    hresetn = 1'b1;
+    adc_rst_n = 1'b1;
+    dsp_rst_n = 1'b1;
+    repeat (8) @(negedge test_clk);
+    u_ahb.release_edges = u_ahb.RELEASE_EDGES + 1;
+    u_ahb.check_bus = 1;
+    expect_reg(ADDR_ID, 32'hFFFFFFFF, ID_VALUE, "ID on test_clk");
+    start_polling(4000.0);
+    u_fft.n_len = 2048;
+    u_tuner.spacing = 7;
+    u_tuner.start(u_tuner.RANDOM);
+    reg_write(ADDR_CTRL, ctrl_word(1, 0, 0, 0));
+    expect_reg(ADDR_CTRL, 32'h3FF, ctrl_word(1, 0, 0, 0), "CTRL on test_clk");
+
+    // Carriers back to back, then single ones
+    u_mrc.mode = u_mrc.STREAM;
+    wait_dsp(1500);
+    u_mrc.mode = u_mrc.SINGLE;
+    wait_dsp(500);
+    drain_combiner();
+    check_carrier_count();
+    if (u_mrc.carriers_out < 300)
+      fail($sformatf("%0d carriers on test_clk", u_mrc.carriers_out));
+
+    wait_windows(1, 2000.0, "first window on test_clk");
+    wait (u_fft.beats >= 200);
+    u_tuner.start(u_tuner.QUIET);
+    stop_polling();
+    reg_read(ADDR_STATUS, data);
+    $display("STATUS in shift %08h", data);
+    if (data[11:8] != 0)
+      fail($sformatf("STATUS overflow %b in shift", data[11:8]));
   endtask
 
   // Register port
@@ -1190,7 +1334,13 @@ module hunza_div_tb;
     void'($value$plusargs("period_ns=%f", dsp_period));
     void'($urandom(seed));
     $display("test %s, seed %0d, clk_dsp %0.3f ns", test_name, seed, dsp_period);
-    clocks_on = 1;
+    if (test_name == "shift") begin
+      test_mode = 1'b1;
+      scan_en = 1'b1;
+      scan_shift = 1;
+    end else begin
+      clocks_on = 1;
+    end
 
     case (test_name)
       "workload": test_workload();
@@ -1203,6 +1353,8 @@ module hunza_div_tb;
       "idle": test_idle();
       "ahb": test_ahb();
       "combiner": test_combiner();
+      "lockstep": test_lockstep();
+      "shift": test_shift();
       default: fail({"no test named ", test_name});
     endcase
 

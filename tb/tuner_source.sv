@@ -19,6 +19,7 @@ module tuner_source #(
   localparam int QUIET = 0;
   localparam int RANDOM = 1;
   localparam int LIST = 2;
+  localparam int BURST = 3;
 
   logic [79:0] samples [0:DEPTH-1];
 
@@ -28,6 +29,13 @@ module tuner_source #(
   int     stop_line = -1;
   int     phase = 0;
   int     noise_branch = -1;
+  int     spacing = 4;
+  bit     mirror = 0;
+  int     burst_length = 16;
+  int     pause_cycles = 300;
+  int     bursts_left = 0;
+  int     burst_strobes = 0;
+  int     pause_left = 0;
   longint strobes = 0;
   bit     list_done = 0;
 
@@ -61,17 +69,31 @@ module tuner_source #(
     phase = 0;
   endtask
 
+  // Random bursts with pauses between them, then random samples without pause
+  task automatic start_bursts(input int count, input int length, input int pause);
+    burst_length = length;
+    pause_cycles = pause;
+    bursts_left = count;
+    burst_strobes = 0;
+    pause_left = 0;
+    start(BURST);
+  endtask
+
   function automatic logic [79:0] noise_word();
     return {$urandom, $urandom, $urandom};
   endfunction
 
-  // One strobe every four cycles, inputs held between strobes
+  // One strobe every spacing cycles, inputs held between strobes
   always @(negedge clk) begin
     logic [79:0] word;
     tun_strobe = 1'b0;
-    if (mode != QUIET) begin
+    if (mode == BURST && pause_left > 0) begin
+      pause_left = pause_left - 1;
+      if (pause_left == 0)
+        phase = 0;
+    end else if (mode != QUIET) begin
       if (phase == 0) begin
-        if (mode == RANDOM) begin
+        if (mode == RANDOM || mode == BURST) begin
           word = noise_word();
           tun_strobe = 1'b1;
         end else if (line < last_line && line != stop_line) begin
@@ -84,11 +106,26 @@ module tuner_source #(
           list_done = 1;
         end
         if (tun_strobe) begin
+          if (mirror)
+            word = {4{word[19:0]}};
           {tun3_q, tun3_i, tun2_q, tun2_i, tun1_q, tun1_i, tun0_q, tun0_i} = word;
           strobes = strobes + 1;
         end
+
+        // The pause counts from the last strobe of a burst
+        if (tun_strobe && mode == BURST) begin
+          burst_strobes = burst_strobes + 1;
+          if (burst_strobes == burst_length) begin
+            burst_strobes = 0;
+            bursts_left = bursts_left - 1;
+            if (bursts_left == 0)
+              mode = RANDOM;
+            else
+              pause_left = pause_cycles;
+          end
+        end
       end
-      phase = (phase == 3) ? 0 : phase + 1;
+      phase = (phase >= spacing - 1) ? 0 : phase + 1;
     end
   end
 
