@@ -741,9 +741,9 @@ module hunza_div_tb;
       end
     join_none
     u_fft.slips_possible = 1;
-    $display("FIGURE load_from_ns %0t", $time);
+    $display("FIGURE load_from_ns %0.0f", $realtime);
     run_case("dvbt_2k_g32");
-    $display("FIGURE load_to_ns %0t", $time);
+    $display("FIGURE load_to_ns %0.0f", $realtime);
     combiner_busy = 0;
     wait (combiner_done);
     stop_polling();
