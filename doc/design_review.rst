@@ -43,13 +43,13 @@ names the testbench run, assertion or flow run that covers it. Testbench runs ar
      - serious
      - A fill counter per branch, restarted by reset and by every mode or guard change, adds products only from
        n = N and subtracts them only from n = N + Ng.
-     - Gate-level runs from random and all-ones starts, and ``test=modechange``
+     - Gate-level runs from random and all-ones starts, and ``test=mode_change``
    * - R5
      - With Ng = 2048 and a clean guard, Re M reaches 4096 and wraps in 13 bits, so the CORDIC reads pi and the
        loop moves the NCO by half a carrier spacing.
      - serious
      - The moving sums accumulate p/2 in unit steps, range plus or minus 2048, in 13 bits.
-     - ``test=clean8k``: 8K mode, guard 1/4, clean signal, zero offset
+     - ``test=clean_8k``: 8K mode, guard 1/4, clean signal, zero offset
    * - R6
      - The buffer column was 690 um wide, but a 685.49 um SRAM with 20 um halos needs 725.5 um.
      - serious
@@ -103,7 +103,8 @@ names the testbench run, assertion or flow run that covers it. Testbench runs ar
      - serious
      - Only the common read position crosses, and it steps by one. The branch offset is added at the SRAM address
        and in the empty test, and the full test reserves 192 words.
-     - ``test=fade`` and ``test=workload`` (offsets move while writing), overflow flags must stay clear
+     - ``test=fade`` and ``test=workload`` (offsets move while the front writes), where the overflow flags must stay
+       clear
    * - S2
      - A glitch-free mux needs edges from both clocks to change over, but in capture test_clk is held quiet and hclk
        gives only two pulses, so the handover eats the capture pair.
@@ -131,7 +132,8 @@ names the testbench run, assertion or flow run that covers it. Testbench runs ar
      - serious
      - Each stage loads its own registers when it takes branch 0, so all four branches change on the same tuner
        sample in every stage, within 7 clk_adc cycles of the write.
-     - RTL assertion on the load timing, active in every testbench run
+     - ``test=lockstep``: four equal branches with the frequency loop on must give four equal samples in every
+       beat, and an RTL assertion bounds every load at 9 clk_adc cycles in every run
    * - S6
      - Status fetched by request wakes the gated domains at every poll, so idle power is lost in exactly the state
        that the gates were meant to stop.
