@@ -207,7 +207,9 @@ module hunza_div #(
 
   // A reset of either domain, or a restart of the front, resets both buffer ends, each end released on its own
   // clock. Restarting only one end would move a pointer by many Gray bits under the other end's synchronizer.
-  assign buffer_rst_n = adc_rst_n & dsp_rst_n & !adc_restart;
+  // The restart term is masked in test mode, where the synchronizers pass resets straight through and the
+  // restart register shifts with the scan chains.
+  assign buffer_rst_n = adc_rst_n & dsp_rst_n & (test_mode | !adc_restart);
 
   reset_sync u_rst_buffer_write (
     .clk       (adc_root),

@@ -1,2 +1,5 @@
 run,commit,stage,clock,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 001,d38f784,synth,,,,,,,1844068,MRC_LANES=1: 61011 logic cells; MRC_LANES=2: 78388 (cells and macros area)
+002,7ad43e9,detail_place,clk_dsp,0.572,0,-0.57,,,1966942,plan outline 2.09x1.61 mm; utilization 58.4% fails the 53% target; ideal clocks
+002,7ad43e9,detail_place,clk_adc,5.073,0,,,,,
+002,7ad43e9,detail_place,hclk,4.159,0,,,,,

@@ -1,0 +1,19 @@
+# Own layout and scan checks: make scan-flush|clock-tree|utilization
+# scan-flush takes SCAN_NETLIST and SCAN_CHAINS; clock-tree and utilization take DB, and clock-tree SPEF.
+
+SCAN_NETLIST ?= build/hunza_div/6_final.v
+SCAN_CHAINS ?= build/hunza_div/scan_chains.txt
+DB ?= build/hunza_div/6_final.odb
+SPEF ?=
+DB_NAME = $(basename $(notdir $(DB)))
+
+.PHONY: scan-flush clock-tree utilization
+
+scan-flush:
+	tests/scan/run.sh $(SCAN_NETLIST) $(SCAN_CHAINS) build/tests/scan/$(basename $(notdir $(SCAN_NETLIST)))
+
+clock-tree:
+	DB=$(DB) SPEF=$(SPEF) tests/layout/run.sh tests/layout/clock_tree.tcl "CLOCK TREE" build/tests/layout/clock_tree_$(DB_NAME).log
+
+utilization:
+	DB=$(DB) tests/layout/run.sh tests/layout/utilization.tcl UTILIZATION build/tests/layout/utilization_$(DB_NAME).log
