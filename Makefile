@@ -1,9 +1,13 @@
 # Hunza-DIV implementation flow: one target a stage, each saving its database under build/DESIGN/
+#
+# A stage runs again when the content of its inputs changes, not their dates, so that a build
+# folder kept from an earlier checkout stays valid. Each stage has a stamp in build/DESIGN/stamps/
+# that lists the hash of every input, and the stamp is rewritten only when one of them changes.
 
 DESIGN ?= hunza_div
 THREADS ?= 8
 BUILD_DIR ?= build/$(DESIGN)
-RTL_FILES ?= $(wildcard rtl/*.sv)
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SDC ?= flow/$(DESIGN)/flow.sdc
 export DESIGN THREADS BUILD_DIR RTL_FILES SDC
 
@@ -12,49 +16,139 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 SETUP := flow/common.tcl flow/$(DESIGN)/setup.tcl
-CONSTRAINTS := $(wildcard constraints/*.sdc)
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc)) $(SDC)
 OPENROAD := openroad -no_splash -exit
+STAMPS := $(BUILD_DIR)/stamps
+B := $(BUILD_DIR)
 
-.PHONY: all synth floorplan scan pdn place repair detail check ci clean
+# Hash of every input but the FORCE marker, kept only if it differs from the stamp's
+define update_stamp
+@mkdir -p $(@D)
+@sha1sum $(filter-out FORCE,$^) > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
 
-all: detail
+.PHONY: all synth floorplan scan pdn place repair detail cts cts_repair grt route final gds images \
+	signoff check check-floorplan ci clean FORCE
 
-synth: $(BUILD_DIR)/1_synth.v
-floorplan: $(BUILD_DIR)/2_1_floorplan.odb
-scan: $(BUILD_DIR)/2_2_scan.odb
-pdn: $(BUILD_DIR)/2_3_pdn.odb
-place: $(BUILD_DIR)/3_1_place_gp.odb
-repair: $(BUILD_DIR)/3_2_place_repair.odb
-detail: $(BUILD_DIR)/3_3_place_dp.odb
+all: gds images
 
-$(BUILD_DIR)/1_synth.v: $(RTL_FILES) flow/synth.tcl flow/abc.script flow/$(DESIGN)/setup.tcl
-	mkdir -p $(BUILD_DIR)
-	yosys -q -l $(BUILD_DIR)/1_synth.log -c flow/synth.tcl
+synth: $(B)/1_synth.v
+floorplan: $(B)/2_1_floorplan.odb
+scan: $(B)/2_2_scan.odb
+pdn: $(B)/2_3_pdn.odb
+place: $(B)/3_1_place_gp.odb
+repair: $(B)/3_2_place_repair.odb
+detail: $(B)/3_3_place_dp.odb
+cts: $(B)/4_1_cts.odb
+cts_repair: $(B)/4_2_cts_repair.odb
+grt: $(B)/5_1_grt.odb
+route: $(B)/5_2_route.odb
+final: $(B)/6_final.odb
+gds: $(B)/6_final.gds
+images: $(B)/3_3_place_dp.png $(B)/6_final.png
 
-$(BUILD_DIR)/2_1_floorplan.odb: $(BUILD_DIR)/1_synth.v flow/floorplan.tcl flow/$(DESIGN)/floorplan.tcl $(SDC) \
-		flow/$(DESIGN)/pins.tcl $(SETUP) $(CONSTRAINTS)
-	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD_DIR)/2_1_floorplan.log
+# Synthesis
+$(STAMPS)/1_synth: $(RTL_FILES) flow/synth.tcl flow/abc.script flow/$(DESIGN)/setup.tcl FORCE
+	$(update_stamp)
 
-$(BUILD_DIR)/2_2_scan.odb: $(BUILD_DIR)/2_1_floorplan.odb flow/scan.tcl $(SETUP)
-	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(BUILD_DIR)/2_2_scan.log
+$(B)/1_synth.v: $(STAMPS)/1_synth
+	yosys -q -l $(B)/1_synth.log -c flow/synth.tcl
 
-$(BUILD_DIR)/2_3_pdn.odb: $(BUILD_DIR)/2_2_scan.odb flow/pdn.tcl flow/$(DESIGN)/pdn.tcl $(SETUP)
-	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(BUILD_DIR)/2_3_pdn.log
+# Floorplan, scan flops and power grid
+$(STAMPS)/2_1_floorplan: $(B)/1_synth.v flow/floorplan.tcl flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pins.tcl \
+		$(SETUP) $(CONSTRAINTS) FORCE
+	$(update_stamp)
 
-$(BUILD_DIR)/3_1_place_gp.odb: $(BUILD_DIR)/2_3_pdn.odb flow/place.tcl $(SETUP)
-	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD_DIR)/3_1_place_gp.log
+$(B)/2_1_floorplan.odb: $(STAMPS)/2_1_floorplan
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(B)/2_1_floorplan.log
 
-$(BUILD_DIR)/3_2_place_repair.odb: $(BUILD_DIR)/3_1_place_gp.odb flow/repair.tcl $(SETUP)
-	$(OPENROAD) flow/repair.tcl 2>&1 | tee $(BUILD_DIR)/3_2_place_repair.log
+$(STAMPS)/2_2_scan: $(B)/2_1_floorplan.odb flow/scan.tcl $(SETUP) $(CONSTRAINTS) FORCE
+	$(update_stamp)
 
-$(BUILD_DIR)/3_3_place_dp.odb: $(BUILD_DIR)/3_2_place_repair.odb flow/detail.tcl $(SETUP)
-	$(OPENROAD) flow/detail.tcl 2>&1 | tee $(BUILD_DIR)/3_3_place_dp.log
+$(B)/2_2_scan.odb: $(STAMPS)/2_2_scan
+	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(B)/2_2_scan.log
+
+$(STAMPS)/2_3_pdn: $(B)/2_2_scan.odb flow/pdn.tcl flow/$(DESIGN)/pdn.tcl $(SETUP) $(CONSTRAINTS) FORCE
+	$(update_stamp)
+
+$(B)/2_3_pdn.odb: $(STAMPS)/2_3_pdn
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(B)/2_3_pdn.log
+
+# Placement: global with the scan chains stitched, repair, detailed
+$(STAMPS)/3_1_place_gp: $(B)/2_3_pdn.odb flow/place.tcl flow/stitch.tcl $(SETUP) $(CONSTRAINTS) FORCE
+	$(update_stamp)
+
+$(B)/3_1_place_gp.odb: $(STAMPS)/3_1_place_gp
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(B)/3_1_place_gp.log
+
+$(STAMPS)/3_2_place_repair: $(B)/3_1_place_gp.odb flow/repair.tcl $(SETUP) $(CONSTRAINTS) FORCE
+	$(update_stamp)
+
+$(B)/3_2_place_repair.odb: $(STAMPS)/3_2_place_repair
+	$(OPENROAD) flow/repair.tcl 2>&1 | tee $(B)/3_2_place_repair.log
+
+$(STAMPS)/3_3_place_dp: $(B)/3_2_place_repair.odb flow/detail.tcl $(SETUP) $(CONSTRAINTS) FORCE
+	$(update_stamp)
+
+$(B)/3_3_place_dp.odb: $(STAMPS)/3_3_place_dp
+	$(OPENROAD) flow/detail.tcl 2>&1 | tee $(B)/3_3_place_dp.log
+
+# Clock tree, then timing repair on the propagated clocks
+$(STAMPS)/4_1_cts: $(B)/3_3_place_dp.odb flow/cts.tcl flow/report.tcl flow/$(DESIGN)/clock.tcl $(SETUP) $(CONSTRAINTS) FORCE
+	$(update_stamp)
+
+$(B)/4_1_cts.odb: $(STAMPS)/4_1_cts
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(B)/4_1_cts.log
+
+$(STAMPS)/4_2_cts_repair: $(B)/4_1_cts.odb flow/cts_repair.tcl flow/report.tcl flow/$(DESIGN)/clock.tcl $(SETUP) $(CONSTRAINTS) FORCE
+	$(update_stamp)
+
+$(B)/4_2_cts_repair.odb: $(STAMPS)/4_2_cts_repair
+	$(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(B)/4_2_cts_repair.log
+
+# Routing
+$(STAMPS)/5_1_grt: $(B)/4_2_cts_repair.odb flow/grt.tcl flow/$(DESIGN)/route.tcl flow/$(DESIGN)/clock.tcl $(SETUP) $(CONSTRAINTS) FORCE
+	$(update_stamp)
+
+$(B)/5_1_grt.odb: $(STAMPS)/5_1_grt
+	$(OPENROAD) flow/grt.tcl 2>&1 | tee $(B)/5_1_grt.log
+
+$(STAMPS)/5_2_route: $(B)/5_1_grt.odb flow/route.tcl flow/$(DESIGN)/route.tcl $(SETUP) $(CONSTRAINTS) FORCE
+	$(update_stamp)
+
+$(B)/5_2_route.odb: $(STAMPS)/5_2_route
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(B)/5_2_route.log
+
+# Final database with fill, and the hand-off views written beside it
+$(STAMPS)/6_final: $(B)/5_2_route.odb flow/final.tcl flow/report.tcl flow/$(DESIGN)/route.tcl $(SETUP) $(CONSTRAINTS) FORCE
+	$(update_stamp)
+
+$(B)/6_final.odb: $(STAMPS)/6_final
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(B)/6_final.log
+
+$(STAMPS)/6_final_gds: $(B)/6_final.odb flow/stream.py FORCE
+	$(update_stamp)
+
+$(B)/6_final.gds: $(STAMPS)/6_final_gds
+	klayout -b -r flow/stream.py -rd design=$(DESIGN) -rd def_file=$(B)/6_final.def -rd gds=$@ \
+		-rd kit=$(PDK_ROOT)/ihp-sg13g2 2>&1 | tee $(B)/6_final_gds.log
+
+# Pictures of the placed and the routed layout
+$(B)/%.png: $(B)/%.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$< $(OPENROAD) flow/image.tcl 2>&1 | tee $(B)/$*_image.log
+
+# Every stage to GDS, then the full sign-off
+signoff: gds images
+	signoff run signoff/$(DESIGN).toml
 
 # Floorplan targets on the global placement, as in CI
-check: $(BUILD_DIR)/3_1_place_gp.odb flow/check_floorplan.tcl
-	CHECK_DB=$< $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/check_floorplan.log
+check: $(B)/3_1_place_gp.odb flow/check_floorplan.tcl
+	CHECK_DB=$< $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(B)/check_floorplan.log
+
+check-floorplan: check
 
 ci: check
 
 clean:
-	rm -rf $(BUILD_DIR)
+	rm -rf $(B)

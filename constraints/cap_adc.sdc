@@ -27,6 +27,7 @@ source $constraints/fft.sdc
 source $constraints/combiner.sdc
 source $constraints/ahb.sdc
 source $constraints/test.sdc
+source $constraints/scan.sdc
 source $constraints/resets.sdc
 
 # clk_adc and test_clk are asynchronous. Crossings are bounded by the shorter period.

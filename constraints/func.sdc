@@ -20,6 +20,7 @@ source $constraints/fft.sdc
 source $constraints/combiner.sdc
 source $constraints/ahb.sdc
 source $constraints/test.sdc
+source $constraints/scan.sdc
 source $constraints/resets.sdc
 
 # Crossings between the three asynchronous functional clocks are bounded by the smaller of

@@ -1,5 +1,8 @@
 # Scan shift: every root on test_clk
 
+set adc_clock test_clk
+set dsp_clock test_clk
+set ahb_clock test_clk
 set constraints [file dirname [info script]]
 
 source $constraints/clocks.sdc
@@ -30,6 +33,7 @@ set_output_delay -max $half_shift {*}$outside $functional_outputs
 set_output_delay -min 0.0 {*}$outside $functional_outputs
 
 source $constraints/test.sdc
+source $constraints/scan.sdc
 source $constraints/resets.sdc
 
 # The OCCs run on the free-running functional clocks, asynchronous to test_clk. Their crossings

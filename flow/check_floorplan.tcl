@@ -54,13 +54,13 @@ if {abs($utilization - $utilization_target) > 4.0} {
 set core_x [$core xMin]
 set core_y [$core yMin]
 set regions {
-  u_eb0/u_ram/u_macro         R0 260 310 990 1470
-  u_eb1/u_ram/u_macro         MX 260 310 990 1470
-  u_eb2/u_ram/u_macro         R0 260 310 990 1470
-  u_eb3/u_ram/u_macro         MX 260 310 990 1470
-  u_corr/u_gdl1/u_macro       MX 1280 0 2091 740
-  u_corr/u_gdl0/u_macro       R0 1280 0 2091 740
-  u_corr/u_gsum/u_macro       MX 1280 0 2091 740
+  u_eb0/u_ram/u_macro         R0 279 332 1061 1574
+  u_eb1/u_ram/u_macro         MX 279 332 1061 1574
+  u_eb2/u_ram/u_macro         R0 279 332 1061 1574
+  u_eb3/u_ram/u_macro         MX 279 332 1061 1574
+  u_corr/u_gdl1/u_macro       MX 1371 0 2240 792
+  u_corr/u_gdl0/u_macro       R0 1371 0 2240 792
+  u_corr/u_gsum/u_macro       MX 1371 0 2240 792
 }
 if {[llength $memories] != [llength $regions] / 6} {
   fault "[llength $memories] memories in the database, the specification has [expr {[llength $regions] / 6}]"

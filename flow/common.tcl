@@ -198,3 +198,23 @@ proc report_stage {name} {
   report_checks -path_delay min -group_path_count 1
   utl::redirectFileEnd
 }
+
+# Worst and total negative hold slack at each corner, by capturing clock
+proc report_hold {} {
+  foreach corner $::corners {
+    foreach clock [all_clocks] {
+      set group [get_name $clock]
+      set worst [find_timing_paths -corner $corner -path_delay min -path_group [list $group] -group_path_count 1]
+      if {[llength $worst] == 0} continue
+      set worst_slack [get_property [lindex $worst 0] slack]
+      set failing [find_timing_paths -corner $corner -path_delay min -path_group [list $group] -group_path_count 1000000 \
+        -endpoint_path_count 1 -slack_max 0]
+      set total 0.0
+      foreach path $failing {
+        set total [expr {$total + [get_property $path slack]}]
+      }
+      puts [format "hold %-4s %-9s WNS %8.3f ns  TNS %10.3f ns  failing endpoints %d" \
+        $corner $group $worst_slack $total [llength $failing]]
+    }
+  }
+}

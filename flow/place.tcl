@@ -1,4 +1,4 @@
-# Global placement
+# Global placement, with the scan chains stitched by location on a first placement
 
 source [file dirname [info script]]/common.tcl
 
@@ -11,6 +11,10 @@ if {[llength $wrapper_cells] == 0} {
 }
 set_dont_touch $wrapper_cells
 set_dont_use $dont_use
+
+# Scan chains on a placement by wire length alone
+global_placement -density $place_density
+source $flow_dir/stitch.tcl
 
 # A buffer at each port
 buffer_ports

@@ -7,6 +7,12 @@ synth = "build/hunza_div/1_synth.v"
 odb = "build/hunza_div/6_final.odb"
 gds = "build/hunza_div/6_final.gds"
 
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The scan chains are stitched by location after global placement, while the RTL leaves scan_in unread and scan_out tied low."
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 

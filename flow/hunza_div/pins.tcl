@@ -10,21 +10,55 @@ proc pins_on {edge from to patterns} {
 }
 
 # West: tuners beside the front, branches 0 and 1 toward the upper buffer pair, clk_adc between them
-pins_on left 930 1480 {tun_strobe tun0_* tun1_*}
-pins_on left 890 920 {clk_adc adc_rst_n}
-pins_on left 330 880 {tun2_* tun3_*}
+pins_on left 995 1584 {tun_strobe tun0_* tun1_*}
+pins_on left 953 985 {clk_adc adc_rst_n}
+pins_on left 353 942 {tun2_* tun3_*}
 
 # North: FFT over the aligner, clk_dsp between the FFT and combiner pins, combiner inputs over the lanes
-pins_on top 270 1230 {fft_*}
-pins_on top 1240 1290 {clk_dsp dsp_rst_n}
-pins_on top 1300 2090 {mrc_in*}
+pins_on top 289 1318 {fft_*}
+pins_on top 1329 1382 {clk_dsp dsp_rst_n}
+pins_on top 1393 2239 {mrc_in*}
 
 # East: combiner outputs beside the output registers
-pins_on right 790 1610 {mrc_out_*}
+pins_on right 846 1723 {mrc_out_*}
 
 # South: AHB, hclk and test pins under the register band
-pins_on bottom 20 800 {hsel haddr* htrans* hwrite hsize* hwdata* hready hreadyout hresp hrdata* irq}
-pins_on bottom 810 850 {hclk hresetn}
-pins_on bottom 860 1280 {test_clk test_mode scan_en test_cap_* scan_in* scan_out*}
+pins_on bottom 21 857 {hsel haddr* htrans* hwrite hsize* hwdata* hready hreadyout hresp hrdata* irq}
+pins_on bottom 868 911 {hclk hresetn}
+pins_on bottom 921 1371 {test_clk test_mode scan_en test_cap_* scan_in* scan_out*}
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 20
+
+# Root clock cells beside their clock pins, fixed, so that each tree starts at the edge where its
+# clock enters. Each cell goes on the nearest legal site one row or two sites in from the core edge.
+proc place_beside_pin {port cells} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set row [lindex [$block getRows] 0]
+  set site_width [[$row getSite] getWidth]
+  set row_height [[$row getSite] getHeight]
+  set x [expr {max(min(([$box xMin] + [$box xMax]) / 2, [$core xMax] - 20 * $site_width), [$core xMin] + 2 * $site_width)}]
+  set y [expr {max(min(([$box yMin] + [$box yMax]) / 2, [$core yMax] - 2 * $row_height), [$core yMin] + $row_height)}]
+  set x [expr {[$core xMin] + ($x - [$core xMin]) / $site_width * $site_width}]
+  set y [expr {[$core yMin] + ($y - [$core yMin]) / $row_height * $row_height}]
+  foreach name $cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 12 "root clock cell $name is not in the netlist"
+    }
+    foreach candidate [$block getRows] {
+      if {[[$candidate getBBox] yMin] == $y && [[$candidate getBBox] xMin] <= $x && [[$candidate getBBox] xMax] > $x} {
+        set row $candidate
+      }
+    }
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + [[$inst getMaster] getWidth] + 2 * $site_width}]
+  }
+}
+
+place_beside_pin clk_adc {u_clk_adc/u_mux/u_cell u_clk_adc/g_gate.u_gate/u_cell}
+place_beside_pin clk_dsp {u_clk_dsp/u_mux/u_cell u_clk_dsp/g_gate.u_gate/u_cell}
+place_beside_pin hclk {u_clk_hclk/u_mux/u_cell}

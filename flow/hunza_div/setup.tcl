@@ -41,11 +41,13 @@ set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 
 # Floorplan
-# The outline follows the specification's 2.09 x 1.61 mm core (1.3:1) until RTL freeze fixes it from
-# the measured area. The die keeps a margin of about 10 um for the pins, a whole number of sites
-# and rows wide.
-set core_width 2090.4
-set core_height 1610.28
+# Global placement measured 0.971 mm2 of cells and 0.996 mm2 of memories. With 8% more cells from
+# the clock tree and the repairs, 53% utilization asks for a 3.86 mm2 core, or 2239.68 x 1723.68 um
+# at 1.3:1 (4666 sites by 456 rows). Every region of the specification's floorplan grows with it,
+# by 7.1% in x and 7.0% in y. The die keeps a margin of about 10 um for the pins, a whole number of
+# sites and rows wide.
+set core_width 2239.68
+set core_height 1723.68
 set die_margin_x 10.08
 set die_margin_y 11.34
 set utilization_target 53.0
@@ -67,3 +69,14 @@ set scan_flops {
 
 # Placement
 set place_density 0.65
+
+# Clock domains by the root cell that drives their registers
+set clock_roots {
+  clk_adc u_clk_adc/g_gate.u_gate/u_cell
+  clk_dsp u_clk_dsp/g_gate.u_gate/u_cell
+  hclk    u_clk_hclk/u_mux/u_cell
+}
+
+# Scan chains by clock domain, in the order of the scan ports: clk_adc on scan_in[0:4], clk_dsp on
+# scan_in[5:13] and hclk on scan_in[14:15], about 400 flops a chain
+set scan_chains {clk_adc 5 clk_dsp 9 hclk 2}

@@ -1,0 +1,20 @@
+# Hunza-DIV clock tree settings, and the timing repair on the tree
+
+# Liberty's fanout limit of 8 holds for clock nets too, so leaf clusters take at most 8 sinks. A
+# buffer every 300 um on the trunks kept clk_dsp's insertion delay under the limit, where 100 um
+# strung up to 17 buffers.
+set cts_args {
+  -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_16}
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60
+  -distance_between_buffers 300 -repair_clock_nets -dont_use_dummy_load
+}
+
+# The memories' clock pins lead their domain's registers by this much, or by all of the delay the
+# tree builder put in front of them where that is less. Their clock-to-output of 6.6 ns takes most
+# of the clk_dsp period, and their inputs need about 1 ns of hold, while the input setup paths
+# have several nanoseconds to spare.
+set memory_clock_lead 0.9
+
+# Setup margin kept for routing, hold margin for the extracted wires
+set setup_margin 0.05
+set hold_margin 0.05

@@ -1,0 +1,62 @@
+# Clock tree reports
+
+# Clock sinks below a root net, through the tree's buffers and inverters: {register pins} {macro pins}
+proc clock_sinks {net} {
+  set registers {}
+  set macros {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set output ""
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+          set output [$other getNet]
+        }
+      }
+      set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {[$master isBlock]} {
+        lappend macros $pin
+      } elseif {[regexp {^sg13g2_(buf|inv)_} [$master getName]] && $output ne ""} {
+        lappend nets $output
+      } else {
+        lappend registers $pin
+      }
+    }
+  }
+  list $registers $macros
+}
+
+# Latest arrival of the clock's rising edge at a pin, at the slow corner. Callers bring the
+# arrivals up to date first, which a search for the worst slack does.
+proc clock_arrival {pin} {
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  sta::time_sta_ui [[sta::vertex_worst_arrival_path_rf $vertex rise max] arrival]
+}
+
+# Insertion delay and skew of each domain, from the clock port to the register clock pins below its
+# root, and the memories' clock pins against the registers' mean
+proc report_clock_tree {} {
+  sta::worst_slack_cmd max
+  set block [ord::get_db_block]
+  foreach {domain name} $::clock_roots {
+    set root [[[$block findInst $name] findITerm [expr {[string match *u_mux* $name] ? "X" : "GCLK"}]] getNet]
+    lassign [clock_sinks $root] registers macros
+    set arrivals {}
+    foreach pin $registers {
+      lappend arrivals [clock_arrival $pin]
+    }
+    set arrivals [lsort -real $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts [format "clock %-8s %5d registers  insertion %.3f to %.3f ns, mean %.3f ns  skew %.3f ns" $domain \
+      [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $mean [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+    foreach pin $macros {
+      set arrival [clock_arrival $pin]
+      puts [format "clock %-8s %s at %.3f ns, %+.3f ns from the registers' mean" $domain $pin $arrival \
+        [expr {$arrival - $mean}]]
+    }
+  }
+}

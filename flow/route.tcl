@@ -1,0 +1,34 @@
+# Detailed routing
+
+source [file dirname [info script]]/common.tcl
+
+read_db $build/5_1_grt.odb
+read_libraries
+source $block_dir/route.tcl
+
+set route_args [list -save_guide_updates -output_drc $build/5_2_route_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+# The detailed wires can break antenna rules that the global routes kept. Diodes go in where
+# they do, and the router mends the nets around them, for at most three rounds.
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas $antenna_diode -ratio_margin 10
+  detailed_route {*}$route_args
+  incr rounds
+}
+check_antennas -report_file $build/5_2_route_antenna.rpt
+connect_supplies
+save_stage 5_2_route
+
+# The stage fails on any violation left, once its database is kept for inspection.
+set violations 0
+if {[file exists $build/5_2_route_drc.rpt]} {
+  set report [open $build/5_2_route_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+}
+puts "detailed routing: $violations violations"
+if {$violations} {
+  utl::error FLW 40 "$violations routing violations, see $build/5_2_route_drc.rpt"
+}
