@@ -68,6 +68,9 @@ module gi_correlator (
   logic [63:0] delay_write0;
   logic [63:0] delay_write1;
   logic [63:0] product_write;
+  logic [63:0] delay_wdata0;
+  logic [63:0] delay_wdata1;
+  logic [63:0] product_wdata;
   logic        delay_enable;
   logic [5:0]  delay_shift;
   logic [5:0]  product_shift;
@@ -192,8 +195,8 @@ module gi_correlator (
   // Delay line and product ring
   // Each memory is read in stage 0 and rewritten a few cycles later with one group of codes replaced.
   // The read data is captured every cycle with no enable, so nothing sits between the macro and its flop.
-  assign delay_enable = stage[0] | stage[2];
-  assign product_enable = stage[0] | stage[3];
+  assign delay_enable = stage[0] | stage[3];
+  assign product_enable = stage[0] | stage[4];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -217,30 +220,47 @@ module gi_correlator (
   assign delay_group1 = delay_read1 >> delay_shift;
   assign product_group = product_read >> product_shift;
 
+  // Write words are registered a cycle ahead of the write, so the group decode never drives a macro pin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_wdata0 <= '0;
+      delay_wdata1 <= '0;
+      product_wdata <= '0;
+    end else begin
+      if (stage[2]) begin
+        delay_wdata0 <= delay_write0;
+        delay_wdata1 <= delay_write1;
+      end
+      if (stage[3]) begin
+        product_wdata <= product_write;
+      end
+    end
+  end
+
   sram_1p_512x64 u_gdl0 (
     .clk   (clk),
     .en    (delay_enable),
-    .we    (stage[2]),
+    .we    (stage[3]),
     .addr  (delay_address),
-    .wdata (delay_write0),
+    .wdata (delay_wdata0),
     .rdata (delay_rdata0)
   );
 
   sram_1p_512x64 u_gdl1 (
     .clk   (clk),
     .en    (delay_enable),
-    .we    (stage[2]),
+    .we    (stage[3]),
     .addr  (delay_address),
-    .wdata (delay_write1),
+    .wdata (delay_wdata1),
     .rdata (delay_rdata1)
   );
 
   sram_1p_256x64 u_gsum (
     .clk   (clk),
     .en    (product_enable),
-    .we    (stage[3]),
+    .we    (stage[4]),
     .addr  (product_address),
-    .wdata (product_write),
+    .wdata (product_wdata),
     .rdata (product_rdata)
   );
 

@@ -2,10 +2,13 @@ include = "signoff/hunza_div.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+build = "build/hunza_div"
+
 [files]
-synth = "build/hunza_div/1_synth.v"
-odb = "build/hunza_div/6_final.odb"
-gds = "build/hunza_div/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 [[inserted]]
 hold = { scan_en = 0 }
