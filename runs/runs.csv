@@ -3,3 +3,4 @@ run,commit,stage,clock,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 002,7ad43e9,detail_place,clk_dsp,0.572,0,-0.57,,,1966942,plan outline 2.09x1.61 mm; utilization 58.4% fails the 53% target; ideal clocks
 002,7ad43e9,detail_place,clk_adc,5.073,0,,,,,
 002,7ad43e9,detail_place,hclk,4.159,0,,,,,
+003,6376b37,gds,clk_dsp,-6.262,-565.1,-0.667,0,0,2042379,first route; 13 antenna nets; test-mode hold misses; extracted slow corner
