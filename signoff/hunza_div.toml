@@ -71,8 +71,8 @@ reason = "in test mode the reset synchronizers are bypassed so that the tester d
 [[crossing]]
 scheme = "static"
 from = ["u_clk_adc.g_gate.occ_gate_en", "u_clk_dsp.g_gate.occ_gate_en"]
-modes = ["shift"]
-reason = "in shift each OCC holds its gate enable at 1 for as long as scan_en is high, so the gate's latch, clocked by test_clk, sees a constant"
+modes = ["shift", "cap_adc", "cap_dsp", "cap_hclk"]
+reason = "an OCC holds its gate enable at 1 in shift and while another domain is captured, so the gate's latch, clocked by test_clk there, sees a constant"
 
 # Netlist structure
 [[allow]]
