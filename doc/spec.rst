@@ -9,7 +9,9 @@ the timing and the fractional frequency offset of every branch. A loop controlle
 resampler and aligns all four branches to one FFT window. After the FFT, a maximum-ratio combiner merges the four
 branches carrier by carrier and returns the combined carrier and the summed channel power to the demapper.
 
-The block is implemented flat as one level, ``hunza_div``, in IHP SG13G2, with about 31,000 cells and seven SRAMs.
+The block is implemented flat as one level, ``hunza_div``, in IHP SG13G2, with seven SRAMs. The plan expected about
+31,000 cells; the synthesized netlist holds about 61,000 logic cells, mostly in the front's ten multipliers and the
+combiner lane, as the first sizing run records.
 What is seen at the ports and registers is specified in the interface specification (``interface.rst``), and what the
 chip has to provide in the integration notes (``integration.rst``).
 
@@ -1054,10 +1056,12 @@ Floorplan
 ---------
 
 The block is one flat level in a 1.3:1 rectangle at 53% utilization, counting standard cells and macros over the core
-area. The seven macros cover 0.996 mm2, and the standard cells are expected at about 0.79 mm2 after scan, clock tree
-and repair, so the core needs (0.996 + 0.79) / 0.53 = 3.37 mm2. At 1.3:1 that is sqrt(3.37 x 1.3) = 2.09 mm wide and
-1.61 mm high. The outline is fixed from the measured area at RTL freeze. Coordinates below are from the core's
-south-west corner.
+area. The plan expected 0.79 mm2 of standard cells after scan, clock tree and repair, which gave a core of
+(0.996 + 0.79) / 0.53 = 3.37 mm2, or 2.09 x 1.61 mm. The first placement held 0.971 mm2 of cells already and
+reached 58.4% on that outline (run 002). The core is therefore sized from the measured area, with 8% allowed for the
+clock trees and repair: (0.996 + 0.971 x 1.08) / 0.53 = 3.86 mm2, or 2239.68 x 1723.68 um at 1.299:1, a whole number
+of sites and rows. The first routed run reached 52.9% on it (run 003). The regions of the plan keep their proportions,
+so every coordinate grows by about 7%. Coordinates below are from the core's south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -1066,33 +1070,34 @@ south-west corner.
      - Place
      - Contents
    * - Front
-     - west band, x below 0.26 mm
+     - west band, x below 0.279 mm
      - tuner capture, NCO, resampler, update receiver, clk_adc root beside its pin
    * - Buffer column
-     - x 0.26 to 0.99 mm, y 0.31 to 1.47 mm
+     - x 0.279 to 1.061 mm, y 0.332 to 1.574 mm
      - u_eb0 and u_eb1 across channel A, u_eb2 and u_eb3 across channel B, write logic and read registers in the
        channels
    * - Core
-     - x 0.99 to 1.28 mm, and the band above the buffer column
+     - x 1.061 to 1.371 mm, and the band above the buffer column
      - clk_dsp root, mux, gate and OCC beside its pin, aligner and FFT output registers at the north edge, correlator
        datapath, loop controller
    * - Combiner
-     - north-east, x above 1.28 mm, y above 0.76 mm
+     - north-east, x above 1.371 mm, y above 0.813 mm
      - readys and input registers under their pins, lanes, output registers beside the east pins
    * - Correlator memories
-     - south-east corner, x from 1.28 mm, y below 0.74 mm
+     - south-east corner, x from 1.371 mm, y below 0.792 mm
      - u_gdl1, u_gdl0 and u_gsum
    * - Registers and test
-     - south band, y below 0.31 mm, x below 1.28 mm
+     - south band, y below 0.332 mm, x below 1.371 mm
      - AHB slave and registers, hclk root, reset synchronizers, test pins
 
 Every macro keeps a 20 um halo, and rows are cut under macros and halos. A channel that carries pins is 100 um wide
 between macro edges, halos included, which leaves 60 um for cells. Soft blockages keep the placer out of the first
 30 um of every channel mouth, where the pin wiring leaves.
 
-The buffer column must be 685.49 + 2 x 20 = 725.5 um wide, and x 0.26 to 0.99 mm gives 730 um. From the north it
+The buffer column must be 685.49 + 2 x 20 = 725.5 um wide, and x 0.279 to 1.061 mm gives 782 um. From the north it
 stacks u_eb0 (R0, pins down), channel A, u_eb1 (MX, pins up), u_eb2 (R0, back to back with u_eb1 across their two
-halos), channel B and u_eb3 (MX). Its height is 4 x 219.77 + 2 x 100 + 40 + 2 x 20 = 1159 um, from y 0.311 to 1.470 mm.
+halos), channel B and u_eb3 (MX). On the plan's outline its height was 4 x 219.77 + 2 x 100 + 40 + 2 x 20 = 1159 um. On the resized core the
+channels are 107 um wide.
 Each channel then holds both buffers' pins, so a pair's write logic and read registers share one channel, with the
 write side toward the front to the west and the read side toward the core to the east.
 

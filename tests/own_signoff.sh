@@ -1,0 +1,37 @@
+#!/usr/bin/env bash
+# The project's own sign-off scripts on the final build; every one runs, and any failure fails the whole
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+build="${1:-build/hunza_div}"
+passed=0
+failed=0
+failures=""
+mkdir -p build/own
+
+run() {
+  local name="$1"
+  shift
+  echo "== $name: $*"
+  if "$@" >"build/own/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   pass"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "   FAIL, last lines of build/own/$name.log:"
+    tail -n 15 "build/own/$name.log" | sed 's/^/   | /'
+  fi
+}
+
+run xcheck_synth make xcheck NETLIST="$build/1_synth.v"
+run xcheck_final make xcheck NETLIST="$build/6_final.v"
+run occ_final make occ-sim NETLIST="$build/6_final.v"
+run scan_flush make scan-flush SCAN_NETLIST="$build/6_final.v" SCAN_CHAINS="$build/scan_chains.txt"
+run clock_tree make clock-tree DB="$build/6_final.odb" SPEF="$build/6_final.spef"
+run utilization make utilization DB="$build/6_final.odb"
+run idle_power make idle-power NETLIST="$build/6_final.v" SPEF="$build/6_final.spef"
+
+echo "failed scripts:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
