@@ -56,8 +56,8 @@ $(B)/1_synth.v: $(STAMPS)/1_synth
 	yosys -q -l $(B)/1_synth.log -c flow/synth.tcl
 
 # Floorplan, scan flops and power grid
-$(STAMPS)/2_1_floorplan: $(B)/1_synth.v flow/floorplan.tcl flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pins.tcl \
-		$(SETUP) $(CONSTRAINTS) FORCE
+$(STAMPS)/2_1_floorplan: $(B)/1_synth.v flow/floorplan.tcl flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/fences.tcl \
+		flow/$(DESIGN)/pins.tcl $(SETUP) $(CONSTRAINTS) FORCE
 	$(update_stamp)
 
 $(B)/2_1_floorplan.odb: $(STAMPS)/2_1_floorplan
@@ -76,7 +76,7 @@ $(B)/2_3_pdn.odb: $(STAMPS)/2_3_pdn
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(B)/2_3_pdn.log
 
 # Placement: global with the scan chains stitched, repair, detailed
-$(STAMPS)/3_1_place_gp: $(B)/2_3_pdn.odb flow/place.tcl flow/stitch.tcl $(SETUP) $(CONSTRAINTS) FORCE
+$(STAMPS)/3_1_place_gp: $(B)/2_3_pdn.odb flow/place.tcl flow/stitch.tcl flow/$(DESIGN)/fences.tcl $(SETUP) $(CONSTRAINTS) FORCE
 	$(update_stamp)
 
 $(B)/3_1_place_gp.odb: $(STAMPS)/3_1_place_gp
@@ -95,33 +95,33 @@ $(B)/3_3_place_dp.odb: $(STAMPS)/3_3_place_dp
 	$(OPENROAD) flow/detail.tcl 2>&1 | tee $(B)/3_3_place_dp.log
 
 # Clock tree, then timing repair on the propagated clocks
-$(STAMPS)/4_1_cts: $(B)/3_3_place_dp.odb flow/cts.tcl flow/report.tcl flow/$(DESIGN)/clock.tcl $(SETUP) $(CONSTRAINTS) FORCE
+$(STAMPS)/4_1_cts: $(B)/3_3_place_dp.odb flow/cts.tcl flow/report.tcl flow/$(DESIGN)/clock.tcl $(SETUP) $(CONSTRAINTS) flow/legalize.tcl FORCE
 	$(update_stamp)
 
 $(B)/4_1_cts.odb: $(STAMPS)/4_1_cts
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(B)/4_1_cts.log
 
-$(STAMPS)/4_2_cts_repair: $(B)/4_1_cts.odb flow/cts_repair.tcl flow/report.tcl flow/$(DESIGN)/clock.tcl $(SETUP) $(CONSTRAINTS) FORCE
+$(STAMPS)/4_2_cts_repair: $(B)/4_1_cts.odb flow/cts_repair.tcl flow/report.tcl flow/$(DESIGN)/clock.tcl $(SETUP) $(CONSTRAINTS) flow/$(DESIGN)/tree.sdc flow/legalize.tcl FORCE
 	$(update_stamp)
 
 $(B)/4_2_cts_repair.odb: $(STAMPS)/4_2_cts_repair
 	$(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(B)/4_2_cts_repair.log
 
 # Routing
-$(STAMPS)/5_1_grt: $(B)/4_2_cts_repair.odb flow/grt.tcl flow/$(DESIGN)/route.tcl flow/$(DESIGN)/clock.tcl $(SETUP) $(CONSTRAINTS) FORCE
+$(STAMPS)/5_1_grt: $(B)/4_2_cts_repair.odb flow/grt.tcl flow/$(DESIGN)/route.tcl flow/$(DESIGN)/clock.tcl $(SETUP) $(CONSTRAINTS) flow/$(DESIGN)/tree.sdc FORCE
 	$(update_stamp)
 
 $(B)/5_1_grt.odb: $(STAMPS)/5_1_grt
 	$(OPENROAD) flow/grt.tcl 2>&1 | tee $(B)/5_1_grt.log
 
-$(STAMPS)/5_2_route: $(B)/5_1_grt.odb flow/route.tcl flow/$(DESIGN)/route.tcl $(SETUP) $(CONSTRAINTS) FORCE
+$(STAMPS)/5_2_route: $(B)/5_1_grt.odb flow/route.tcl flow/$(DESIGN)/route.tcl $(SETUP) $(CONSTRAINTS) flow/$(DESIGN)/tree.sdc FORCE
 	$(update_stamp)
 
 $(B)/5_2_route.odb: $(STAMPS)/5_2_route
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(B)/5_2_route.log
 
 # Final database with fill, and the hand-off views written beside it
-$(STAMPS)/6_final: $(B)/5_2_route.odb flow/final.tcl flow/report.tcl flow/$(DESIGN)/route.tcl $(SETUP) $(CONSTRAINTS) FORCE
+$(STAMPS)/6_final: $(B)/5_2_route.odb flow/final.tcl flow/report.tcl flow/$(DESIGN)/route.tcl $(SETUP) $(CONSTRAINTS) flow/$(DESIGN)/tree.sdc FORCE
 	$(update_stamp)
 
 $(B)/6_final.odb: $(STAMPS)/6_final
@@ -138,9 +138,17 @@ $(B)/6_final.gds: $(STAMPS)/6_final_gds
 $(B)/%.png: $(B)/%.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DB=$< $(OPENROAD) flow/image.tcl 2>&1 | tee $(B)/$*_image.log
 
-# Every stage to GDS, then the full sign-off
+# Every stage to GDS, then the full sign-off and the project's own scripts; all of them run, and any failure fails
 signoff: gds images
-	signoff run signoff/$(DESIGN).toml
+	status=0; \
+	signoff run signoff/$(DESIGN).toml || status=1; \
+	bash tests/own_signoff.sh $(B) || status=1; \
+	exit $$status
+
+# Stimulus and expected results from the reference model
+.PHONY: model
+model:
+	python3 model/make_cases.py
 
 # Floorplan targets on the global placement, as in CI
 check: $(B)/3_1_place_gp.odb flow/check_floorplan.tcl
@@ -152,3 +160,6 @@ ci: check
 
 clean:
 	rm -rf $(B)
+
+# The project's own sign-off scripts
+include tests/own.mk tests/power.mk tests/layout.mk

@@ -218,3 +218,31 @@ proc report_hold {} {
     }
   }
 }
+
+# Cells that the tree, the repairs and the antenna diodes add join no fence, and the legalizer
+# would move them out of a channel. One that was put down inside a fence joins it.
+proc join_fences {} {
+  set boxes {}
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend boxes [list $region [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set joined 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getRegion] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach fence $boxes {
+      lassign $fence region x1 y1 x2 y2
+      if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+        [lindex [$region getGroups] 0] addInst $inst
+        $region addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  puts "$joined added cells joined a fence"
+}

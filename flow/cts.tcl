@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/common.tcl
 source $flow_dir/report.tcl
+source $flow_dir/legalize.tcl
 
 load_stage 3_3_place_dp.odb
 set_dont_use $dont_use
@@ -51,38 +52,71 @@ foreach inst $kept {
 foreach {domain name} $clock_roots {
   buffer_root $name sg13g2_buf_16 ${domain}_root_buffer
 }
-detailed_placement
+legalize
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Memories early: the tree builder delays each memory branch to the registers' latency with a
-# chain of buffers (delaybuf_*), and enough of that chain is taken out again. Each of its buf_16
-# stages takes about 0.105 ns at the slow corner.
-foreach {domain name} $clock_roots {
-  lassign [clock_sinks [root_net $name]] registers macros
-  if {![llength $macros]} continue
-  set mean [domain_mean $name]
+# The tree builder balances every branch of a root against its gated registers with a chain of
+# buffers (delaybuf_*). Each of its buf_16 stages takes about 0.105 ns at the slow corner. Given the
+# clock pins below a net, this returns the latest arrival among them and the chain above them.
+proc delay_chain {pins} {
   set latest 0.0
   set chain {}
-  foreach pin $macros {
+  foreach pin $pins {
     set latest [expr {max($latest, [clock_arrival $pin])}]
     set net [[get_pins $pin] net]
     while {1} {
-      set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+      set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+      if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver instance] cell] name]]} break
       set cell [get_name [$driver instance]]
-      if {![string match sg13g2_buf_* [[[$driver instance] cell] name]]} break
       if {[string match delaybuf_* $cell] && $cell ni $chain} {
         lappend chain $cell
       }
       set net [[get_pins $cell/A] net]
     }
   }
-  set count [expr {min([llength $chain], int(ceil(($latest - $mean + $memory_clock_lead) / 0.105)))}]
+  list $latest $chain
+}
+
+# Takes out enough of a chain that the latest of its pins arrives lead ns ahead of the registers' mean
+proc shorten_chain {domain what pins mean lead} {
+  lassign [delay_chain $pins] latest chain
+  set count [expr {max(0, min([llength $chain], int(ceil(($latest - $mean + $lead) / 0.105))))}]
   if {$count > 0} {
     remove_buffers {*}[lrange $chain 0 [expr {$count - 1}]]
   }
-  puts [format "clock %s: memories at %+.3f ns from the registers' mean, %d of %d delay buffers taken out" \
-    $domain [expr {$latest - $mean}] $count [llength $chain]]
+  puts [format "clock %s: %s at %+.3f ns from the registers' mean, %d of %d delay buffers taken out" \
+    $domain $what [expr {$latest - $mean}] $count [llength $chain]]
+}
+
+# Memories early, since their clock-to-output of 6.6 ns takes most of the clk_dsp period and their
+# inputs need about 1 ns of hold at the fast corner
+foreach {domain name} $clock_roots {
+  lassign [clock_sinks [root_net $name]] registers macros
+  if {![llength $macros]} continue
+  shorten_chain $domain memories $macros [domain_mean $name] $memory_clock_lead
+}
+
+# The registers ahead of each root gate (OCC, idle enable, wake-up and reset synchronizers) were
+# balanced 0.5 ns past the gated registers, over the insertion limit. They now
+# arrive just ahead of them: early enough for the hold of the synchronizers that they form, and
+# close enough for the few port registers among them.
+estimate_parasitics -placement
+foreach {domain name} $clock_roots {
+  if {![string match *u_gate* $name]} continue
+  set mux [regsub {g_gate\.u_gate/u_cell$} $name u_mux/u_cell]
+  foreach net [list [[[ord::get_db_block] findBTerm $domain] getNet] [root_net $mux]] {
+    set pins {}
+    foreach pin [lindex [clock_sinks $net] 0] {
+      if {![string match */u_cell/* $pin]} {
+        lappend pins $pin
+      }
+    }
+    if {[llength $pins]} {
+      shorten_chain $domain "[llength $pins] registers on [$net getName]" $pins [domain_mean $name] \
+        $root_register_lead
+    }
+  }
 }
 
 # In shift every domain runs on test_clk, and the port registers of all three are held to its
@@ -103,7 +137,7 @@ foreach {domain name} $clock_roots {
   puts [format "clock %s: registers' mean %.3f ns, %d delay buffers added" $domain [domain_mean $name] $added]
 }
 
-detailed_placement
+legalize
 check_placement -verbose
 connect_supplies
 

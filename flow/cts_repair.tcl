@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/common.tcl
 source $flow_dir/report.tcl
+source $flow_dir/legalize.tcl
 
 # Port budgets count from the registers' mean clock arrival, so the constraints are read once the
 # tree and its parasitics are there.
@@ -17,7 +18,7 @@ source $block_dir/clock.tcl
 repair_design -verbose
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
-detailed_placement
+legalize
 check_placement -verbose
 connect_supplies
 estimate_parasitics -placement

@@ -4,7 +4,12 @@ source [file dirname [info script]]/common.tcl
 
 load_stage 3_2_place_repair.odb
 
-detailed_placement
+join_fences
+
+# The fences skip the memories' clock pins, so a tie cell on a BIST clock input is no member and lies
+# in the memory's halo, up to 260 um from the nearest site outside the fence. The legalizer may move
+# a cell up to 480 um.
+detailed_placement -max_displacement {1000 200}
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

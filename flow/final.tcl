@@ -19,14 +19,16 @@ write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog -remove_cells $fill_cells $build/6_final.v
 
-# Nominal extraction with the rules of the kit's reference flow, for the hand-off and the last reports
+# Nominal extraction with the kit's own rules, for the hand-off and the last reports. The
+# constraints are read ahead of the parasitics, since a load set after read_spef is timed wrongly
+# until the parasitics are read again.
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
 define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 write_spef $build/6_final.spef
 read_spef $build/6_final.spef
 
-set ::clock_tree_built 1
-read_constraints $::env(SDC)
 report_clock_tree
 report_stage 6_final
 report_hold

@@ -34,6 +34,8 @@ foreach {cell port} [concat $tie_low $tie_high] {
   repair_tie_fanout -separation 0 $library/$cell/$port
 }
 remove_buffers
+source $block_dir/fences.tcl
+block_fences
 
 check_constraints
 report_stage 2_1_floorplan

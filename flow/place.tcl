@@ -20,6 +20,8 @@ source $flow_dir/stitch.tcl
 buffer_ports
 
 global_placement -density $place_density -timing_driven -routability_driven
+source $block_dir/fences.tcl
+place_fences
 connect_supplies
 estimate_parasitics -placement
 

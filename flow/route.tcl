@@ -9,13 +9,10 @@ source $block_dir/route.tcl
 set route_args [list -save_guide_updates -output_drc $build/5_2_route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
-# The detailed wires can break antenna rules that the global routes kept. Diodes go in where
-# they do, and the router mends the nets around them, for at most three rounds.
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
+# Diodes where the detailed wires break an antenna rule, and the router mends the nets around them
+if {[check_antennas]} {
   repair_antennas $antenna_diode -ratio_margin 10
   detailed_route {*}$route_args
-  incr rounds
 }
 check_antennas -report_file $build/5_2_route_antenna.rpt
 connect_supplies

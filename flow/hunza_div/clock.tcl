@@ -15,6 +15,9 @@ set cts_args {
 # have several nanoseconds to spare.
 set memory_clock_lead 0.9
 
+# The latest register on the ungated side of a root leads its domain's gated registers by this much.
+set root_register_lead 0.1
+
 # Setup margin kept for routing, hold margin for the extracted wires
 set setup_margin 0.05
 set hold_margin 0.05

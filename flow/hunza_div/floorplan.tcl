@@ -43,18 +43,19 @@ place_memory u_eb1/u_ram/u_macro $buffer_x $eb1_y MX
 place_memory u_eb2/u_ram/u_macro $buffer_x $eb2_y R0
 place_memory u_eb3/u_ram/u_macro $buffer_x $eb3_y MX
 
-# Correlator memories in the south-east corner, flush with the south and east edges. u_gdl1 (MX) and
-# u_gdl0 (R0) face each other across one channel; u_gsum (MX) sits above them, pins up toward the
-# correlator. They stand 0.5 um off the east edge, since place_macro moves a memory by up to one
-# track to align its pins.
+# Correlator memories in the south-east corner, flush with the south edge. u_gdl1 (MX) and u_gdl0 (R0)
+# face each other across one channel; u_gsum (MX) sits above them, pins up toward the correlator.
+# The stack stands 60 um off the east edge, so that the channel between the delay lines opens at both
+# ends. Closed at its east end, it sent every route from its east half out through the west mouth.
 lassign [memory_size u_corr/u_gdl1/u_macro] line_width line_height
 lassign [memory_size u_corr/u_gsum/u_macro] sum_width sum_height
-set corner_x [expr {$core_width - 0.5 - $line_width}]
+set corridor 60.0
+set corner_x [expr {$core_width - $corridor - $line_width}]
 set gdl0_y [expr {$line_height + $channel}]
 set gsum_y [expr {$gdl0_y + $line_height + 2 * $macro_halo}]
 place_memory u_corr/u_gdl1/u_macro $corner_x 0.0 MX
 place_memory u_corr/u_gdl0/u_macro $corner_x $gdl0_y R0
-place_memory u_corr/u_gsum/u_macro [expr {$core_width - 0.5 - $sum_width}] $gsum_y MX
+place_memory u_corr/u_gsum/u_macro $corner_x $gsum_y MX
 
 # Rows are cut under every memory and its halo, and a placement blockage covers each halo for
 # the global placer, which does not look at rows.
@@ -86,5 +87,14 @@ foreach {bottom top} [list [expr {$eb1_y + $buffer_height}] $eb0_y [expr {$eb3_y
   soft_blockage [expr {$buffer_east + $macro_halo - $mouth}] [expr {$bottom + $macro_halo}] \
     [expr {$buffer_east + $macro_halo}] [expr {$top - $macro_halo}]
 }
+set line_east [expr {$corner_x + $line_width}]
 soft_blockage [expr {$corner_x - $macro_halo}] [expr {$line_height + $macro_halo}] \
   [expr {$corner_x - $macro_halo + $mouth}] [expr {$gdl0_y - $macro_halo}]
+soft_blockage [expr {$line_east + $macro_halo - $mouth}] [expr {$line_height + $macro_halo}] \
+  [expr {$line_east + $macro_halo}] [expr {$gdl0_y - $macro_halo}]
+
+# The strip between the correlator stack's halo and the east edge carries the channel's east routes
+# north and takes no cells.
+odb::dbBlockage_create $block \
+  [ord::microns_to_dbu [core_x [expr {$line_east + $macro_halo}]]] [$core yMin] [$core xMax] \
+  [ord::microns_to_dbu [core_y [expr {$gsum_y + $sum_height + $macro_halo}]]]

@@ -1,0 +1,26 @@
+# Shift clocking on the built tree, on top of the functional constraints of flow.sdc
+
+# test_mode is released, so that test_clk reaches every register through the root muxes and the
+# timer sees all three domains on one clock, as in shift and in the quiet roots of each capture
+# mode. Hold is then repaired on those paths too, the crossings among the domains included.
+unset_case_analysis [get_ports test_mode]
+
+# test_mode is a constant in every sign-off mode, so none of its paths is timed.
+set_false_path -from [get_ports test_mode]
+
+# The test pins count from test_clk's mean arrival, which exists only now.
+source [file join [file dirname [info script]] .. .. constraints test.sdc]
+
+# test_clk and a functional clock share the registers behind each root mux, where they never run
+# together, and meet for real only at the OCCs. Those paths are bounded by the shift period alone,
+# which leaves every shared path to its own clock.
+foreach clock {clk_adc clk_dsp hclk} {
+  set_max_delay 40.0 -from [get_clocks test_clk] -to [get_clocks $clock]
+  set_max_delay 40.0 -from [get_clocks $clock] -to [get_clocks test_clk]
+  set_false_path -hold -from [get_clocks test_clk] -to [get_clocks $clock]
+  set_false_path -hold -from [get_clocks $clock] -to [get_clocks test_clk]
+}
+
+# Outputs hold their value past the shift edge, as in the shift mode.
+set outside [at_mean_arrival test_clk]
+set_output_delay -min 0.0 {*}$outside -add_delay [all_outputs]

@@ -22,8 +22,8 @@ bench check at commit f6e0619.
 | Hold, func, fast corner | slack >= 0 | +0.004 ns | run 003 sign-off | met |
 | Hold, test modes | slack >= 0 | -0.667 ns (shift), -0.21 to -0.67 ns (captures) | run 003 sign-off | open |
 | Scan shift 25 MHz, setup | slack >= 0 | -0.776 ns (scan_en into the clk_dsp OCC synchronizer) | run 003 sign-off | open |
-| Insertion delay per domain | <= 2.7 ns | 3.18 (clk_adc), 3.08 (clk_dsp), 0.95 ns (hclk) | run 003, `make clock-tree` | open |
-| Skew per domain | <= 0.6 ns | 0.22, 0.17, 0.15 ns | run 003, `make clock-tree` | met |
+| Insertion delay per domain | <= 2.7 ns | 2.48 (clk_adc), 2.51 (clk_dsp), 2.31 ns (hclk); run 003 had 3.18, 3.08, 0.95 | run 004 after the tree (estimated parasitics), `make clock-tree` | met before routing, open until extracted |
+| Skew per domain | <= 0.6 ns | 0.31, 0.25, 0.02 ns | run 004 after the tree, `make clock-tree` | met before routing |
 | Utilization, aspect | 53%, 1.3:1 | 52.9%, 1.299:1 | run 003 sign-off | met |
 | Cells | about 31,000 | 61,011 logic cells (65,126 with buffers and ties) | run 001 | over the plan, within the 1.5 x 62,000 ceiling |
 | DRC (kit deck, main and extra rules) | no marker | 0 | run 003 sign-off | met |
@@ -38,7 +38,7 @@ bench check at commit f6e0619.
 | Combined carrier latency | <= 6 clk_dsp cycles | 5 (worst over the run, asserted on every carrier) | bench, test=workload | met |
 | Loop update to all four branches | same sample, <= 9 clk_adc cycles | asserted on every update of every run; test=lockstep passes | bench | met |
 | OCC pulses per capture | one launch, one capture, none in shift | pass (ten scan_en phases per domain) | `make occ-sim` on the synthesized netlist | met on the synthesized netlist |
-| Scan flush, 16 chains | every chain | pass with the fixed reset; the run 003 netlist fails 9 chains (RTL fault since fixed) | `make scan-flush` | open until a routed run of the fixed RTL |
+| Scan flush, 16 chains | every chain | pass, 0 errors (the run 003 netlist failed 9 chains through an RTL fault, since fixed) | run 004 tree netlist, `make scan-flush` | met before routing |
 | X after reset | no unknown control output | pass | `make xcheck` on the synthesized netlist | met on the synthesized netlist |
 | Coverage | 90% lines and branches | pass | sign-off coverage check | met |
 | Mutants | 26 of 30, 14 of 20 in control | pass | sign-off mutants check | met |
@@ -52,8 +52,9 @@ equivalence, crossings, LVS and DRC pass. The first routed run misses setup at t
 correlator's memory write path and its channel detours, misses hold in the test modes, and its clock trees exceed
 the 2.7 ns insertion limit in clk_adc and clk_dsp. The RTL now registers the correlator's write words, and the
 flow confines the memory interface registers to their channels and keeps the ungated-root flops out of the tree
-balancing; those changes are being judged in run 004. Every open item is listed in `signoff/pending` with its
-figure.
+balancing. Run 004 shows the trees within 2.7 ns and all 16 scan chains flushing, but its channel fences leave
+2,728 global-route overflows, so it has not been routed yet. Every open item is listed in `signoff/pending` with
+its figure.
 
 The RTL is not yet frozen. The clk_adc and clk_dsp uncertainties are missing from the locked limits in every mode
 except func and their own capture mode, although their OCCs run in every mode, so the `sdc` items for those modes
