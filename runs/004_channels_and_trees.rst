@@ -36,11 +36,23 @@ At the first global route, slow corner with global-route parasitics::
     setup hclk         WNS    3.738 ns  TNS      0.000 ns  failing endpoints 0
     Total          2370740        533273           22.49%            15 /  9 / 2728
 
-Setup holds with margin, but the fences pack the channels, and global routing finished with 2,728 overflows (1,448 on
-Metal4, in the channels between macros). Global routing was being repeated with more room in the channels when this
-record was written; the run had not reached detailed routing, so it has no extracted sign-off figures yet. The
-channel fences are the next thing to judge: they fix the detours of run 003, and their overflow must be gone before
-the detailed route.
+Setup holds with margin (TNS 0 in every group, hold +0.050 ns at the fast corner after 127 more hold buffers), but
+global routing never converged: 1,850 of the 2,125 overflow locations are routes forced over the correlator
+memories. The correlator channel held its 681 fenced cells, the cells pulled in after them because all their loads
+were fenced, and about 420 tie cells, so their nets had to leave through the channel ends. Global route was closed
+with congestion allowed (overflow 2,728), and the detailed route was stopped after six passes because it gained about
+5% a pass::
+
+    violations 30,408 -> 12,425 -> 11,685 -> 4,471 -> 3,967 -> 3,768 (8 to 17 min a pass)
+
+The run therefore has no final database and no sign-off figures. ``build/hunza_div`` holds run 004 up to
+``5_1_grt.odb``, while its ``5_2_route.odb`` and ``6_final.*`` are still run 003's. At global route the electrical
+figures improved on run 003 (40 slew violations, all on memory inputs, and no capacitance violation against 51),
+and the worst read path, B_DOUT to its register, had +1.19 ns.
+
+Next: fence only the read registers and input drivers, keep tie cells and the read-modify-write merge logic out of
+the correlator channel or widen it to about 140 um, and judge the overflow on a two-round global-route trial before
+anything else.
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +62,7 @@ the detailed route.
      - Run 004
    * - Stage reached
      - GDS
-     - global route
+     - global route (detailed route stopped at 3,768 violations)
    * - clk_dsp WNS, slow (stage parasitics)
      - +0.143 ns at global route, -6.262 ns extracted
      - +0.479 ns at global route

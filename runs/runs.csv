@@ -4,6 +4,6 @@ run,commit,stage,clock,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 002,7ad43e9,detail_place,clk_adc,5.073,0,,,,,
 002,7ad43e9,detail_place,hclk,4.159,0,,,,,
 003,6376b37,gds,clk_dsp,-6.262,-565.1,-0.667,0,0,2042379,first route; 13 antenna nets; test-mode hold misses; extracted slow corner
-004,613cfd6,global_route,clk_dsp,0.479,0,,2728,,2051807,channel fences; insertion 2.48/2.51/2.31 ns at CTS; global-route parasitics; not routed yet
+004,613cfd6,detail_route_stopped,clk_dsp,0.479,0,0.050,2728,3768,2051807,channel fences; insertion 2.48/2.51/2.31 ns at CTS; WNS at global route; detailed route stopped at 3768 violations
 004,613cfd6,global_route,clk_adc,3.774,0,,,,,
 004,613cfd6,global_route,hclk,3.738,0,,,,,

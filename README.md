@@ -53,7 +53,7 @@ correlator's memory write path and its channel detours, misses hold in the test 
 the 2.7 ns insertion limit in clk_adc and clk_dsp. The RTL now registers the correlator's write words, and the
 flow confines the memory interface registers to their channels and keeps the ungated-root flops out of the tree
 balancing. Run 004 shows the trees within 2.7 ns and all 16 scan chains flushing, but its channel fences leave
-2,728 global-route overflows, so it has not been routed yet. Every open item is listed in `signoff/pending` with
+2,728 global-route overflows over the correlator memories, and its detailed route was stopped at 3,768 violations. Every open item is listed in `signoff/pending` with
 its figure.
 
 The RTL is not yet frozen. The clk_adc and clk_dsp uncertainties are missing from the locked limits in every mode
