@@ -1101,11 +1101,16 @@ channels are 107 um wide.
 Each channel then holds both buffers' pins, so a pair's write logic and read registers share one channel, with the
 write side toward the front to the west and the read side toward the core to the east.
 
-The correlator memories stand flush with the south edge and 0.5 um off the east edge, without a halo at the core
-edge: u_gdl1 (MX, pins up) at the bottom, u_gdl0 (R0, pins down) above it across one 100 um channel, and u_gsum (MX,
-pins up) above u_gdl0, its pins toward the correlator. The stack reaches 191.34 + 100 + 191.34 + 40 + 118.78 = 641 um,
-plus the halo and a pin channel above u_gsum, below 0.74 mm. Its width is 784.48 + 20 = 804.5 um, and its west halo
-starts at x 1.285 mm.
+The correlator memories stand flush with the south edge, 60 um off the east edge so that their channel opens at
+both ends: u_gdl1 (MX, pins up) at the bottom, u_gdl0 (R0, pins down) above it across one channel, and u_gsum (MX,
+pins up) above u_gdl0, its pins toward the correlator. Each slot the delay lines are read, merged with the new codes
+and written back, so their read registers, the merge logic and the write registers (about 800 cells) must all sit in
+that channel. It is therefore 140 um wide, and the buffer channels keep 107 um. The stack reaches
+191.34 + 140 + 191.34 + 40 + 118.78 = 681.5 um, plus the halo and a pin channel above u_gsum.
+
+The interface registers of the buffer pairs are fenced into channels A and B. The correlator channel has no fence,
+because fencing only its registers pushed the merge logic out and sent every bit through the channel mouths twice
+(run 004).
 
 .. list-table:: Pins
    :header-rows: 1

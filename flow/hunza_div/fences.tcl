@@ -5,11 +5,12 @@
 # are put at their pins for the legalizer.
 
 set mouth 30.0
+# The correlator memories have no fence: their read and write registers are joined by the merge
+# logic of the read-modify-write, and a fence on the registers alone sent that logic's nets out
+# through the channel mouths (run 004: 2,728 global-route overflows over the memories).
 set fence_memories {
   channel_a     {u_eb0/u_ram/u_macro u_eb1/u_ram/u_macro}
   channel_b     {u_eb2/u_ram/u_macro u_eb3/u_ram/u_macro}
-  channel_delay {u_corr/u_gdl0/u_macro u_corr/u_gdl1/u_macro}
-  strip_sum     {u_corr/u_gsum/u_macro}
 }
 
 # Fence of a channel between two memories, short of its mouths, or of a strip of 30 um along the

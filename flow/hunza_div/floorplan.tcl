@@ -45,13 +45,18 @@ place_memory u_eb3/u_ram/u_macro $buffer_x $eb3_y MX
 
 # Correlator memories in the south-east corner, flush with the south edge. u_gdl1 (MX) and u_gdl0 (R0)
 # face each other across one channel; u_gsum (MX) sits above them, pins up toward the correlator.
+# The delay lines are read, merged with the new codes and written back every slot, so their read
+# registers, merge logic and write registers (about 800 cells for the pair) belong in their channel.
+# Run 004 fenced only the registers there and pushed the merge logic out through the mouths: 2,728
+# overflows. The channel is 140 um wide, room for the whole loop, and the placer arranges it freely.
 # The stack stands 60 um off the east edge, so that the channel between the delay lines opens at both
 # ends. Closed at its east end, it sent every route from its east half out through the west mouth.
 lassign [memory_size u_corr/u_gdl1/u_macro] line_width line_height
 lassign [memory_size u_corr/u_gsum/u_macro] sum_width sum_height
 set corridor 60.0
 set corner_x [expr {$core_width - $corridor - $line_width}]
-set gdl0_y [expr {$line_height + $channel}]
+set delay_channel 140.0
+set gdl0_y [expr {$line_height + $delay_channel}]
 set gsum_y [expr {$gdl0_y + $line_height + 2 * $macro_halo}]
 place_memory u_corr/u_gdl1/u_macro $corner_x 0.0 MX
 place_memory u_corr/u_gdl0/u_macro $corner_x $gdl0_y R0
