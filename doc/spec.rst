@@ -503,8 +503,8 @@ CORDIC
 ~~~~~~
 
 ``cordic_vector`` finds atan2(Im, Re) of M_b at the peak as a 16-bit angle, 2^16 to one turn. A vector in the left
-half-plane is first turned by a quarter turn, then both components are shifted left together until one of them
-reaches 2^16 in the 20-bit datapath, so small sums keep their precision. Sixteen vectoring micro-rotations follow,
+half-plane is first turned by a quarter turn, then both components are shifted left together while both lie in
+[-2^16, 2^16 - 1] and fewer than 15 shifts were made, so small sums keep their precision in the 20-bit datapath. Sixteen vectoring micro-rotations follow,
 one per cycle, with the angle accumulated in 18 bits (2^18 to one turn, atan 2^-i rounded) and rounded to 16 bits at
 the end. A zero vector gives angle zero.
 

@@ -1,4 +1,4 @@
-"""Hunza-DIV reference model: bit-true front, aligner, correlator and combiner, behavioural loops."""
+"""Hunza-DIV reference model: bit-true front, aligner, correlator, CORDIC and combiner, behavioural loops."""
 
 import math
 
@@ -149,10 +149,37 @@ def metric(re, im):
     return np.maximum(a, b) + (np.minimum(a, b) >> 1)
 
 
+# CORDIC
+
+ARCTANGENT = [int(math.floor(math.atan(2.0 ** -i) / (2 * math.pi) * (1 << 18) + 0.5)) for i in range(16)]
+
+
+def wrap_bits(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
 def cordic_angle(re, im):
-    """Behavioural stand-in for the iterative CORDIC: 16-bit angle, 2^16 per turn."""
-    angle = int(round(math.atan2(im, re) / (2 * math.pi) * 65536))
-    return ((angle + 32768) & 0xFFFF) - 32768
+    """Bit-true vectoring CORDIC: 16-bit angle of (re, im), 2^16 per turn."""
+    if re >= 0:
+        x, y, z = re, im, 0
+    elif im >= 0:
+        x, y, z = im, -re, 1 << 16
+    else:
+        x, y, z = -im, re, -(1 << 16)
+
+    shifts = 0
+    while shifts < 15 and -(1 << 16) <= min(x, y) and max(x, y) < 1 << 16:
+        x, y = x << 1, y << 1
+        shifts += 1
+
+    # A zero y turns no further, so a zero vector keeps angle zero
+    for i in range(16):
+        if y > 0:
+            x, y, z = x + (y >> i), y - (x >> i), z + ARCTANGENT[i]
+        elif y < 0:
+            x, y, z = x - (y >> i), y + (x >> i), z - ARCTANGENT[i]
+    return wrap_bits(wrap_bits(z + 2, 18) >> 2, 16)
 
 
 def frequency_error(angle, std, n):

@@ -214,8 +214,8 @@ def first_result_checks(checks, phase, system, gains, threshold, freq_loop, time
         if freq_loop and not faded:
             e_f = result['e_f'][b]
             expected = system.freq_init[b] + (e_f >> gains.ki_f) + (e_f >> gains.kp_f)
-            checks.add(phase, 1, ADDR_FREQ + 4 * b, 0, 24, expected, tolerance=3, signed=True,
-                       note='branch {} frequency word after the first update (CORDIC rounding)'.format(b))
+            checks.add(phase, 1, ADDR_FREQ + 4 * b, 0, 24, expected, signed=True,
+                       note='branch {} frequency word after the first update (angle {})'.format(b, result['angle'][b]))
 
 
 def end_checks(checks, phase, system, true_words, word_tolerance, offset_tolerance, faded_branches=()):

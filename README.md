@@ -41,7 +41,7 @@ bench check at commit f6e0619.
 | Scan flush, 16 chains | every chain | pass, 0 errors (the run 003 netlist failed 9 chains through an RTL fault, since fixed) | run 004 tree netlist, `make scan-flush` | met before routing |
 | X after reset | no unknown control output | pass | `make xcheck` on the synthesized netlist | met on the synthesized netlist |
 | Coverage | 90% lines and branches | pass | sign-off coverage check | met |
-| Mutants | 26 of 30, 14 of 20 in control | pass | sign-off mutants check | met |
+| Mutants | 27 of 30, 18 of 20 in control | pass | sign-off mutants check | met |
 
 
 ## Status
