@@ -24,11 +24,13 @@ proc read_views {} {
   read_libraries
 }
 
-# Wire parasitics come from the technology LEF. Clock nets are estimated on Metal5, where the
-# tree's trunks run.
+# Wire parasitics per layer from the ORFS platform's correlation with extracted designs. The
+# technology LEF's values give about half the capacitance that extraction finds on Metal2 to
+# Metal4, so run 005 read +0.268 ns at global route and -3.97 ns once extracted. Clock nets run on
+# Metal4 and Metal5, and take the mean of those two layers.
 proc set_wire_parasitics {} {
-  set_wire_rc -signal -layer Metal3
-  set_wire_rc -clock -layer Metal5
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  set_wire_rc -clock -resistance 6.58e-4 -capacitance 1.26e-4
 }
 
 # Constraints are read with the logger captured, so that a name that matches nothing

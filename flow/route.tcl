@@ -9,8 +9,9 @@ source $block_dir/route.tcl
 set route_args [list -save_guide_updates -output_drc $build/5_2_route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
-# Diodes where the detailed wires break an antenna rule, and the router mends the nets around them
-if {[check_antennas]} {
+# Diodes where the detailed wires break an antenna rule, and the router mends the nets around them.
+# One round left 14 of 139 nets in run 005, since rerouted nets can break the rule again.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas $antenna_diode -ratio_margin 10
   detailed_route {*}$route_args
 }
