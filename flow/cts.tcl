@@ -48,6 +48,29 @@ foreach inst $kept {
   $inst setDoNotTouch 1
 }
 
+# Mux and gate straight on their root nets
+#
+# The port net and the mux output of each gated domain also clock the registers ahead of the gate
+# (OCC, idle enable, wake-up and reset synchronizers), and the tree builder puts two levels of
+# buffers on each net for them, about 0.55 ns in front of every gated register (run 006 at the
+# tree: insertion 2.94 ns against 2.7). The mux input and the gate's clock pin are moved back onto
+# the root nets, ahead of those levels. The registers keep their branches, whose delay chains are
+# shortened below.
+foreach {domain name} $clock_roots {
+  if {![string match *u_gate* $name]} continue
+  set mux [$block findInst [regsub {g_gate\.u_gate/u_cell$} $name u_mux/u_cell]]
+  set gate [$block findInst $name]
+  foreach {inst pin net} [list $mux A1 [[$block findBTerm $domain] getNet] $gate CLK [[$mux findITerm X] getNet]] {
+    set iterm [$inst findITerm $pin]
+    set old [[$iterm getNet] getName]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $inst setDoNotTouch 1
+    puts "clock $domain: [$inst getName]/$pin moved from $old to [$net getName]"
+  }
+}
+
 # A strong buffer beside each root cell, so that the weak gate and mux see no trunk wire
 foreach {domain name} $clock_roots {
   buffer_root $name sg13g2_buf_16 ${domain}_root_buffer

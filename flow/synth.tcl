@@ -17,6 +17,12 @@ foreach lib $slow_libs {
 read_slang -D SYNTHESIS --keep-hierarchy --top $rtl_top {*}$::env(RTL_FILES)
 hierarchy -check -top $rtl_top
 
+# Registers are kept apart. Merged equal registers (the top bits of a binary and a Gray count, or
+# copies of one flag) leave RTL registers with no partner in the netlist, and the comparison with
+# the RTL then fails on every register that reads them (run 005: 49 registers and 10 macro inputs).
+yosys proc
+setattr -set keep 1 t:\$*dff*
+
 # Generic synthesis, every module kept so that names read as the RTL hierarchy
 synth -top $rtl_top -booth -run :fine
 synth -top $rtl_top -booth -extra-map +/choices/kogge-stone.v -run fine:check
