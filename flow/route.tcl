@@ -6,7 +6,7 @@ read_db $build/5_1_grt.odb
 read_libraries
 source $block_dir/route.tcl
 
-set route_args [list -save_guide_updates -output_drc $build/5_2_route_drc.rpt -verbose 1]
+set route_args [list -save_guide_updates -output_drc $build/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
 
 # Diodes where the detailed wires break an antenna rule, and the router mends the nets around them.
