@@ -2,6 +2,7 @@
 """Idle power ratio of hunza_div from the testbench's activity on a gate-level netlist."""
 
 import argparse
+import hashlib
 import os
 import re
 import subprocess
@@ -108,8 +109,13 @@ def build_simulator(args, work, pdk):
     own = [str(HERE / "trace.vlt"), str(HERE / "sg13g2_lgcp_1.v")]
     sources = [args.netlist, stdcell, str(HERE / "power_top.sv")] + bench + srams + own
 
+    # A simulator is reused only for the same sources with the same content, since one built from
+    # another netlist would report that netlist's power.
     binary = work / "sim/power_sim"
-    if binary.is_file() and all(os.path.getmtime(source) < os.path.getmtime(binary) for source in sources):
+    stamp = work / "sim/sources.sha1"
+    key = "\n".join(f"{os.path.abspath(source)} {hashlib.sha1(Path(source).read_bytes()).hexdigest()}"
+                    for source in sources)
+    if binary.is_file() and stamp.is_file() and stamp.read_text() == key:
         print(f"simulator up to date: {binary}")
         return binary, prepare_netlist(args.netlist, work / "netlist_sim.v")
 
@@ -127,6 +133,7 @@ def build_simulator(args, work, pdk):
          "--top-module", "power_top", "-j", str(args.threads), "--Mdir", str(work / "sim"), "-o", "power_sim",
          own[0], str(cells), own[1]] + srams + [str(work / "netlist_sim.v")] + bench + [str(HERE / "power_top.sv")],
         work / "verilator.log")
+    stamp.write_text(key)
     print(f"simulator built in {time.time() - start:.0f} s")
     return binary, design
 
