@@ -29,7 +29,7 @@ define update_stamp
 endef
 
 .PHONY: all synth floorplan scan pdn place repair detail cts cts_repair grt route final gds images \
-	signoff check check-floorplan ci clean FORCE
+	eco signoff check check-floorplan ci clean FORCE
 
 all: gds images
 
@@ -45,6 +45,7 @@ cts_repair: $(B)/4_2_cts_repair.odb
 grt: $(B)/5_1_grt.odb
 route: $(B)/5_2_route.odb
 final: $(B)/6_final.odb
+eco: $(B)/7_eco.odb
 gds: $(B)/6_final.gds
 images: $(B)/3_3_place_dp.png $(B)/6_final.png
 
@@ -134,6 +135,34 @@ $(B)/6_final.gds: $(STAMPS)/6_final_gds
 	klayout -b -r flow/stream.py -rd design=$(DESIGN) -rd def_file=$(B)/6_final.def -rd gds=$@ \
 		-rd kit=$(PDK_ROOT)/ihp-sg13g2 2>&1 | tee $(B)/6_final_gds.log
 
+# ECO on the routed database (make eco, then make build/hunza_div/7_eco.gds): the last timing,
+# electrical and antenna violations, repaired on the sign-off command's own extraction of 6_final.
+# The parasitics check can fail on its own (a net that extraction leaves partial), so the stage asks
+# only that the files were written. Sign-off reads the ECO's views with -D final=7_eco.
+SPEF_DIR := $(B)/6_2_parasitics/parasitics
+
+$(STAMPS)/6_2_parasitics: $(B)/6_final.odb $(CONSTRAINTS) signoff/$(DESIGN).toml FORCE
+	$(update_stamp)
+
+$(SPEF_DIR)/slow_1p08V_125C.spef: $(STAMPS)/6_2_parasitics
+	signoff run signoff/$(DESIGN).toml --only parasitics -D build=$(B) -D final=6_final -j $(THREADS) \
+		--out $(B)/6_2_parasitics || true
+	test -s $@ && test -s $(SPEF_DIR)/fast_1p32V_m40C.spef
+
+$(STAMPS)/7_eco: $(B)/6_final.odb $(SPEF_DIR)/slow_1p08V_125C.spef flow/eco.tcl flow/$(DESIGN)/route.tcl \
+		flow/$(DESIGN)/clock.tcl $(SETUP) $(CONSTRAINTS) flow/$(DESIGN)/tree.sdc FORCE
+	$(update_stamp)
+
+$(B)/7_eco.odb: $(STAMPS)/7_eco
+	ECO_PARASITICS=$(SPEF_DIR) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(B)/7_eco.log
+
+$(STAMPS)/7_eco_gds: $(B)/7_eco.odb flow/stream.py FORCE
+	$(update_stamp)
+
+$(B)/7_eco.gds: $(STAMPS)/7_eco_gds
+	klayout -b -r flow/stream.py -rd design=$(DESIGN) -rd def_file=$(B)/7_eco.def -rd gds=$@ \
+		-rd kit=$(PDK_ROOT)/ihp-sg13g2 2>&1 | tee $(B)/7_eco_gds.log
+
 # Pictures of the placed and the routed layout
 $(B)/%.png: $(B)/%.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DB=$< $(OPENROAD) flow/image.tcl 2>&1 | tee $(B)/$*_image.log
@@ -141,7 +170,7 @@ $(B)/%.png: $(B)/%.odb flow/image.tcl
 # Every stage to GDS, then the full sign-off and the project's own scripts; all of them run, and any failure fails
 signoff: gds images
 	status=0; \
-	signoff run signoff/$(DESIGN).toml || status=1; \
+	signoff run signoff/$(DESIGN).toml -D build=$(B) || status=1; \
 	bash tests/own_signoff.sh $(B) || status=1; \
 	exit $$status
 

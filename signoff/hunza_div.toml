@@ -4,11 +4,12 @@ patience = 4
 
 [vars]
 build = "build/hunza_div"
+final = "6_final"
 
 [files]
 synth = "$build/1_synth.v"
-odb = "$build/6_final.odb"
-gds = "$build/6_final.gds"
+odb = "$build/$final.odb"
+gds = "$build/$final.gds"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -4,6 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 build="${1:-build/hunza_div}"
+final="${2:-6_final}"
 passed=0
 failed=0
 failures=""
@@ -25,12 +26,12 @@ run() {
 }
 
 run xcheck_synth make xcheck NETLIST="$build/1_synth.v"
-run xcheck_final make xcheck NETLIST="$build/6_final.v"
-run occ_final make occ-sim NETLIST="$build/6_final.v"
-run scan_flush make scan-flush SCAN_NETLIST="$build/6_final.v" SCAN_CHAINS="$build/scan_chains.txt"
-run clock_tree make clock-tree DB="$build/6_final.odb" SPEF="$build/6_final.spef"
-run utilization make utilization DB="$build/6_final.odb"
-run idle_power make idle-power NETLIST="$build/6_final.v" SPEF="$build/6_final.spef"
+run xcheck_final make xcheck NETLIST="$build/$final.v"
+run occ_final make occ-sim NETLIST="$build/$final.v"
+run scan_flush make scan-flush SCAN_NETLIST="$build/$final.v" SCAN_CHAINS="$build/scan_chains.txt"
+run clock_tree make clock-tree DB="$build/$final.odb" SPEF="$build/$final.spef"
+run utilization make utilization DB="$build/$final.odb"
+run idle_power make idle-power NETLIST="$build/$final.v" SPEF="$build/$final.spef"
 
 echo "failed scripts:${failures:- none}"
 echo "$passed passed, $failed failed"
