@@ -84,7 +84,7 @@ in `tests/README.md` with the broken input on which each was seen to fail.
 ## Tools
 
 The build needs Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, the IHP
-SG13G2 kit in `$PDK_ROOT` and the `signoff` command, which is the project's sign-off. None of them is part of the
+SG13G2 kit in `$PDK_ROOT`, the IHP platform of OpenROAD-flow-scripts in `$FLOW_HOME` (its correlated wire RC is read at run time) and the `signoff` command, which is the project's sign-off. None of them is part of the
 repository.
 
 ## Commands
