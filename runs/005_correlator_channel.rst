@@ -27,7 +27,8 @@ repair and the tree were all sized for half the load. The same error explains ru
 global route to -6.26 ns extracted. The clock tree read 2.64 ns of insertion on the estimate and 2.82 ns
 extracted (``make clock-tree`` on 6_final.odb, limit 2.7 ns).
 
-Hold, crossings, equivalence, routing, placement, grid, power (70.2 mW) and IR drop (0.14%) passed. Antennas
+Hold, crossings, equivalence, routing, placement, grid, power (70.2 mW) and IR drop (0.14%) passed. DRC, run
+alone afterwards on the same GDS, passed with the main and extra rules in 5,075 s; LVS was not run. Antennas
 were left on 14 nets after one repair round, 12 clock pins in the correlator channel had 161 ps of slew at the
 typical corner (limit 150), and the comparison with the RTL failed on 49 registers and 10 memory inputs, all
 readers of registers that synthesis had merged with an equal one (the top bits of the Gray read pointer, for

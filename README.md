@@ -13,7 +13,7 @@ seven SRAM macros.
 
 Every target is the specification's. The figures come from the runs recorded in `runs/` (`runs/runs.csv` lists
 them with their commits). Run 005 (commit 0f7844f) is the latest run judged by the sign-off command, on its timing,
-layout and logic groups; DRC and LVS were last judged on run 003. The bench figures come from the sign-off bench
+layout and logic groups and on DRC; LVS was last judged on run 003. The bench figures come from the sign-off bench
 check.
 
 | Target | Limit | Measured | Source | Status |
@@ -27,7 +27,7 @@ check.
 | Utilization, aspect | 53%, 1.3:1 | 53.14%, 1.294:1 | run 005, `make utilization` | met |
 | Cells | about 31,000 | 65,040 mapped cells (61,011 logic cells in run 001) | run 005 sign-off | over the plan, within the 1.5 x 62,000 ceiling |
 | Routing | no violation, open or short | 0 | run 005 sign-off | met |
-| DRC (kit deck, main and extra rules) | no marker | 0 | run 003 sign-off | met on run 003, not yet run since |
+| DRC (kit deck, main and extra rules) | no marker | 0 | run 005 sign-off (drc alone, 5,075 s) | met |
 | LVS | clean | 12 of 12 items | run 003 sign-off | met on run 003, not yet run since |
 | Antennas | none | 14 nets | run 005 sign-off | open |
 | Slew and capacitance | Liberty limits | 224 slew and 27 capacitance violations at slow | run 005 sign-off | open |
