@@ -42,8 +42,16 @@ each insertion made the router search its congestion for more than ten minutes. 
 The two split nets now take the long way round the stack, which costs the 0.468 ns on two endpoints; the repair
 ran before the split. Two memory write-enable pins read 0.43 to 0.44 ns of slew against 0.38 ns at global route.
 
-At the end of this session the detailed route of run 007 was still running, so the run has no final database yet,
-and no sign-off figure. The ECO stage (``make eco``) is meant for the two endpoints and the two slews.
+With the split nets, the detailed route finished clean in five passes, and three rounds of antenna repair left no
+net over the ratio::
+
+    violations 22,944 -> 8,299 -> 7,350 -> 103 -> 0
+    antenna nets after each round: 124 -> 6 -> 1 -> 0
+    detailed routing: 0 violations
+
+The final stage (fill, extraction and reports) was still running at the end of this session, so run 007 has no
+sign-off figure yet. The next run of the sign-off command goes on its final database, and the ECO stage
+(``make eco``) is meant for what it finds, first the two endpoints and the two write-enable slews above.
 
 .. list-table::
    :header-rows: 1
@@ -63,3 +71,6 @@ and no sign-off figure. The ECO stage (``make eco``) is meant for the two endpoi
    * - Nets across a memory at global route
      - not checked
      - 2, split
+   * - Detailed route
+     - stopped at 607 violations after 29 passes
+     - clean in 5 passes, 0 antenna nets after 3 rounds

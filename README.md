@@ -56,7 +56,7 @@ finds, so it misses setup by 4.84 ns and the clock trees miss the 2.7 ns inserti
 the platform's correlated wire values and showed the trees too slow at 2.94 ns, and its detailed route stalled at
 the correlator memories. Run 007 puts the root mux and gate ahead of the root registers' buffers (2.41 and 2.61 ns
 at the tree), keeps equal registers apart in synthesis for the comparison with the RTL, and splits the nets that
-the global router takes across a memory. An ECO stage (`make eco`) was exercised on run 005. Every open item is
+the global router takes across a memory. It routed clean with no antenna net, but has not been judged yet. An ECO stage (`make eco`) was exercised on run 005. Every open item is
 listed in `signoff/pending` with its figure, and the runs and their causes are in `runs/`.
 
 The RTL is frozen at commit 613cfd6, the last change to `rtl/`. Coverage runs in CI with the bench and mutants.
