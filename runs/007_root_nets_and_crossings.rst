@@ -49,9 +49,14 @@ net over the ratio::
     antenna nets after each round: 124 -> 6 -> 1 -> 0
     detailed routing: 0 violations
 
-The final stage (fill, extraction and reports) was still running at the end of this session, so run 007 has no
-sign-off figure yet. The next run of the sign-off command goes on its final database, and the ECO stage
-(``make eco``) is meant for what it finds, first the two endpoints and the two write-enable slews above.
+The final stage's own report (nominal extraction, slow and fast libraries, the flow's constraints) came in just
+before the end of the session::
+
+    setup clk_dsp      WNS   -1.209 ns  TNS     -5.148 ns  failing endpoints 19
+    hold fast clk_adc   WNS   -0.022 ns  TNS     -0.086 ns  failing endpoints 8
+
+Neither the sign-off command nor the clock-tree script has judged this database yet. The ECO stage
+(``make eco``) is meant for these misses and the two write-enable slews above.
 
 .. list-table::
    :header-rows: 1
