@@ -48,15 +48,17 @@ module hunza_div_tb;
   bit   dsp_hold = 0;
   bit   clocks_on = 0;
   bit   scan_shift = 0;
+  bit   chain_flush = 0;
 
-  // The agents follow their domain's root clock, which is test_clk in scan shift
+  // The agents follow their domain's root clock, which is test_clk in scan shift. They stop while the chains are
+  // flushed, because the ports then carry shift data.
   logic front_clk;
   logic core_clk;
   logic bus_clk;
 
-  assign front_clk = scan_shift ? test_clk : clk_adc;
-  assign core_clk = scan_shift ? test_clk : clk_dsp;
-  assign bus_clk = scan_shift ? test_clk : hclk;
+  assign front_clk = scan_shift ? test_clk & !chain_flush : clk_adc;
+  assign core_clk = scan_shift ? test_clk & !chain_flush : clk_dsp;
+  assign bus_clk = scan_shift ? test_clk & !chain_flush : hclk;
 
   longint dsp_cycle = 0;
   longint adc_cycle = 0;
@@ -1105,11 +1107,74 @@ module hunza_div_tb;
       fail("fewer than four windows compared across the branches");
   endtask
 
-  // Scan shift with the functional clocks stopped: every root takes test_clk, and with no chains stitched the
-  // flops work as in func, so all four ports carry traffic on test_clk. Strobes come every seventh cycle, since
-  // the core reads one sample per 13 cycles of the same clock.
+  // Chain flush: every scan_in bit shifts its own random sequence, and a stitched chain must return it at its
+  // scan_out after one fixed number of test_clk cycles. A scan_out that stays low throughout means no chains.
+  // With chains, the agents stay stopped to the end, since the ports go on shifting.
+  localparam int CHAIN_LIMIT = 2048;
+  localparam int FLUSH_CYCLES = CHAIN_LIMIT + 512;
+
+  task automatic flush_chains(output bit stitched);
+    logic [15:0] sent [FLUSH_CYCLES];
+    logic [15:0] seen [FLUSH_CYCLES];
+    int length;
+    int found;
+    int total;
+    bit same;
+
+    // Drive on the falling edge, sample in the low phase
+    chain_flush = 1;
+    for (int n = 0; n < FLUSH_CYCLES; n++) begin
+      scan_in = 16'($urandom);
+      sent[n] = scan_in;
+      #(test_period / 4.0);
+      seen[n] = scan_out;
+      @(negedge test_clk);
+    end
+    scan_in = '0;
+
+    stitched = 0;
+    for (int n = 0; n < FLUSH_CYCLES; n++)
+      if (seen[n] !== 16'h0)
+        stitched = 1;
+    if (!stitched) begin
+      $display("scan_out low for %0d shift cycles, no chains stitched", FLUSH_CYCLES);
+      chain_flush = 0;
+      return;
+    end
+
+    // Chain lengths, compared once the longest chain has filled
+    total = 0;
+    for (int k = 0; k < 16; k++) begin
+      found = 0;
+      length = 0;
+      for (int delay = 1; delay <= CHAIN_LIMIT; delay++) begin
+        same = 1;
+        for (int n = CHAIN_LIMIT; n < FLUSH_CYCLES && same; n++)
+          if (seen[n][k] !== sent[n - delay][k])
+            same = 0;
+        if (same) begin
+          found++;
+          length = delay;
+        end
+      end
+      if (found == 1) begin
+        $display("scan chain %0d: %0d cycles from scan_in to scan_out", k, length);
+        total += length;
+      end else if (found == 0) begin
+        fail($sformatf("scan_out[%0d] repeats scan_in[%0d] at no delay up to %0d cycles", k, k, CHAIN_LIMIT));
+      end else begin
+        fail($sformatf("scan_out[%0d] repeats scan_in[%0d] at %0d delays", k, k, found));
+      end
+    end
+    $display("scan chains: %0d cycles in all", total);
+  endtask
+
+  // Scan shift with the functional clocks stopped: every root takes test_clk. With chains stitched, the flush
+  // above is the whole test. With none, the flops work as in func, so all four ports carry traffic on test_clk.
+  // Strobes come every seventh cycle, since the core reads one sample per 13 cycles of the same clock.
   task automatic test_shift();
     logic [31:0] data;
+    bit stitched;
     watchdog_us = 2500.0;
 
     // The OCC flops see no clock edge in shift, so their reset must come from a falling edge of the pins. The
@@ -1126,6 +1191,12 @@ module hunza_div_tb;
     hresetn = 1'b1;
     adc_rst_n = 1'b1;
     dsp_rst_n = 1'b1;
+    flush_chains(stitched);
+    if (stitched) begin
+      $display("scan chains stitched, functional traffic on test_clk skipped");
+      return;
+    end
+
     repeat (8) @(negedge test_clk);
     u_ahb.release_edges = u_ahb.RELEASE_EDGES + 1;
     u_ahb.check_bus = 1;
