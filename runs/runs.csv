@@ -10,3 +10,4 @@ run,commit,stage,clock,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 005,0f7844f,gds,clk_dsp,-4.840,-133.5,0.044,0,0,2051430,sign-off without lvs (drc run alone: clean); LEF wire RC half of extracted; 14 antenna nets; rtl comparison fails on merged registers
 006,3e88e0f,detail_route_stopped,clk_dsp,0.056,0,0.049,362,607,2055772,platform-correlated wire RC; insertion 2.94/2.93 ns estimated at the tree; WNS at global route; detailed route stalled near 520 to 745 violations
 007,1e5a745,final,clk_dsp,-1.209,-5.148,-0.022,0,0,,root mux and gate on the root nets: insertion 2.41/2.61/2.08 ns estimated at the tree; two nets across memories split; 0 antenna nets after 3 rounds; WNS and hold from the final stage's nominal extraction; not yet signed off
+007,1e5a745,signoff,clk_dsp,-1.915,-17.35,0.029,0,0,,full sign-off in five modes: drc and lvs pass; setup misses on 23 endpoints; 18 slew and 11 capacitance pins; 6 clock pins over 150 ps; own clock-tree passes (2.421/2.478/2.114 ns)

@@ -1,0 +1,22 @@
+name,figure,value
+hunza_div,bench_dvbt_cycles_per_sample,13
+hunza_div,bench_idle_from_ns,1705
+hunza_div,bench_idle_to_ns,41705
+hunza_div,bench_isdbt_cycles_per_sample,13
+hunza_div,bench_load_from_ns,538
+hunza_div,bench_load_to_ns,3.0754e+06
+hunza_div,bench_mrc_cycles_per_carrier,4
+hunza_div,bench_mrc_latency_cycles,5
+hunza_div,cell_area_um2,1.06722e+06
+hunza_div,core_area_um2,3.86049e+06
+hunza_div,die_area_um2,3.94649e+06
+hunza_div,excepted_endpoints,59428
+hunza_div,exceptions,63
+hunza_div,hold_slack_ns,0.029247
+hunza_div,max_delays_ns,103.832
+hunza_div,period_ns,8.203
+hunza_div,power_mw,70.2538
+hunza_div,setup_slack_ns,-1.91453
+hunza_div,synth_cells,65406
+hunza_div,timed_endpoints,108801
+hunza_div,wire_length_um,3.41091e+06
