@@ -46,8 +46,8 @@ grt: $(B)/5_1_grt.odb
 route: $(B)/5_2_route.odb
 final: $(B)/6_final.odb
 eco: $(B)/7_eco.odb
-gds: $(B)/6_final.gds
-images: $(B)/3_3_place_dp.png $(B)/6_final.png
+gds: $(B)/7_eco.gds
+images: $(B)/3_3_place_dp.png $(B)/7_eco.png
 
 # Synthesis
 $(STAMPS)/1_synth: $(RTL_FILES) flow/synth.tcl flow/abc.script flow/$(DESIGN)/setup.tcl FORCE
@@ -135,10 +135,10 @@ $(B)/6_final.gds: $(STAMPS)/6_final_gds
 	klayout -b -r flow/stream.py -rd design=$(DESIGN) -rd def_file=$(B)/6_final.def -rd gds=$@ \
 		-rd kit=$(PDK_ROOT)/ihp-sg13g2 2>&1 | tee $(B)/6_final_gds.log
 
-# ECO on the routed database (make eco, then make build/hunza_div/7_eco.gds): the last timing,
-# electrical and antenna violations, repaired on the sign-off command's own extraction of 6_final.
-# The parasitics check can fail on its own (a net that extraction leaves partial), so the stage asks
-# only that the files were written. Sign-off reads the ECO's views with -D final=7_eco.
+# ECO on the routed database: the last timing, electrical and clock-slew violations, repaired on the
+# sign-off command's own extraction of 6_final. The parasitics check can fail on its own (a net that
+# extraction leaves partial), so the stage asks only that the files were written. 7_eco is the
+# hand-off database and the one that sign-off reads.
 SPEF_DIR := $(B)/6_2_parasitics/parasitics
 
 $(STAMPS)/6_2_parasitics: $(B)/6_final.odb $(CONSTRAINTS) signoff/$(DESIGN).toml FORCE

@@ -11,7 +11,23 @@ set_dont_use $dont_use
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 
-# Parasitics of the sign-off extraction on 6_final, one file a corner
+# Unchanged cells are locked, so that only the new and resized cells move in legalization
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Nets that the repair creates or changes get placement estimates, and every other net keeps the
+# sign-off extraction of 6_final, read over the estimates. Extraction gave 1.13 times the estimated
+# wire capacitance on run 007 at the slow corner, and 1.35 times or more on a tenth of the nets, so
+# the estimate for new wires is raised by that factor.
+set_wire_rc -signal -resistance [expr {2.07259e-3 * 1.35}] -capacitance [expr {1.73072e-4 * 1.35}]
+estimate_parasitics -placement
+
 set corner_names {slow slow_1p08V_125C fast fast_1p32V_m40C}
 foreach corner $corners {
   set spef $::env(ECO_PARASITICS)/[dict get $corner_names $corner].spef
@@ -24,18 +40,47 @@ report_clock_slack
 report_hold
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# Unchanged cells are locked, so that only the new and resized cells move in legalization
-set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-
-remove_fillers
-global_route -start_incremental
 source $block_dir/clock.tcl
-repair_design
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
+
+# Leaf clock nets that run far: their distant registers get a buffer of their own. The clock slew
+# target of 150 ps holds at the typical corner, and clock pins read about 1.2 times that at the slow
+# one. On run 007 a limit of 0.17 ns here left 4 pins at up to 174 ps, so the limit keeps 17% in
+# hand. The memories' clock pins are left alone, since a buffer there would take away their lead.
+set clock_slew_limit 0.15
+set slow_sinks {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {![string match *dfr* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  set slew [get_property $pin slew_max]
+  if {$slew ne "" && $slew > 0.8 * $clock_slew_limit} {
+    dict lappend slow_sinks [get_full_name [get_nets -of_objects $pin]] [list $pin $slew]
+  }
+}
+set split 0
+dict for {net sinks} $slow_sinks {
+  if {[tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 1}]] <= $clock_slew_limit} continue
+  set pins [lmap sink $sinks {lindex $sink 0}]
+  set x 0
+  set y 0
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set location [list [expr {double($x) / [llength $pins] / $dbu}] [expr {double($y) / [llength $pins] / $dbu}]]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $pins -location $location \
+    -buffer_name clock_split -net_name clock_split
+  incr split
+  puts "clock net $net: [llength $pins] far sinks on a buffer at $location"
+}
+puts "eco: $split clock nets split"
+
+# Margins cover the wires that the router takes round the memory stack, which placement estimates
+# miss. On run 007 one such net read 277 fF routed, for 110 fF estimated, and kept the worst path
+# 0.77 ns short after the first ECO.
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.3 -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 
 set locked {}

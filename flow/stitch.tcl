@@ -59,6 +59,59 @@ proc hilbert {inst} {
   return $d
 }
 
+# A register whose value is known after reset: it has a reset, and the cone ahead of its data pin
+# starts only at ports and at registers that have one. Registers that load memory data or that have
+# no reset stay unknown in a four-state simulation, and so would scan_out in functional mode.
+proc has_reset {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match *tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc settles_after_reset {inst} {
+  if {![has_reset $inst]} {
+    return 0
+  }
+  set pending [list [[$inst findITerm D] getNet]]
+  set seen {}
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    if {[dict size $seen] > 2000} {
+      return 0
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      set master [$driver getMaster]
+      if {[$master isBlock]} {
+        return 0
+      }
+      if {[$driver findITerm RESET_B] ne "NULL"} {
+        if {![has_reset $driver]} {
+          return 0
+        }
+        continue
+      }
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal]} {
+          lappend pending [$input getNet]
+        }
+      }
+    }
+  }
+  return 1
+}
+
 set flops {}
 foreach {domain count} $scan_chains {
   dict set flops $domain {}
@@ -83,13 +136,15 @@ foreach {domain count} $scan_chains {
     set members [lrange $ordered $start [expr {$end - 1}]]
     set start $end
 
-    # A chain must not end on a synchronizer's first stage, whose output would then leave the block.
+    # A chain must not end on a synchronizer's first stage, whose output would then leave the block,
+    # and ends on the nearest register that settles after reset.
     set last [expr {[llength $members] - 1}]
-    while {$last >= 0 && [string match */stage1* [[lindex $members $last] getName]]} {
+    while {$last >= 0 && ([string match */stage1* [[lindex $members $last] getName]] ||
+                          ![settles_after_reset [lindex $members $last]])} {
       incr last -1
     }
     if {$last < 0} {
-      utl::error FLW 31 "scan chain $chain holds only synchronizer first stages"
+      utl::error FLW 31 "scan chain $chain has no register to end on"
     }
     set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
 

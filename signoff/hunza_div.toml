@@ -4,7 +4,7 @@ patience = 4
 
 [vars]
 build = "build/hunza_div"
-final = "6_final"
+final = "7_eco"
 
 [files]
 synth = "$build/1_synth.v"

@@ -1,9 +1,9 @@
 # Own layout and scan checks: make scan-flush|clock-tree|utilization
 # scan-flush takes SCAN_NETLIST and SCAN_CHAINS; clock-tree and utilization take DB, and clock-tree SPEF.
 
-SCAN_NETLIST ?= build/hunza_div/6_final.v
+SCAN_NETLIST ?= build/hunza_div/7_eco.v
 SCAN_CHAINS ?= build/hunza_div/scan_chains.txt
-DB ?= build/hunza_div/6_final.odb
+DB ?= build/hunza_div/7_eco.odb
 SPEF ?=
 DB_NAME = $(basename $(notdir $(DB)))
 

@@ -4,7 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 build="${1:-build/hunza_div}"
-final="${2:-6_final}"
+final="${2:-7_eco}"
 passed=0
 failed=0
 failures=""

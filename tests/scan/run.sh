@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-netlist="${1:-build/hunza_div/6_final.v}"
+netlist="${1:-build/hunza_div/7_eco.v}"
 chain_file="${2:-build/hunza_div/scan_chains.txt}"
 outdir="${3:-build/tests/scan}"
 time_limit="${SCAN_TIMEOUT:-1800}"
