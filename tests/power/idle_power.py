@@ -2,6 +2,7 @@
 """Idle power ratio of hunza_div from the testbench's activity on a gate-level netlist."""
 
 import argparse
+import bisect
 import hashlib
 import os
 import re
@@ -14,7 +15,6 @@ from pathlib import Path
 LIMIT_PCT = 15.0
 WORKLOAD_WINDOW_NS = 80000.0
 MIN_ANNOTATED_PCT = 90.0
-SAIF_SCOPE = "power_top/u_bench/dut"
 CLOCK_PERIODS_NS = {"clk_dsp": 8.203, "clk_adc": 15.380, "hclk": 16.666}
 BENCH_FILES = ["ahb_master.sv", "tuner_source.sv", "fft_monitor.sv", "mrc_agent.sv", "hunza_div_tb.sv"]
 SRAM_MACROS = ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"]
@@ -49,9 +49,11 @@ def run(command, log, cwd=ROOT):
 # begin with an underscore. We therefore trace nets only, under plain names: every instance and
 # every Yosys net gets one for simulation, and each cell pin later takes the activity of its net.
 
-INSTANCE_LINE = re.compile(r"^(\s+)(\\\S+|[A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\($")
-PIN_LINE = re.compile(r"^\s+\.(\w+)\((.*)\),?$")
-MODULE_LINE = re.compile(r"^module (\\\S+|\w+)\s*\(")
+STATEMENT = re.compile(r"^([ \t]*)(\\\S+|[A-Za-z_][\w$]*)(\s+)(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
+DECLARATIONS = {"module", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1"}
+MODULE_LINE = re.compile(r"^module (\\\S+|\w+)\s*\(", re.M)
+PIN = re.compile(r"[\s,]*\.(\w+)\s*\(")
+ESCAPED = re.compile(r"(\\\S+\s)")
 PLAIN_NET = re.compile(r"(?<![\w$\\])_(\d+)_(?![\w$])")
 
 
@@ -59,45 +61,67 @@ def net_key(expression):
     expression = expression.strip()
     if expression.startswith("\\"):
         return expression[1:].strip()
-    return expression.replace(" ", "")
+    return re.sub(r"\s", "", expression)
 
 
+def plain_nets(text):
+    return "".join(part if part.startswith("\\") else PLAIN_NET.sub(r"net\1_", part) for part in ESCAPED.split(text))
+
+
+def pin_connections(body, name):
+    pins = {}
+    position = 0
+    while body[position:].strip():
+        found = PIN.match(body, position)
+        if not found:
+            raise CheckFailed(f"cannot read the pins of instance {name}: {body[position:position + 60].strip()}")
+        depth = 1
+        index = found.end()
+        while depth:
+            if index == len(body):
+                raise CheckFailed(f"unbalanced pin {found.group(1)} of instance {name}")
+            if body[index] == "\\":
+                while index < len(body) and not body[index].isspace():
+                    index += 1
+                continue
+            depth += {"(": 1, ")": -1}.get(body[index], 0)
+            index += 1
+        expression = body[found.end():index - 1]
+        if expression.strip():
+            pins[found.group(1)] = net_key(expression)
+        position = index
+    return pins
+
+
+# Yosys writes one pin per line and OpenROAD's write_verilog puts the first pin on the instance
+# line, so instances are read as whole statements up to their closing ");".
 def prepare_netlist(netlist, target):
+    text = Path(netlist).read_text()
+    starts = [(found.start(), found.group(1).lstrip("\\")) for found in MODULE_LINE.finditer(text)]
+    if not starts:
+        raise CheckFailed(f"no module in {netlist}")
     original = {}
-    modules = {}
-    lines = []
-    module = None
-    instance = None
-    for line in Path(netlist).read_text().splitlines():
-        declared = INSTANCE_LINE.match(line)
-        if not line.lstrip().startswith("\\") and "\\" not in line:
-            line = PLAIN_NET.sub(r"net\1_", line)
+    modules = {name: {"cells": [], "blocks": []} for _, name in starts}
+    pieces = []
+    position = 0
+    for found in STATEMENT.finditer(text):
+        indent, kind, space, name, body = found.groups()
+        if kind in DECLARATIONS:
+            continue
+        module = starts[bisect.bisect(starts, (found.start(), "")) - 1][1]
+        plain = f"inst{len(original)}"
+        original[plain] = name.lstrip("\\")
+        body = plain_nets(body)
+        instance = {"name": plain, "kind": kind.lstrip("\\"), "pins": pin_connections(body, name)}
+        if instance["kind"].startswith(("sg13g2_", "RM_")):
+            modules[module]["cells"].append(instance)
         else:
-            parts = re.split(r"(\\\S+\s)", line)
-            line = "".join(part if part.startswith("\\") else PLAIN_NET.sub(r"net\1_", part) for part in parts)
-        found = MODULE_LINE.match(line)
-        if found:
-            module = found.group(1).lstrip("\\")
-            modules[module] = {"cells": [], "blocks": []}
-        found = INSTANCE_LINE.match(line)
-        if found and module and found.group(2) not in ("module", "input", "output", "wire", "assign"):
-            plain = f"inst{len(original)}"
-            original[plain] = declared.group(3).lstrip("\\")
-            kind = found.group(2).lstrip("\\")
-            instance = {"name": plain, "kind": kind, "pins": {}}
-            if kind.startswith("sg13g2_") or kind.startswith("RM_"):
-                modules[module]["cells"].append(instance)
-            else:
-                modules[module]["blocks"].append(instance)
-            line = f"{found.group(1)}{found.group(2)} {plain} ("
-        elif instance is not None:
-            pin = PIN_LINE.match(line)
-            if pin:
-                instance["pins"][pin.group(1)] = net_key(pin.group(2))
-            elif line.strip() == ");":
-                instance = None
-        lines.append(line)
-    Path(target).write_text("\n".join(lines) + "\n")
+            modules[module]["blocks"].append(instance)
+        pieces.append(plain_nets(text[position:found.start()]))
+        pieces.append(f"{indent}{kind}{space}{plain} ({body});")
+        position = found.end()
+    pieces.append(plain_nets(text[position:]))
+    Path(target).write_text("".join(pieces))
     return original, modules
 
 
@@ -130,6 +154,9 @@ def build_simulator(args, work, pdk):
          "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-ZERODLY",
          # the bench inside a wrapper trips an internal error of Verilator 5.046 in V3Localize
          "-fno-localize",
+         # V3Timing of 5.046 segfaults on a routed netlist (hwdata input buffers and the register write gates
+         # behind them) when V3Gate has run, with tracing and -fno-localize. The bench checks the ungated model.
+         "-fno-gate",
          "--top-module", "power_top", "-j", str(args.threads), "--Mdir", str(work / "sim"), "-o", "power_sim",
          own[0], str(cells), own[1]] + srams + [str(work / "netlist_sim.v")] + bench + [str(HERE / "power_top.sv")],
         work / "verilator.log")
@@ -218,14 +245,13 @@ def expand(expression, nets):
     return [f"{expression}[{index}]" for index in reversed(range(width))] or [expression]
 
 
-def saif_name(name):
-    return "".join("\\" + character if character in "[]/" else character for character in name)
-
-
-def write_saif(target, scopes, design, window_ps):
+# OpenSTA's SAIF reader cannot take a name that contains the divider, and a routed netlist's flat
+# instance names all do. We therefore hand it one line per pin, under the pin's full name, and
+# report_power.tcl sets each activity with set_power_activity. Top-level nets go along for the ports.
+def write_activity(target, scopes, design, window_ps):
     original, modules = design
-    lines = ["(SAIFILE", '(SAIFVERSION "2.0")', '(DIRECTION "backward")', "(DIVIDER / )", "(TIMESCALE 1ps)",
-             f"(DURATION {window_ps})"]
+    window_ns = window_ps / 1000.0
+    lines = []
     pins = {"annotated": 0, "missing": 0, "clock": {}}
 
     def activity(nets, key):
@@ -234,18 +260,15 @@ def write_saif(target, scopes, design, window_ps):
             return (0, window_ps, 0) if constant.group(1) == "1" else (window_ps, 0, 0)
         return nets.get(key)
 
-    def entry(name, values):
-        return f"({name} (T0 {values[0]}) (T1 {values[1]}) (TZ 0) (TX 0) (TB 0) (TC {values[2]}))"
+    def entry(kind, name, values):
+        return f"{kind} {name} {values[2] / window_ns:.9g} {values[1] / window_ps:.9g}"
 
-    def emit(module, path, depth, names):
+    def emit(module, path, names):
         nets = scopes.get(path, {})
-        indent = " " * depth
-        if depth == 3:
-            lines.append(f"{indent}(NET")
-            lines.extend(f"{indent} {entry(saif_name(name), values)}" for name, values in nets.items())
-            lines.append(f"{indent})")
+        if not names:
+            lines.extend(entry("net", name, values) for name, values in nets.items())
         for cell in modules[module]["cells"]:
-            body = []
+            instance = "/".join(names + [original[cell["name"]]])
             for pin, expression in cell["pins"].items():
                 keys = expand(expression, nets)
                 for index, key in enumerate(keys):
@@ -256,24 +279,12 @@ def write_saif(target, scopes, design, window_ps):
                         continue
                     pins["annotated"] += 1
                     if pin == "CLK":
-                        pins["clock"]["/".join(names + [original[cell["name"]], pin])] = values[2]
-                    body.append(f"{indent}   {entry(saif_name(pin_name), values)}")
-            if body:
-                lines.append(f"{indent}(INSTANCE {saif_name(original[cell['name']])}")
-                lines.append(f"{indent}  (NET")
-                lines.extend(body)
-                lines.append(f"{indent}  )")
-                lines.append(f"{indent})")
+                        pins["clock"][f"{instance}/{pin}"] = values[2]
+                    lines.append(entry("pin", f"{instance}/{pin_name}", values))
         for block in modules[module]["blocks"]:
-            lines.append(f"{indent}(INSTANCE {saif_name(original[block['name']])}")
-            emit(block["kind"], path + (block["name"],), depth + 1, names + [original[block["name"]]])
-            lines.append(f"{indent})")
+            emit(block["kind"], path + (block["name"],), names + [original[block["name"]]])
 
-    lines.append("(INSTANCE power_top")
-    lines.append(" (INSTANCE u_bench")
-    lines.append("  (INSTANCE dut")
-    emit("hunza_div", ("power_top", "u_bench", "dut"), 3, [])
-    lines.extend(["  )", " )", ")", ")"])
+    emit("hunza_div", ("power_top", "u_bench", "dut"), [])
     Path(target).write_text("\n".join(lines) + "\n")
     return pins
 
@@ -283,8 +294,8 @@ def write_saif(target, scopes, design, window_ps):
 POWER_ROW = re.compile(r"^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)")
 
 
-def power_run(args, window_name, saif, log):
-    environment = dict(os.environ, NETLIST=args.netlist, SPEF=args.spef or "", SAIF=str(saif), SAIF_SCOPE=SAIF_SCOPE)
+def power_run(args, window_name, activity, log):
+    environment = dict(os.environ, NETLIST=args.netlist, SPEF=args.spef or "", ACTIVITY=str(activity))
     with open(log, "w") as handle:
         result = subprocess.run(["sta", "-no_splash", "-exit", str(HERE / "report_power.tcl")], cwd=ROOT,
                                 env=environment, stdout=handle, stderr=subprocess.STDOUT)
@@ -296,6 +307,9 @@ def power_run(args, window_name, saif, log):
     groups = {match.group(1): float(match.group(5)) for match in map(POWER_ROW.match, text.splitlines()) if match}
     if set(groups) != {"Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"}:
         raise CheckFailed(f"no power table in {log}")
+    matched = re.search(r"^activity_pins (\d+) matched (\d+)$", text, re.M)
+    if not matched or matched.group(1) != matched.group(2):
+        raise CheckFailed(f"the {window_name} activity names do not all match netlist pins, see {log}")
     annotated = sum(int(count) for count in re.findall(r"^(?:saif|vcd|input)\s+(\d+)$", text, re.M))
     unannotated = int(re.search(r"^unannotated\s+(\d+)$", text, re.M).group(1))
     gates = re.findall(r"^gated_clock (\S+) density_per_ns (\S+) duty (\S+) origin (\S+)$", text, re.M)
@@ -375,7 +389,7 @@ def main():
                                           str(work / f"{test}_raw.saif")) for test in windows}
             recorded = {test: future.result()[0] for test, future in recorded.items()}
 
-        saifs = {}
+        activities = {}
         clock_toggles = {}
         for test, (low, high) in windows.items():
             idle_en_low, idle_en_high = window_report(recorded[test], test)
@@ -384,8 +398,8 @@ def main():
                 failures.append("CTRL.IDLE_EN is not 1 throughout the idle window")
             window_ps = int(round((high - low) * 1000.0))
             scopes, static_one = read_saif(work / f"{test}_raw.saif", window_ps)
-            saifs[test] = work / f"{test}.saif"
-            pins = write_saif(saifs[test], scopes, design, window_ps)
+            activities[test] = work / f"{test}_activity.txt"
+            pins = write_activity(activities[test], scopes, design, window_ps)
             clock_toggles[test] = (pins["clock"], (high - low) * 1e-9)
             print(f"{test}: {sum(map(len, scopes.values()))} net bits recorded ({static_one} held at 1), "
                   f"{pins['annotated']} cell pins take their activity, {pins['missing']} find no net")
@@ -397,8 +411,8 @@ def main():
 
         # Power of both windows
         with ThreadPoolExecutor(parallel) as pool:
-            power = {test: pool.submit(power_run, args, test, saifs[test], work / f"{test}_power.log")
-                     for test in saifs}
+            power = {test: pool.submit(power_run, args, test, activities[test], work / f"{test}_power.log")
+                     for test in activities}
             power = {test: future.result() for test, future in power.items()}
 
         for test, result in power.items():
@@ -413,7 +427,7 @@ def main():
                 failures.append(f"{test}: {len(result['gates'])} root clock gates found, 2 expected")
             for pin, density, origin in result["gates"]:
                 print(f"{test}: gated clock {pin} {density * 1000.0:.3f} toggles per us ({origin})")
-                if origin != "saif":
+                if origin != "user":
                     failures.append(f"{test}: gated clock {pin} is not annotated ({origin})")
                 elif test == "idle" and density > 0.0:
                     failures.append(f"idle: gated clock {pin} toggles in the idle window")

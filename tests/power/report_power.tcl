@@ -13,7 +13,40 @@ if {$::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
 }
 
-read_saif -scope $::env(SAIF_SCOPE) $::env(SAIF)
+# Activity from the simulation, one line per cell pin and per top-level net
+set pin_activity [dict create]
+set net_activity [dict create]
+set handle [open $::env(ACTIVITY)]
+foreach line [split [read -nonewline $handle] "\n"] {
+  lassign [split $line " "] kind name density duty
+  dict set ${kind}_activity $name [list $density $duty]
+}
+close $handle
+
+set matched 0
+foreach pin [get_pins -hierarchical *] {
+  set name [get_full_name $pin]
+  if {[dict exists $pin_activity $name]} {
+    lassign [dict get $pin_activity $name] density duty
+    set_power_activity -pins $pin -density $density -duty $duty
+    incr matched
+  }
+}
+puts "activity_pins [dict size $pin_activity] matched $matched"
+
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_sources [get_full_name $source]
+  }
+}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {[dict exists $net_activity $name] && [lsearch -exact $clock_sources $name] < 0} {
+    lassign [dict get $net_activity $name] density duty
+    set_power_activity -input_ports $port -density $density -duty $duty
+  }
+}
 report_activity_annotation
 
 # Clock gates: what the power analysis takes for each gated clock

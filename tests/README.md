@@ -19,7 +19,10 @@ database.
 | idle-power | Idle standard-cell power at most 15% of the workload's, both root gates stopped in idle and running under load, activity annotated and not capped | `make idle-power NETLIST=... SPEF=...` | `1_synth.v` with the GATE pin of the clk_dsp root gate tied to `1'b1` | `FAIL: idle: gated clock u_clk_dsp/g_gate.u_gate/u_cell/GCLK toggles in the idle window` |
 
 With the clk_dsp gate held open the idle power ratio rose from 15.32% to 30.79%, and the check also printed
-`FAIL: idle power is 30.79% of full load, above 15%`.
+`FAIL: idle power is 30.79% of full load, above 15%`. That case was run before the script learned to read routed
+netlists (see below). After that change it was run once more, on run 007's `6_final.v` cut off after line 150,000
+in the middle of an instance. It stopped after 4 s with exit code 1 and printed
+`FAIL: verilator failed (1)`, quoting `netlist_sim.v:150000:29: syntax error, unexpected end of file`.
 
 ## Results on run 005
 
@@ -38,10 +41,40 @@ The final netlist fails xcheck on `scan_out[13:12]`. These are driven by `u_corr
 `u_corr/delay_read1[62]`, the last registers of chains 12 and 13, which load the correlator memories' read data on
 every clk_dsp cycle. The memories are never written in this check, so the data stays unknown.
 
-The idle power check cannot run on a routed netlist until the Verilator fault is avoided. It has not passed on any
-input yet.
-
 The idle power script keeps its simulator in `build/power/sim`. It used to rebuild it only when a source was newer
 than the binary, so a run on an older netlist reused the previous netlist's simulator without saying so (on run
 005's `1_synth.v` it reported the broken copy's 30.79%). It now keeps a hash of every source beside the binary and
 rebuilds whenever one differs.
+
+## Idle power on a routed netlist
+
+Verilator 5.046 segfaulted in its V3Timing step while it built the simulator from a routed netlist, and reported
+`Verilator internal fault` with exit code 139. The fault needs tracing, `-fno-localize` and the V3Gate step
+together. We cut run 007's `6_final.v` down by bisection to 47 cells that still raise it: 22 of OpenROAD's input
+buffers on `hwdata` and the register write gates of `u_regs` behind them. The synthesized netlist has no input
+buffers and always built. With `-fno-gate` the slice, a 103-cell slice and the whole netlist all build, so we now
+pass it for every netlist. Verilator warns that this may cause ordering problems, which is why both bench runs
+must still print `BENCH PASS` on the netlist.
+
+Two more things kept the script from measuring a routed netlist. OpenROAD's `write_verilog` puts the first pin on
+the instance line, which the old line reader did not take for an instance, so instances are now read as whole
+statements. The flat instance names also contain the hierarchy divider (`u_corr/u_gdl0/u_macro`), and the SAIF
+reader of OpenSTA 3.1.0 cannot parse such a name. The script therefore writes one line per cell pin, with the
+toggle density and the duty of the pin's net in the window, and `report_power.tcl` applies them with
+`set_power_activity`. Annotated pins now report the origin `user` instead of `saif`, and the script fails if any
+line names a pin that the netlist does not have.
+
+Results on run 007's `6_final.v` with `6_final.spef`, typical corner, 80 us of workload and 40 us of idle:
+
+| Window | Standard cells | Sequential | Combinational | Clock | Macros |
+|---|---|---|---|---|---|
+| Workload | 71.2032 mW | 28.8411 mW | 11.6229 mW | 30.7392 mW | 4.1428 mW |
+| Idle | 5.7350 mW | 2.3667 mW | 0.0164 mW | 3.3519 mW | 0.0023 mW |
+
+The script printed `idle_power_ratio_pct 8.05` and `PASS` after 1401 s, 393 s of which built the simulator. Both
+root gates were stopped in idle and running under load, 239,291 of 239,708 pins (99.83%) took the simulation's
+activity, and no clock pin was capped below it.
+
+On run 007's `1_synth.v` the script still fails as on run 005, with a ratio of 15.29% and 5,819 workload clock pins
+capped, since that netlist has no clock tree yet. From that same simulation, the former SAIF path through
+`read_saif` gives the same figures as the per-pin lines (20.3713 mW under load, 3.1138 mW idle).
