@@ -24,6 +24,22 @@ netlists (see below). After that change it was run once more, on run 007's `6_fi
 in the middle of an instance. It stopped after 4 s with exit code 1 and printed
 `FAIL: verilator failed (1)`, quoting `netlist_sim.v:150000:29: syntax error, unexpected end of file`.
 
+## Results on run 008
+
+`tests/own_signoff.sh build/run008` on the hand-off database `7_eco`:
+
+| Script | Input | Verdict |
+|---|---|---|
+| xcheck | `1_synth.v`, `7_eco.v` | `XCHECK PASS` on both |
+| occ-sim | `7_eco.v` | `OCC PASS` |
+| scan-flush | `7_eco.v`, `scan_chains.txt` | `SCAN FLUSH PASS`, 16 chains and 0 errors |
+| clock-tree | `7_eco.odb`, `7_eco.spef` | `CLOCK TREE FAIL: 1 of 3 domains`, clk_dsp register skew 0.680 ns (insertion 2.400, 2.655 and 2.111 ns pass) |
+| utilization | `7_eco.odb` | `UTILIZATION PASS`, 53.53% and 1.294:1 |
+| idle-power | `7_eco.v`, `7_eco.spef` | `PASS`, ratio 8.04% (5.7567 of 71.6065 mW) |
+
+The same clock-tree script read 0.507 ns of clk_dsp skew on run 008's `6_final`, before the ECO added its buffers
+for far clock sinks.
+
 ## Results on run 005
 
 | Script | Input | Verdict |
