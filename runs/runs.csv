@@ -11,3 +11,4 @@ run,commit,stage,clock,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 006,3e88e0f,detail_route_stopped,clk_dsp,0.056,0,0.049,362,607,2055772,platform-correlated wire RC; insertion 2.94/2.93 ns estimated at the tree; WNS at global route; detailed route stalled near 520 to 745 violations
 007,1e5a745,final,clk_dsp,-1.209,-5.148,-0.022,0,0,,root mux and gate on the root nets: insertion 2.41/2.61/2.08 ns estimated at the tree; two nets across memories split; 0 antenna nets after 3 rounds; WNS and hold from the final stage's nominal extraction; not yet signed off
 007,1e5a745,signoff,clk_dsp,-1.915,-17.35,0.029,0,0,,full sign-off in five modes: drc and lvs pass; setup misses on 23 endpoints; 18 slew and 11 capacitance pins; 6 clock pins over 150 ps; own clock-tree passes (2.421/2.478/2.114 ns)
+008,5c91bdb,signoff,clk_dsp,0.085,0,0.060,0,0,,ECO stage on 6_final: setup and hold pass in five modes; drc and lvs pass; 1 capacitance pin (302.6 fF); 4 clock pins at up to 234.5 ps; own clk_dsp skew 0.680 ns (0.507 before the ECO); idle power 8.04%

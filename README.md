@@ -7,57 +7,64 @@ controller steer every branch onto one common FFT window, and after the FFT a ma
 branches carrier by carrier. Registers sit on a 32-bit AHB-Lite port. The block is one flat level, `hunza_div`, with
 seven SRAM macros.
 
-![Placed layout of run 005: the buffer column on the west with its two channels, the correlator memories in the south-east corner](runs/005_placed.png)
+![Routed layout of run 008 after the ECO: the elastic-buffer memories on the west, the correlator memories in the south-east corner](runs/008_final.png)
 
 ## Targets and results
 
 Every target is the specification's. The figures come from the runs recorded in `runs/` (`runs/runs.csv` lists
-them with their commits). Run 005 (commit 0f7844f) is the latest run judged by the sign-off command, on its timing,
-layout and logic groups and on DRC; LVS was last judged on run 003. The bench figures come from the sign-off bench
-check.
+them with their commits). Run 008 is the latest run. It was built with the flow of commit 5c91bdb, from global placement
+on (synthesis, floorplan and grid are those of run 007, whose inputs have not changed), and its hand-off
+database `7_eco` was judged by the full sign-off run with `--record` (`runs/signoff.csv`) and by
+`tests/own_signoff.sh`. The bench figures come from the sign-off bench check.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Setup, func, slow corner (1.08 V, 125 C), 5% OCV, extracted | slack >= 0 | -4.840 ns (clk_dsp, correlator address path across the memory stack; 120 endpoints) | run 005 sign-off | open |
-| Setup, test modes | slack >= 0 | -0.588 ns (cap_adc, u_farrow), recovery -0.034 ns (reset bypass) | run 005 sign-off | open |
-| Hold, every mode, fast corner | slack >= 0 | +0.044 ns | run 005 sign-off | met |
-| Insertion delay per domain, slow | <= 2.7 ns | 2.818 (clk_adc), 2.821 (clk_dsp), 2.405 ns (hclk) extracted; run 007's tree reads 2.41, 2.61, 2.08 ns estimated | run 005, `make clock-tree`; run 007 tree stage | open |
-| Skew per domain, slow | <= 0.6 ns | 0.394, 0.462, 0.184 ns | run 005, `make clock-tree` | met |
-| Clock-pin slew, typical | <= 150 ps | 161 ps on 12 pins | run 005 sign-off | open |
-| Utilization, aspect | 53%, 1.3:1 | 53.14%, 1.294:1 | run 005, `make utilization` | met |
-| Cells | about 31,000 | 65,040 mapped cells (61,011 logic cells in run 001) | run 005 sign-off | over the plan, within the 1.5 x 62,000 ceiling |
-| Routing | no violation, open or short | 0 | run 005 sign-off | met |
-| DRC (kit deck, main and extra rules) | no marker | 0 | run 005 sign-off (drc alone, 5,075 s) | met |
-| LVS | clean | 12 of 12 items | run 003 sign-off | met on run 003, not yet run since |
-| Antennas | none | 14 nets | run 005 sign-off | open |
-| Slew and capacitance | Liberty limits | 224 slew and 27 capacitance violations at slow | run 005 sign-off | open |
-| Equivalence, crossings, structure | pass | pass | run 005 sign-off | met |
-| Netlist against RTL | pass | 49 registers and 10 memory inputs differ (merged registers) | run 005 sign-off | open; synthesis keeps registers apart from run 007 |
-| Power, workload at the clk_dsp period | reported | 70.2 mW | run 005 sign-off | measured |
-| Static IR drop per rail | <= 3% | 0.14% | run 005 sign-off | met |
-| Idle standard-cell power | <= 15% of full load | not measurable on the routed netlist (Verilator fault); 15.32% on the synthesized netlist, not valid | `make idle-power` | open |
+| Setup, every mode, slow corner (1.08 V, 125 C), 5% OCV, extracted | slack >= 0 | +0.085 ns, all five modes pass | run 008 sign-off | met |
+| Hold, every mode and corner | slack >= 0 | +0.060 ns, all five modes pass | run 008 sign-off | met |
+| Insertion delay per domain, slow | <= 2.7 ns | 2.400 (clk_adc), 2.655 (clk_dsp), 2.111 ns (hclk) | run 008, `make clock-tree` | met |
+| Skew per domain, slow | <= 0.6 ns | 0.420, 0.680, 0.048 ns | run 008, `make clock-tree` | open (clk_dsp; 0.507 ns before the ECO) |
+| Clock-pin slew, typical | <= 150 ps | 234.5 ps on 4 of 6,668 pins (210 ps on 6 in run 007) | run 008 sign-off | open |
+| Utilization, aspect | 53%, 1.3:1 | 53.53%, 1.294:1 | run 008, `make utilization` | met |
+| Cells | about 31,000 | 65,406 mapped cells | run 007 sign-off (same netlist) | over the plan, within the 1.5 x 62,000 ceiling |
+| Routing | no violation, open or short | 0 | run 008 sign-off | met |
+| DRC (kit deck, main and extra rules) | no marker | 0 (4,632 s) | run 008 sign-off | met |
+| LVS | clean | 12 of 12 items | run 008 sign-off | met |
+| Antennas | none | 0 | run 008 sign-off | met |
+| Slew and capacitance | Liberty limits | no slew violation; 1 capacitance violation at slow (302.6 fF against 300 fF) | run 008 sign-off | open |
+| Equivalence, crossings, structure, netlist against RTL | pass | pass | run 008 sign-off | met |
+| Gate-level bench on the final netlist | every test from every start | 24 of 24 items | run 008 sign-off | met |
+| Power, workload at the clk_dsp period | reported | 70.65 mW | run 008 sign-off | measured |
+| Static IR drop per rail | <= 3% | pass | run 008 sign-off | met |
+| Idle standard-cell power | <= 15% of full load | 8.04% (5.757 of 71.607 mW) | run 008 final netlist and SPEF, `make idle-power` | met |
 | DVB-T core cycles per sample | <= 13 | 13 | bench, test=workload | met |
 | ISDB-T core cycles per sample | <= 15 | 13 | bench, test=isdbt | met |
 | Combiner cycles per carrier | <= 4 | 4 | bench, test=workload | met |
 | Combined carrier latency | <= 6 clk_dsp cycles | 5 (worst over the run, asserted on every carrier) | bench, test=workload | met |
 | Loop update to all four branches | same sample, <= 9 clk_adc cycles | asserted on every update of every run; test=lockstep passes | bench | met |
-| OCC pulses per capture | one launch, one capture, none in shift | pass (ten scan_en phases per domain) | run 005 final netlist, `make occ-sim` | met |
-| Scan flush, 16 chains | every chain | pass, 0 errors | run 005 final netlist, `make scan-flush` | met |
-| X after reset | no unknown control output | pass on the synthesized netlist; the final netlist shows scan_out[13:12] unknown | `make xcheck` | open |
-| Coverage | 90% lines and branches | pass | sign-off coverage check | met |
-| Mutants | 27 of 30, 18 of 20 in control | pass | sign-off mutants check | met |
+| OCC pulses per capture | one launch, one capture, none in shift | pass (ten scan_en phases per domain) | run 008 final netlist, `make occ-sim` | met |
+| Scan flush, 16 chains | every chain | pass, 0 errors | run 008 final netlist, `make scan-flush` | met |
+| X after reset | no unknown control output | pass on the synthesized and the final netlist | run 008, `make xcheck` | met |
+| Coverage | 90% lines and branches | pass | run 008 sign-off coverage check | met |
+| Mutants | 27 of 30, 18 of 20 in control | pass | run 008 sign-off mutants check | met |
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, model and documents are complete, and the bench, coverage,
-mutants, equivalence, crossings, routing, grid, power and IR drop pass. Run 005 was the first run of the current RTL
-to route clean, and its sign-off showed that the flow had estimated wires with half the capacitance that extraction
-finds, so it misses setup by 4.84 ns and the clock trees miss the 2.7 ns insertion limit by 0.12 ns. Run 006 took
-the platform's correlated wire values and showed the trees too slow at 2.94 ns, and its detailed route stalled at
-the correlator memories. Run 007 puts the root mux and gate ahead of the root registers' buffers (2.41 and 2.61 ns
-at the tree), keeps equal registers apart in synthesis for the comparison with the RTL, and splits the nets that
-the global router takes across a memory. It routed clean with no antenna net, but has not been judged yet. An ECO stage (`make eco`) was exercised on run 005. Every open item is
-listed in `signoff/pending` with its figure, and the runs and their causes are in `runs/`.
+The design is **not signed off**. Run 008 is the first run to pass setup and hold in every mode at both corners,
+with routing, antennas, DRC, LVS and the gate-level bench clean on the hand-off database. Its sign-off line reads
+`SIGNOFF FAIL (25 passed; failed: slack; open: clocks, electrical, sdc)`, where slack fails only because its
+pending row had nothing left under it, and that row has since been removed. What remains is listed in
+`signoff/pending` with its figure: one repair buffer in the correlator that drives 302.6 fF against 300 fF, the
+clk_dsp register skew of 0.680 ns against 0.6 ns, clock-pin slew of 234.5 ps on 4 pins against 150 ps, and the clk_adc and clk_dsp uncertainties that the
+locked limits leave out of the test modes.
+
+Timing closes in an ECO stage on the routed database (`flow/eco.tcl`). Run 007 showed that the estimates before
+routing put the wires that the router takes round the correlator's memory stack at less than half their extracted
+load, which left setup 1.915 ns short. The ECO reads the sign-off command's own extraction of `6_final`, repairs
+with margins, gives far clock sinks a buffer of their own and routes the changed nets again. Those clock buffers
+cost the skew above, since they add their delay to a few registers in the correlator channel, and one of them,
+placed between two groups of root registers 1,000 um apart, gave the worst clock-pin slew. Splitting the far sinks
+by group, and feeding each new buffer from its leaf buffer's input net so that the far sinks keep the same number
+of buffer levels, is the next change to the stage. The runs and their causes are in `runs/`.
 
 The RTL is frozen at commit 613cfd6, the last change to `rtl/`. Coverage runs in CI with the bench and mutants.
 From here an RTL change needs a reason from a report, a review or a failing test.
@@ -94,6 +101,6 @@ repository.
 | `bash tests/ci.sh` | the test command, which CI runs: function checks with coverage and mutants, the flow through global placement, early constraint checks and the floorplan check |
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make place` | synthesis, floorplan, scan swap, power grid and global placement |
-| `make gds` | every stage to the final database, netlist, SPEF and GDS |
-| `make eco` | the ECO stage on the routed database, with the sign-off command's extraction (`7_eco.*`) |
+| `make final` | every stage to the routed database with fill (`6_final.*`) |
+| `make gds` | the ECO on `6_final` with the sign-off command's extraction, then the hand-off database, netlist, SPEF and GDS (`7_eco.*`) |
 | `make signoff` | every stage to GDS, the full sign-off run and the project's own scripts (`tests/own_signoff.sh`) |
