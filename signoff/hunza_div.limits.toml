@@ -13,28 +13,28 @@ ir_drop_pct = 3
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
 
-# clocks
+# clocks, in all five modes, since each OCC runs on its functional clock throughout test
 [[timing.clock]]
 name = ["clk_adc"]
-modes = ["func", "cap_adc"]
+modes = ["func", "shift", "cap_adc", "cap_dsp", "cap_hclk"]
 period_ns = 15.38
 uncertainty_ns = [0.05, 0.4]
 
 [[timing.clock]]
 name = ["clk_dsp"]
-modes = ["func", "cap_dsp"]
+modes = ["func", "shift", "cap_adc", "cap_dsp", "cap_hclk"]
 period_ns = 8.203
 uncertainty_ns = [0.05, 0.25]
 
 [[timing.clock]]
 name = ["hclk"]
-modes = ["func", "cap_hclk"]
+modes = ["func", "shift", "cap_adc", "cap_dsp", "cap_hclk"]
 period_ns = 16.666
 uncertainty_ns = [0.05, 0.5]
 
 [[timing.clock]]
 name = ["test_clk"]
-modes = ["shift", "cap_adc", "cap_dsp", "cap_hclk"]
+modes = ["func", "shift", "cap_adc", "cap_dsp", "cap_hclk"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.5]
 
@@ -92,3 +92,8 @@ max = 4
 [[goal]]
 figure = "bench_mrc_latency_cycles"
 max = 6
+
+# outline at RTL freeze: 53% utilization of the frozen netlist's cells and memories, 1.3:1
+[[goal]]
+figure = "die_area_um2"
+max = 3990000
