@@ -1052,6 +1052,32 @@ The testbench measures the cycles per sample in both standards and the combiner'
 latency in its workload, and asserts the combiner latency on every carrier.
 
 
+Verification
+------------
+
+The running flags ADC_ON and DSP_ON reach hclk through a two-flop synchronizer that resets with the registers. With
+the slave alone on the bus, the first transfer after hresetn is taken on the fourth hclk edge, when the flags have
+arrived. A bus with other slaves can keep ``hready`` high while ``hreadyout`` is still low, and then a STATUS read can
+be taken on the third edge, one edge after the release. That read returns ADC_ON and DSP_ON as 0, and a read taken on
+the next edge returns the flags. The resets run checks both reads with a second, zero-wait slave on the bus.
+
+Two mutants of the sign-off mutants check cannot change any port in any mode, so no run is written for them. The
+check did not prove either of them equivalent, so it lists both as survivors.
+
+Mutant 5 removes the reset of the loop update bank (``u_upd_tx.bank``). The front reads the bank only while a toggle
+of the request is pending, and the sender loads the bank on the same edge on which it toggles the request. Both ends
+of the crossing take the buffer reset, which clears the request and the receiver's copy of it at once. After any
+reset the front therefore sees no request until the sender has toggled again, and by then the bank holds the new
+update. The reset value of the bank is never read.
+
+Mutant 27 ties the read enable of ``u_gdl1`` high (``A_REN`` at 1 instead of ``~we``), so each write-back also reads
+and the macro's output shows the word just written instead of the word read earlier in the slot. The correlator's
+read register loads every cycle but is used only on the second edge after a read, before the write-back of that
+slot. The next read comes a whole slot later, at least 13 cycles, and replaces the output before the register is
+used again. A read and a write-back could meet only if two slots started three cycles apart, which the aligner
+never does.
+
+
 Floorplan
 ---------
 

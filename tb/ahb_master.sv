@@ -11,6 +11,7 @@ module ahb_master (
   output logic [2:0]  hsize,
   output logic [31:0] hwdata,
   input  logic        hready,
+  input  logic        hreadyout,
   input  logic        hresp,
   input  logic [31:0] hrdata
 );
@@ -19,7 +20,7 @@ module ahb_master (
   localparam logic [1:0] BUSY = 2'b01;
   localparam logic [1:0] NONSEQ = 2'b10;
 
-  // The slave holds hready low from hresetn until the third hclk edge after its release
+  // The slave holds hreadyout low from hresetn until the third hclk edge after its release
   localparam int RELEASE_EDGES = 3;
 
   typedef struct {
@@ -62,21 +63,21 @@ module ahb_master (
       if (hresp !== 1'b0)
         bus_error($sformatf("hresp=%b", hresp));
       if (hresetn !== 1'b1) begin
-        if (hready !== 1'b0)
-          bus_error($sformatf("hreadyout=%b while hresetn is low", hready));
+        if (hreadyout !== 1'b0)
+          bus_error($sformatf("hreadyout=%b while hresetn is low", hreadyout));
         release_edges = 0;
         release_waits = 0;
       end else begin
         if (release_edges <= RELEASE_EDGES)
           release_edges++;
-        if (hready !== 1'b1)
+        if (hreadyout !== 1'b1)
           release_waits++;
-        if (release_edges <= RELEASE_EDGES && hready !== 1'b0)
-          bus_error($sformatf("hreadyout=%b on edge %0d after hresetn, registers still held", hready,
+        if (release_edges <= RELEASE_EDGES && hreadyout !== 1'b0)
+          bus_error($sformatf("hreadyout=%b on edge %0d after hresetn, registers still held", hreadyout,
                               release_edges));
-        if (release_edges > RELEASE_EDGES && hready !== 1'b1)
-          bus_error($sformatf("hreadyout=%b, %0d wait states since hresetn rose, window is %0d edges", hready,
-                              release_waits, RELEASE_EDGES));
+        if (release_edges > RELEASE_EDGES && hreadyout !== 1'b1)
+          bus_error($sformatf("hreadyout=%b, %0d wait states since hresetn rose, window is %0d edges",
+                              hreadyout, release_waits, RELEASE_EDGES));
         if (release_edges == RELEASE_EDGES) begin
           releases++;
           $display("ahb: hresetn release %0d at %0t, %0d wait states", releases, $time, release_waits);
@@ -209,6 +210,17 @@ module ahb_master (
     plan.push_back(beat(addr, 1'b0));
     run_beats(plan, result, this_cycle);
     rdata = result[0];
+  endtask
+
+  // Reads of one address behind writes to another slave on the bus, from the current cycle on
+  task automatic read_behind_other(input int others, input logic [11:0] addr, input int reads,
+                                   output logic [31:0] read_data[$]);
+    beat_t plan[$];
+    repeat (others)
+      plan.push_back(beat(addr, 1'b1, '0, 3'd2, NONSEQ, 1'b0));
+    repeat (reads)
+      plan.push_back(beat(addr, 1'b0));
+    run_beats(plan, read_data, 1'b1);
   endtask
 
   // Cycles that are no transfer: deselected, IDLE and BUSY

@@ -142,8 +142,19 @@ module hunza_div_tb;
   logic [31:0] hrdata;
   logic        irq;
 
-  // A single slave on the bus
-  assign hready = hreadyout;
+  // The register slave is alone on the bus unless bus_shared is set. A zero-wait slave then takes every transfer
+  // with hsel low, and, as in an AHB-Lite interconnect, hready follows the slave that owns the data phase.
+  bit   bus_shared = 0;
+  logic data_phase_ours;
+
+  always @(posedge bus_clk or negedge hresetn) begin
+    if (!hresetn)
+      data_phase_ours <= 1'b0;
+    else if (hready)
+      data_phase_ours <= hsel;
+  end
+
+  assign hready = (bus_shared && !data_phase_ours) ? 1'b1 : hreadyout;
 
   hunza_div dut (
     .clk_adc        (clk_adc),
@@ -288,6 +299,7 @@ module hunza_div_tb;
     .hsize     (hsize),
     .hwdata    (hwdata),
     .hready    (hready),
+    .hreadyout (hreadyout),
     .hresp     (hresp),
     .hrdata    (hrdata)
   );
@@ -878,6 +890,7 @@ module hunza_div_tb;
   // Each reset alone in mid-traffic, and an access in the first cycle after it ends
   task automatic test_resets();
     logic [31:0] data;
+    logic [31:0] status_reads[$];
     longint windows;
     longint wait_states;
     watchdog_us = 2500.0;
@@ -962,6 +975,24 @@ module hunza_div_tb;
     reg_write(ADDR_THRESHOLD, 32'd77);
     expect_reg(ADDR_THRESHOLD, 32'h1FFF, 32'd77, "THRESHOLD written after hresetn");
     reg_write(ADDR_FREQ_INIT + 12, 32'h0);
+
+    // hresetn again with another slave on the bus, so hready stays high while this slave's hreadyout is low. The
+    // first STATUS read is taken on the third edge after hresetn rises, one edge after the registers leave reset,
+    // where the running flags' synchronizer still holds its reset value. The read behind it sees both clocks on.
+    bus_shared = 1;
+    @(negedge hclk);
+    hresetn = 1'b0;
+    wait_us(0.2);
+    @(negedge hclk);
+    hresetn = 1'b1;
+    u_ahb.read_behind_other(2, ADDR_STATUS, 2, status_reads);
+    bus_shared = 0;
+    if ((status_reads[0] & (STATUS_ADC_ON | STATUS_DSP_ON)) != 0)
+      fail($sformatf("STATUS taken on the third edge after hresetn reads %08h, ADC_ON and DSP_ON must be 0",
+                     status_reads[0]));
+    if ((status_reads[1] & (STATUS_ADC_ON | STATUS_DSP_ON)) != (STATUS_ADC_ON | STATUS_DSP_ON))
+      fail($sformatf("STATUS taken on the fourth edge after hresetn reads %08h, ADC_ON and DSP_ON must be 1",
+                     status_reads[1]));
 
     // RUN went to 0 with the reset, so the FFT port falls quiet
     wait_us(60.0);
