@@ -24,12 +24,19 @@ proc read_views {} {
   read_libraries
 }
 
-# Wire parasitics per layer from the ORFS platform's correlation with extracted designs. The
-# technology LEF's values give about half the capacitance that extraction finds on Metal2 to
-# Metal4, so run 005 read +0.268 ns at global route and -3.97 ns once extracted. Clock nets run on
-# Metal4 and Metal5, and take the mean of those two layers.
+# Wire parasitics per layer. The ORFS platform's correlation gives Metal5 0.086 fF/um, and the
+# sign-off extraction finds about 0.22, so the nets that run round the memories on Metal5 came out at
+# half their extracted load before routing. The capacitances of Metal2 to Metal5 and the mean for
+# signal nets are fitted to the extraction of runs 007 and 008 (flow/wire_rc.py, runs/009). Clock
+# nets run on Metal4 and Metal5 and keep the mean of the platform's values for those two layers,
+# which kept the tree's estimated insertion within about 0.1 ns of its extraction in run 008.
 proc set_wire_parasitics {} {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  set_layer_rc -layer Metal2 -resistance 2.53519e-3 -capacitance 1.92611e-4
+  set_layer_rc -layer Metal3 -resistance 1.54329e-3 -capacitance 1.87945e-4
+  set_layer_rc -layer Metal4 -resistance 6.31424e-4 -capacitance 1.53082e-4
+  set_layer_rc -layer Metal5 -resistance 6.84051e-4 -capacitance 2.25217e-4
+  set_wire_rc -signal -resistance 2.07259e-3 -capacitance 1.836e-4
   set_wire_rc -clock -resistance 6.58e-4 -capacitance 1.26e-4
 }
 
