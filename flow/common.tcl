@@ -229,10 +229,12 @@ proc report_hold {} {
 }
 
 # Cells that the tree, the repairs and the antenna diodes add join no fence, and the legalizer
-# would move them out of a channel. One that was put down inside a fence joins it.
+# would move them out of a channel. One that was put down inside a fence joins it, except in the
+# clock roots' boxes.
 proc join_fences {} {
   set boxes {}
   foreach region [[ord::get_db_block] getRegions] {
+    if {[string match *_root [$region getName]]} continue
     foreach box [$region getBoundaries] {
       lappend boxes [list $region [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }

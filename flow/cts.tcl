@@ -71,6 +71,97 @@ foreach {domain name} $clock_roots {
   }
 }
 
+# Leaf buffers at their registers
+#
+# The tree builder keeps its buffers off the correlator's memory stack, channel included, so the leaf
+# buffers of the channel's registers were put beside the stack, up to 850 um from them (run 008).
+# Each buffer that drives only registers goes to their centre. A register that hangs from a higher
+# level of the tree, far from its driver, moves to the nearest leaf net of the same tree.
+set leaf_drift 40.0
+set far_register 150.0
+set leaf_fanout 10
+
+proc clock_buffer_loads {inst} {
+  set net [[$inst findITerm X] getNet]
+  set registers {}
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return {{} {}}
+    }
+    if {[regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
+      lappend buffers $iterm
+    } else {
+      lappend registers $iterm
+    }
+  }
+  list $registers $buffers
+}
+
+proc centre {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+}
+
+proc distance {inst x y} {
+  set box [$inst getBBox]
+  expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}
+}
+
+set leaves {}
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  lassign [clock_buffer_loads $inst] registers buffers
+  if {[llength $buffers] || ![llength $registers]} continue
+  lappend leaves $inst
+  lassign [centre $registers] x y
+  if {[distance $inst $x $y] > [ord::microns_to_dbu $leaf_drift]} {
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    incr moved
+  }
+}
+puts "clock: $moved of [llength $leaves] leaf buffers moved to their registers"
+
+set reattached 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  lassign [clock_buffer_loads $inst] registers buffers
+  if {![llength $buffers]} continue
+  regexp {(?:leaf_)?([a-z][a-z_]*)$} [[[$inst findITerm X] getNet] getName] -> tree
+  foreach iterm $registers {
+    set register [$iterm getInst]
+    lassign [centre [list $iterm]] x y
+    if {[distance $inst $x $y] <= [ord::microns_to_dbu $far_register]} continue
+    set best ""
+    foreach leaf $leaves {
+      set net [[$leaf findITerm X] getNet]
+      if {![string match *_$tree [$net getName]] || [llength [$net getITerms]] > $leaf_fanout} continue
+      set reach [distance $leaf $x $y]
+      if {$best eq "" || $reach < $best_reach} {
+        set best $leaf
+        set best_reach $reach
+      }
+    }
+    if {$best eq "" || $best_reach > [ord::microns_to_dbu $far_register]} {
+      puts "clock: [$register getName] lies [format %.0f [ord::dbu_to_microns [distance $inst $x $y]]] um from [$inst getName], no leaf net near"
+      continue
+    }
+    $iterm disconnect
+    $iterm connect [[$best findITerm X] getNet]
+    incr reattached
+  }
+}
+puts "clock: $reattached far registers moved to a leaf net"
+
 # A strong buffer beside each root cell, so that the weak gate and mux see no trunk wire
 foreach {domain name} $clock_roots {
   buffer_root $name sg13g2_buf_16 ${domain}_root_buffer
@@ -169,4 +260,5 @@ connect_supplies
 estimate_parasitics -placement
 report_cts
 report_clock_tree
+report_clock_slew $clock_slew_limit
 save_stage 4_1_cts

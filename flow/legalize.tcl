@@ -1,7 +1,8 @@
 # Legalization with the memory fences
 
 # A cell that the tree or a repair puts down in a memory's halo, beside a fence, would be moved far
-# out of its way. One whose loads all lie in a single fence is drawn into it instead.
+# out of its way. One whose loads all lie in a single fence is drawn into it instead. The clock
+# roots' boxes keep only the registers put there.
 proc pull_into_fences {} {
   set pulled 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -17,7 +18,7 @@ proc pull_into_fences {} {
       }
     }
     set regions [lsort -unique $regions]
-    if {[llength $regions] != 1 || $regions eq "NULL"} continue
+    if {[llength $regions] != 1 || $regions eq "NULL" || [string match *_root [$regions getName]]} continue
     set box [lindex [$regions getBoundaries] 0]
     set master [$inst getMaster]
     lassign [$inst getLocation] x y

@@ -22,6 +22,7 @@ buffer_ports
 global_placement -density $place_density -timing_driven -routability_driven
 source $block_dir/fences.tcl
 place_fences
+place_root_cells
 connect_supplies
 estimate_parasitics -placement
 

@@ -60,3 +60,38 @@ proc report_clock_tree {} {
     }
   }
 }
+
+# Clock-pin slew of every register below the roots and the ports, at the slow corner. The sign-off
+# target is 150 ps at the typical corner, and the slow corner reads about 1.2 times the typical.
+proc report_clock_slew {limit} {
+  sta::worst_slack_cmd max
+  set block [ord::get_db_block]
+  set over {}
+  set worst 0.0
+  set count 0
+  foreach {domain name} $::clock_roots {
+    set nets [list [[$block findBTerm $domain] getNet]]
+    if {[string match *u_gate* $name]} {
+      set mux [$block findInst [regsub {g_gate\.u_gate/u_cell$} $name u_mux/u_cell]]
+      lappend nets [[$mux findITerm X] getNet] [[[$block findInst $name] findITerm GCLK] getNet]
+    } else {
+      lappend nets [[[$block findInst $name] findITerm X] getNet]
+    }
+    foreach net $nets {
+      foreach pin [lindex [clock_sinks $net] 0] {
+        if {[string match */u_cell/* $pin]} continue
+        set slew [get_property [get_pins $pin] slew_max]
+        incr count
+        set worst [expr {max($worst, $slew)}]
+        if {$slew > $limit} {
+          lappend over [list $slew $pin]
+        }
+      }
+    }
+  }
+  foreach item [lrange [lsort -real -decreasing -index 0 $over] 0 9] {
+    puts [format "clock slew %.3f ns at %s" {*}$item]
+  }
+  puts [format "clock slew: worst %.3f ns on %d register pins, %d over %.3f ns" $worst $count [llength $over] $limit]
+  llength $over
+}

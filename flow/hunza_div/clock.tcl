@@ -21,3 +21,6 @@ set root_register_lead 0.1
 # Setup margin kept for routing, hold margin for the extracted wires
 set setup_margin 0.05
 set hold_margin 0.05
+
+# Register clock pins at the tree stage, slow corner, on placement estimates
+set clock_slew_limit 0.15

@@ -113,3 +113,67 @@ proc place_fences {} {
       [expr {[ord::dbu_to_microns [expr {$x2 - $x1}]] * [ord::dbu_to_microns [expr {$y2 - $y1}]]}]]
   }
 }
+
+# Registers ahead of each root gate (OCC, idle enable, wake-up and reset synchronizers) are clocked
+# from the port net and the root mux's net, on leaf nets of their own. Placed by their logic they
+# spread up to 1,000 um apart (run 008: u_rst_adc and u_rst_buffer_write), and one leaf net spans
+# the gap. They go into a box at the clock port, with the mux and the gate.
+set root_box 70.0
+
+proc root_cells {gate_name} {
+  set block [ord::get_db_block]
+  set mux [$block findInst [regsub {g_gate\.u_gate/u_cell$} $gate_name u_mux/u_cell]]
+  set cells [list $mux [$block findInst $gate_name]]
+  foreach net [list [[$mux findITerm A1] getNet] [[$mux findITerm X] getNet]] {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && $inst ni $cells} {
+        lappend cells $inst
+      }
+    }
+  }
+  return $cells
+}
+
+# The box lies against the core edge that the clock port is on, centred on the port
+proc root_box {port} {
+  set core [[ord::get_db_block] getCoreArea]
+  set size [ord::microns_to_dbu $::root_box]
+  set pin [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2 - $size / 2, [$core xMin]), [$core xMax] - $size)}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2 - $size / 2, [$core yMin]), [$core yMax] - $size)}]
+  set die [[ord::get_db_block] getDieArea]
+  if {[$pin xMin] <= [$die xMin]} {
+    set x [$core xMin]
+  } elseif {[$pin xMax] >= [$die xMax]} {
+    set x [expr {[$core xMax] - $size}]
+  } elseif {[$pin yMin] <= [$die yMin]} {
+    set y [$core yMin]
+  } else {
+    set y [expr {[$core yMax] - $size}]
+  }
+  list $x $y [expr {$x + $size}] [expr {$y + $size}]
+}
+
+proc place_root_cells {} {
+  set block [ord::get_db_block]
+  foreach {domain name} $::clock_roots {
+    if {![string match *u_gate* $name]} continue
+    lassign [root_box $domain] x1 y1 x2 y2
+    set region [odb::dbRegion_create $block ${domain}_root]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $x1 $y1 $x2 $y2
+    set group [odb::dbGroup_create $region ${domain}_root]
+    set cells {}
+    foreach inst [root_cells $name] {
+      if {[$inst getPlacementStatus] ne "PLACED"} continue
+      lappend cells $inst
+      $group addInst $inst
+      $region addInst $inst
+      set master [$inst getMaster]
+      $inst setLocation [expr {($x1 + $x2 - [$master getWidth]) / 2}] [expr {($y1 + $y2 - [$master getHeight]) / 2}]
+    }
+    puts [format "%s root: %d cells in a %.0f um box at (%.1f, %.1f)" $domain [llength $cells] $::root_box \
+      [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]]
+  }
+}
