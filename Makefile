@@ -29,7 +29,7 @@ define update_stamp
 endef
 
 .PHONY: all synth floorplan scan pdn place repair detail cts cts_repair grt route final gds images \
-	eco signoff check check-floorplan ci clean FORCE
+	eco views signoff check check-floorplan ci clean FORCE
 
 all: gds images
 
@@ -135,10 +135,10 @@ $(B)/6_final.gds: $(STAMPS)/6_final_gds
 	klayout -b -r flow/stream.py -rd design=$(DESIGN) -rd def_file=$(B)/6_final.def -rd gds=$@ \
 		-rd kit=$(PDK_ROOT)/ihp-sg13g2 2>&1 | tee $(B)/6_final_gds.log
 
-# ECO on the routed database: the last timing, electrical and clock-slew violations, repaired on the
-# sign-off command's own extraction of 6_final. The parasitics check can fail on its own (a net that
-# extraction leaves partial), so the stage asks only that the files were written. 7_eco is the
-# hand-off database and the one that sign-off reads.
+# ECO on the routed database: the last timing and electrical violations, repaired on the sign-off
+# command's own extraction, in rounds until the extraction of a round shows none (flow/eco.sh). The
+# parasitics check can fail on its own (a net that extraction leaves partial), so the stage asks
+# only that the files were written. 7_eco is the hand-off database and the one that sign-off reads.
 SPEF_DIR := $(B)/6_2_parasitics/parasitics
 
 $(STAMPS)/6_2_parasitics: $(B)/6_final.odb $(CONSTRAINTS) signoff/$(DESIGN).toml FORCE
@@ -149,12 +149,13 @@ $(SPEF_DIR)/slow_1p08V_125C.spef: $(STAMPS)/6_2_parasitics
 		--out $(B)/6_2_parasitics || true
 	test -s $@ && test -s $(SPEF_DIR)/fast_1p32V_m40C.spef
 
-$(STAMPS)/7_eco: $(B)/6_final.odb $(SPEF_DIR)/slow_1p08V_125C.spef flow/eco.tcl flow/$(DESIGN)/route.tcl \
-		flow/$(DESIGN)/clock.tcl $(SETUP) $(CONSTRAINTS) flow/$(DESIGN)/tree.sdc FORCE
+$(STAMPS)/7_eco: $(B)/6_final.odb $(SPEF_DIR)/slow_1p08V_125C.spef flow/eco.sh flow/eco.tcl flow/eco_check.tcl \
+		flow/report.tcl flow/$(DESIGN)/route.tcl flow/$(DESIGN)/clock.tcl $(SETUP) $(CONSTRAINTS) \
+		flow/$(DESIGN)/tree.sdc signoff/$(DESIGN).toml FORCE
 	$(update_stamp)
 
 $(B)/7_eco.odb: $(STAMPS)/7_eco
-	ECO_PARASITICS=$(SPEF_DIR) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(B)/7_eco.log
+	bash flow/eco.sh 2>&1 | tee $(B)/7_eco.log
 
 $(STAMPS)/7_eco_gds: $(B)/7_eco.odb flow/stream.py FORCE
 	$(update_stamp)
@@ -167,12 +168,18 @@ $(B)/7_eco.gds: $(STAMPS)/7_eco_gds
 $(B)/%.png: $(B)/%.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DB=$< $(OPENROAD) flow/image.tcl 2>&1 | tee $(B)/$*_image.log
 
-# Every stage to GDS, then the full sign-off and the project's own scripts; all of them run, and any failure fails
-signoff: gds images
+# Every stage to GDS and the hand-off views, then the full sign-off with its record, the project's own
+# scripts and the view check; all of them run, and any failure fails
+signoff: gds images views
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -D build=$(B) || status=1; \
+	signoff run signoff/$(DESIGN).toml -D build=$(B) -j $(THREADS) --record || status=1; \
 	bash tests/own_signoff.sh $(B) || status=1; \
+	$(MAKE) check-views || status=1; \
 	exit $$status
+
+# The release bars, on the same build
+release: gds views
+	signoff run signoff/$(DESIGN).toml -D build=$(B) -j $(THREADS) --release
 
 # Stimulus and expected results from the reference model
 .PHONY: model

@@ -3,7 +3,8 @@
 source [file dirname [info script]]/common.tcl
 source $flow_dir/report.tcl
 
-read_db $build/6_final.odb
+set output $::env(ECO_OUTPUT)
+read_db $build/$::env(ECO_INPUT).odb
 read_libraries
 set_wire_parasitics
 source $block_dir/route.tcl
@@ -22,7 +23,7 @@ remove_fillers
 global_route -start_incremental
 
 # Nets that the repair creates or changes get placement estimates, and every other net keeps the
-# sign-off extraction of 6_final, read over the estimates. Extraction gave 1.13 times the estimated
+# sign-off extraction of the input, read over the estimates. Extraction gave 1.13 times the estimated
 # wire capacitance on run 007 at the slow corner, and 1.35 times or more on a tenth of the nets, so
 # the estimate for new wires is raised by that factor.
 set_wire_rc -signal -resistance [expr {2.07259e-3 * 1.35}] -capacitance [expr {1.73072e-4 * 1.35}]
@@ -41,40 +42,6 @@ report_hold
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 source $block_dir/clock.tcl
-
-# Leaf clock nets that run far: their distant registers get a buffer of their own. The clock slew
-# target of 150 ps holds at the typical corner, and clock pins read about 1.2 times that at the slow
-# one. On run 007 a limit of 0.17 ns here left 4 pins at up to 174 ps, so the limit keeps 17% in
-# hand. The memories' clock pins are left alone, since a buffer there would take away their lead.
-set clock_slew_limit 0.15
-set slow_sinks {}
-foreach pin [get_pins -hierarchical */CLK] {
-  if {![string match *dfr* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-  set slew [get_property $pin slew_max]
-  if {$slew ne "" && $slew > 0.8 * $clock_slew_limit} {
-    dict lappend slow_sinks [get_full_name [get_nets -of_objects $pin]] [list $pin $slew]
-  }
-}
-set split 0
-dict for {net sinks} $slow_sinks {
-  if {[tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 1}]] <= $clock_slew_limit} continue
-  set pins [lmap sink $sinks {lindex $sink 0}]
-  set x 0
-  set y 0
-  foreach pin $pins {
-    set iterm [sta::sta_to_db_pin $pin]
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    incr x $pin_x
-    incr y $pin_y
-  }
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set location [list [expr {double($x) / [llength $pins] / $dbu}] [expr {double($y) / [llength $pins] / $dbu}]]
-  insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $pins -location $location \
-    -buffer_name clock_split -net_name clock_split
-  incr split
-  puts "clock net $net: [llength $pins] far sinks on a buffer at $location"
-}
-puts "eco: $split clock nets split"
 
 # Margins cover the wires that the router takes round the memory stack, which placement estimates
 # miss. On run 007 one such net read 277 fF routed, for 110 fF estimated, and kept the worst path
@@ -116,15 +83,15 @@ dict for {name net} $nets {
   }
 }
 puts "eco: [dict size $nets] nets rerouted"
-global_route -end_incremental -congestion_report_file $build/7_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $build/${output}_congestion.rpt
 
-set route_args [list -output_drc $build/7_eco_drc.rpt -verbose 1]
+set route_args [list -output_drc $build/${output}_drc.rpt -verbose 1]
 detailed_route {*}$route_args
-if {[check_antennas]} {
+for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
   repair_antennas $antenna_diode -ratio_margin 10
   detailed_route {*}$route_args
 }
-check_antennas -report_file $build/7_eco_antenna.rpt
+check_antennas -report_file $build/${output}_antenna.rpt
 
 filler_placement $fill_cells
 connect_supplies
@@ -132,26 +99,17 @@ check_placement -verbose
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }
-write_db $build/7_eco.odb
-write_def $build/7_eco.def
-write_verilog -remove_cells $fill_cells $build/7_eco.v
+write_db $build/$output.odb
+write_def $build/$output.def
+write_verilog -remove_cells $fill_cells $build/$output.v
 
 set violations 0
-if {[file exists $build/7_eco_drc.rpt]} {
-  set report [open $build/7_eco_drc.rpt]
+if {[file exists $build/${output}_drc.rpt]} {
+  set report [open $build/${output}_drc.rpt]
   set violations [regexp -all -line {^\s*violation type:} [read $report]]
   close $report
 }
 puts "eco detailed routing: $violations violations"
 if {$violations} {
-  utl::error FLW 51 "$violations routing violations, see $build/7_eco_drc.rpt"
+  utl::error FLW 51 "$violations routing violations, see $build/${output}_drc.rpt"
 }
-
-# Nominal extraction for the stage's own report
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-write_spef $build/7_eco.spef
-read_spef $build/7_eco.spef
-report_clock_tree
-report_stage 7_eco
-report_hold
