@@ -23,10 +23,10 @@ remove_fillers
 global_route -start_incremental
 
 # Nets that the repair creates or changes get placement estimates, and every other net keeps the
-# sign-off extraction of the input, read over the estimates. Extraction gave 1.13 times the estimated
-# wire capacitance on run 007 at the slow corner, and 1.35 times or more on a tenth of the nets, so
-# the estimate for new wires is raised by that factor.
-set_wire_rc -signal -resistance [expr {2.07259e-3 * 1.35}] -capacitance [expr {1.73072e-4 * 1.35}]
+# sign-off extraction of the input, read over the estimates. Placement estimates cannot see the
+# router's detours, and a tenth of the nets sampled by flow/wire_estimates.tcl extracted at over
+# 1.38 times their estimate on run 007 and over 1.35 times on run 008, so new wires take 1.38.
+set_wire_rc -signal -resistance [expr {2.07259e-3 * 1.38}] -capacitance [expr {1.836e-4 * 1.38}]
 estimate_parasitics -placement
 
 set corner_names {slow slow_1p08V_125C fast fast_1p32V_m40C}

@@ -81,26 +81,27 @@ dict for {name round} $sample {
 }
 close $output
 
-# Totals and the share of nets that extraction puts over 1.35 times each estimate
+# Totals, and the ratio that a tenth of the nets exceed
 foreach round {0 1} {
-  set count 0
   set totals {0.0 0.0 0.0}
-  set over {0 0}
+  set ratios {{} {}}
   set input [open $::env(WIRE_CSV)]
   gets $input
   while {[gets $input line] >= 0} {
     lassign [split $line ,] name net_round placement routed extracted
     if {$net_round != $round || $placement <= 0 || $routed <= 0} continue
-    incr count
     lassign $totals total_placement total_routed total_extracted
     set totals [list [expr {$total_placement + $placement}] [expr {$total_routed + $routed}] \
       [expr {$total_extracted + $extracted}]]
-    lset over 0 [expr {[lindex $over 0] + ($extracted > 1.35 * $placement)}]
-    lset over 1 [expr {[lindex $over 1] + ($extracted > 1.35 * $routed)}]
+    lset ratios 0 end+1 [expr {$extracted / $placement}]
+    lset ratios 1 end+1 [expr {$extracted / $routed}]
   }
   close $input
   lassign $totals total_placement total_routed total_extracted
-  puts [format "wire estimates, %s: %d nets, extracted over placement %.3f (%d over 1.35), over global route %.3f (%d over 1.35)" \
-    [expr {$round ? "round a memory" : "sample"}] $count [expr {$total_extracted / $total_placement}] [lindex $over 0] \
-    [expr {$total_extracted / $total_routed}] [lindex $over 1]]
+  set count [llength [lindex $ratios 0]]
+  set decile [expr {int(0.9 * $count)}]
+  puts [format "wire estimates, %s: %d nets, extracted over placement %.3f (tenth over %.2f), over global route %.3f (tenth over %.2f)" \
+    [expr {$round ? "round a memory" : "sample"}] $count [expr {$total_extracted / $total_placement}] \
+    [lindex [lsort -real [lindex $ratios 0]] $decile] [expr {$total_extracted / $total_routed}] \
+    [lindex [lsort -real [lindex $ratios 1]] $decile]]
 }
