@@ -1,7 +1,6 @@
 # ECO round check on the sign-off extraction of the round's database
 
 source [file dirname [info script]]/common.tcl
-source $flow_dir/report.tcl
 
 set round $::env(ECO_OUTPUT)
 read_db $build/$round.odb
@@ -21,12 +20,11 @@ foreach corner $corners {
 report_clock_slack
 report_hold
 report_check_types -max_slew -max_capacitance -violators
-report_clock_tree
-source $block_dir/clock.tcl
-report_clock_slew $clock_slew_limit
+report_checks -path_delay max -slack_max 0 -group_path_count 5 -format end
+report_checks -path_delay min -slack_max 0 -group_path_count 5 -format end
 
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set slew [sta::max_slew_violation_count]
 set capacitance [sta::max_capacitance_violation_count]
 set misses {}
