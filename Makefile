@@ -177,9 +177,10 @@ signoff: gds images views
 	$(MAKE) check-views || status=1; \
 	exit $$status
 
-# The release bars, on the same build
+# The release bars, on the same build, with a report folder of its own so that it can run beside
+# the sign-off above
 release: gds views
-	signoff run signoff/$(DESIGN).toml -D build=$(B) -j $(THREADS) --release
+	signoff run signoff/$(DESIGN).toml -D build=$(B) -j $(THREADS) --release --out $(B)/release
 
 # Stimulus and expected results from the reference model
 .PHONY: model
@@ -199,3 +200,15 @@ clean:
 
 # The project's own sign-off scripts
 include tests/own.mk tests/power.mk tests/layout.mk
+include flow/views.mk
+
+# Wire load before routing against the sign-off extraction, and the layer fit behind the flow's wire RC
+.PHONY: wire-estimates wire-rc
+wire-estimates: $(B)/5_1_grt.odb $(SPEF_DIR)/slow_1p08V_125C.spef
+	WIRE_SPEF=$(SPEF_DIR)/slow_1p08V_125C.spef WIRE_CSV=$(B)/wire_estimates.csv $(OPENROAD) \
+		flow/wire_estimates.tcl 2>&1 | tee $(B)/wire_estimates.log
+
+wire-rc: $(B)/6_final.odb $(SPEF_DIR)/slow_1p08V_125C.spef
+	WIRE_DB=6_final WIRE_SPEF=$(SPEF_DIR)/slow_1p08V_125C.spef WIRE_CSV=$(B)/wire_rc.csv $(OPENROAD) \
+		flow/wire_rc.tcl 2>&1 | tee $(B)/wire_rc.log
+	python3 flow/wire_rc.py $(B)/wire_rc.csv
