@@ -43,6 +43,55 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 source $block_dir/clock.tcl
 
+# Drivers over their limits on the extracted wires
+#
+# The resizer estimates each net that it works on afresh, so a net that is over its driver's limit
+# only when extracted stays as it is. u_corr/place20347, a buf_1, extracted at 302.6 fF in run 008,
+# and stayed over its limit through two ECO rounds on the same database. The driver of every pin that
+# the extraction puts over a slew or capacitance limit is sized up first.
+proc stronger_cell {cell} {
+  if {![regexp {^(.*)_(\d+)$} $cell -> base size]} {
+    return ""
+  }
+  set best ""
+  foreach candidate [get_lib_cells -quiet */${base}_*] {
+    set name [get_name $candidate]
+    if {![regexp "^[string map {. \\.} $base]_(\\d+)\$" $name -> other] || $other < 2 * $size} continue
+    if {[lsearch $::dont_use $name] >= 0} continue
+    if {$best eq "" || $other < $best_size} {
+      set best $name
+      set best_size $other
+    }
+  }
+  return $best
+}
+
+utl::redirectStringBegin
+report_check_types -max_slew -max_capacitance -violators
+set report [utl::redirectStringEnd]
+set drivers {}
+foreach line [split $report \n] {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> name]} continue
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {$pin eq ""} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} continue
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    dict set drivers [get_full_name [$driver instance]] 1
+  }
+}
+foreach name [dict keys $drivers] {
+  set inst [get_cells [string map {[ \\[ ] \\]} $name]]
+  set cell [get_property $inst ref_name]
+  set stronger [stronger_cell $cell]
+  if {$stronger eq ""} {
+    puts "eco: no stronger cell than $cell for $name"
+    continue
+  }
+  replace_cell $inst $stronger
+  puts "eco: $name sized up from $cell to $stronger for its extracted load"
+}
+
 # Margins cover the wires that the router takes round the memory stack, which placement estimates
 # miss. On run 007 one such net read 277 fF routed, for 110 fF estimated, and kept the worst path
 # 0.77 ns short after the first ECO.
