@@ -29,14 +29,17 @@ global_route -start_incremental
 set_wire_rc -signal -resistance [expr {2.07259e-3 * 1.38}] -capacitance [expr {1.836e-4 * 1.38}]
 estimate_parasitics -placement
 
-set corner_names {slow slow_1p08V_125C fast fast_1p32V_m40C}
-foreach corner $corners {
-  set spef $::env(ECO_PARASITICS)/[dict get $corner_names $corner].spef
-  if {![file exists $spef]} {
-    utl::error FLW 50 "no parasitics for the $corner corner: $spef"
+proc read_extraction {} {
+  set corner_names {slow slow_1p08V_125C fast fast_1p32V_m40C}
+  foreach corner $::corners {
+    set spef $::env(ECO_PARASITICS)/[dict get $corner_names $corner].spef
+    if {![file exists $spef]} {
+      utl::error FLW 50 "no parasitics for the $corner corner: $spef"
+    }
+    read_spef -corner $corner $spef
   }
-  read_spef -corner $corner $spef
 }
+read_extraction
 report_clock_slack
 report_hold
 report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -90,6 +93,13 @@ foreach name [dict keys $drivers] {
   }
   replace_cell $inst $stronger
   puts "eco: $name sized up from $cell to $stronger for its extracted load"
+}
+
+# A replaced cell leaves its nets' parasitics out of step, which the resizer refuses (EST-0104), so
+# the estimates and the extraction are read again.
+if {[dict size $drivers]} {
+  estimate_parasitics -placement
+  read_extraction
 }
 
 # Margins cover the wires that the router takes round the memory stack, which placement estimates
