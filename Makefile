@@ -169,16 +169,18 @@ $(B)/%.png: $(B)/%.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DB=$< $(OPENROAD) flow/image.tcl 2>&1 | tee $(B)/$*_image.log
 
 # Every stage to GDS and the hand-off views, then the full sign-off with its record, the project's own
-# scripts and the view check; all of them run, and any failure fails
+# scripts beside it and the view check; all of them run, and any failure fails
 signoff: gds images views
 	status=0; \
+	mkdir -p build/own; bash tests/own_signoff.sh $(B) > build/own/own_signoff.log 2>&1 & own=$$!; \
 	signoff run signoff/$(DESIGN).toml -D build=$(B) -j $(THREADS) --record || status=1; \
-	bash tests/own_signoff.sh $(B) || status=1; \
+	wait $$own || status=1; \
+	cat build/own/own_signoff.log; \
 	$(MAKE) check-views || status=1; \
 	exit $$status
 
-# The release bars, on the same build, with a report folder of its own so that it can run beside
-# the sign-off above
+# The release bars, on the same build, with a report folder of its own. A release compares its
+# figures with the record, so it runs after make signoff.
 release: gds views
 	signoff run signoff/$(DESIGN).toml -D build=$(B) -j $(THREADS) --release --out $(B)/release
 

@@ -5,6 +5,7 @@ cd "$(dirname "$0")/.."
 
 build="${1:-build/hunza_div}"
 final="${2:-7_eco}"
+parasitics="${3:-$build/${final}_parasitics}"
 passed=0
 failed=0
 failures=""
@@ -28,10 +29,11 @@ run() {
 run xcheck_synth make xcheck NETLIST="$build/1_synth.v"
 run xcheck_final make xcheck NETLIST="$build/$final.v"
 run occ_final make occ-sim NETLIST="$build/$final.v"
+run occ_sdf make occ-sdf NETLIST="$build/$final.v" PARASITICS="$parasitics"
 run scan_flush make scan-flush SCAN_NETLIST="$build/$final.v" SCAN_CHAINS="$build/scan_chains.txt"
-run clock_tree make clock-tree DB="$build/$final.odb" SPEF="$build/$final.spef"
+run clock_tree make clock-tree DB="$build/$final.odb" SPEF="$parasitics/slow_1p08V_125C.spef"
 run utilization make utilization DB="$build/$final.odb"
-run idle_power make idle-power NETLIST="$build/$final.v" SPEF="$build/$final.spef"
+run idle_power make idle-power NETLIST="$build/$final.v" SPEF="$parasitics/typ_1p20V_25C.spef"
 
 echo "failed scripts:${failures:- none}"
 echo "$passed passed, $failed failed"

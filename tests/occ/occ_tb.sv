@@ -23,6 +23,17 @@ module occ_tb;
   localparam int DSP = 1;
   localparam int HCLK = 2;
 
+  // With annotated delays a probe edge trails its source edge by the root's latency, and the rise and fall
+  // delays differ, so the pulse width moves by a few tens of picoseconds. The latency allowed stays below the
+  // shortest high phase, so that a pulse is still matched to its own source edge.
+`ifdef OCC_SDF
+  localparam real LATENCY_LIMIT = 2.0;
+  localparam real WIDTH_TOLERANCE = 0.1;
+`else
+  localparam real LATENCY_LIMIT = 0.0;
+  localparam real WIDTH_TOLERANCE = TOLERANCE;
+`endif
+
   // Functional clocks run freely. The bench records each rising edge's time before it drives the edge, so a
   // probe can tell which source a pulse came from without racing the clock's own event.
   logic clk_adc = 1'b0;
@@ -171,6 +182,10 @@ module occ_tb;
   // Probes: the root gate outputs of clk_adc and clk_dsp and the hclk root mux output
   wire [2:0] probe = {`OCC_HCLK_ROOT, `OCC_DSP_GATE, `OCC_ADC_GATE};
 
+`ifdef OCC_SDF
+  initial $sdf_annotate(`OCC_SDF, dut);
+`endif
+
   string probe_name [3];
   real   func_high [3];
   real   func_period [3];
@@ -199,11 +214,20 @@ module occ_tb;
   real     expected_high [3];
   real     scan_en_fell;
   real     scan_en_rose;
+  real     latency_min [3] = '{1.0e9, 1.0e9, 1.0e9};
+  real     latency_max [3] = '{-1.0, -1.0, -1.0};
 
   task automatic report(input string message);
     errors++;
     if (errors <= 40)
       $display("occ: FAIL %s: %s", window_label, message);
+  endtask
+
+  task automatic note_latency(input int k, input real latency);
+    if (latency < latency_min[k])
+      latency_min[k] = latency;
+    if (latency > latency_max[k])
+      latency_max[k] = latency;
   endtask
 
   task automatic pulse_rise(input int k);
@@ -212,10 +236,13 @@ module occ_tb;
     real now;
 
     now = $realtime;
-    from_test = test_clk === 1'b1 && test_rise == now;
-    from_func = (k == ADC ? clk_adc : k == DSP ? clk_dsp : hclk) === 1'b1 && func_rise[k] == now;
+    from_test = test_clk === 1'b1 && now - test_rise >= 0.0 && now - test_rise <= LATENCY_LIMIT;
+    from_func = (k == ADC ? clk_adc : k == DSP ? clk_dsp : hclk) === 1'b1 && now - func_rise[k] >= 0.0 &&
+                now - func_rise[k] <= LATENCY_LIMIT;
     if (window == IDLE)
       return;
+    if (window == CAPTURE && from_func)
+      note_latency(k, now - func_rise[k]);
     if (pulses[k] < 4)
       rise_time[k][pulses[k]] = now;
     pulses[k]++;
@@ -238,7 +265,7 @@ module occ_tb;
     if (window == IDLE)
       return;
     width = $realtime - last_rise[k];
-    if (width < expected_high[k] - TOLERANCE || width > expected_high[k] + TOLERANCE)
+    if (width < expected_high[k] - WIDTH_TOLERANCE || width > expected_high[k] + WIDTH_TOLERANCE)
       report($sformatf("%s pulse at %0.3f ns is %0.3f ns wide, its source is %0.3f ns high", probe_name[k],
                        last_rise[k], width, expected_high[k]));
   endtask
@@ -254,6 +281,22 @@ module occ_tb;
       if (window != IDLE && $isunknown(probe[k]))
         report($sformatf("%s is %b at %0.3f ns", probe_name[k], probe[k], $realtime));
   end
+
+`ifdef OCC_SDF
+  // Gate enables, which the OCC state flops on the ungated root switch after a functional clock edge
+  wire [1:0] enable = {`OCC_DSP_ENABLE, `OCC_ADC_ENABLE};
+  real       enable_min [2] = '{1.0e9, 1.0e9};
+  real       enable_max [2] = '{-1.0, -1.0};
+
+  for (genvar k = 0; k < 2; k++) begin : g_enable
+    always @(enable[k]) begin
+      if (window == CAPTURE && $realtime - func_rise[k] < enable_min[k])
+        enable_min[k] = $realtime - func_rise[k];
+      if (window == CAPTURE && $realtime - func_rise[k] > enable_max[k])
+        enable_max[k] = $realtime - func_rise[k];
+    end
+  end
+`endif
 
   task automatic open_window(input window_t kind, input string label);
     window = kind;
@@ -401,6 +444,22 @@ module occ_tb;
     window = IDLE;
     $display("occ: %0d captures of clk_adc and of clk_dsp at %0d scan_en phases, %0d of hclk, ending at %0.0f ns",
              PHASES, PHASES, HCLK_CAPTURES, $realtime);
+`ifdef OCC_SDF
+    // A capture pulse in the same time step as its clock edge means the delays were not annotated
+    window_label = "delays";
+    for (int k = 0; k < 2; k++)
+      $display("occ: %s enable switches %0.3f to %0.3f ns after a clock pin edge", probe_name[k], enable_min[k],
+               enable_max[k]);
+    for (int k = 0; k < 3; k++) begin
+      if (latency_max[k] < 0.0)
+        report($sformatf("%s passed no pulse within %0.1f ns of its clock pin", probe_name[k], LATENCY_LIMIT));
+      else if (latency_min[k] <= 0.0)
+        report($sformatf("%s has no delay from its clock pin", probe_name[k]));
+      else
+        $display("occ: %s latency from its clock pin %0.3f to %0.3f ns", probe_name[k], latency_min[k],
+                 latency_max[k]);
+    end
+`endif
     if (errors == 0)
       $display("OCC RESULT PASS");
     else

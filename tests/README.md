@@ -13,10 +13,12 @@ database.
 |---|---|---|---|---|
 | xcheck | No control output, `scan_out` bit or (after the first read) `hrdata` bit is unknown from 600 to 3000 ns after reset, in Icarus | `make xcheck NETLIST=...` | `1_synth.v` with the D input of `u_regs` `irq$_DFF_PN0_` tied to `1'bx` | `xcheck: irq is x at 600.000 ns (after reset)` |
 | occ-sim | Each OCC passes exactly one launch and one capture pulse at the functional period per capture, and only test_clk pulses in shift | `make occ-sim NETLIST=...` | `6_final.v` with the GATE pin of `u_clk_adc/g_gate.u_gate/u_cell` tied to `1'b1` | `occ: FAIL cap_adc phase 0/10 fall, 5/10 rise: clk_adc gate passed 19 pulses, expected a launch and a capture pulse` |
+| occ-sdf | The occ-sim rule with SDF delays from the sign-off extraction at the slow and the fast corner, and every SDF entry of the probes' cone placed by Icarus | `make occ-sdf NETLIST=... PARASITICS=...` | Run 008's `7_eco` extraction with the capacitance on the output net of `u_clk_adc/g_gate.u_gate/u_cell` raised from 0.0009 to 2.0 (SPEF units of 1.12 and 0.88 pF) in both corner files, which gives the gate 9.9 ns (slow) and 3.2 ns (fast) from CLK to GCLK | `occ: FAIL cap_adc phase 0/10 fall, 5/10 rise shift: clk_adc gate pulse at 310.860 ns in shift is not a test_clk pulse`, then `OCC SDF FAIL: at slow fast (build/run008/7_eco.v)` |
 | scan-flush | The chain file matches the netlist's stitching, and every chain shifts a pattern through before and after a capture | `make scan-flush SCAN_NETLIST=... SCAN_CHAINS=...` | `6_final.v` with RESET_B of `u_upd_tx/bank[70]$_DFFE_PN0P_` (chain 5, position 200) tied to `1'b0` | `scan: FAIL flush chain 5 (clk_dsp): 229 of 457 bits differ, first at cycle 409 (0, expected 1)` |
 | clock-tree | Insertion delay at most 2.7 ns and register skew at most 0.6 ns per domain, slow corner with OCV | `make clock-tree DB=... SPEF=...` | none needed, since run 005's own database and extraction fail | `clk_adc  insertion 2.818 ns (limit 2.7), register skew 0.394 ns (limit 0.6) FAIL: insertion 2.818 ns over 2.7 ns` |
 | utilization | Utilization within 2 points of 53% and die aspect within 1% of 1.3:1 | `make utilization DB=...` | `6_final.odb` with 2,432 unconnected `sg13g2_sdfrbpq_1` placed in the core (154,442 um2, 4 points of the core) | `utilization 57.14% (target 53% +/- 2 points) FAIL` |
 | idle-power | Idle standard-cell power at most 15% of the workload's, both root gates stopped in idle and running under load, activity annotated and not capped | `make idle-power NETLIST=... SPEF=...` | `1_synth.v` with the GATE pin of the clk_dsp root gate tied to `1'b1` | `FAIL: idle: gated clock u_clk_dsp/g_gate.u_gate/u_cell/GCLK toggles in the idle window` |
+| check-views | Every hand-off view is present. The netlists, abstract, timing models and parasitics have the hand-off database's ports and directions, the abstract its outline, pin shapes and obstructions on Metal1 to Metal5 alone, and each timing model its corner's voltage and temperature, with clock latency falling from slow to fast. Each mode's constraints stand alone, read without warnings against the netlist and give the mode's clocks (names, periods, source ports), propagated | `make check-views [VIEWS=...]` | run 008's `hunza_div.lef` with the pin `scan_in[3]` removed | `VIEWS FAIL: hunza_div.lef: port scan_in[3] is missing` |
 
 With the clk_dsp gate held open the idle power ratio rose from 15.32% to 30.79%, and the check also printed
 `FAIL: idle power is 30.79% of full load, above 15%`. That case was run before the script learned to read routed
@@ -94,3 +96,61 @@ activity, and no clock pin was capped below it.
 On run 007's `1_synth.v` the script still fails as on run 005, with a ratio of 15.29% and 5,819 workload clock pins
 capped, since that netlist has no clock tree yet. From that same simulation, the former SAIF path through
 `read_saif` gives the same figures as the per-pin lines (20.3713 mW under load, 3.1138 mW idle).
+
+## OCC pulses with delays
+
+`tests/occ/sdf.sh` (`make occ-sdf`) runs the occ-sim bench on a routed netlist with delays. For each corner,
+OpenSTA reads the netlist, the corner's Liberty views of the cells and SRAMs and the corner's SPEF from the sign-off
+extraction, and writes an SDF (`tests/occ/write_sdf.tcl`). Icarus compiles the kit's cell models in place with
+`-gspecify -ginterconnect`, and the SRAM models as occ-sim does. The bench loads the SDF with `$sdf_annotate`. The
+slow corner takes the late delays of the SDF (`-Tmax`) and the fast corner the early ones (`-Tmin`). The pass rule is
+the one of occ-sim, except that a probe edge may trail its source edge by up to 2.0 ns and a pulse may be 0.1 ns
+wider or narrower than its source's high time. The bench also fails if a probe pulse arrives in the same time step as
+its clock pin edge. The SDF is written under the port drivers and loads alone, and at the slow corner it is the same
+file byte for byte when written under `func.sdc`.
+
+Icarus 13.0 needed three workarounds:
+
+- It splits an SDF instance path at every dot, escaped dots included, so it cannot find a flat name such as
+  `u_clk_adc/g_gate.u_gate/u_cell`. The script writes build copies of the netlist and of the SDF in which those dots
+  are colons.
+- It finds each instance by a linear search of the 74,659 cells of the flat netlist, which takes about 10 ms a
+  lookup. 500 INTERCONNECT entries took 5 s to load and 2,000 CELL entries 19 s, so the whole SDF (69,859 CELL and
+  164,895 INTERCONNECT entries) takes over an hour. With test_mode at 1, as the bench holds it, only 190 cells and
+  10 input ports reach the three probes. These are the roots, the OCC state, gate-enable and scan_en synchronizer
+  flops, the reset muxes, the clock branches and delay buffers of those flops, and the input buffers. A cell outside
+  this cone cannot move a probe, so the script cuts the SDF down to it (`tests/occ/sdf_cone.py`). OpenSTA finds the
+  cone under case analysis, crossing every input of a flop, latch or clock gate. Cells outside the cone run without
+  delays.
+- It skips COND entries with a warning and has no timing checks. Each of the 76 COND entries in the cone is also in
+  the SDF without its condition. The TIMINGCHECK groups are left out, so setup and hold are covered by the sign-off
+  timing only. The cell models have a precision of 10 ps, and Icarus rounds every IOPATH delay to it.
+
+Annotation is checked in two ways. With `-sdf-verbose`, Icarus names every INTERCONNECT entry that it places and
+every entry that it cannot place. The script fails unless the placed and the skipped COND entries match the SDF's
+counts and no error or other warning is printed. The bench prints each probe's latency from its clock pin, which
+must not be zero. At the slow corner the clk_adc gate output trails the clk_adc pin by 0.615 ns. This is the SDF's
+0.0533 + 0.2950 + 0.0023 + 0.2614 = 0.6120 ns (pin wire, mux, wire, gate) with the two cell delays rounded to 0.30
+and 0.26 ns. The fast corner gives 0.243 ns for the SDF's 0.2402 ns, and occ-sim gives zero.
+
+Results on run 008's `7_eco.v` and the run 008 sign-off extraction (`make occ-sdf NETLIST=build/run008/7_eco.v
+PARASITICS=...`):
+
+| Corner | Annotated | Probe latency, clk_adc gate / clk_dsp gate / hclk root | Gate enable after the clock pin edge, clk_adc / clk_dsp | Verdict |
+|---|---|---|---|---|
+| slow, late delays | 190 cells with 408 IOPATH (76 COND skipped), 356 of 356 INTERCONNECT, no error | 0.615 / 0.604 / 0.177 ns | 3.396 to 3.575 / 2.654 to 2.734 ns | `OCC RESULT PASS` |
+| fast, early delays | the same entries | 0.243 / 0.233 / 0.073 ns | 1.345 to 1.425 / 1.131 to 1.151 ns | `OCC RESULT PASS` |
+
+The script printed `OCC SDF PASS (build/run008/7_eco.v: slow fast)` after 3 min 13 s. Each corner took about 30 s
+to write its SDF, 15 s to compile and 45 s to simulate. Every capture gave its two pulses one functional period
+apart, inside the scan_en low window, and no probe pulsed outside shift and its own capture. The gate enables switch
+while the clock is high at the gate (7.69 and 4.10 ns), so the gate's latch holds them until the next low phase. In
+the first capture of each domain scan_en falls on a clock pin edge. There the pulse pair came one cycle earlier than
+in occ-sim (634.365 against 649.130 ns for clk_adc). At the slow corner the falling scan_en reaches the first
+synchronizer flop of clk_adc 1.94 ns after its pin, and the clock reaches that flop through the root's delay buffers
+after 2.01 ns, so the flop already takes the new value at that edge. OpenSTA reports 147 drivers without parasitics in the
+extraction, none of them in the cone.
+
+We also ran the slow corner's bench by hand on the cone SDF with the dots left as written. Icarus placed 238 of the
+356 INTERCONNECT entries and printed 405 errors, and the bench alone passed with a clk_adc gate latency of 0.353 ns,
+since only the mux had its delay. The script's rule fails such a run on both counts.
