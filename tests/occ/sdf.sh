@@ -51,9 +51,9 @@ run_corner() {
   local run="$outdir/$corner"
   mkdir -p "$run"
 
-  # Icarus finds each SDF instance by a linear search of the flat netlist, about 10 ms a lookup, so the whole
-  # SDF takes most of an hour to load. A cell outside the probes' fan-in cone cannot move a probe, so the SDF
-  # is cut down to that cone.
+  # Icarus finds each SDF instance by a linear search of the flat netlist, about 10 ms a lookup, and takes over
+  # an hour to load the whole SDF. A cell outside the probes' fan-in cone cannot move a probe, so the SDF is cut
+  # down to that cone.
   NETLIST="$netlist" CORNER="$corner" SPEF="$spef" SDF="$run/written.sdf" CONE="$run/cone.txt" \
     timeout "$time_limit" sta -no_splash -no_init -threads 1 -exit tests/occ/write_sdf.tcl >"$run/sdf.log" 2>&1
   local status=$?

@@ -102,5 +102,9 @@ repository.
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make place` | synthesis, floorplan, scan swap, power grid and global placement |
 | `make final` | every stage to the routed database with fill (`6_final.*`) |
-| `make gds` | the ECO on `6_final` with the sign-off command's extraction, then the hand-off database, netlist, SPEF and GDS (`7_eco.*`) |
-| `make signoff` | every stage to GDS, the full sign-off run and the project's own scripts (`tests/own_signoff.sh`) |
+| `make gds` | the ECO rounds on `6_final`, each repaired on the sign-off command's extraction, routed again, extracted and checked, then the hand-off database, netlist and GDS (`7_eco.*`) |
+| `make views` | the hand-off views in `build/hunza_div/views/`: GDS, netlists with and without supply pins, SPEF at three corners, SDC of the five modes, abstract LEF and Liberty at three corners |
+| `make signoff` | every stage to GDS and the views, the full sign-off run with `--record`, the project's own scripts (`tests/own_signoff.sh`) and the view check |
+| `make release` | the sign-off command's release bars on the same build, after `make signoff` |
+| `make check-views`, `make occ-sim`, `make occ-sdf`, `make idle-power`, `make clock-tree`, `make xcheck`, `make scan-flush`, `make utilization` | the project's own scripts one by one (`tests/README.md`) |
+| `make wire-estimates`, `make wire-rc` | wire load before routing against the sign-off extraction, and the fit of the layer capacitances |

@@ -114,14 +114,16 @@ Icarus 13.0 needed three workarounds:
 - It splits an SDF instance path at every dot, escaped dots included, so it cannot find a flat name such as
   `u_clk_adc/g_gate.u_gate/u_cell`. The script writes build copies of the netlist and of the SDF in which those dots
   are colons.
-- It finds each instance by a linear search of the 74,659 cells of the flat netlist, which takes about 10 ms a
-  lookup. 500 INTERCONNECT entries took 5 s to load and 2,000 CELL entries 19 s, so the whole SDF (69,859 CELL and
-  164,895 INTERCONNECT entries) takes over an hour. With test_mode at 1, as the bench holds it, only 190 cells and
-  10 input ports reach the three probes. These are the roots, the OCC state, gate-enable and scan_en synchronizer
-  flops, the reset muxes, the clock branches and delay buffers of those flops, and the input buffers. A cell outside
-  this cone cannot move a probe, so the script cuts the SDF down to it (`tests/occ/sdf_cone.py`). OpenSTA finds the
-  cone under case analysis, crossing every input of a flop, latch or clock gate. Cells outside the cone run without
-  delays.
+- It finds each instance by a linear search of the 74,659 cells of the flat netlist, which takes about 10 ms a lookup.
+  With test_mode at 1, as the bench holds it, only 190 cells and 10 input ports reach the three probes. These are the
+  roots, the OCC state, gate-enable and scan_en synchronizer flops, the reset muxes, the clock branches and delay
+  buffers of those flops, and the input buffers. A cell outside this cone cannot move a probe, so the script cuts the
+  SDF down to it (`tests/occ/sdf_cone.py`). OpenSTA finds the cone under case analysis, crossing every input of a
+  flop, latch or clock gate. Cells outside the cone run without delays. The whole slow-corner SDF (69,859 CELL and
+  164,895 INTERCONNECT entries) took 100 min to load and run, and gave the same pulse times, latencies and enable
+  times as the cone to the picosecond. For that run the seven SRAM entries were taken out, because Icarus stops with a
+  syntax error at their bus-bit IOPATHs (`A_DOUT[0]`). Its 200 errors were all on INTERCONNECT entries, and the 198
+  that named a line were at the block's own output ports and bus inputs.
 - It skips COND entries with a warning and has no timing checks. Each of the 76 COND entries in the cone is also in
   the SDF without its condition. The TIMINGCHECK groups are left out, so setup and hold are covered by the sign-off
   timing only. The cell models have a precision of 10 ps, and Icarus rounds every IOPATH delay to it.
@@ -141,15 +143,15 @@ PARASITICS=...`):
 | slow, late delays | 190 cells with 408 IOPATH (76 COND skipped), 356 of 356 INTERCONNECT, no error | 0.615 / 0.604 / 0.177 ns | 3.396 to 3.575 / 2.654 to 2.734 ns | `OCC RESULT PASS` |
 | fast, early delays | the same entries | 0.243 / 0.233 / 0.073 ns | 1.345 to 1.425 / 1.131 to 1.151 ns | `OCC RESULT PASS` |
 
-The script printed `OCC SDF PASS (build/run008/7_eco.v: slow fast)` after 3 min 13 s. Each corner took about 30 s
-to write its SDF, 15 s to compile and 45 s to simulate. Every capture gave its two pulses one functional period
-apart, inside the scan_en low window, and no probe pulsed outside shift and its own capture. The gate enables switch
-while the clock is high at the gate (7.69 and 4.10 ns), so the gate's latch holds them until the next low phase. In
-the first capture of each domain scan_en falls on a clock pin edge. There the pulse pair came one cycle earlier than
-in occ-sim (634.365 against 649.130 ns for clk_adc). At the slow corner the falling scan_en reaches the first
+The script printed `OCC SDF PASS (build/run008/7_eco.v: slow fast)` after 3 min 21 s. Each corner took about 30 s to
+write its SDF, 15 s to compile and 45 s to simulate. Every capture gave its two pulses one functional period apart,
+inside the scan_en low window, and no probe pulsed outside shift and its own capture. The gate enables switch while
+the clock is high at the gate (7.69 and 4.10 ns), so the gate's latch holds them until the next low phase. In the
+first capture of each domain scan_en falls on a clock pin edge. There the pulse pair came one cycle earlier than in
+occ-sim (634.365 against 649.130 ns for clk_adc). At the slow corner the falling scan_en reaches the first
 synchronizer flop of clk_adc 1.94 ns after its pin, and the clock reaches that flop through the root's delay buffers
-after 2.01 ns, so the flop already takes the new value at that edge. OpenSTA reports 147 drivers without parasitics in the
-extraction, none of them in the cone.
+after 2.01 ns, so the flop already takes the new value at that edge. OpenSTA reports 147 drivers without parasitics in
+the extraction, none of them in the cone.
 
 We also ran the slow corner's bench by hand on the cone SDF with the dots left as written. Icarus placed 238 of the
 356 INTERCONNECT entries and printed 405 errors, and the bench alone passed with a clk_adc gate latency of 0.353 ns,
