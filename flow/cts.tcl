@@ -79,7 +79,7 @@ foreach {domain name} $clock_roots {
 # level of the tree, far from its driver, moves to the nearest leaf net of the same tree.
 set leaf_drift 40.0
 set far_register 150.0
-set leaf_fanout 10
+set max_fanout 8
 
 proc clock_buffer_loads {inst} {
   set net [[$inst findITerm X] getNet]
@@ -144,7 +144,7 @@ foreach inst [$block getInsts] {
     set best ""
     foreach leaf $leaves {
       set net [[$leaf findITerm X] getNet]
-      if {![string match *_$tree [$net getName]] || [llength [$net getITerms]] > $leaf_fanout} continue
+      if {![string match *_$tree [$net getName]] || [llength [$net getITerms]] - 1 >= $max_fanout} continue
       set reach [distance $leaf $x $y]
       if {$best eq "" || $reach < $best_reach} {
         set best $leaf
@@ -161,6 +161,61 @@ foreach inst [$block getInsts] {
   }
 }
 puts "clock: $reattached far registers moved to a leaf net"
+
+# A leaf buffer far from its parent, across a memory column from it, takes a parent of the same
+# level on its own side instead. The tree builder groups sinks on both sides of the buffer memories
+# (run 009: clkbuf_6_56__f_adc_clk_regs at x = 1015 um fed two leaves at x = 222 and 271 um, which
+# arrived 0.3 ns after the rest of clk_adc).
+set far_parent 400.0
+
+proc level {inst} {
+  if {[regexp {^clkbuf_(\d+)_\d+_} [$inst getName] -> level]} {
+    return $level
+  }
+  return ""
+}
+
+proc parent {inst} {
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set reparented 0
+foreach leaf $leaves {
+  set parent [parent $leaf]
+  if {$parent eq "" || [level $parent] eq ""} continue
+  lassign [centre [list [$leaf findITerm A]]] x y
+  set reach [distance $parent $x $y]
+  if {$reach <= [ord::microns_to_dbu $far_parent]} continue
+  regexp {(?:leaf_)?([a-z][a-z_]*)$} [[[$parent findITerm X] getNet] getName] -> tree
+  set best ""
+  foreach other [$block getInsts] {
+    if {$other eq $parent || [level $other] ne [level $parent]} continue
+    set net [[$other findITerm X] getNet]
+    if {![string match *_$tree [$net getName]] || [llength [$net getITerms]] - 1 >= $max_fanout} continue
+    set other_reach [distance $other $x $y]
+    if {$other_reach < $reach / 2 && ($best eq "" || $other_reach < $best_reach)} {
+      set best $other
+      set best_reach $other_reach
+    }
+  }
+  if {$best eq ""} {
+    puts [format "clock: %s lies %.0f um from its parent %s, no other parent near" [$leaf getName] \
+      [ord::dbu_to_microns $reach] [$parent getName]]
+    continue
+  }
+  set input [$leaf findITerm A]
+  $input disconnect
+  $input connect [[$best findITerm X] getNet]
+  puts [format "clock: %s moved from %s (%.0f um) to %s (%.0f um)" [$leaf getName] [$parent getName] \
+    [ord::dbu_to_microns $reach] [$best getName] [ord::dbu_to_microns $best_reach]]
+  incr reparented
+}
+puts "clock: $reparented leaf buffers moved to a nearer parent"
 
 # A strong buffer beside each root cell, so that the weak gate and mux see no trunk wire
 foreach {domain name} $clock_roots {
