@@ -12,3 +12,4 @@ run,commit,stage,clock,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 007,1e5a745,final,clk_dsp,-1.209,-5.148,-0.022,0,0,,root mux and gate on the root nets: insertion 2.41/2.61/2.08 ns estimated at the tree; two nets across memories split; 0 antenna nets after 3 rounds; WNS and hold from the final stage's nominal extraction; not yet signed off
 007,1e5a745,signoff,clk_dsp,-1.915,-17.35,0.029,0,0,,full sign-off in five modes: drc and lvs pass; setup misses on 23 endpoints; 18 slew and 11 capacitance pins; 6 clock pins over 150 ps; own clock-tree passes (2.421/2.478/2.114 ns)
 008,5c91bdb,signoff,clk_dsp,0.085,0,0.060,0,0,,ECO stage on 6_final: setup and hold pass in five modes; drc and lvs pass; 1 capacitance pin (302.6 fF); 4 clock pins at up to 234.5 ps; own clk_dsp skew 0.680 ns (0.507 before the ECO); idle power 8.04%
+009,4725ee1,signoff,clk_dsp,0.372,0,0.020,0,0,,built from synthesis in a fresh clone; fitted Metal2-Metal5 RC; root registers boxed at the clock ports and leaf buffers at their registers; ECO clean in 2 rounds; sign-off fails only on 6 clock leaf buffers at fanout 9; no clock pin over 150 ps; own clock-tree: clk_adc insertion 2.708 ns over 2.7; idle power 8.09%

@@ -26,6 +26,21 @@ netlists (see below). After that change it was run once more, on run 007's `6_fi
 in the middle of an instance. It stopped after 4 s with exit code 1 and printed
 `FAIL: verilator failed (1)`, quoting `netlist_sim.v:150000:29: syntax error, unexpected end of file`.
 
+## Results on run 009
+
+`tests/own_signoff.sh build/hunza_div` on the hand-off database `7_eco`, run by `make signoff` beside the sign-off
+command, with the ECO's last sign-off extraction (`build/hunza_div/7_eco_parasitics`):
+
+| Script | Input | Verdict |
+|---|---|---|
+| xcheck | `1_synth.v`, `7_eco.v` | `XCHECK PASS` on both |
+| occ-sim | `7_eco.v` | `OCC PASS` |
+| occ-sdf | `7_eco.v`, slow and fast extraction | `OCC SDF PASS`, gate latency 0.730 ns (clk_dsp, slow) and 0.279 ns (fast) |
+| scan-flush | `7_eco.v`, `scan_chains.txt` | `SCAN FLUSH PASS` |
+| clock-tree | `7_eco.odb`, slow extraction | `CLOCK TREE FAIL: 1 of 3 domains`, clk_adc insertion 2.708 ns (skew 0.475 ns); clk_dsp 2.568 / 0.393 ns and hclk 2.328 / 0.046 ns pass |
+| utilization | `7_eco.odb` | `UTILIZATION PASS`, 53.72% and 1.294:1 |
+| idle-power | `7_eco.v`, typical extraction | `PASS`, ratio 8.09% (5.7604 of 71.2024 mW) |
+
 ## Results on run 008
 
 `tests/own_signoff.sh build/run008` on the hand-off database `7_eco`:
