@@ -303,7 +303,7 @@ The specification limits static IR drop to 3% of the supply on each rail. The bl
 at its own level, with each net fed at its TopMetal1 pins. Drops add across levels, so the drop in the chip's grid up
 to those pins comes on top of the block's.
 
-IR drop: see the README's targets table (run 009: pass on both rails)
+Run 009 passed the static IR-drop check on both rails (see the README's targets table).
 
 Test
 ----
