@@ -102,21 +102,19 @@ if {[dict size $drivers]} {
   read_extraction
 }
 
-# Hold first, while every net but the new ones reads the extraction. A net that repair_design or
-# the setup repair visits is estimated afresh, and the estimate can read slower than the extracted
-# wire. In run 010 the input buffer of scan_in[0] fed u_nco/phase[34] (SCD) at 0.067 ns extracted,
-# -0.041 ns of hold at the fast corner; after repair_design the hold repair read 0.103 ns on that
-# endpoint, inserted nothing, and three rounds ended with the same miss. On the same database, hold
-# repair straight after reading the extraction inserted one delay cell and read +0.225 ns.
-repair_timing -hold -hold_margin $hold_margin
-
 # Margins cover the wires that the router takes round the memory stack, which placement estimates
 # miss. On run 007 one such net read 277 fF routed, for 110 fF estimated, and kept the worst path
 # 0.77 ns short after the first ECO.
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.3 -repair_tns 100
 
-# Hold again for paths that the buffers and resizing above made faster
+# Timing is brought up to date before the hold repair, whose start it also logs. In run 010 the
+# hold repair, started straight after the setup repair, listed u_nco/phase[34] (SCD, fed by the
+# input buffer of scan_in[0]) at -0.041 ns, inserted nothing and ended at +0.052 ns, and each of three
+# rounds left the same miss on the extraction. On the same database with a timing report between
+# the two repairs, it inserted one delay cell and the endpoint read +0.225 ns. Running the hold
+# repair first instead stopped repair_design with RSZ-0074 on a net that the hold repair had split.
+report_hold
 repair_timing -hold -hold_margin $hold_margin
 report_hold
 
