@@ -102,19 +102,25 @@ if {[dict size $drivers]} {
   read_extraction
 }
 
+# Hold first, on the extraction. The hold repair estimates afresh every net that an earlier repair
+# visited, and after repair_design that estimate read slower than the extracted wire on the scan
+# input of u_nco/phase[34] (SCD, fed by the input buffer of scan_in[0]): in run 010 the hold repair
+# listed it at -0.041 ns, inserted nothing and ended at +0.052 ns, and three rounds left the same miss
+# on the extraction. A timing report or a second reading of the extraction before it changed
+# nothing. Run first on run 010's 7_eco_2, the hold repair inserted one delay cell there and the
+# endpoint read +0.262 ns at the end. The estimates and the extraction are then read again, since
+# repair_design otherwise stopped with RSZ-0074 on a net that the hold repair had split.
+repair_timing -hold -hold_margin $hold_margin
+estimate_parasitics -placement
+read_extraction
+
 # Margins cover the wires that the router takes round the memory stack, which placement estimates
 # miss. On run 007 one such net read 277 fF routed, for 110 fF estimated, and kept the worst path
 # 0.77 ns short after the first ECO.
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.3 -repair_tns 100
 
-# Timing is brought up to date before the hold repair, whose start it also logs. In run 010 the
-# hold repair, started straight after the setup repair, listed u_nco/phase[34] (SCD, fed by the
-# input buffer of scan_in[0]) at -0.041 ns, inserted nothing and ended at +0.052 ns, and each of three
-# rounds left the same miss on the extraction. On the same database with a timing report between
-# the two repairs, it inserted one delay cell and the endpoint read +0.225 ns. Running the hold
-# repair first instead stopped repair_design with RSZ-0074 on a net that the hold repair had split.
-report_hold
+# Hold again, for paths that the buffers and resizing above made faster
 repair_timing -hold -hold_margin $hold_margin
 report_hold
 
