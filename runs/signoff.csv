@@ -7,16 +7,16 @@ hunza_div,bench_load_from_ns,538
 hunza_div,bench_load_to_ns,3.0754e+06
 hunza_div,bench_mrc_cycles_per_carrier,4
 hunza_div,bench_mrc_latency_cycles,5
-hunza_div,cell_area_um2,1.07806e+06
+hunza_div,cell_area_um2,1.07604e+06
 hunza_div,core_area_um2,3.86049e+06
 hunza_div,die_area_um2,3.94649e+06
-hunza_div,excepted_endpoints,59448
+hunza_div,excepted_endpoints,59456
 hunza_div,exceptions,63
-hunza_div,hold_slack_ns,0.020494
+hunza_div,hold_slack_ns,0.06605
 hunza_div,max_delays_ns,103.832
 hunza_div,period_ns,8.203
-hunza_div,power_mw,70.2573
-hunza_div,setup_slack_ns,0.371622
+hunza_div,power_mw,70.1915
+hunza_div,setup_slack_ns,0.510668
 hunza_div,synth_cells,65406
-hunza_div,timed_endpoints,108811
-hunza_div,wire_length_um,3.4779e+06
+hunza_div,timed_endpoints,108815
+hunza_div,wire_length_um,3.47391e+06
