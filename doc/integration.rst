@@ -303,7 +303,9 @@ The specification limits static IR drop to 3% of the supply on each rail. The bl
 at its own level, with each net fed at its TopMetal1 pins. Drops add across levels, so the drop in the chip's grid up
 to those pins comes on top of the block's.
 
-Run 009 passed the static IR-drop check on both rails (see the README's targets table).
+Run 011's sign-off read a static drop of 0.097% (1.17 mV) on VDD and 0.079% (0.95 mV) on VSS, each fed at its
+TopMetal1 pins with ideal supplies: the block uses about 3.2% of the 3% limit (0.097 of 3 points). The drop in the chip's grid up to
+the pins is not in that figure.
 
 Test
 ----
@@ -451,10 +453,22 @@ runs, and any failure fails the target. ``make release`` runs the sign-off comma
      - ``make occ-sdf``
      - hand-off netlist, SDF from the sign-off extraction at the slow and the fast corner
    * - Idle power ratio
-     - ``make idle-power NETLIST=build/hunza_div/7_eco.v SPEF=build/hunza_div/7_eco.spef``
+     - ``make idle-power NETLIST=build/hunza_div/7_eco.v SPEF=build/hunza_div/7_eco_parasitics/typ_1p20V_25C.spef``
      - hand-off netlist and extraction, typical corner, activity from the testbench's workload
 
 Open items
 ----------
 
-Open items are listed in the README's Status section and in signoff/pending.
+Release 1.0 is signed off (run 011: ``SIGNOFF PASS`` in ``make signoff`` and in ``make release``), and
+``signoff/pending`` is empty. What integration should know is still open:
+
+- Metal fill and density. The GDS holds no fill, and the kit's density rules were not run on it. Fill the block's
+  area with the chip and check density there; keep fill out of the SRAMs' obstructions.
+- The kit's extra DRC rules ran in ``make signoff`` and passed; the release run leaves them out at this size.
+- Margins: clk_adc insertion 2.625 ns against the 2.7 ns limit, the worst capacitance 298.6 fF against 300 fF
+  (``u_corr/place19418``), fast-corner hold +0.066 ns, and the ``u_corr/u_gdl1`` memory clock pin at 0.241 ns
+  of slew against 0.38 ns at the fast corner. The Liberty views carry the block's own clock latency.
+- Three unused clock buffers on the root nets (``clkbuf_1_0__f_adc_root``, ``clkbuf_1_0__f_clk_adc``,
+  ``clkbuf_1_0__f_clk_dsp``) stay in the netlist; they are timed and connected, but drive nothing.
+- The README's Status section lists the same items with the verification ones (two control-logic mutants that
+  survive).

@@ -14,3 +14,4 @@ run,commit,stage,clock,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 008,5c91bdb,signoff,clk_dsp,0.085,0,0.060,0,0,,ECO stage on 6_final: setup and hold pass in five modes; drc and lvs pass; 1 capacitance pin (302.6 fF); 4 clock pins at up to 234.5 ps; own clk_dsp skew 0.680 ns (0.507 before the ECO); idle power 8.04%
 009,4725ee1,signoff,clk_dsp,0.372,0,0.020,0,0,,built from synthesis in a fresh clone; fitted Metal2-Metal5 RC; root registers boxed at the clock ports and leaf buffers at their registers; ECO clean in 2 rounds; sign-off fails only on 6 clock leaf buffers at fanout 9; no clock pin over 150 ps; own clock-tree: clk_adc insertion 2.708 ns over 2.7; idle power 8.09%
 010,5eba0e0,eco_stopped,clk_dsp,0.373,0,-0.041,0,0,,tree fanout and far-leaf fix routed: own clock-tree on 6_final 2.653/2.548/2.328 ns; ECO stopped after 3 rounds on u_nco/phase[34] SCD hold (-0.041 ns extracted); ECO reordered at eca5c87 and restarted; machine shut down during that ECO; no sign-off
+011,eca5c87,signoff,clk_dsp,0.511,0,0.066,0,0,3946490,clean-checkout make signoff THREADS=14 from an empty build: SIGNOFF PASS (28 passed); ECO clean in 2 rounds (70 hold buffers first on the extraction); own scripts 8 of 8 pass (clock-tree 2.625/2.546/2.321 ns); view check pass; idle power 8.09%

@@ -7,46 +7,51 @@ controller steer every branch onto one common FFT window, and after the FFT a ma
 branches carrier by carrier. Registers sit on a 32-bit AHB-Lite port. The block is one flat level, `hunza_div`, with
 seven SRAM macros.
 
-![Routed layout of run 009 after the ECO: the elastic-buffer memories on the west, the correlator memories in the south-east corner](runs/009_final.png)
+![Routed layout of run 011 after the ECO: the elastic-buffer memories on the west, the correlator memories in the south-east corner](runs/011_final.png)
+
+**Release 1.0** (tag `v1.0`) is signed off: run 011, built by one `make signoff` from a clean checkout of commit
+eca5c87, read `SIGNOFF PASS hunza_div: 28 passed`, and `make release` on the same build read
+`SIGNOFF PASS hunza_div: 30 passed` with the locked limits compared. The commit tagged `v1.0` holds the same design,
+flow, constraint and sign-off files as eca5c87, with the run's record and this README.
 
 ## Targets and results
 
-Every target is the specification's. The figures come from run 009, the latest run, recorded in
-`runs/009_clock_roots_and_wire_rc.rst`. It was built by `make gds images` from an empty build folder with the flow
-of commit 4725ee1, and judged by `make signoff` at commit 72fce44 (the full sign-off with `--record`, whose
-figures are in `runs/signoff.csv`, the project's own scripts and the view check). The bench figures come from the
-sign-off bench check. `runs/runs.csv` lists every run with its commit.
+Every target is the specification's. The figures come from run 011, recorded in `runs/011_clean_signoff.rst`:
+`make signoff THREADS=14` in a fresh clone of commit eca5c87 with an empty build folder, which built every stage
+from synthesis to GDS, ran the ECO rounds, built the views, ran the full sign-off with `--record` (figures in
+`runs/signoff.csv`), the project's own scripts and the view check. The bench figures come from the sign-off bench
+check. `runs/runs.csv` lists every run with its commit.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Setup, every mode, slow corner (1.08 V, 125 C), 5% OCV, extracted | slack >= 0 | +0.372 ns, all five modes pass | run 009 sign-off | met |
-| Hold, every mode and corner | slack >= 0 | +0.020 ns, all five modes pass | run 009 sign-off | met |
-| Insertion delay per domain, slow | <= 2.7 ns | 2.708 (clk_adc), 2.568 (clk_dsp), 2.328 ns (hclk) | run 009, `make clock-tree` | open (clk_adc, 8 ps over) |
-| Skew per domain, slow | <= 0.6 ns | 0.475, 0.393, 0.046 ns | run 009, `make clock-tree` | met |
-| Clock-pin slew, typical | <= 150 ps | no pin over | run 009 sign-off (clocks, 40 of 40 items) | met |
-| Utilization, aspect | 53%, 1.3:1 | 53.72%, 1.294:1 | run 009, `make utilization` | met |
-| Die area (goal at RTL freeze) | <= 3,990,000 um2 | 3,946,494 um2 | run 009 sign-off | met |
-| Routing | no violation, open or short | 0 | run 009 sign-off | met |
-| DRC (kit deck, main and extra rules) | no marker | 0 (3,840 s) | run 009 sign-off | met |
-| LVS | clean | 12 of 12 items | run 009 sign-off | met |
-| Antennas | none | 0 | run 009 sign-off | met |
-| Slew and capacitance | Liberty limits | no slew or capacitance violation | run 009 sign-off | met |
-| Fanout | Liberty limit of 8 | 6 clock leaf buffers at 9 | run 009 sign-off | open |
-| Equivalence, crossings, structure, netlist against RTL | pass | pass | run 009 sign-off | met |
-| Gate-level bench on the final netlist | every test from every start | 24 of 24 items | run 009 sign-off | met |
-| Power, workload at the clk_dsp period | reported | 70.26 mW | run 009 sign-off | measured |
-| Static IR drop per rail | <= 3% | pass | run 009 sign-off | met |
-| Idle standard-cell power | <= 15% of full load | 8.09% (5.760 of 71.202 mW) | run 009 final netlist and extraction, `make idle-power` | met |
+| Setup, every mode, slow corner (1.08 V, 125 C), 5% OCV, extracted | slack >= 0 | +0.511 ns, all five modes pass | run 011 sign-off | met |
+| Hold, every mode and corner | slack >= 0 | +0.066 ns, all five modes pass | run 011 sign-off | met |
+| Insertion delay per domain, slow | <= 2.7 ns | 2.625 (clk_adc), 2.546 (clk_dsp), 2.321 ns (hclk) | run 011, `make clock-tree` | met |
+| Skew per domain, slow | <= 0.6 ns | 0.382, 0.373, 0.042 ns | run 011, `make clock-tree` | met |
+| Clock-pin slew, typical | <= 150 ps | 61.5 ps worst, no pin over | run 011 sign-off (clocks, 40 of 40 items) | met |
+| Utilization, aspect | 53%, 1.3:1 | 53.67%, 1.294:1 | run 011, `make utilization` | met |
+| Die area (goal at RTL freeze) | <= 3,990,000 um2 | 3.94649e6 um2 | run 011 sign-off | met |
+| Routing | no violation, open or short | 0 | run 011 sign-off | met |
+| DRC (kit deck, main and extra rules) | no marker | 0 (862 rules, 2,223 s) | run 011 sign-off | met |
+| LVS | clean | 12 of 12 items | run 011 sign-off | met |
+| Antennas | none | 0 | run 011 sign-off | met |
+| Slew and capacitance | Liberty limits | none over; worst 298.6 of 300 fF, 0.534 of 0.595 ns | run 011 sign-off | met |
+| Fanout | Liberty limit of 8 | none over (worst 8) | run 011 sign-off | met |
+| Equivalence, crossings, structure, netlist against RTL | pass | pass | run 011 sign-off | met |
+| Gate-level bench on the final netlist | every test from every start | 24 of 24 items | run 011 sign-off | met |
+| Power, workload at the clk_dsp period | reported | 70.19 mW | run 011 sign-off | measured |
+| Static IR drop per rail | <= 3% | 0.097% (VDD), 0.079% (VSS) | run 011 sign-off | met |
+| Idle standard-cell power | <= 15% of full load | 8.09% (5.758 of 71.145 mW) | run 011 final netlist and extraction, `make idle-power` | met |
 | DVB-T core cycles per sample | <= 13 | 13 | bench, test=workload | met |
 | ISDB-T core cycles per sample | <= 15 | 13 | bench, test=isdbt | met |
 | Combiner cycles per carrier | <= 4 | 4 | bench, test=workload | met |
 | Combined carrier latency | <= 6 clk_dsp cycles | 5 (worst over the run, asserted on every carrier) | bench, test=workload | met |
 | Loop update to all four branches | same sample, <= 9 clk_adc cycles | asserted on every update of every run; test=lockstep passes | bench | met |
-| OCC pulses per capture | one launch, one capture, none in shift | pass, zero delay and with SDF delays at slow and fast | run 009 final netlist, `make occ-sim`, `make occ-sdf` | met |
-| Scan flush, 16 chains | every chain | pass | run 009 final netlist, `make scan-flush` | met |
-| X after reset | no unknown control output | pass on the synthesized and the final netlist | run 009, `make xcheck` | met |
-| Coverage | 90% lines and branches | pass | run 009 sign-off | met |
-| Mutants | 85% of all, 70% in control | 28 of 30, 18 of 20 | run 009 sign-off | met |
+| OCC pulses per capture | one launch, one capture, none in shift | pass, zero delay and with SDF delays at slow and fast | run 011 final netlist, `make occ-sim`, `make occ-sdf` | met |
+| Scan flush, 16 chains | every chain | pass | run 011 final netlist, `make scan-flush` | met |
+| X after reset | no unknown control output | pass on the synthesized and the final netlist | run 011, `make xcheck` | met |
+| Coverage | 90% lines and branches | 97.52% lines, 96.67% branches | run 011 sign-off | met |
+| Mutants | 85% of all, 70% in control | 28 of 30, 18 of 20 | run 011 sign-off | met |
 
 The idle power ratio compares the standard-cell power of two windows of the gate-level bench at the typical corner,
 on the final netlist with the sign-off extraction. The workload window is 80 us of the bench's workload run, and
@@ -56,20 +61,33 @@ ratio and reported beside it.
 
 ## Status
 
-The design is **not signed off**. Run 009's sign-off reads `SIGNOFF FAIL (27 passed; failed: electrical)`. Setup, hold, clocks, slew, capacitance, sdc, DRC, LVS, routing, IR drop and the gate-level bench pass in all five modes. The electrical check fails only on fanout, since 6 clock leaf buffers drive 9 registers against Liberty's limit of 8.
-The project's own scripts pass except the clock-tree check, which reads a clk_adc insertion delay of 2.708 ns
-against 2.7 ns. Both misses stand in `signoff/pending` with their cause, and the release run (`make release`) has
-not been run on this build.
+The design is **signed off** at release 1.0. Run 011's `make signoff` (clean clone of commit eca5c87, empty build
+folder, 14 threads, 2 h 19 min) read `SIGNOFF PASS hunza_div: 28 passed; not applicable: lock, frozen, rebuilt,
+levels, faults, record`; the lock check printed N/A there because the clone had no locked limits beside it, and it
+passed in the release run. The project's own scripts passed 8 of 8 and the view check printed
+`VIEWS PASS: 15 views, 572 signal ports, clocks of 5 modes, 3 corners`. The release run (`make release`, on the
+same build, from the project checkout) read `SIGNOFF PASS hunza_div: 30 passed; not applicable: frozen, rebuilt,
+levels, faults`, with its figures matching the record. `signoff/pending` is empty.
 
-Run 009 is the first run in which the ECO adds no clock buffer. The registers ahead of each
-root gate sit in a box at the clock port, the leaf buffers sit at their registers, and the ECO adds no clock buffer,
-so clock-pin slew and clk_dsp skew now pass. The flow's Metal5 capacitance was fitted to the sign-off extraction,
-which made the global router's estimates of the wires round the memories match their extracted load. The ECO runs
-in rounds on the sign-off command's extraction until a round is clean, and took two. Both open items come from the
-tree stage. The step that moves far registers to leaf nets allowed 9 loads, and the tree builder fed two clk_adc
-leaf buffers west of the buffer memories from a parent east of them. The stage now allows 8 loads and gives such a
-leaf a parent of the same level on its own side. On run 009's placement that took clk_adc to 2.085 to 2.386 ns at
-the tree's own estimate, against 2.085 to 2.627 ns, but no routed run has used it yet.
+Closed at this release: every item of the closure work (clock structure without ECO clock buffers, the ECO
+converging on the sign-off extraction in rounds, the tree's fanout limit, the wire estimates round the memories,
+the constraints of all five modes under the locked limits) and the hand-off views, the OCC results at zero delay
+and with SDF delays, the idle power ratio and the integration notes (`doc/integration.rst`).
+
+Open, none of them a sign-off miss:
+
+- DRC density was not checked: the GDS holds no metal fill and the sign-off configuration does not run the kit's
+  density rules, so fill and its density check are left to chip integration (`doc/integration.rst`).
+- The release run leaves out the kit's extra DRC rules for a design of this size; `make signoff` ran them and they
+  passed.
+- Margins that a later change could spend: clk_adc insertion 2.625 ns against 2.7 (the aim of about 2.5 ns was
+  not reached; latest register `u_farrow/t2_q[2]`), the worst capacitance 298.6 fF against 300 fF
+  (`u_corr/place19418`), and fast-corner hold +0.066 ns.
+- Two control-logic mutants survive (97 and 100, `tests/README.md`), with the control score at 90% against 70%.
+- The tree stage leaves three clock buffers (`clkbuf_1_0__f_adc_root`, `clkbuf_1_0__f_clk_adc`,
+  `clkbuf_1_0__f_clk_dsp`, buf_16 each) driving nothing after it moves the root mux and gate pins onto the root
+  nets; they load the root nets and draw clock power. Read on run 011's `7_eco.odb`: each drives a net with its own
+  pin alone.
 
 The RTL is frozen at commit 613cfd6, the last change to `rtl/`. From here an RTL change needs a reason from a report,
 a review or a failing test. The project's own scripts are listed in `tests/README.md` with the broken input on which
