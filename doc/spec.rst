@@ -1061,8 +1061,8 @@ arrived. A bus with other slaves can keep ``hready`` high while ``hreadyout`` is
 be taken on the third edge, one edge after the release. That read returns ADC_ON and DSP_ON as 0, and a read taken on
 the next edge returns the flags. The resets run checks both reads with a second, zero-wait slave on the bus.
 
-Two mutants of the sign-off mutants check cannot change any port in any mode, so no run is written for them. The
-check did not prove either of them equivalent, so it lists both as survivors.
+Four mutants of the sign-off mutants check cannot change any port in any mode, so no run is written for them. The
+check did not prove any of them equivalent, so it lists all four as survivors.
 
 Mutant 5 removes the reset of the loop update bank (``u_upd_tx.bank``). The front reads the bank only while a toggle
 of the request is pending, and the sender loads the bank on the same edge on which it toggles the request. Both ends
@@ -1076,6 +1076,21 @@ read register loads every cycle but is used only on the second edge after a read
 slot. The next read comes a whole slot later, at least 13 cycles, and replaces the output before the register is
 used again. A read and a write-back could meet only if two slots started three cycles apart, which the aligner
 never does.
+
+Mutant 97 inverts ``start`` in the idle branch of the CORDIC's count logic (``u_loop.u_cordic.count``), so the count
+is cleared while no start comes and kept when one does. The state, x, y and z registers still see the real
+``start``. The count is zero whenever the CORDIC is idle, because reset clears it and ROTATE returns to IDLE only from
+count 15, where the four-bit increment wraps to zero. Clearing or keeping a zero gives the same register.
+
+Mutant 100 lets a held result write the slip (``u_loop.slip``). The hold count still counts down through its own
+logic, so held results still steer nothing. The update sender reads the slip only with the load strobe, and a load
+follows only a result that is not held. That result writes the slip in both designs before the load, and a restart
+clears it in both.
+
+For mutants 97 and 100 the argument was also run as a property check, outside the repository, on copies of
+``cordic_vector`` and ``loop_controller`` with the internal state brought out to ports and every input free (Yosys,
+then ABC's PDR). It proved that the count is zero in IDLE, and that no load comes between a held result and the
+next result that is not held. A reachable condition on each copy gave a counterexample, so the set-up can fail.
 
 
 Floorplan

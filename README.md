@@ -83,7 +83,11 @@ Open, none of them a sign-off miss:
 - Margins that a later change could spend: clk_adc insertion 2.625 ns against 2.7 (the aim of about 2.5 ns was
   not reached; latest register `u_farrow/t2_q[2]`), the worst capacitance 298.6 fF against 300 fF
   (`u_corr/place19418`), and fast-corner hold +0.066 ns.
-- Two control-logic mutants survive (97 and 100, `tests/README.md`), with the control score at 90% against 70%.
+- Four of the 30 drawn mutants survive (5, 27, 97 and 100; 93.3% of all, 90% in control against 85% and 70%).
+  None of them can change a port; the specification's Verification section gives the reason for each.
+- The bench has no directed check that the result after a slip, and the two after an offset change, leave the
+  frequency words, step adjustments and offsets unchanged. A search of the bench found none; it would kill none of
+  the survivors.
 - The tree stage leaves three clock buffers (`clkbuf_1_0__f_adc_root`, `clkbuf_1_0__f_clk_adc`,
   `clkbuf_1_0__f_clk_dsp`, buf_16 each) driving nothing after it moves the root mux and gate pins onto the root
   nets; they load the root nets and draw clock power. Read on run 011's `7_eco.odb`: each drives a net with its own
