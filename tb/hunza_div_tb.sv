@@ -658,6 +658,162 @@ module hunza_div_tb;
   endtask
 
   //--------------------------------------------------------------------------------------------------------------
+  // Ignored results: the loop registers after every result, judged against the previous result's update
+
+  typedef struct packed {
+    logic [15:0]       results;
+    logic [15:0]       timing_error;
+    logic [13:0]       peak_pos;
+    logic              locked;
+    logic [3:0]        faded;
+    logic [3:0]        clamp;
+    logic [3:0][23:0]  freq;
+    logic [3:0][8:0]   offset;
+    logic [3:0][12:0]  metric;
+  } loop_view_t;
+
+  bit hold_watching = 0;
+  bit hold_gaps_allowed = 0;
+  bit hold_watch_done = 0;
+  int hold_ignored = 0;
+  int hold_resumed = 0;
+  int hold_after_slip = 0;
+  int hold_after_offset = 0;
+  int hold_after_both = 0;
+
+  task automatic read_loop_view(output loop_view_t view);
+    logic [31:0] data;
+    reg_read(ADDR_SYMBOLS, data);
+    view.results = data[15:0];
+    reg_read(ADDR_TIMING, data);
+    view.timing_error = data[15:0];
+    view.peak_pos = data[29:16];
+    reg_read(ADDR_STATUS, data);
+    view.faded = data[3:0];
+    view.clamp = data[7:4];
+    view.locked = data[12];
+    for (int b = 0; b < 4; b++) begin
+      reg_read(ADDR_FREQ + 12'(4 * b), data);
+      view.freq[b] = data[23:0];
+      reg_read(ADDR_BRANCH + 12'(4 * b), data);
+      view.offset[b] = data[8:0];
+      view.metric[b] = data[28:16];
+    end
+  endtask
+
+  // With both loops on, the registers tell which results are ignored: after a result that moved an offset the
+  // next two, and after one with a timing error alone the next one. An ignored result must leave the frequency
+  // words, offsets, FADED and CLAMP alone, and the first result after it must move the frequency word of a
+  // branch that is not faded, since the cases keep a frequency error on every branch.
+  task automatic hold_watch();
+    loop_view_t previous;
+    loop_view_t current;
+    logic [31:0] data;
+    int hold;
+    bit resuming;
+    bit slip;
+    bit moved;
+    logic [3:0] changed;
+    hold = 0;
+    resuming = 0;
+    read_loop_view(previous);
+    while (hold_watching) begin
+      reg_read(ADDR_SYMBOLS, data);
+      if (data[15:0] == previous.results) begin
+        #(2000.0);
+        continue;
+      end
+
+      // Updates settle within 1.3 us of the result, and status snapshots within 0.5 us
+      wait_us(5.0);
+      read_loop_view(current);
+      if (current.results != previous.results + 16'd1) begin
+        if (hold_gaps_allowed)
+          $display("hold check: SYMBOLS went from %0d to %0d while the bus was busy, tracking starts again",
+                   previous.results, current.results);
+        else
+          fail($sformatf("hold check: SYMBOLS went from %0d to %0d between two reads", previous.results,
+                         current.results));
+        hold = 0;
+        resuming = 0;
+        previous = current;
+        continue;
+      end
+      if (current.locked != (current.timing_error == 16'd0))
+        fail($sformatf("hold check: result %0d has LOCKED %b with a timing error of %0d", current.results,
+                       current.locked, $signed(current.timing_error)));
+
+      if (hold > 0) begin
+        $display("hold check: result %0d ignored, timing error %0d", current.results,
+                 $signed(current.timing_error));
+        if (current.freq != previous.freq)
+          fail($sformatf("hold check: ignored result %0d moved FREQ0-3 from %06h %06h %06h %06h to %06h %06h %06h %06h",
+                         current.results, previous.freq[0], previous.freq[1], previous.freq[2], previous.freq[3],
+                         current.freq[0], current.freq[1], current.freq[2], current.freq[3]));
+        if (current.offset != previous.offset)
+          fail($sformatf("hold check: ignored result %0d moved the offsets from %0d %0d %0d %0d to %0d %0d %0d %0d",
+                         current.results, $signed(previous.offset[0]), $signed(previous.offset[1]),
+                         $signed(previous.offset[2]), $signed(previous.offset[3]), $signed(current.offset[0]),
+                         $signed(current.offset[1]), $signed(current.offset[2]), $signed(current.offset[3])));
+        if (current.faded != previous.faded || current.clamp != previous.clamp)
+          fail($sformatf("hold check: ignored result %0d moved FADED from %b to %b and CLAMP from %b to %b",
+                         current.results, previous.faded, current.faded, previous.clamp, current.clamp));
+        if (current.timing_error == previous.timing_error && current.peak_pos == previous.peak_pos &&
+            current.metric == previous.metric)
+          fail($sformatf("hold check: ignored result %0d left TIMING and the peak metrics as they were",
+                         current.results));
+        hold_ignored++;
+        hold--;
+        resuming = hold == 0;
+      end else begin
+        moved = current.offset != previous.offset;
+        slip = current.timing_error != 16'd0;
+        $display("hold check: result %0d acts, timing error %0d, offsets %0d %0d %0d %0d%s", current.results,
+                 $signed(current.timing_error), $signed(current.offset[0]), $signed(current.offset[1]),
+                 $signed(current.offset[2]), $signed(current.offset[3]), moved ? " (moved)" : "");
+        if (resuming) begin
+          changed = 4'b0000;
+          for (int b = 0; b < 4; b++)
+            changed[b] = current.freq[b] != previous.freq[b];
+          if ((changed & ~current.faded) == 4'b0000 && current.faded != 4'b1111)
+            fail($sformatf("hold check: result %0d, the first after a hold, left FREQ0-3 at %06h %06h %06h %06h",
+                           current.results, current.freq[0], current.freq[1], current.freq[2], current.freq[3]));
+          hold_resumed++;
+        end
+        resuming = 0;
+        if (moved && slip)
+          hold_after_both++;
+        else if (moved)
+          hold_after_offset++;
+        else if (slip)
+          hold_after_slip++;
+        hold = moved ? 2 : (slip ? 1 : 0);
+      end
+      previous = current;
+    end
+    hold_watch_done = 1;
+  endtask
+
+  task automatic start_hold_watch();
+    hold_watching = 1;
+    hold_watch_done = 0;
+    fork
+      hold_watch();
+    join_none
+  endtask
+
+  // The least a run must judge, so that a run whose stimulus no longer forces the holds fails
+  task automatic stop_hold_watch(input int slip_alone, input int both, input int ignored, input int resumed);
+    hold_watching = 0;
+    wait (hold_watch_done);
+    $display("hold check: %0d slips alone, %0d offset moves alone, %0d both; %0d results ignored, %0d resumed",
+             hold_after_slip, hold_after_offset, hold_after_both, hold_ignored, hold_resumed);
+    if (hold_after_slip < slip_alone || hold_after_both < both || hold_ignored < ignored || hold_resumed < resumed)
+      fail($sformatf("hold check: expected at least %0d slips alone, %0d both, %0d ignored and %0d resumed",
+                     slip_alone, both, ignored, resumed));
+  endtask
+
+  //--------------------------------------------------------------------------------------------------------------
   // Backlog measurement: clk_dsp stops while the front writes, then the core drains at one sample a slot
 
   task automatic backlog_measure(input int std, input real hold_us);
@@ -756,7 +912,9 @@ module hunza_div_tb;
     join_none
     u_fft.slips_possible = 1;
     $display("FIGURE load_from_ns %0.0f", $realtime);
+    start_hold_watch();
     run_case("dvbt_2k_g32");
+    stop_hold_watch(1, 2, 3, 2);
     $display("FIGURE load_to_ns %0.0f", $realtime);
     combiner_busy = 0;
     wait (combiner_done);
@@ -855,7 +1013,11 @@ module hunza_div_tb;
           fail("a result set lost against a clear in the same cycle");
       end
     join_none
+    // The clear stream holds the bus for 500 us, so a result can pass unread
+    hold_gaps_allowed = 1;
+    start_hold_watch();
     run_case("dvbt_2k_g32_fade");
+    stop_hold_watch(0, 4, 6, 3);
     stop_polling();
   endtask
 
