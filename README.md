@@ -85,9 +85,12 @@ Open, none of them a sign-off miss:
   (`u_corr/place19418`), and fast-corner hold +0.066 ns.
 - Four of the 30 drawn mutants survive (5, 27, 97 and 100; 93.3% of all, 90% in control against 85% and 70%).
   None of them can change a port; the specification's Verification section gives the reason for each.
-- The bench has no directed check that the result after a slip, and the two after an offset change, leave the
-  frequency words, step adjustments and offsets unchanged. A search of the bench found none; it would kill none of
-  the survivors.
+- Since release 1.0 the workload and fade runs check after every loop result that ignored results leave FREQ0-3,
+  the offsets, FADED and CLAMP unchanged and that the next result moves a frequency word (commit 6126f0a). The step
+  adjustments have no register and are not checked directly, and no case moves an offset without a slip, so that
+  hold is checked only together with a slip. The reference model holds two results when a raw offset reaches two
+  samples even at the clamp, where the specification and the RTL hold only when the offset changes; no case reaches
+  the clamp.
 - The tree stage leaves three clock buffers (`clkbuf_1_0__f_adc_root`, `clkbuf_1_0__f_clk_adc`,
   `clkbuf_1_0__f_clk_dsp`, buf_16 each) driving nothing after it moves the root mux and gate pins onto the root
   nets; they load the root nets and draw clock power. Read on run 011's `7_eco.odb`: each drives a net with its own
