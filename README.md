@@ -86,7 +86,8 @@ Open, none of them a sign-off miss:
 - Four of the 30 drawn mutants survive (5, 27, 97 and 100; 93.3% of all, 90% in control against 85% and 70%).
   None of them can change a port; the specification's Verification section gives the reason for each.
 - Since release 1.0 the workload and fade runs check after every loop result that ignored results leave FREQ0-3,
-  the offsets, FADED and CLAMP unchanged and that the next result moves a frequency word (commit 6126f0a). The step
+  the offsets, FADED and CLAMP unchanged and that the next result moves a frequency word (commit 6126f0a). With it the sign-off bench,
+  coverage and mutants checks pass on the RTL, and the gate-level bench passes 24 of 24 items on run 011's netlists. The step
   adjustments have no register and are not checked directly, and no case moves an offset without a slip, so that
   hold is checked only together with a slip. The reference model holds two results when a raw offset reaches two
   samples even at the clamp, where the specification and the RTL hold only when the offset changes; no case reaches
