@@ -53,14 +53,12 @@ if {abs($utilization - $utilization_target) > 4.0} {
 # Memories: region and orientation of each, from the specification's floorplan
 set core_x [$core xMin]
 set core_y [$core yMin]
-set regions {
-  u_eb0/u_ram/u_macro         R0 279 332 1061 1574
-  u_eb1/u_ram/u_macro         MX 279 332 1061 1574
-  u_eb2/u_ram/u_macro         R0 279 332 1061 1574
-  u_eb3/u_ram/u_macro         MX 279 332 1061 1574
-  u_corr/u_gdl1/u_macro       MX 1371 0 2240 792
-  u_corr/u_gdl0/u_macro       R0 1371 0 2240 792
-  u_corr/u_gsum/u_macro       MX 1371 0 2240 792
+set regions {}
+foreach name {u_eb0/u_ram/u_macro u_eb1/u_ram/u_macro u_eb2/u_ram/u_macro u_eb3/u_ram/u_macro} orient {R0 MX R0 MX} {
+  lappend regions $name $orient $front_east $band_north $column_east $column_north
+}
+foreach name {u_corr/u_gdl1/u_macro u_corr/u_gdl0/u_macro u_corr/u_gsum/u_macro} orient {MX R0 MX} {
+  lappend regions $name $orient $core_east 0.0 $core_width $stack_north
 }
 if {[llength $memories] != [llength $regions] / 6} {
   fault "[llength $memories] memories in the database, the specification has [expr {[llength $regions] / 6}]"
@@ -91,7 +89,7 @@ foreach {name orient x1 y1 x2 y2} $regions {
     set right [um [$core dx]]
   }
   if {$left < $x1 || $bottom < $y1 || $right > $x2 || $top > $y2} {
-    fault [format "%s with its halo spans x %.1f to %.1f, y %.1f to %.1f um, outside its region x %s to %s, y %s to %s" \
+    fault [format "%s with its halo spans x %.1f to %.1f, y %.1f to %.1f um, outside its region x %.1f to %.1f, y %.1f to %.1f" \
       $name $left $right $bottom $top $x1 $x2 $y1 $y2]
   }
 }

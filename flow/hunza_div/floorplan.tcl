@@ -26,14 +26,11 @@ proc memory_size {name} {
   list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]
 }
 
-# Buffer column, x 279 to 1061 um, y 332 to 1574 um. From the north: u_eb0 (R0, pins down), channel A,
-# u_eb1 (MX, pins up), u_eb2 (R0), channel B, u_eb3 (MX). u_eb1 and u_eb2 meet back to back, with
-# only their halos between them.
-set column_west 279.0
-set column_north 1574.0
+# Buffer column, from the north: u_eb0 (R0, pins down), channel A, u_eb1 (MX, pins up), u_eb2 (R0),
+# channel B, u_eb3 (MX). u_eb1 and u_eb2 meet back to back, with only their halos between them.
 set channel 107.0
 lassign [memory_size u_eb0/u_ram/u_macro] buffer_width buffer_height
-set buffer_x [expr {$column_west + $macro_halo}]
+set buffer_x [expr {$front_east + $macro_halo}]
 set eb0_y [expr {$column_north - $macro_halo - $buffer_height}]
 set eb1_y [expr {$eb0_y - $channel - $buffer_height}]
 set eb2_y [expr {$eb1_y - 2 * $macro_halo - $buffer_height}]

@@ -1,7 +1,11 @@
 # Hunza-DIV pins, by interface and side
-# Ranges are in um along each die edge (west and east from the south, north and south from the west).
+# Ranges are fractions of each die edge, west and east from the south, north and south from the west.
 
 proc pins_on {edge from to patterns} {
+  set die [[ord::get_db_block] getDieArea]
+  set length [ord::dbu_to_microns [expr {$edge in {left right} ? [$die dy] : [$die dx]}]]
+  set from [format %.2f [expr {$from * $length}]]
+  set to [format %.2f [expr {$to * $length}]]
   set names {}
   foreach port [get_ports $patterns] {
     lappend names [get_name $port]
@@ -10,22 +14,22 @@ proc pins_on {edge from to patterns} {
 }
 
 # West: tuners beside the front, branches 0 and 1 toward the upper buffer pair, clk_adc between them
-pins_on left 995 1584 {tun_strobe tun0_* tun1_*}
-pins_on left 953 985 {clk_adc adc_rst_n}
-pins_on left 353 942 {tun2_* tun3_*}
+pins_on left 0.5698 0.9070 {tun_strobe tun0_* tun1_*}
+pins_on left 0.5457 0.5640 {clk_adc adc_rst_n}
+pins_on left 0.2021 0.5394 {tun2_* tun3_*}
 
 # North: FFT over the aligner, clk_dsp between the FFT and combiner pins, combiner inputs over the lanes
-pins_on top 289 1318 {fft_*}
-pins_on top 1329 1382 {clk_dsp dsp_rst_n}
-pins_on top 1393 2239 {mrc_in*}
+pins_on top 0.1279 0.5832 {fft_*}
+pins_on top 0.5881 0.6115 {clk_dsp dsp_rst_n}
+pins_on top 0.6164 0.9908 {mrc_in*}
 
 # East: combiner outputs beside the output registers
-pins_on right 846 1723 {mrc_out_*}
+pins_on right 0.4844 0.9866 {mrc_out_*}
 
 # South: AHB, hclk and test pins under the register band
-pins_on bottom 21 857 {hsel haddr* htrans* hwrite hsize* hwdata* hready hreadyout hresp hrdata* irq}
-pins_on bottom 868 911 {hclk hresetn}
-pins_on bottom 921 1371 {test_clk test_mode scan_en test_cap_* scan_in* scan_out*}
+pins_on bottom 0.0093 0.3792 {hsel haddr* htrans* hwrite hsize* hwdata* hready hreadyout hresp hrdata* irq}
+pins_on bottom 0.3841 0.4031 {hclk hresetn}
+pins_on bottom 0.4076 0.6067 {test_clk test_mode scan_en test_cap_* scan_in* scan_out*}
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 20
 

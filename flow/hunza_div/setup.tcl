@@ -53,6 +53,16 @@ set die_margin_y 11.34
 set utilization_target 53.0
 set aspect_target 1.3
 set site CoreSite
+
+# Region edges, as fractions of the core's width and height, from the specification's floorplan:
+# front band, buffer column, core, then the combiner over the correlator memories; registers and
+# test in the band under the buffer column.
+set front_east [expr {0.1246 * $core_width}]
+set column_east [expr {0.4737 * $core_width}]
+set core_east [expr {0.6121 * $core_width}]
+set band_north [expr {0.1926 * $core_height}]
+set column_north [expr {0.9132 * $core_height}]
+set stack_north [expr {0.4595 * $core_height}]
 set macro_halo 20.0
 set signal_layers {Metal2 Metal5}
 set pin_layer_horizontal Metal3
