@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding
 below was worked through as a concrete case, and the plan was fixed before the RTL was written. A second set of
 cases (S1 to S6) was raised later from the plan and the requirements alone, and was handled the same way. Each row
-names the testbench run, assertion or flow run that covers it. Testbench runs are named by their plusargs.
+names the testbench run, assertion or flow run that covers it. Testbench runs are named by their plusargs. The
+floorplan of release 1.1 (cases P1 to P10) was reviewed the same way, from the requirements and the revised
+Floorplan, Clock tree and Power grid sections alone, before its layout was run.
 
 .. list-table::
    :header-rows: 1
@@ -141,3 +143,70 @@ names the testbench run, assertion or flow run that covers it. Testbench runs ar
      - Each domain pushes its status to hclk when it changes, and a final copy before its gate closes. Polls are
        answered from the hclk copy and never wake a domain.
      - ``test=idle`` (gates stay closed under polling), and the idle power ratio
+   * - P1
+     - The write and read data pins of a two-port buffer memory alternate bit by bit along its whole 685 um edge, so
+       a channel split into a west write side and an east read side would put read registers up to 340 um from
+       their pins, on a read path with about 0.5 ns of slack.
+     - minor
+     - The plan's text was wrong, not the flow: every interface cell is placed at the mean of its own pins inside
+       the channel fence. The specification now says so, and budgets about 190 data nets across a channel against
+       254 Metal3 tracks.
+     - Global route overflow and the clk_dsp read paths of the release 1.1 run
+   * - P2
+     - The farthest clk_dsp register is the read register at the east end of u_gdl1, 2.34 mm from the root, not the
+       memories at 2.1 mm, and the stated fallback of moving the stack west has only 4 um of room.
+     - minor
+     - Branch length corrected to 2.34 mm (0.72 to 1.08 ns of wire). The fallback was dropped; release 1.0 met the
+       limit on a longer path (2.546 ns).
+     - ``make clock-tree`` on the release 1.1 run
+   * - P3
+     - test_clk runs about 1.7 mm from the south pins to the clk_dsp and clk_adc roots, about 4 mm to the farthest
+       clk_dsp register in shift, and the plan did not say whether the insertion limit applies to it.
+     - minor
+     - The insertion and skew limits apply to the functional clocks. Chains stay within one domain and the trees'
+       means are aligned at the tree stage, so shift-mode timing covers the skew between domains.
+     - Shift-mode setup and hold at both corners in the release 1.1 sign-off, and ``make scan-flush``
+   * - P4
+     - A 107 um channel less two halos gives 67 um, but only whole rows count: 17 rows in channel A and 16 in
+       channel B at the stated positions.
+     - minor
+     - Text corrected to 16 to 17 rows. The channels keep release 1.0's width, whose fences held their cells.
+     - Fence lines of the placement log (cells and area per fence) and global route overflow in the release 1.1 run
+   * - P5
+     - u_gdl1 stands on the core's south edge, so its south halo lies outside the core and partly outside the die.
+     - note
+     - Intended: no cell can sit there anyway. The specification says so, and the floorplan check clips the halo at
+       the core edge.
+     - ``make check-floorplan`` (CI) and ``make utilization``
+   * - P6
+     - The 70 um clk_dsp root box reaches 1 um into the combiner region and over 23 um of the FFT pins; the clk_adc
+       box covers 24 um of the tuner 2 and 3 pins.
+     - note
+     - Left as it is: the boxes hold 22 and 27 registers and leave the pins' wiring free. The specification says
+       so.
+     - Placement log (root box lines) and the release 1.1 sign-off's port budgets
+   * - P7
+     - The south test pin range ended 1.5 um inside u_gdl1's halo and 6 um past the register band.
+     - note
+     - The range now ends at 0.604 of the south edge (1340.9 um), 10 um short of the band's east edge.
+     - ``make check-floorplan`` (CI, pin sides) on the release 1.1 run
+   * - P8
+     - The outline leaves 0.0015 mm2 of headroom at 53%, and the clock-tree allowance was not derived; with release
+       1.0's tree the same outline gives 54.0%.
+     - note
+     - The allowance is taken from the power tree built on release 1.0's placement. The floorplan check holds the
+       utilization within 4 points of 53%.
+     - ``make utilization`` on the release 1.1 run
+   * - P9
+     - Arithmetic slips: 1.3:1 of 3.72 mm2 is 2199.84 x 1692.18 um, not 2199.9 x 1692.3, and the region east of
+       x = 1331 um is 868.84 um.
+     - note
+     - Corrected. The chosen 4583 sites by 448 rows stand.
+     - None needed
+   * - P10
+     - The plan gave no strap widths or pitches, so the IR-drop budget could not be checked, and a Metal5 pitch over
+       73.3 um could miss u_gsum's VDDARRAY! band.
+     - note
+     - The Power grid section now gives 4.0 um TopMetal1 straps at 75.44 um and 2.2 um Metal5 straps at 30.24 um per
+       net, and names VDDARRAY!.
+     - Static IR drop and the grid checks of the release 1.1 sign-off

@@ -1098,11 +1098,43 @@ Floorplan
 
 The block is one flat level in a 1.3:1 rectangle at 53% utilization, counting standard cells and macros over the core
 area. The plan expected 0.79 mm2 of standard cells after scan, clock tree and repair, which gave a core of
-(0.996 + 0.79) / 0.53 = 3.37 mm2, or 2.09 x 1.61 mm. The first placement held 0.971 mm2 of cells already and
-reached 58.4% on that outline (run 002). The core is therefore sized from the measured area, with 8% allowed for the
-clock trees and repair: (0.996 + 0.971 x 1.08) / 0.53 = 3.86 mm2, or 2239.68 x 1723.68 um at 1.299:1, a whole number
-of sites and rows. The first routed run reached 52.9% on it (run 003). The regions of the plan keep their proportions,
-so every coordinate grows by about 7%. Coordinates below are from the core's south-west corner.
+(0.996 + 0.79) / 0.53 = 3.37 mm2, or 2.09 x 1.61 mm. The first placement already held 0.971 mm2 of cells and reached
+58.4% on that outline (run 002), so release 1.0 sized the core from the measured area: 3.86 mm2, 2239.68 x 1723.68 um,
+which ended at 53.67% (run 011).
+
+Release 1.1 maps each unit for its own slack and builds a smaller clock tree, so the outline is derived again by the
+same rule. We size it from the cell area after the scan swap, which is known before placement, and from the growth that
+release 1.0 measured from there to the routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Release 1.0 (run 011)
+     - Release 1.1
+   * - Cells after the scan swap
+     - 0.944 mm2
+     - 0.888 mm2
+   * - Ties, repair, hold and ECO buffers
+     - 7.2% of the above
+     - 7.2% assumed
+   * - Clock tree
+     - 0.064 mm2 (1,410 buffers, buf_16)
+     - 0.025 mm2 allowed (leaf buffers sized to their load)
+   * - Memories
+     - 0.996 mm2
+     - 0.996 mm2
+   * - Core at 53%
+     - 3.86 mm2
+     - (0.996 + 0.888 x 1.072 + 0.025) / 0.53 = 3.72 mm2
+
+At 1.3:1 this gives 2199.84 x 1692.18 um. The core is 2199.84 x 1693.44 um, 4583 sites by 448 rows (1.299:1), and the
+die adds a margin of 10.08 um in x and 11.34 um in y for the pins: 2220.00 x 1716.12 um, 3.810 mm2.
+
+The memories do not shrink with the logic. The buffer column and the correlator stack therefore keep their widths,
+and the logic bands take the change: the front band and the core band share the width that is left in the
+proportion of release 1.0 (279 to 310 um), and the register band and the north band share the height that is left
+(332 to 150 um). Coordinates below are from the core's south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -1111,43 +1143,47 @@ so every coordinate grows by about 7%. Coordinates below are from the core's sou
      - Place
      - Contents
    * - Front
-     - west band, x below 0.279 mm
+     - west band, x below 260 um
      - tuner capture, NCO, resampler, update receiver, clk_adc root beside its pin
    * - Buffer column
-     - x 0.279 to 1.061 mm, y 0.332 to 1.574 mm
+     - x 260 to 1042 um, y 311 to 1553 um
      - u_eb0 and u_eb1 across channel A, u_eb2 and u_eb3 across channel B, write logic and read registers in the
        channels
    * - Core
-     - x 1.061 to 1.371 mm, and the band above the buffer column
+     - x 1042 to 1331 um, and the band above the buffer column
      - clk_dsp root, mux, gate and OCC beside its pin, aligner and FFT output registers at the north edge, correlator
        datapath, loop controller
    * - Combiner
-     - north-east, x above 1.371 mm, y above 0.813 mm
+     - north-east, x above 1331 um, y above 792 um
      - readys and input registers under their pins, lanes, output registers beside the east pins
    * - Correlator memories
-     - south-east corner, x from 1.371 mm, y below 0.792 mm
+     - south-east corner, x from 1331 um, y below 792 um
      - u_gdl1, u_gdl0 and u_gsum
    * - Registers and test
-     - south band, y below 0.332 mm, x below 1.371 mm
+     - south band, y below 311 um, x below 1331 um
      - AHB slave and registers, hclk root, reset synchronizers, test pins
 
-Every macro keeps a 20 um halo, and rows are cut under macros and halos. A channel that carries pins is 100 um wide
-between macro edges, halos included, which leaves 60 um for cells. Soft blockages keep the placer out of the first
-30 um of every channel mouth, where the pin wiring leaves.
+Every macro keeps a 20 um halo, and rows are cut under macros and halos. Soft blockages keep the placer out of the
+first 30 um of every channel mouth, where the pin wiring leaves.
 
-The buffer column must be 685.49 + 2 x 20 = 725.5 um wide, and x 0.279 to 1.061 mm gives 782 um. From the north it
-stacks u_eb0 (R0, pins down), channel A, u_eb1 (MX, pins up), u_eb2 (R0, back to back with u_eb1 across their two
-halos), channel B and u_eb3 (MX). On the plan's outline its height was 4 x 219.77 + 2 x 100 + 40 + 2 x 20 = 1159 um. On the resized core the
-channels are 107 um wide.
-Each channel then holds both buffers' pins, so a pair's write logic and read registers share one channel, with the
-write side toward the front to the west and the read side toward the core to the east.
+The buffer column is 782 um wide: 685.49 um of memory, two halos of 20 um and 56.5 um for the wiring that leaves the
+channels at the column's sides. From the north it stacks u_eb0 (R0, pins down), channel A, u_eb1 (MX, pins up),
+u_eb2 (R0, back to back with u_eb1 across their two halos), channel B and u_eb3 (MX). The channels are 107 um wide
+between macro edges, halos included, which leaves 67 um, or 16 to 17 rows, for cells, as in release 1.0. The stack is then
+4 x 219.77 + 2 x 107 + 40 + 2 x 20 = 1173 um high, and the column is 1242 um high, so u_eb0 sits against the column's
+north edge and 69 um are left under u_eb3. Each channel holds both buffers' pins, so a pair's write logic and read
+registers share one channel. The write data and read data pins alternate bit by bit along the whole pin edge, with
+both ports' address and clock pins in the middle, so every interface cell is placed at its own pins and the channel
+is not split by port. A cut across a channel then carries about 190 data nets, against 254 Metal3 tracks.
 
 The correlator memories stand flush with the south edge, 60 um off the east edge so that their channel opens at
 both ends: u_gdl1 (MX, pins up) at the bottom, u_gdl0 (R0, pins down) above it across one channel, and u_gsum (MX,
 pins up) above u_gdl0, its pins toward the correlator. Each slot the delay lines are read, merged with the new codes
 and written back, so their read registers, the merge logic and the write registers (about 800 cells) must all sit in
-that channel. It is therefore 140 um wide, and the buffer channels keep 107 um. The stack reaches
-191.34 + 140 + 191.34 + 40 + 118.78 = 681.5 um, plus the halo and a pin channel above u_gsum.
+that channel. It is therefore 140 um wide. The stack reaches 191.34 + 140 + 191.34 + 40 + 118.78 = 681.5 um, plus the
+halo and a pin channel of 90 um above u_gsum, up to y = 792 um. u_gdl1 stands on the core's south edge, so its
+south halo lies outside the core. The stack is 784.48 + 20 + 60 = 864.5 um wide, and the region east of
+x = 1331.14 um gives 868.7 um.
 
 The interface registers of the buffer pairs are fenced into channels A and B. The correlator channel has no fence,
 because fencing only its registers pushed the merge logic out and sent every bit through the channel mouths twice
@@ -1158,23 +1194,31 @@ because fencing only its registers pushed the merge logic out and sent every bit
 
    * - Side
      - Interfaces
+     - Range along the die edge (um)
      - Pins
-   * - West
-     - tuners (branches 0 and 1 toward the upper buffer pair, 2 and 3 toward the lower), clk_adc and adc_rst_n between
-       the two groups
+   * - West, from the south
+     - tuners 2 and 3 toward the lower buffer pair; clk_adc and adc_rst_n; tun_strobe and tuners 0 and 1 toward the
+       upper pair
+     - 346.8 to 925.7; 936.5 to 967.9; 977.8 to 1556.5
      - 83
-   * - North
-     - FFT over the aligner, clk_dsp and dsp_rst_n between the FFT and combiner pins, combiner inputs over the lanes
+   * - North, from the west
+     - FFT over the aligner; clk_dsp and dsp_rst_n; combiner inputs over the lanes
+     - 283.9 to 1294.7; 1305.6 to 1357.5; 1368.4 to 2199.6
      - 311
-   * - East
+   * - East, from the south
      - combiner outputs beside the output registers
+     - 831.3 to 1693.1
      - 51
-   * - South
-     - AHB-Lite, hclk and hresetn, test_clk and the test pins under the register band
+   * - South, from the west
+     - AHB-Lite; hclk and hresetn; test_clk and the test pins under the register band
+     - 20.6 to 841.8; 852.7 to 894.9; 904.9 to 1340.9
      - 127
 
+The ranges are set as fractions of each edge, so they keep release 1.0's proportions. The test pins end 10 um short
+of the register band's east edge, clear of u_gdl1's halo. The AHB-Lite pins are those of the interface specification
+(a 12-bit address, no burst, protection or lock signals).
 Pins on the north and south edges are on Metal2, those on the west and east edges on Metal3. The combiner inputs are
-the densest group, 204 pins over 0.79 mm of the north edge, about 3.9 um apart.
+the densest group, 204 pins over 0.83 mm of the north edge, about 4.1 um apart.
 
 Clock tree
 ~~~~~~~~~~
@@ -1182,14 +1226,32 @@ Clock tree
 Insertion delay is at most 2.7 ns and skew at most 0.6 ns per domain. Each root sits beside its pin, so clk_dsp enters
 at the north edge between the FFT and combiner pins, and its mux, gate and OCC stand there too. A root in the south band
 would add about 1.3 mm of trunk, or 0.4 to 0.6 ns. The farthest clk_dsp sinks are the correlator memories in the
-south-east corner, about 2.2 mm of wire from the root, which at the same rate is 0.7 to 1.0 ns of wire before the
-root cells and the leaf buffers. The first clock tree must therefore show the 2.7 ns met at the slow corner on that
-branch. If it does not, the memory stack moves west along the south edge toward the root. The memory clock pins are
+south-east corner, about 2.1 mm of wire from the root, which at the same rate is 0.7 to 1.0 ns of wire before the
+root cells and the leaf buffers. The farthest register of the domain is the read register at the east end of
+u_gdl1's pin edge, 0.84 + 1.50 = 2.34 mm from the root, or 0.72 to 1.08 ns of wire. Release 1.0 met the limit with
+2.546 ns on its larger outline (run 011), and each run's clock-tree check measures it again. The stack cannot move
+west, since only 4 um are left before the register band. The memory clock pins are
 balanced early, as the read budget above requires, which shortens rather than lengthens the longest branch.
+
+The registers ahead of each root gate (OCC, idle enable, wake-up and reset synchronizers, 22 on clk_adc and 27 on
+clk_dsp) are clocked from the port net and the mux output, ahead of the gate. They stand with the mux and the gate in
+a 70 x 70 um box against the core edge, centred on the clock pin: on clk_adc at the west edge around y = 925 um, on
+clk_dsp at the north edge around x = 1297 um, which lies in the core band 34 um west of the combiner region. hclk has
+no gate, and its mux stands beside its pin on the south edge. The clk_dsp box reaches 1 um into the combiner
+region and over the last 23 um of the FFT pin range, and the clk_adc box over the top 24 um of the tuner 2 and 3
+range, which leaves those pins' wiring free.
+
+The insertion and skew limits apply to the three functional clocks. In shift all three trees run from test_clk,
+which enters on the south edge about 1.7 mm from the clk_dsp and clk_adc roots. Each scan chain stays within one
+domain, and the trees' means are aligned to each other at the tree stage, so the shift mode's setup and hold at both
+corners cover the remaining skew between the domains.
 
 Power grid
 ~~~~~~~~~~
 
 The grid uses Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 straps, and the block's supply pins are on
-TopMetal1. Metal5 straps cross every SRAM's Metal4 supply pins. Signals route on Metal1 to Metal5 only. The block is
-flat, so it holds the whole limit of 3% static IR drop on each rail.
+TopMetal1. TopMetal1 straps are 4.0 um wide at a pitch of 75.44 um. Metal5 straps are 2.2 um wide and repeat every
+30.24 um for each net, so every SRAM supply pin on Metal4 (VDD!, VDDARRAY! and VSS!) is crossed by straps of its net:
+the shortest, u_gsum's VDDARRAY! band of 73.3 um, is crossed at least twice. Signals route on Metal1 to Metal5 only.
+The block is flat, so it holds the whole limit of 3% static IR drop on each rail. Release 1.0 read 0.097% on VDD and
+0.079% on VSS with this grid (run 011).

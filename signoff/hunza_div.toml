@@ -90,3 +90,13 @@ reason = "htrans[1] alone tells a NONSEQ or SEQ transfer from IDLE or BUSY, and 
 what = "unread_input"
 names = ["mrc_in1_first", "mrc_in2_first", "mrc_in3_first"]
 reason = "the combined carrier takes its first flag from branch 0; the other branches carry the same flag for the sender's convenience"
+
+# Release 1.1 targets: the outline derived again from the netlist (specification, Floorplan), and
+# the workload power a sixth below release 1.0's 70.19 mW
+[[goal]]
+figure = "die_area_um2"
+max = 3810000
+
+[[goal]]
+figure = "power_mw"
+max = 58

@@ -41,28 +41,32 @@ set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 
 # Floorplan
-# Global placement measured 0.971 mm2 of cells and 0.996 mm2 of memories. With 8% more cells from
-# the clock tree and the repairs, 53% utilization asks for a 3.86 mm2 core, or 2239.68 x 1723.68 um
-# at 1.3:1 (4666 sites by 456 rows). Every region of the specification's floorplan grows with it,
-# by 7.1% in x and 7.0% in y. The die keeps a margin of about 10 um for the pins, a whole number of
-# sites and rows wide.
-set core_width 2239.68
-set core_height 1723.68
+# The core is sized by the specification's rule from the scan-stage cell area, the memories and the
+# growth that release 1.0 measured, see the Floorplan section of the specification. It is a whole
+# number of sites and rows, 4583 by 448.
+set core_width 2199.84
+set core_height 1693.44
 set die_margin_x 10.08
 set die_margin_y 11.34
 set utilization_target 53.0
 set aspect_target 1.3
 set site CoreSite
 
-# Region edges, as fractions of the core's width and height, from the specification's floorplan:
-# front band, buffer column, core, then the combiner over the correlator memories; registers and
-# test in the band under the buffer column.
-set front_east [expr {0.1246 * $core_width}]
-set column_east [expr {0.4737 * $core_width}]
-set core_east [expr {0.6121 * $core_width}]
-set band_north [expr {0.1926 * $core_height}]
-set column_north [expr {0.9132 * $core_height}]
-set stack_north [expr {0.4595 * $core_height}]
+# Regions in um from the core's south-west corner. The buffer column and the correlator stack are as
+# wide as their memories with halos, channels and a margin for the pin wiring at their sides. The front
+# band and the core band share the width that is left, and the register band and the north band the
+# height, in the proportions of the specification's floorplan.
+set column_width 782.0
+set column_height 1242.0
+set stack_width 868.7
+set stack_north 792.0
+set logic_width [expr {$core_width - $column_width - $stack_width}]
+set front_east [expr {0.4737 * $logic_width}]
+set column_east [expr {$front_east + $column_width}]
+set core_east [expr {$core_width - $stack_width}]
+set band_north [expr {0.6892 * ($core_height - $column_height)}]
+set column_north [expr {$band_north + $column_height}]
+
 set macro_halo 20.0
 set signal_layers {Metal2 Metal5}
 set pin_layer_horizontal Metal3
