@@ -23,9 +23,34 @@ hierarchy -check -top $rtl_top
 yosys proc
 setattr -set keep 1 t:\$*dff*
 
-# Generic synthesis, every module kept so that names read as the RTL hierarchy
-synth -top $rtl_top -booth -run :fine
-synth -top $rtl_top -booth -extra-map +/choices/kogge-stone.v -run fine:check
+# Module names carry the instance path, so a unit is selected with its submodules.
+proc unit_modules {units} {
+  set patterns {}
+  foreach unit $units {
+    lappend patterns "*$::rtl_top.$unit*"
+  }
+  return $patterns
+}
+
+# Generic synthesis, every module kept so that names read as the RTL hierarchy. The coarse steps
+# are spelled out so that Booth multipliers go only to the units that gain from them.
+synth -top $rtl_top -run :coarse
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+fsm
+opt
+wreduce
+peepopt
+opt_clean
+booth {*}[unit_modules $synth_booth_units]
+alumacc
+share
+opt
+memory -nomap
+opt_clean
+synth -top $rtl_top -run fine:check
 chformal -remove
 delete t:\$print
 opt -purge
@@ -35,7 +60,7 @@ splitnets
 yosys rename -wire t:\$_*DFF*
 yosys rename -wire t:\$_*DLATCH*
 
-# Flops, then logic for the core period
+# Flops, then logic
 set dont_use_args {}
 foreach cell $dont_use {
   lappend dont_use_args -dont_use $cell
@@ -49,11 +74,29 @@ puts $file "set_driving_cell sg13g2_buf_4"
 puts $file "set_load 6.0"
 close $file
 
-# ABC maps with a delay-driven script (dch, then map with buffering and sizing), since the default
-# speed script gives slow logic on this kit. Its buffers are taken out again at the floorplan.
+# Modules on the critical clk_dsp paths keep the delay-driven script (dch, then map with buffering
+# and sizing). ABC's buffers are taken out again at the floorplan.
 setundef -zero
-abc -script [file dirname [info script]]/abc.script -liberty $cell_slow {*}$dont_use_args \
-  -constr $constraints -D $synth_period_ps
+if {[llength $synth_speed_modules]} {
+  abc -script [file dirname [info script]]/abc.script -liberty $cell_slow {*}$dont_use_args \
+    -constr $constraints -D $synth_period_ps {*}$synth_speed_modules
+}
+
+# Every other unit for area under its own target, the unlisted ones last. ABC substitutes {D}
+# only in its own scripts, so the target is written into a copy for each.
+set file [open [file dirname [info script]]/abc_area.script]
+set area_script [read $file]
+close $file
+foreach {target units} [concat $synth_units [list $synth_target_ps *]] {
+  set script $build/abc_area_$target.script
+  set file [open $script w]
+  puts -nonewline $file [string map [list "{D}" "-D $target"] $area_script]
+  close $file
+  if {$units ne "*"} {
+    set units [unit_modules $units]
+  }
+  abc -script $script -liberty $cell_slow {*}$dont_use_args -constr $constraints {*}$units
+}
 splitnets
 opt_clean -purge
 
