@@ -50,7 +50,7 @@ gds: $(B)/7_eco.gds
 images: $(B)/3_3_place_dp.png $(B)/7_eco.png
 
 # Synthesis
-$(STAMPS)/1_synth: $(RTL_FILES) flow/synth.tcl flow/abc.script flow/abc_area.script flow/$(DESIGN)/setup.tcl FORCE
+$(STAMPS)/1_synth: $(RTL_FILES) flow/synth.tcl flow/abc.script flow/abc_area.script flow/abc_light.script flow/$(DESIGN)/setup.tcl FORCE
 	$(update_stamp)
 
 $(B)/1_synth.v: $(STAMPS)/1_synth

@@ -74,23 +74,21 @@ puts $file "set_driving_cell sg13g2_buf_4"
 puts $file "set_load 6.0"
 close $file
 
-# Modules on the critical clk_dsp paths keep the delay-driven script (dch, then map with buffering
-# and sizing). ABC's buffers are taken out again at the floorplan.
+# Units and modules on the critical clk_dsp paths keep the delay-driven script (dch, then map with
+# buffering and sizing). ABC's buffers are taken out again at the floorplan.
 setundef -zero
-if {[llength $synth_speed_modules]} {
-  abc -script [file dirname [info script]]/abc.script -liberty $cell_slow {*}$dont_use_args \
-    -constr $constraints -D $synth_period_ps {*}$synth_speed_modules
-}
+abc -script [file dirname [info script]]/abc.script -liberty $cell_slow {*}$dont_use_args \
+  -constr $constraints -D $synth_period_ps {*}$synth_speed_modules {*}[unit_modules $synth_speed_units]
 
 # Every other unit for area under its own target, the unlisted ones last. ABC substitutes {D}
 # only in its own scripts, so the target is written into a copy for each.
-set file [open [file dirname [info script]]/abc_area.script]
-set area_script [read $file]
-close $file
-foreach {target units} [concat $synth_units [list $synth_target_ps *]] {
-  set script $build/abc_area_$target.script
+foreach {target name units} [concat $synth_units [list $synth_target_ps abc_area *]] {
+  set file [open [file dirname [info script]]/$name.script]
+  set script_text [read $file]
+  close $file
+  set script $build/${name}_$target.script
   set file [open $script w]
-  puts -nonewline $file [string map [list "{D}" "-D $target"] $area_script]
+  puts -nonewline $file [string map [list "{D}" "-D $target"] $script_text]
   close $file
   if {$units ne "*"} {
     set units [unit_modules $units]

@@ -32,18 +32,24 @@ foreach macro $macros {
 set rtl_top hunza_div
 
 # ABC maps each unit for area under a delay target of its clock: the period less its uncertainty
-# and 1.6 ns for the registers and the wires. Units that are not listed get the clk_dsp target.
+# and 1.6 ns for the registers and the wires. Units that are not listed get the clk_dsp target and
+# the area script.
 set synth_target_ps 6350
 set synth_units {
-  13380 {u_capture u_cfg_rx_adc u_start u_status_tx_adc u_upd_rx u_rst_adc u_rst_buffer_write u_clk_adc}
-  14550 {u_regs u_cfg_tx_adc u_status_rx_adc u_rst_hclk u_sync_running u_clk_hclk}
-  5350  {u_farrow u_loop u_cfg_rx_dsp}
+  13380 abc_area  {u_capture u_cfg_rx_adc u_start u_status_tx_adc u_upd_rx u_rst_adc u_rst_buffer_write u_clk_adc}
+  14550 abc_area  {u_regs u_cfg_tx_adc u_status_rx_adc u_rst_hclk u_sync_running u_clk_hclk}
+  5350  abc_light {u_farrow}
+  6350  abc_light {u_nco}
 }
 
-# Placed at the default target, the step and slip paths from clk_dsp into u_farrow (bounded at
-# 8.203 ns), the CORDIC loop of u_loop and the request path of u_cfg_rx_dsp had under 0.3 ns left,
-# so those units get a 1 ns tighter target. The combiner's output stage (its last carry-save trees
-# and adders) failed by 0.58 ns there and keeps the delay-driven script.
+# The Booth multipliers of u_farrow and u_nco map to about 1,600 fewer cells without &syn2
+# (abc_light). u_farrow keeps a 1 ns tighter target for the step and slip paths that reach it from
+# clk_dsp, which are bounded at 8.203 ns.
+
+# Mapped for area, the CORDIC loop of u_loop and the request path of u_cfg_rx_dsp had under
+# 0.35 ns left after placement, and the combiner's output stage (its last carry-save trees and
+# adders) failed by 0.58 ns. They keep the delay-driven script at the clk_dsp period.
+set synth_speed_units {u_loop u_cfg_rx_dsp}
 set synth_speed_modules {mrc_combiner* *.u_mrc.u_*_tree}
 set synth_period_ps 8203
 
