@@ -83,7 +83,7 @@ $(STAMPS)/3_1_place_gp: $(B)/2_3_pdn.odb flow/place.tcl flow/stitch.tcl flow/$(D
 $(B)/3_1_place_gp.odb: $(STAMPS)/3_1_place_gp
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(B)/3_1_place_gp.log
 
-$(STAMPS)/3_2_place_repair: $(B)/3_1_place_gp.odb flow/repair.tcl $(SETUP) $(CONSTRAINTS) FORCE
+$(STAMPS)/3_2_place_repair: $(B)/3_1_place_gp.odb flow/repair.tcl flow/$(DESIGN)/clock.tcl $(SETUP) $(CONSTRAINTS) FORCE
 	$(update_stamp)
 
 $(B)/3_2_place_repair.odb: $(STAMPS)/3_2_place_repair

@@ -15,7 +15,7 @@ read_constraints $::env(SDC)
 set_dont_use $dont_use
 source $block_dir/clock.tcl
 
-repair_design -verbose
+repair_design -slew_margin $repair_electrical_margin -cap_margin $repair_electrical_margin -verbose
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 legalize

@@ -46,12 +46,12 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 source $block_dir/clock.tcl
 
-# Drivers over their limits on the extracted wires
+# Drivers inside the electrical margin on the extracted wires
 #
 # The resizer estimates each net that it works on afresh, so a net that is over its driver's limit
 # only when extracted stays as it is. u_corr/place20347, a buf_1, extracted at 302.6 fF in run 008,
 # and stayed over its limit through two ECO rounds on the same database. The driver of every pin that
-# the extraction puts over a slew or capacitance limit is sized up first.
+# the extraction puts inside the sign-off margin of a slew or capacitance limit is sized up first.
 proc stronger_cell {cell} {
   if {![regexp {^(.*)_(\d+)$} $cell -> base size]} {
     return ""
@@ -69,12 +69,16 @@ proc stronger_cell {cell} {
   return $best
 }
 
+# Every checked pin is listed, since the report orders pins by slack and not by their share of the
+# limit.
 utl::redirectStringBegin
-report_check_types -max_slew -max_capacitance -violators
+report_check_types -max_slew -max_capacitance -max_count 10000000 -digits 4 -no_line_splits
 set report [utl::redirectStringEnd]
+set keep [expr {1.0 - $electrical_margin / 100.0}]
 set drivers {}
 foreach line [split $report \n] {
-  if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> name]} continue
+  if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((MET|VIOLATED)\)} $line -> name limit value]} continue
+  if {$limit <= 0 || $value <= $keep * $limit} continue
   set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
   if {$pin eq ""} continue
   set net [get_nets -quiet -of_objects $pin]
@@ -117,7 +121,7 @@ read_extraction
 # Margins cover the wires that the router takes round the memory stack, which placement estimates
 # miss. On run 007 one such net read 277 fF routed, for 110 fF estimated, and kept the worst path
 # 0.77 ns short after the first ECO.
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
 repair_timing -setup -setup_margin 0.3 -repair_tns 100
 
 # Hold again, for paths that the buffers and resizing above made faster

@@ -19,14 +19,40 @@ foreach corner $corners {
 
 report_clock_slack
 report_hold
-report_check_types -max_slew -max_capacitance -violators
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -slack_max 0 -group_path_count 5 -format end
 report_checks -path_delay min -slack_max 0 -group_path_count 5 -format end
 
+# Pins inside the electrical margin
+#
+# Every checked pin is listed, since the report orders pins by slack and not by their share of the
+# limit, which differs from cell to cell.
+source $block_dir/clock.tcl
+set keep [expr {1.0 - $electrical_margin / 100.0}]
+proc pins_inside_margin {check} {
+  utl::redirectStringBegin
+  report_check_types $check -max_count 10000000 -digits 4 -no_line_splits
+  set report [utl::redirectStringEnd]
+  set inside {}
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((MET|VIOLATED)\)} $line -> pin limit value]} continue
+    if {$limit > 0 && $value > $::keep * $limit} {
+      dict set inside $pin [format "%s %.4f of %.4f" $pin $value $limit]
+    }
+  }
+  return $inside
+}
+set slew [pins_inside_margin -max_slew]
+set capacitance [pins_inside_margin -max_capacitance]
+set fanout [sta::max_fanout_violation_count]
+foreach {name pins} [list slew $slew capacitance $capacitance] {
+  foreach line [lrange [dict values $pins] 0 19] {
+    puts "inside the $electrical_margin% $name margin: $line"
+  }
+}
+
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set slew [sta::max_slew_violation_count]
-set capacitance [sta::max_capacitance_violation_count]
 set misses {}
 if {$setup < 0} {
   lappend misses [format "setup %.3f ns" $setup]
@@ -34,14 +60,17 @@ if {$setup < 0} {
 if {$hold < 0} {
   lappend misses [format "hold %.3f ns" $hold]
 }
-if {$slew} {
-  lappend misses "$slew slew"
+if {[dict size $slew]} {
+  lappend misses "[dict size $slew] slew"
 }
-if {$capacitance} {
-  lappend misses "$capacitance capacitance"
+if {[dict size $capacitance]} {
+  lappend misses "[dict size $capacitance] capacitance"
 }
-puts [format "eco check %s: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violations" \
-  $round $setup $hold $slew $capacitance]
+if {$fanout} {
+  lappend misses "$fanout fanout"
+}
+puts [format "eco check %s: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance pins inside a %g%% margin, %d fanout violations" \
+  $round $setup $hold [dict size $slew] [dict size $capacitance] $electrical_margin $fanout]
 if {[llength $misses]} {
   puts "ECO ROUND MISSES: [join $misses {, }]"
   exit 1

@@ -113,7 +113,7 @@ foreach region [[ord::get_db_block] getRegions] {
   odb::dbRegion_destroy $region
 }
 source $block_dir/clock.tcl
-repair_design
+repair_design -slew_margin $repair_electrical_margin -cap_margin $repair_electrical_margin
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental

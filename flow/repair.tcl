@@ -5,10 +5,11 @@ source [file dirname [info script]]/common.tcl
 load_stage 3_1_place_gp.odb
 set_dont_use $dont_use
 estimate_parasitics -placement
+source $block_dir/clock.tcl
 
 # Slew, capacitance and fanout first, then setup, with 50 ps kept in hand for the clock tree and
 # the extracted wires. Hold waits for the clock tree.
-repair_design -verbose
+repair_design -slew_margin $repair_electrical_margin -cap_margin $repair_electrical_margin -verbose
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 connect_supplies
 

@@ -24,3 +24,12 @@ set hold_margin 0.05
 
 # Register clock pins at the tree stage, slow corner, on placement estimates
 set clock_slew_limit 0.15
+
+# Electrical margins, in percent of the Liberty slew and capacitance limits
+#
+# Sign-off must find every pin at least electrical_margin inside its limits, and the ECO's check
+# holds each round to that. Repair before routing aims twice as far in, and the ECO's own repair
+# four times, because its new wires are only estimated and a tenth of them extract well above that.
+set electrical_margin 5
+set repair_electrical_margin 10
+set eco_electrical_margin 20
