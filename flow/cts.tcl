@@ -34,6 +34,88 @@ proc buffer_root {name cell buffer_name} {
   $inst setDoNotTouch 1
 }
 
+proc is_buffer {inst} {
+  regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Tree buffers left without a load, and then their drivers in turn
+proc remove_idle_buffers {step} {
+  set block [ord::get_db_block]
+  set removed {}
+  while {1} {
+    set idle {}
+    foreach inst [$block getInsts] {
+      if {![regexp {^(clkbuf|delaybuf)_} [$inst getName]]} continue
+      set net [[$inst findITerm X] getNet]
+      if {$net eq "NULL" || (![llength [net_loads $net]] && ![llength [$net getBTerms]])} {
+        lappend idle $inst
+      }
+    }
+    if {![llength $idle]} break
+    foreach inst $idle {
+      set net [[$inst findITerm X] getNet]
+      lappend removed [$inst getName]
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  puts "clock: [llength $removed] buffers left without a load by $step taken out: [join $removed { }]"
+}
+
+# Clock buffers from the clock ports and the root cells down, in breadth-first order
+proc clock_buffers {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set port [$block findBTerm [get_full_name $source]]
+      if {$port ne "NULL"} {
+        lappend nets [$port getNet]
+      }
+    }
+  }
+  foreach {domain name} $::clock_roots {
+    lappend nets [root_net $name]
+    if {[string match *u_gate* $name]} {
+      lappend nets [root_net [regsub {g_gate\.u_gate/u_cell$} $name u_mux/u_cell]]
+    }
+  }
+  set buffers {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [net_loads $net] {
+      set inst [$iterm getInst]
+      if {![is_buffer $inst] || $inst in $buffers} continue
+      lappend buffers $inst
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL"} {
+        lappend nets $output
+      }
+    }
+  }
+  return $buffers
+}
+
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
 # The wrappers' clock cells are do-not-touch, which would stop the tree builder from buffering
 # the nets at their pins.
 set kept {}
@@ -70,6 +152,7 @@ foreach {domain name} $clock_roots {
     puts "clock $domain: [$inst getName]/$pin moved from $old to [$net getName]"
   }
 }
+remove_idle_buffers "the root cells' move"
 
 # Leaf buffers at their registers
 #
@@ -216,6 +299,40 @@ foreach leaf $leaves {
   incr reparented
 }
 puts "clock: $reparented leaf buffers moved to a nearer parent"
+remove_idle_buffers "the leaf moves"
+
+# Delay chains and trunk repeaters out
+#
+# The tree builder balances the memories and the registers ahead of each root gate against the
+# gated registers with chains of buf_16 (delaybuf_*), up to 30 long, and the registers ahead of
+# the gates clock even in idle. Every chain goes. Without theirs, the memories lead their
+# domain's registers by 0.75 to 0.85 ns, the early clock that their 6.6 ns clock-to-output and
+# their input hold need. The registers ahead of the gates get a few delay cells instead (below).
+set chains {}
+foreach inst [$block getInsts] {
+  if {[string match delaybuf_* [$inst getName]]} {
+    lappend chains [$inst getName]
+  }
+}
+if {[llength $chains]} {
+  remove_buffers {*}$chains
+}
+puts "clock: [llength $chains] delay buffers taken out"
+
+# A tree buffer that drives one other buffer only repeats the trunk, every 300 um. Its driver
+# takes the wire, and the sizing below makes that driver as strong as the span needs.
+set repeaters {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set loads [net_loads [[$inst findITerm X] getNet]]
+  if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
+    lappend repeaters [$inst getName]
+  }
+}
+if {[llength $repeaters]} {
+  remove_buffers {*}$repeaters
+}
+puts "clock: [llength $repeaters] trunk repeaters taken out"
 
 # A strong buffer beside each root cell, so that the weak gate and mux see no trunk wire
 foreach {domain name} $clock_roots {
@@ -225,55 +342,128 @@ legalize
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# The tree builder balances every branch of a root against its gated registers with a chain of
-# buffers (delaybuf_*). Each of its buf_16 stages takes about 0.105 ns at the slow corner. Given the
-# clock pins below a net, this returns the latest arrival among them and the chain above them.
-proc delay_chain {pins} {
-  set latest 0.0
-  set chain {}
-  foreach pin $pins {
-    set latest [expr {max($latest, [clock_arrival $pin])}]
-    set net [[get_pins $pin] net]
-    while {1} {
-      set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
-      if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver instance] cell] name]]} break
-      set cell [get_name [$driver instance]]
-      if {[string match delaybuf_* $cell] && $cell ni $chain} {
-        lappend chain $cell
-      }
-      set net [[get_pins $cell/A] net]
+# Clock buffer sizes
+#
+# Every clock buffer is sized bottom-up, leaves first, so that each driver sees the input pins of
+# its sized loads. A leaf becomes the smallest buffer that keeps the slew at its registers within
+# the target. A trunk buffer also drives long wires, where a small buffer costs delay on every
+# level, so it becomes the smallest that reaches its loads within a small margin of the largest.
+# A parent sized after its children slows their input edge, so a second pass from the roots down
+# sizes up any buffer that is then over the slew target.
+proc is_leaf {inst} {
+  foreach iterm [net_loads [[$inst findITerm X] getNet]] {
+    if {[is_buffer [$iterm getInst]]} {
+      return 0
     }
   }
-  list $latest $chain
+  return 1
 }
 
-# Takes out enough of a chain that the latest of its pins arrives lead ns ahead of the registers' mean
-proc shorten_chain {domain what pins mean lead} {
-  lassign [delay_chain $pins] latest chain
-  set count [expr {max(0, min([llength $chain], int(ceil(($latest - $mean + $lead) / 0.105))))}]
-  if {$count > 0} {
-    remove_buffers {*}[lrange $chain 0 [expr {$count - 1}]]
+proc worst_load_arrival {net} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin arrival_max_rise])}]
   }
-  puts [format "clock %s: %s at %+.3f ns from the registers' mean, %d of %d delay buffers taken out" \
-    $domain $what [expr {$latest - $mean}] $count [llength $chain]]
+  return $worst
 }
 
-# Memories early, since their clock-to-output of 6.6 ns takes most of the clk_dsp period and their
-# inputs need about 1 ns of hold at the fast corner
-foreach {domain name} $clock_roots {
-  lassign [clock_sinks [root_net $name]] registers macros
-  if {![llength $macros]} continue
-  shorten_chain $domain memories $macros [domain_mean $name] $memory_clock_lead
+set buffers [clock_buffers]
+foreach inst [lreverse $buffers] {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm X] getNet]
+  set leaf [is_leaf $inst]
+  set cells [expr {$leaf ? $clock_buffer_cells : $clock_trunk_cells}]
+  if {!$leaf} {
+    replace_cell [$inst getName] [lindex $cells end]
+    set fastest [worst_load_arrival $net]
+  }
+  foreach cell $cells {
+    replace_cell [$inst getName] $cell
+    if {[worst_load_slew $net] > $clock_slew_target} continue
+    if {$leaf || [worst_load_arrival $net] <= $fastest + $clock_trunk_delay_margin} break
+  }
+}
+set sized_up 0
+foreach inst $buffers {
+  set master [[$inst getMaster] getName]
+  set larger [lrange $clock_buffer_cells [expr {[lsearch $clock_buffer_cells $master] + 1}] end]
+  if {$master ni $clock_buffer_cells || ![llength $larger]} continue
+  set net [[$inst findITerm X] getNet]
+  foreach cell $larger {
+    if {[worst_load_slew $net] <= $clock_slew_target} break
+    replace_cell [$inst getName] $cell
+    incr sized_up
+  }
+}
+set sizes [dict create]
+foreach inst $buffers {
+  dict incr sizes [[$inst getMaster] getName]
+}
+puts "clock: [llength $buffers] buffers sized, $sized_up sized up again: $sizes"
+
+proc escaped {iterm} {
+  string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# The registers ahead of each root gate (OCC, idle enable, wake-up and reset synchronizers) were
-# balanced 0.5 ns past the gated registers, over the insertion limit. They now
-# arrive just ahead of them: early enough for the hold of the synchronizers that they form, and
-# close enough for the few port registers among them.
+# Delay cells ahead of a branch, the longest first, for as long as its latest register pin stays at
+# or before the target
+proc delay_branch {domain what net pins target} {
+  set block [ord::get_db_block]
+  set tops {}
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    while {[$iterm getNet] ne $net} {
+      set driver ""
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      set iterm [$driver findITerm A]
+    }
+    if {$iterm ni $tops} {
+      lappend tops $iterm
+    }
+  }
+  lassign [[[lindex $tops 0] getInst] getLocation] x y
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  set added {}
+  foreach cell $::clock_delay_cells {
+    while {1} {
+      set feed [expr {[llength $tops] > 1 ? [list -net [[[lindex $tops 0] getNet] getName]] : {}}]
+      insert_buffer -buffer_cell $cell {*}$feed -load_pins [lmap iterm $tops {get_pins [escaped $iterm]}] \
+        -location $location -buffer_name ${domain}_delay_cell -net_name ${domain}_delay
+      estimate_parasitics -placement
+      sta::worst_slack_cmd max
+      set latest [tcl::mathfunc::max {*}[lmap pin $pins {clock_arrival $pin}]]
+      if {$latest > $target} {
+        foreach iterm [[[lindex $tops 0] getNet] getITerms] {
+          if {[$iterm isOutputSignal]} {
+            remove_buffers [[$iterm getInst] getName]
+          }
+        }
+        estimate_parasitics -placement
+        break
+      }
+      lappend added $cell
+    }
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set latest [tcl::mathfunc::max {*}[lmap pin $pins {clock_arrival $pin}]]
+  puts [format "clock %s: %s at %.3f ns, %+.3f ns from the target, behind %d delay cells: %s" $domain $what \
+    $latest [expr {$latest - $target}] [llength $added] $added]
+}
+
+# The registers ahead of each root gate (OCC, idle enable, wake-up and reset synchronizers) arrive
+# just ahead of the gated registers: early enough for the hold of the synchronizers that they
+# form, and close enough for the few port registers among them. Delay cells carry the delay that
+# the tree builder's buf_16 chains gave them, at a fraction of the power.
 estimate_parasitics -placement
 foreach {domain name} $clock_roots {
   if {![string match *u_gate* $name]} continue
   set mux [regsub {g_gate\.u_gate/u_cell$} $name u_mux/u_cell]
+  set target [expr {[domain_mean $name] - $root_register_lead}]
   foreach net [list [[[ord::get_db_block] findBTerm $domain] getNet] [root_net $mux]] {
     set pins {}
     foreach pin [lindex [clock_sinks $net] 0] {
@@ -282,28 +472,35 @@ foreach {domain name} $clock_roots {
       }
     }
     if {[llength $pins]} {
-      shorten_chain $domain "[llength $pins] registers on [$net getName]" $pins [domain_mean $name] \
-        $root_register_lead
+      delay_branch $domain "[llength $pins] registers on [$net getName]" $net $pins $target
     }
   }
 }
 
 # In shift every domain runs on test_clk, and the port registers of all three are held to its
-# mean arrival. A domain whose registers' mean is more than 0.2 ns ahead of the latest gets
-# buffers after its root cell until it is not.
+# mean arrival. A domain whose registers' mean is more than 0.2 ns ahead of the latest gets delay
+# cells after its root cell until it is not, without passing the latest.
 estimate_parasitics -placement
 set latest 0.0
 foreach {domain name} $clock_roots {
   set latest [expr {max($latest, [domain_mean $name])}]
 }
 foreach {domain name} $clock_roots {
-  set added 0
-  while {$latest - [domain_mean $name] > 0.2 && $added < 20} {
-    buffer_root $name sg13g2_buf_8 ${domain}_delay_buffer
-    estimate_parasitics -placement
-    incr added
+  set added {}
+  foreach cell $clock_delay_cells {
+    while {$latest - [domain_mean $name] > 0.2} {
+      buffer_root $name $cell ${domain}_delay_cell
+      estimate_parasitics -placement
+      if {[domain_mean $name] > $latest} {
+        remove_buffers [[[lindex [net_loads [root_net $name]] 0] getInst] getName]
+        estimate_parasitics -placement
+        break
+      }
+      lappend added $cell
+    }
   }
-  puts [format "clock %s: registers' mean %.3f ns, %d delay buffers added" $domain [domain_mean $name] $added]
+  puts [format "clock %s: registers' mean %.3f ns, %d delay cells added: %s" $domain [domain_mean $name] \
+    [llength $added] $added]
 }
 
 legalize

@@ -9,12 +9,6 @@ set cts_args {
   -distance_between_buffers 300 -repair_clock_nets -dont_use_dummy_load
 }
 
-# The memories' clock pins lead their domain's registers by this much, or by all of the delay the
-# tree builder put in front of them where that is less. Their clock-to-output of 6.6 ns takes most
-# of the clk_dsp period, and their inputs need about 1 ns of hold, while the input setup paths
-# have several nanoseconds to spare.
-set memory_clock_lead 0.9
-
 # The latest register on the ungated side of a root leads its domain's gated registers by this much.
 set root_register_lead 0.1
 
@@ -24,3 +18,15 @@ set hold_margin 0.05
 
 # Register clock pins at the tree stage, slow corner, on placement estimates
 set clock_slew_limit 0.15
+
+# Clock buffers are sized to their load for power. A leaf is the smallest of these that keeps the
+# slew at its registers within the target (slow corner, placement estimates), which leaves room
+# under the limit above for the wires that routing adds. A trunk buffer is the smallest that also
+# reaches its loads within the margin of the largest.
+set clock_buffer_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_trunk_cells {sg13g2_buf_8 sg13g2_buf_16}
+set clock_slew_target 0.12
+set clock_trunk_delay_margin 0.03
+
+# Delay where a branch must arrive later than the tree makes it, the longest cell first
+set clock_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
