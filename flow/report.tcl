@@ -1,6 +1,6 @@
 # Clock tree reports
 
-# Clock sinks below a root net, through the tree's buffers and inverters: {register pins} {macro pins}
+# Clock sinks below a root net, through the tree's buffers, inverters and delay cells: {register pins} {macro pins}
 proc clock_sinks {net} {
   set registers {}
   set macros {}
@@ -20,7 +20,7 @@ proc clock_sinks {net} {
       set pin "[$inst getName]/[[$iterm getMTerm] getName]"
       if {[$master isBlock]} {
         lappend macros $pin
-      } elseif {[regexp {^sg13g2_(buf|inv)_} [$master getName]] && $output ne ""} {
+      } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]] && $output ne ""} {
         lappend nets $output
       } else {
         lappend registers $pin
