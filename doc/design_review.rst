@@ -188,20 +188,21 @@ Floorplan, Clock tree and Power grid sections alone, before its layout was run.
    * - P7
      - The south test pin range ended 1.5 um inside u_gdl1's halo and 6 um past the register band.
      - note
-     - The range now ends at 0.604 of the south edge (1340.9 um), 10 um short of the band's east edge.
+     - The range now ends at 0.600 of the south edge (1326.5 um), 6 um short of the band's east edge.
      - ``make check-floorplan`` (CI, pin sides) on the release 1.1 run
    * - P8
      - The outline leaves 0.0015 mm2 of headroom at 53%, and the clock-tree allowance was not derived; with release
        1.0's tree the same outline gives 54.0%.
      - note
-     - The allowance is taken from the power tree built on release 1.0's placement. The floorplan check holds the
-       utilization within 4 points of 53%.
+     - The allowance is now the area of the power tree built on release 1.0's placement (0.020 mm2), and the
+       scan-stage area that of the final netlist (0.877 mm2), which gives 2190.72 x 1685.88 um. The floorplan
+       check holds the utilization within 4 points of 53%.
      - ``make utilization`` on the release 1.1 run
    * - P9
      - Arithmetic slips: 1.3:1 of 3.72 mm2 is 2199.84 x 1692.18 um, not 2199.9 x 1692.3, and the region east of
        x = 1331 um is 868.84 um.
      - note
-     - Corrected. The chosen 4583 sites by 448 rows stand.
+     - Corrected, and the outline derived again from the final netlist as in P8.
      - None needed
    * - P10
      - The plan gave no strap widths or pitches, so the IR-drop budget could not be checked, and a Metal5 pitch over

@@ -1114,22 +1114,24 @@ release 1.0 measured from there to the routed database:
      - Release 1.1
    * - Cells after the scan swap
      - 0.944 mm2
-     - 0.888 mm2
+     - 0.877 mm2
    * - Ties, repair, hold and ECO buffers
      - 7.2% of the above
      - 7.2% assumed
    * - Clock tree
      - 0.064 mm2 (1,410 buffers, buf_16)
-     - 0.025 mm2 allowed (leaf buffers sized to their load)
+     - 0.020 mm2 (the tree sized for power, built on release 1.0's placement)
    * - Memories
      - 0.996 mm2
      - 0.996 mm2
    * - Core at 53%
      - 3.86 mm2
-     - (0.996 + 0.888 x 1.072 + 0.025) / 0.53 = 3.72 mm2
+     - (0.996 + 0.877 x 1.072 + 0.020) / 0.53 = 3.69 mm2
 
-At 1.3:1 this gives 2199.84 x 1692.18 um. The core is 2199.84 x 1693.44 um, 4583 sites by 448 rows (1.299:1), and the
-die adds a margin of 10.08 um in x and 11.34 um in y for the pins: 2220.00 x 1716.12 um, 3.810 mm2.
+At 1.3:1 this gives 2190.60 x 1685.07 um. The core is 2190.72 x 1685.88 um, 4564 sites by 446 rows (1.299:1), and the
+die adds a margin of 10.08 um in x and 11.34 um in y for the pins: 2210.88 x 1708.56 um, 3.777 mm2. The clock tree
+was 413 buf_2, 613 buf_4, 307 buf_8 and 4 buf_16 on release 1.0's placement. The floorplan check holds the
+utilization within 4 points of 53%.
 
 The memories do not shrink with the logic. The buffer column and the correlator stack therefore keep their widths,
 and the logic bands take the change: the front band and the core band share the width that is left in the
@@ -1143,24 +1145,24 @@ proportion of release 1.0 (279 to 310 um), and the register band and the north b
      - Place
      - Contents
    * - Front
-     - west band, x below 260 um
+     - west band, x below 256 um
      - tuner capture, NCO, resampler, update receiver, clk_adc root beside its pin
    * - Buffer column
-     - x 260 to 1042 um, y 311 to 1553 um
+     - x 256 to 1038 um, y 306 to 1548 um
      - u_eb0 and u_eb1 across channel A, u_eb2 and u_eb3 across channel B, write logic and read registers in the
        channels
    * - Core
-     - x 1042 to 1331 um, and the band above the buffer column
+     - x 1038 to 1322 um, and the band above the buffer column
      - clk_dsp root, mux, gate and OCC beside its pin, aligner and FFT output registers at the north edge, correlator
        datapath, loop controller
    * - Combiner
-     - north-east, x above 1331 um, y above 792 um
+     - north-east, x above 1322 um, y above 792 um
      - readys and input registers under their pins, lanes, output registers beside the east pins
    * - Correlator memories
-     - south-east corner, x from 1331 um, y below 792 um
+     - south-east corner, x from 1322 um, y below 792 um
      - u_gdl1, u_gdl0 and u_gsum
    * - Registers and test
-     - south band, y below 311 um, x below 1331 um
+     - south band, y below 306 um, x below 1322 um
      - AHB slave and registers, hclk root, reset synchronizers, test pins
 
 Every macro keeps a 20 um halo, and rows are cut under macros and halos. Soft blockages keep the placer out of the
@@ -1183,7 +1185,7 @@ and written back, so their read registers, the merge logic and the write registe
 that channel. It is therefore 140 um wide. The stack reaches 191.34 + 140 + 191.34 + 40 + 118.78 = 681.5 um, plus the
 halo and a pin channel of 90 um above u_gsum, up to y = 792 um. u_gdl1 stands on the core's south edge, so its
 south halo lies outside the core. The stack is 784.48 + 20 + 60 = 864.5 um wide, and the region east of
-x = 1331.14 um gives 868.7 um.
+x = 1322.02 um gives 868.7 um.
 
 The interface registers of the buffer pairs are fenced into channels A and B. The correlator channel has no fence,
 because fencing only its registers pushed the merge logic out and sent every bit through the channel mouths twice
@@ -1199,22 +1201,22 @@ because fencing only its registers pushed the merge logic out and sent every bit
    * - West, from the south
      - tuners 2 and 3 toward the lower buffer pair; clk_adc and adc_rst_n; tun_strobe and tuners 0 and 1 toward the
        upper pair
-     - 346.8 to 925.7; 936.5 to 967.9; 977.8 to 1556.5
+     - 345.3 to 921.6; 932.4 to 963.6; 973.5 to 1549.7
      - 83
    * - North, from the west
      - FFT over the aligner; clk_dsp and dsp_rst_n; combiner inputs over the lanes
-     - 283.9 to 1294.7; 1305.6 to 1357.5; 1368.4 to 2199.6
+     - 282.8 to 1289.4; 1300.2 to 1352.0; 1362.8 to 2190.5
      - 311
    * - East, from the south
      - combiner outputs beside the output registers
-     - 831.3 to 1693.1
+     - 827.6 to 1685.7
      - 51
    * - South, from the west
      - AHB-Lite; hclk and hresetn; test_clk and the test pins under the register band
-     - 20.6 to 841.8; 852.7 to 894.9; 904.9 to 1340.9
+     - 20.6 to 838.4; 849.2 to 891.2; 901.2 to 1326.5
      - 127
 
-The ranges are set as fractions of each edge, so they keep release 1.0's proportions. The test pins end 10 um short
+The ranges are set as fractions of each edge, so they keep release 1.0's proportions. The test pins end 6 um short
 of the register band's east edge, clear of u_gdl1's halo. The AHB-Lite pins are those of the interface specification
 (a 12-bit address, no burst, protection or lock signals).
 Pins on the north and south edges are on Metal2, those on the west and east edges on Metal3. The combiner inputs are
@@ -1235,8 +1237,8 @@ balanced early, as the read budget above requires, which shortens rather than le
 
 The registers ahead of each root gate (OCC, idle enable, wake-up and reset synchronizers, 22 on clk_adc and 27 on
 clk_dsp) are clocked from the port net and the mux output, ahead of the gate. They stand with the mux and the gate in
-a 70 x 70 um box against the core edge, centred on the clock pin: on clk_adc at the west edge around y = 925 um, on
-clk_dsp at the north edge around x = 1297 um, which lies in the core band 34 um west of the combiner region. hclk has
+a 70 x 70 um box against the core edge, centred on the clock pin: on clk_adc at the west edge around y = 921 um, on
+clk_dsp at the north edge around x = 1290 um, which lies in the core band 32 um west of the combiner region. hclk has
 no gate, and its mux stands beside its pin on the south edge. The clk_dsp box reaches 1 um into the combiner
 region and over the last 23 um of the FFT pin range, and the clk_adc box over the top 24 um of the tuner 2 and 3
 range, which leaves those pins' wiring free.

@@ -95,7 +95,7 @@ reason = "the combined carrier takes its first flag from branch 0; the other bra
 # the workload power a sixth below release 1.0's 70.19 mW
 [[goal]]
 figure = "die_area_um2"
-max = 3810000
+max = 3780000
 
 [[goal]]
 figure = "power_mw"

@@ -29,7 +29,7 @@ pins_on right 0.4844 0.9866 {mrc_out_*}
 # South: AHB, hclk and test pins under the register band
 pins_on bottom 0.0093 0.3792 {hsel haddr* htrans* hwrite hsize* hwdata* hready hreadyout hresp hrdata* irq}
 pins_on bottom 0.3841 0.4031 {hclk hresetn}
-pins_on bottom 0.4076 0.6040 {test_clk test_mode scan_en test_cap_* scan_in* scan_out*}
+pins_on bottom 0.4076 0.6000 {test_clk test_mode scan_en test_cap_* scan_in* scan_out*}
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 20
 

@@ -65,9 +65,9 @@ set tie_low {sg13g2_tielo L_LO}
 # Floorplan
 # The core is sized by the specification's rule from the scan-stage cell area, the memories and the
 # growth that release 1.0 measured, see the Floorplan section of the specification. It is a whole
-# number of sites and rows, 4583 by 448.
-set core_width 2199.84
-set core_height 1693.44
+# number of sites and rows, 4564 by 446.
+set core_width 2190.72
+set core_height 1685.88
 set die_margin_x 10.08
 set die_margin_y 11.34
 set utilization_target 53.0
