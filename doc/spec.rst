@@ -1235,11 +1235,23 @@ u_gdl1's pin edge, 0.84 + 1.50 = 2.34 mm from the root, or 0.72 to 1.08 ns of wi
 west, since only 4 um are left before the register band. The memory clock pins are
 balanced early, as the read budget above requires, which shortens rather than lengthens the longest branch.
 
+The tree is built for power. The tree builder clusters at most 8 registers on a leaf (the Liberty fanout limit) and
+puts a buffer every 300 um on the trunks. The tree stage then takes out every buffer that drives only one other
+buffer, since its driver can take the wire, and every chain of buf_16 that the builder adds to balance the memories
+and the registers ahead of the root gates. Each leaf becomes the smallest of buf_2, buf_4, buf_8 and buf_16 that keeps
+the slew at its registers within 0.12 ns at the slow corner on placement estimates, which leaves room for the wires
+that routing adds under the 150 ps limit at the typical corner. A trunk buffer becomes buf_8 unless buf_16 reaches its
+loads more than 0.03 ns sooner. In release 1.0 every clock buffer was a buf_16, and they drew 29.6 of the 70.2 mW of
+workload power (run 012). Without their chains the memories lead their domain's registers by 0.75 to 0.85 ns, the
+early clock that their read budget and their input hold need.
+
 The registers ahead of each root gate (OCC, idle enable, wake-up and reset synchronizers, 22 on clk_adc and 27 on
 clk_dsp) are clocked from the port net and the mux output, ahead of the gate. They stand with the mux and the gate in
 a 70 x 70 um box against the core edge, centred on the clock pin: on clk_adc at the west edge around y = 921 um, on
 clk_dsp at the north edge around x = 1290 um, which lies in the core band 32 um west of the combiner region. hclk has
-no gate, and its mux stands beside its pin on the south edge. The clk_dsp box reaches 1 um into the combiner
+no gate, and its mux stands beside its pin on the south edge. These registers must arrive 0.1 ns ahead of the gated
+registers' mean, so they get delay cells (dlygate4sd3, dlygate4sd2, dlygate4sd1 and buf_2, longest first) in place
+of a buf_16 chain. The clk_dsp box reaches 1 um into the combiner
 region and over the last 23 um of the FFT pin range, and the clk_adc box over the top 24 um of the tuner 2 and 3
 range, which leaves those pins' wiring free.
 
