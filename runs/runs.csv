@@ -15,3 +15,6 @@ run,commit,stage,clock,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 009,4725ee1,signoff,clk_dsp,0.372,0,0.020,0,0,,built from synthesis in a fresh clone; fitted Metal2-Metal5 RC; root registers boxed at the clock ports and leaf buffers at their registers; ECO clean in 2 rounds; sign-off fails only on 6 clock leaf buffers at fanout 9; no clock pin over 150 ps; own clock-tree: clk_adc insertion 2.708 ns over 2.7; idle power 8.09%
 010,5eba0e0,eco_stopped,clk_dsp,0.373,0,-0.041,0,0,,tree fanout and far-leaf fix routed: own clock-tree on 6_final 2.653/2.548/2.328 ns; ECO stopped after 3 rounds on u_nco/phase[34] SCD hold (-0.041 ns extracted); ECO reordered at eca5c87 and restarted; machine shut down during that ECO; no sign-off
 011,eca5c87,signoff,clk_dsp,0.511,0,0.066,0,0,3946490,clean-checkout make signoff THREADS=14 from an empty build: SIGNOFF PASS (28 passed); ECO clean in 2 rounds (70 hold buffers first on the extraction); own scripts 8 of 8 pass (clock-tree 2.625/2.546/2.321 ns); view check pass; idle power 8.09%
+013,2fcb488,place_repair,clk_dsp,-0.035,-0.096,,,,1759088,synthesis by need round 2 on the release 1.0 outline: 46656 logic cells (61250 in 1.0); round 1 46859 cells with clk_dsp +0.032 ns; ideal clocks; area is synthesis with memories
+014,af2e9af,global_route,clk_dsp,-0.229,,0.033,,,,power tree on run 011's placement: clock-buffer power 12.69 mW against 29.80; own clock-tree estimate 2.706/2.647/2.142 ns with skew 0.535/0.397/0.069 ns
+015,dcf5fa3,eco_round_failed,clk_dsp,0.291,0,0.053,0,,,5% electrical check on run 011's 7_eco fails on 4 capacitance pins; a first ECO round with repair_timing -recover_power 100 (not kept) saved 0.056 mW and left 60 slew and 12 capacitance pins within the margin
