@@ -214,12 +214,32 @@ foreach inst [$block getInsts] {
 }
 puts "clock: $moved of [llength $leaves] leaf buffers moved to their registers"
 
+# The tree's name, from the net of the nearest tree buffer at or above a buffer. The tree builder's
+# net repair also puts buffers of its own (wire*) on the trunks, with registers below them (run 016:
+# two u_farrow registers 650 and 700 um from wire25074, at 0.33 ns of clock slew).
+proc tree_name {inst} {
+  while {$inst ne ""} {
+    set net [[$inst findITerm X] getNet]
+    if {[string match clkbuf_* [$inst getName]] && [regexp {(?:leaf_)?([a-z][a-z_]*)$} [$net getName] -> tree]} {
+      return $tree
+    }
+    set driver ""
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [is_buffer [$iterm getInst]]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set inst $driver
+  }
+  return ""
+}
+
 set reattached 0
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} continue
+foreach inst [clock_buffers] {
   lassign [clock_buffer_loads $inst] registers buffers
   if {![llength $buffers]} continue
-  regexp {(?:leaf_)?([a-z][a-z_]*)$} [[[$inst findITerm X] getNet] getName] -> tree
+  set tree [tree_name $inst]
+  if {$tree eq ""} continue
   foreach iterm $registers {
     set register [$iterm getInst]
     lassign [centre [list $iterm]] x y
@@ -453,6 +473,57 @@ proc delay_branch {domain what net pins target} {
   set latest [tcl::mathfunc::max {*}[lmap pin $pins {clock_arrival $pin}]]
   puts [format "clock %s: %s at %.3f ns, %+.3f ns from the target, behind %d delay cells: %s" $domain $what \
     $latest [expr {$latest - $target}] [llength $added] $added]
+}
+
+# Late branches
+#
+# With buf_8 trunks the deepest branches came late: on run 016's placement the registers at the far
+# end of the front band, nine levels below the clk_adc root, arrived up to 0.46 ns after the
+# domain's mean, for a skew of 0.73 ns. A buffer most of whose registers arrive more than
+# clock_late_limit after their domain's mean becomes one size larger, for up to three rounds.
+proc clock_path {pin} {
+  set iterm [sta::sta_to_db_pin [get_pins $pin]]
+  set path {}
+  while {1} {
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || ![is_buffer $driver]} break
+    lappend path $driver
+    set iterm [$driver findITerm A]
+  }
+  return $path
+}
+
+foreach {domain name} $clock_roots {
+  for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -placement
+    set mean [domain_mean $name]
+    set late [dict create]
+    foreach pin [lindex [clock_sinks [root_net $name]] 0] {
+      if {[clock_arrival $pin] <= $mean + $clock_late_limit} continue
+      foreach inst [clock_path $pin] {
+        dict incr late [$inst getName]
+      }
+    }
+    set larger {}
+    dict for {name_late count} $late {
+      set inst [$block findInst $name_late]
+      set master [[$inst getMaster] getName]
+      set index [lsearch $clock_buffer_cells $master]
+      if {$index < 0 || $index == [llength $clock_buffer_cells] - 1} continue
+      set registers [llength [lindex [clock_sinks [[$inst findITerm X] getNet]] 0]]
+      if {2 * $count < $registers} continue
+      replace_cell $name_late [lindex $clock_buffer_cells [expr {$index + 1}]]
+      lappend larger $name_late
+    }
+    puts [format "clock %s: round %d, mean %.3f ns, %d buffers on late branches one size larger" $domain $round \
+      $mean [llength $larger]]
+    if {![llength $larger]} break
+  }
 }
 
 # The registers ahead of each root gate (OCC, idle enable, wake-up and reset synchronizers) arrive

@@ -1,12 +1,33 @@
 # Legalization with the memory fences
 
 # A cell that the tree or a repair puts down in a memory's halo, beside a fence, would be moved far
-# out of its way. One whose loads all lie in a single fence is drawn into it instead. The clock
-# roots' boxes keep only the registers put there.
+# out of its way. One whose loads all lie in a single fence is drawn into it instead. Only cells in a
+# halo are drawn: run 016 first drew every such cell, and logic of the Farrow resampler that feeds
+# the channel A write registers went 170 um east at the tree stage, which took its carry chain
+# from +4.4 to -4.2 ns. The clock roots' boxes keep only the registers put there.
+proc in_halo {inst halos} {
+  set box [$inst getBBox]
+  foreach {x1 y1 x2 y2} $halos {
+    if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc pull_into_fences {} {
+  set halo [ord::microns_to_dbu $::macro_halo]
+  set halos {}
+  foreach memory [[ord::get_db_block] getInsts] {
+    if {![[$memory getMaster] isBlock]} continue
+    set box [$memory getBBox]
+    lappend halos [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] \
+      [expr {[$box yMax] + $halo}]
+  }
   set pulled 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getRegion] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    if {![in_halo $inst $halos]} continue
     set regions {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]

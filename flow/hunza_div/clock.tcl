@@ -28,6 +28,9 @@ set clock_trunk_cells {sg13g2_buf_8 sg13g2_buf_16}
 set clock_slew_target 0.12
 set clock_trunk_delay_margin 0.03
 
+# A branch whose registers arrive this long after their domain's mean gets stronger buffers
+set clock_late_limit 0.15
+
 # Delay where a branch must arrive later than the tree makes it, the longest cell first
 set clock_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 
