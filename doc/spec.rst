@@ -1241,7 +1241,10 @@ buffer, since its driver can take the wire, and every chain of buf_16 that the b
 and the registers ahead of the root gates. Each leaf becomes the smallest of buf_2, buf_4, buf_8 and buf_16 that keeps
 the slew at its registers within 0.12 ns at the slow corner on placement estimates, which leaves room for the wires
 that routing adds under the 150 ps limit at the typical corner. A trunk buffer becomes buf_8 unless buf_16 reaches its
-loads more than 0.03 ns sooner. In release 1.0 every clock buffer was a buf_16, and they drew 29.6 of the 70.2 mW of
+loads more than 0.03 ns sooner. buf_8 trunks make the deepest branches late, so a buffer most of whose registers
+arrive more than 0.15 ns after their domain's mean is then made one size larger, for up to three rounds. Registers
+that the tree builder hangs on a trunk buffer, its own net-repair buffers included, move to the nearest leaf net
+of their tree. In release 1.0 every clock buffer was a buf_16, and they drew 29.6 of the 70.2 mW of
 workload power (run 012). Without their chains the memories lead their domain's registers by 0.75 to 0.85 ns, the
 early clock that their read budget and their input hold need.
 

@@ -115,6 +115,6 @@ The comparison with the RTL passed on round 2's netlist (``signoff run --only si
 6 of 6, rtl 7 of 7 in 407 s), with 178 of 21,379 compare points settled by random cycles rather than proof, as in
 release 1.0. Register names are unchanged.
 
-Not done here: the tree, routing and sign-off of this netlist, which run 016 covers. u_mrc and u_corr read +0.08 and
+Not done here: the tree, routing and sign-off of this netlist, which run 017 covers. u_mrc and u_corr read +0.08 and
 +0.17 ns at placement in round 2 against +0.79 and +0.76 ns in release 1.0, so the combiner and the correlator now
 carry the thinnest margins of the design.

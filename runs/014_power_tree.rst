@@ -83,4 +83,4 @@ trunks read 0.328 and 0.259 ns of skew but 15.12 mW before its delay cells, so i
 
 The stage now takes about 25 minutes on four threads against 5, because every delay-cell trial estimates the whole
 design's parasitics again. Not checked here: detailed routing, extraction, the workload power and the clock-pin
-slew at the typical corner, which run 016 covers.
+slew at the typical corner, which run 017 covers.

@@ -23,7 +23,7 @@ On run 011's ``7_eco`` with its extraction the check failed as it should::
 
 No slew pin lay within 5% there (``u_eb1`` A_DIN[12] is 10% inside), and no fanout was over 8. The flow reads
 300.9 fF on ``place19418`` where sign-off read 298.6 fF; the cause of that difference was not found. The stages
-before the ECO were not run here with their new margins, which run 016 does.
+before the ECO were not run here with their new margins, which run 017 does.
 
 Power recovery
 --------------
