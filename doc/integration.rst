@@ -191,11 +191,12 @@ shift period (20 ns). In func and in the captures each scan port is timed on the
 Outline and pins
 ----------------
 
-The core is 2239.68 x 1723.68 um, a whole number of sites and rows (4666 sites of 0.48 um by 456 rows of 3.78 um). The
-specification sizes it in its Floorplan section from the placed area, (0.996 + 0.971 x 1.08) / 0.53 = 3.86 mm2 at
-1.3:1. A margin for the pins surrounds it, 10.08 um (21 sites) on the west and east sides and 11.34 um (3 rows) on the
-south and north. The die is therefore 2239.68 + 2 x 10.08 = 2259.84 um wide and 1723.68 + 2 x 11.34 = 1746.36 um high,
-or 3.946 mm2 at 1.294:1, and the core's south-west corner sits at (10.08, 11.34) um.
+The core is 2190.72 x 1685.88 um, a whole number of sites and rows (4564 sites of 0.48 um by 446 rows of 3.78 um). The
+specification sizes it in its Floorplan section from the cell area after the scan swap, the memories and the growth
+that release 1.0 measured: (0.996 + 0.877 x 1.072 + 0.020) / 0.53 = 3.69 mm2 at 1.3:1. A margin for the pins
+surrounds it, 10.08 um (21 sites) on the west and east sides and 11.34 um (3 rows) on the south and north. The die is
+therefore 2190.72 + 2 x 10.08 = 2210.88 um wide and 1685.88 + 2 x 11.34 = 1708.56 um high, or 3.777 mm2 at 1.294:1,
+and the core's south-west corner sits at (10.08, 11.34) um. Release 1.0 was 2259.84 x 1746.36 um (3.946 mm2).
 
 Signal pins on the west and east sides are on Metal3 (horizontal), and those on the north and south sides on Metal2
 (vertical). Every group is held to a range of its edge and kept 20 um from the corners, and the pin placer spaces the
@@ -212,52 +213,52 @@ south on the west and east sides and from the west on the north and south sides.
      - Count
    * - West
      - Metal3
-     - 353 to 942
+     - 345.3 to 921.6
      - ``tun2_*``, ``tun3_*``
      - 40
    * - West
      - Metal3
-     - 953 to 985
+     - 932.4 to 963.6
      - ``clk_adc``, ``adc_rst_n``
      - 2
    * - West
      - Metal3
-     - 995 to 1584
+     - 973.5 to 1549.7
      - ``tun_strobe``, ``tun0_*``, ``tun1_*``
      - 41
    * - North
      - Metal2
-     - 289 to 1318
+     - 282.8 to 1289.4
      - ``fft_*``
      - 105
    * - North
      - Metal2
-     - 1329 to 1382
+     - 1300.2 to 1352.0
      - ``clk_dsp``, ``dsp_rst_n``
      - 2
    * - North
      - Metal2
-     - 1393 to 2239
+     - 1362.8 to 2190.5
      - ``mrc_in*``
      - 204
    * - East
      - Metal3
-     - 846 to 1723
+     - 827.6 to 1685.7
      - ``mrc_out_*``
      - 51
    * - South
      - Metal2
-     - 21 to 857
+     - 20.6 to 838.4
      - AHB-Lite and ``irq``
      - 87
    * - South
      - Metal2
-     - 868 to 911
+     - 849.2 to 891.2
      - ``hclk``, ``hresetn``
      - 2
    * - South
      - Metal2
-     - 921 to 1371
+     - 901.2 to 1326.5
      - ``test_clk``, ``test_mode``, ``scan_en``, ``test_cap_*``, ``scan_in``, ``scan_out``
      - 38
 
