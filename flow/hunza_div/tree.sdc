@@ -24,3 +24,10 @@ foreach clock {clk_adc clk_dsp hclk} {
 # Outputs hold their value past the shift edge, as in the shift mode.
 set outside [at_mean_arrival test_clk]
 set_output_delay -min 0.0 {*}$outside -add_delay [all_outputs]
+
+# The tester also drives the functional inputs at test_clk's mean arrival, in shift and on the quiet
+# roots of each capture. Without this their hold was never repaired, and run 017 read up to -0.024 ns
+# at the fast corner from tun2_i[4] and haddr[9] in shift, cap_adc and cap_hclk.
+set functional_inputs [get_ports {tun_strobe tun*_i[*] tun*_q[*] mrc_in*_valid mrc_in*_first mrc_in*_y_*[*]
+  mrc_in*_h_*[*] mrc_out_ready hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+set_input_delay -min 0.0 {*}$outside -add_delay $functional_inputs
