@@ -106,6 +106,73 @@ if {[dict size $drivers]} {
   read_extraction
 }
 
+# Clock nets over the fanout limit
+#
+# The router's antenna repair puts its diodes on the net that it repairs, and each counts as a load.
+# Run 018 left clknet_1_1__leaf_dsp_clk, which clocks the three correlator memories, with six
+# diodes on it, a fanout of 9 against 8, and repair_design leaves clock nets alone. Such a net is
+# split: each diode goes with its nearest other load, and a buffer of the driver's size, beside them,
+# takes groups of loads until the net is within the limit.
+proc iterm_point {iterm} {
+  set box [[$iterm getInst] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+utl::redirectStringBegin
+report_check_types -max_fanout -violators -max_count 10000 -no_line_splits
+set report [utl::redirectStringEnd]
+set split_nets {}
+foreach line [split $report \n] {
+  if {![regexp {^(\S+)\s+(\d+)\s+(\d+)\s} $line -> name limit fanout]} continue
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {$pin eq ""} continue
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [sta::sta_to_db_inst [$pin instance]]
+  set groups {}
+  set diodes {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[[[$iterm getInst] getMaster] getName] eq $antenna_diode} {
+      lappend diodes $iterm
+    } else {
+      dict set groups $iterm [list $iterm]
+    }
+  }
+  foreach diode $diodes {
+    lassign [iterm_point $diode] x y
+    set best ""
+    foreach load [dict keys $groups] {
+      lassign [iterm_point $load] lx ly
+      set reach [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {$best eq "" || $reach < $best_reach} {
+        set best $load
+        set best_reach $reach
+      }
+    }
+    dict lappend groups $best $diode
+  }
+  set moved {}
+  set count [expr {[llength $diodes] + [dict size $groups]}]
+  foreach load [lsort -command {apply {{a b} {expr {[llength [dict get $::groups $b]] - [llength [dict get $::groups $a]]}}}} [dict keys $groups]] {
+    if {$count <= $limit - 1} break
+    set moved [concat $moved [dict get $groups $load]]
+    set count [expr {$count - [llength [dict get $groups $load]]}]
+  }
+  lassign [iterm_point [lindex $moved 0]] x y
+  set buffer_name [$driver getName]_split
+  insert_buffer -buffer_cell [[$driver getMaster] getName] -net [$net getName] \
+    -load_pins [lmap iterm $moved {get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]}] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $buffer_name \
+    -net_name [$net getName]_split
+  lappend split_nets [$net getName]
+  puts "eco: [$net getName] at a fanout of $fanout, [llength $moved] loads moved behind a buffer"
+}
+if {[llength $split_nets]} {
+  estimate_parasitics -placement
+  read_extraction
+}
+
 # Hold first, on the extraction. The hold repair estimates afresh every net that an earlier repair
 # visited, and after repair_design that estimate read slower than the extracted wire on the scan
 # input of u_nco/phase[34] (SCD, fed by the input buffer of scan_in[0]): in run 010 the hold repair
@@ -150,6 +217,15 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {![string match *_split* [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ne "POWER" && [$net getSigType] ne "GROUND"} {
       dict set nets [$net getName] $net
     }
   }
