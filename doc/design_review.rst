@@ -151,27 +151,27 @@ Floorplan, Clock tree and Power grid sections alone, before its layout was run.
      - The plan's text was wrong, not the flow: every interface cell is placed at the mean of its own pins inside
        the channel fence. The specification now says so, and budgets about 190 data nets across a channel against
        254 Metal3 tracks.
-     - Global route overflow and the clk_dsp read paths of the release 1.1 run
+     - Global route overflow and the clk_dsp read paths of run 018
    * - P2
      - The farthest clk_dsp register is the read register at the east end of u_gdl1, 2.34 mm from the root, not the
        memories at 2.1 mm, and the stated fallback of moving the stack west has only 4 um of room.
      - minor
      - Branch length corrected to 2.34 mm (0.72 to 1.08 ns of wire). The fallback was dropped; release 1.0 met the
        limit on a longer path (2.546 ns).
-     - ``make clock-tree`` on the release 1.1 run
+     - ``make clock-tree`` on run 018
    * - P3
      - test_clk runs about 1.7 mm from the south pins to the clk_dsp and clk_adc roots, about 4 mm to the farthest
        clk_dsp register in shift, and the plan did not say whether the insertion limit applies to it.
      - minor
      - The insertion and skew limits apply to the functional clocks. Chains stay within one domain and the trees'
        means are aligned at the tree stage, so shift-mode timing covers the skew between domains.
-     - Shift-mode setup and hold at both corners in the release 1.1 sign-off, and ``make scan-flush``
+     - Shift-mode setup and hold at both corners in run 018's sign-off, and ``make scan-flush``
    * - P4
      - A 107 um channel less two halos gives 67 um, but only whole rows count: 17 rows in channel A and 16 in
        channel B at the stated positions.
      - minor
      - Text corrected to 16 to 17 rows. The channels keep release 1.0's width, whose fences held their cells.
-     - Fence lines of the placement log (cells and area per fence) and global route overflow in the release 1.1 run
+     - Fence lines of the placement log (cells and area per fence) and global route overflow in run 018
    * - P5
      - u_gdl1 stands on the core's south edge, so its south halo lies outside the core and partly outside the die.
      - note
@@ -184,12 +184,12 @@ Floorplan, Clock tree and Power grid sections alone, before its layout was run.
      - note
      - Left as it is: the boxes hold 22 and 27 registers and leave the pins' wiring free. The specification says
        so.
-     - Placement log (root box lines) and the release 1.1 sign-off's port budgets
+     - Placement log (root box lines) and the port budgets of run 018's sign-off
    * - P7
      - The south test pin range ended 1.5 um inside u_gdl1's halo and 6 um past the register band.
      - note
      - The range now ends at 0.600 of the south edge (1326.5 um), 6 um short of the band's east edge.
-     - ``make check-floorplan`` (CI, pin sides) on the release 1.1 run
+     - ``make check-floorplan`` (CI, pin sides) on run 018
    * - P8
      - The outline leaves 0.0015 mm2 of headroom at 53%, and the clock-tree allowance was not derived; with release
        1.0's tree the same outline gives 54.0%.
@@ -197,7 +197,7 @@ Floorplan, Clock tree and Power grid sections alone, before its layout was run.
      - The allowance is now the area of the power tree built on release 1.0's placement (0.020 mm2), and the
        scan-stage area that of the final netlist (0.877 mm2), which gives 2190.72 x 1685.88 um. The floorplan
        check holds the utilization within 4 points of 53%.
-     - ``make utilization`` on the release 1.1 run
+     - ``make utilization`` on run 018
    * - P9
      - Arithmetic slips: 1.3:1 of 3.72 mm2 is 2199.84 x 1692.18 um, not 2199.9 x 1692.3, and the region east of
        x = 1331 um is 868.84 um.
@@ -210,4 +210,4 @@ Floorplan, Clock tree and Power grid sections alone, before its layout was run.
      - note
      - The Power grid section now gives 4.0 um TopMetal1 straps at 75.44 um and 2.2 um Metal5 straps at 30.24 um per
        net, and names VDDARRAY!.
-     - Static IR drop and the grid checks of the release 1.1 sign-off
+     - Static IR drop and the grid checks of run 018's sign-off

@@ -304,8 +304,8 @@ The specification limits static IR drop to 3% of the supply on each rail. The bl
 at its own level, with each net fed at its TopMetal1 pins. Drops add across levels, so the drop in the chip's grid up
 to those pins comes on top of the block's.
 
-Run 011's sign-off read a static drop of 0.097% (1.17 mV) on VDD and 0.079% (0.95 mV) on VSS, each fed at its
-TopMetal1 pins with ideal supplies: the block uses about 3.2% of the 3% limit (0.097 of 3 points). The drop in the chip's grid up to
+Run 018's sign-off (release 1.1) read a static drop of 0.092% (1.10 mV) on VDD and 0.050% (0.61 mV) on VSS, each fed
+at its TopMetal1 pins with ideal supplies: the block uses about 3.1% of the 3% limit (0.092 of 3 points). The drop in the chip's grid up to
 the pins is not in that figure.
 
 Test
@@ -460,16 +460,16 @@ runs, and any failure fails the target. ``make release`` runs the sign-off comma
 Open items
 ----------
 
-Release 1.0 is signed off (run 011: ``SIGNOFF PASS`` in ``make signoff`` and in ``make release``), and
-``signoff/pending`` is empty. What integration should know is still open:
+Release 1.1 is signed off (run 018: ``SIGNOFF PASS`` in ``make signoff`` and in ``make release``). Release 1.0
+(run 011) stays at tag ``v1.0``. ``signoff/pending`` holds one row of the project's own, the register-skew aim. What
+integration should know is still open:
 
 - Metal fill and density. The GDS holds no fill, and the kit's density rules were not run on it. Fill the block's
   area with the chip and check density there; keep fill out of the SRAMs' obstructions.
 - The kit's extra DRC rules ran in ``make signoff`` and passed; the release run leaves them out at this size.
-- Margins: clk_adc insertion 2.625 ns against the 2.7 ns limit, the worst capacitance 298.6 fF against 300 fF
-  (``u_corr/place19418``), fast-corner hold +0.066 ns, and the ``u_corr/u_gdl1`` memory clock pin at 0.241 ns
-  of slew against 0.38 ns at the fast corner. The Liberty views carry the block's own clock latency.
-- Three unused clock buffers on the root nets (``clkbuf_1_0__f_adc_root``, ``clkbuf_1_0__f_clk_adc``,
-  ``clkbuf_1_0__f_clk_dsp``) stay in the netlist; they are timed and connected, but drive nothing.
+- Margins: register skew 0.577 ns on clk_dsp against the 0.6 ns limit (0.5 ns was aimed at), fast-corner hold
+  +0.072 ns, and the ``u_eb1`` memory input A_DIN[18] at 0.489 ns of slew against 0.595 ns at the slow corner. Every
+  pin lies at least 5% inside its slew and capacitance limits. The Liberty views carry the block's own clock
+  latency.
 - The README's Status section lists the same items with the verification ones (two control-logic mutants that
   survive).
