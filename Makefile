@@ -151,7 +151,7 @@ $(SPEF_DIR)/slow_1p08V_125C.spef: $(STAMPS)/6_2_parasitics
 
 $(STAMPS)/7_eco: $(B)/6_final.odb $(SPEF_DIR)/slow_1p08V_125C.spef flow/eco.sh flow/eco.tcl flow/eco_check.tcl \
 		flow/report.tcl flow/$(DESIGN)/route.tcl flow/$(DESIGN)/clock.tcl $(SETUP) $(CONSTRAINTS) \
-		flow/$(DESIGN)/tree.sdc flow/$(DESIGN)/eco.sdc signoff/$(DESIGN).toml FORCE
+		flow/$(DESIGN)/tree.sdc signoff/$(DESIGN).toml FORCE
 	$(update_stamp)
 
 $(B)/7_eco.odb: $(STAMPS)/7_eco

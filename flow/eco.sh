@@ -5,7 +5,6 @@ set -o pipefail
 
 rounds=3
 build=$BUILD_DIR
-export SDC=flow/$DESIGN/eco.sdc
 openroad="openroad -no_splash -exit"
 input=6_final
 parasitics=$build/6_2_parasitics/parasitics

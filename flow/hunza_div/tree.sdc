@@ -31,3 +31,8 @@ set_output_delay -min 0.0 {*}$outside -add_delay [all_outputs]
 set functional_inputs [get_ports {tun_strobe tun*_i[*] tun*_q[*] mrc_in*_valid mrc_in*_first mrc_in*_y_*[*]
   mrc_in*_h_*[*] mrc_out_ready hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
 set_input_delay -min 0.0 {*}$outside -add_delay $functional_inputs
+
+# scan_in alike: test.sdc times each on its chain's root clock alone, and run 018's first sign-off
+# read -0.026 ns at the fast corner from scan_in[1] to u_cfg_rx_adc/cfg_bank[23] (SCD) in shift and
+# the capture modes. Held here, the tree repair sees it, not the ECO alone.
+set_input_delay -min 0.0 {*}$outside -add_delay [get_ports {scan_in[*]}]

@@ -118,8 +118,6 @@ Open:
   buffer column; a trunk built from the floorplan would be the next step.
 - Power recovery after routing was tried on release 1.0's routed database and left out: it saved 0.056 mW (0.08%)
   and broke memory input slew limits (`runs/015_eco_margin_and_power_recovery.rst`).
-- The scan-input hold constraint lives in the ECO's constraints (`flow/hunza_div/eco.sdc`) and not yet in
-  `tree.sdc` beside the functional inputs, so the repairs before the ECO do not see it.
 - DRC density was not checked: the GDS holds no metal fill, and fill and its density check are left to chip
   integration (`doc/integration.rst`). The release run leaves out the kit's extra DRC rules for a design of this
   size; `make signoff` ran them and they passed.
