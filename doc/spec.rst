@@ -1248,6 +1248,16 @@ of their tree. In release 1.0 every clock buffer was a buf_16, and they drew 29.
 workload power (run 012). Without their chains the memories lead their domain's registers by 0.75 to 0.85 ns, the
 early clock that their read budget and their input hold need.
 
+The tree stage balances on placement estimates, and those miss each branch's extracted arrival by -0.13 to +0.21 ns
+(run 018 on clk_dsp: 0.389 ns of register skew estimated at the tree, 0.577 ns extracted after routing). The skew aim
+of 0.5 ns per domain is therefore met on the routed database, in the first step of each ECO round, on the sign-off
+extraction and in the functional mode. In a domain whose registers spread over more than 0.5 ns, every clock buffer
+most of whose registers arrive more than 0.2 ns after the domain's mean becomes one size larger, and a register that
+arrives more than 0.2 ns before the mean gets a buf_2 in front of its clock pin, or in front of its leaf buffer where
+the whole leaf is that early. Those early registers are mostly single registers that the tree builder hangs on a
+trunk buffer, which miss a leaf level. The nets of every changed clock cell are routed again, and the ECO's hold and
+setup repairs follow on the new arrivals.
+
 The registers ahead of each root gate (OCC, idle enable, wake-up and reset synchronizers, 22 on clk_adc and 27 on
 clk_dsp) are clocked from the port net and the mux output, ahead of the gate. They stand with the mux and the gate in
 a 70 x 70 um box against the core edge, centred on the clock pin: on clk_adc at the west edge around y = 921 um, on

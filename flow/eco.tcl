@@ -106,6 +106,151 @@ if {[dict size $drivers]} {
   read_extraction
 }
 
+# Register skew on the extracted tree
+#
+# The tree stage balances on placement estimates, which miss each branch's extracted arrival by
+# -0.13 to +0.21 ns (run 018, clk_dsp: 0.389 ns of skew estimated there, 0.577 ns extracted). On the
+# extraction, run 018's clk_dsp spread came from two kinds of group: single registers hanging from
+# trunk buffers (clkbuf_7_*), 0.2 to 0.26 ns ahead of the domain's mean for want of a leaf level, and
+# buf_2 leaves at the end of long branches, up to 0.32 ns behind it. In each domain over the aim:
+# - every buffer on the clock path of most of its registers that arrive more than clock_trim_limit
+#   behind the mean becomes one size larger, as the tree stage does on its estimates;
+# - a register that arrives more than clock_trim_limit ahead of the mean gets clock_trim_cell in front
+#   of it, or in front of its leaf buffer if the whole leaf is that early.
+proc driver_inst {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return ""
+}
+
+proc register_clock_path {iterm} {
+  set path {}
+  while {1} {
+    set driver [driver_inst $iterm]
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} break
+    lappend path $driver
+    set iterm [$driver findITerm A]
+  }
+  return $path
+}
+
+proc domain_arrivals {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set root [[$inst findITerm [expr {[string match *u_mux* $name] ? "X" : "GCLK"}]] getNet]
+  sta::worst_slack_cmd max
+  set arrivals [dict create]
+  foreach pin [lindex [clock_sinks $root] 0] {
+    set master [[[sta::sta_to_db_pin [get_pins $pin]] getInst] getMaster]
+    if {[$master getName] eq $::antenna_diode} continue
+    dict set arrivals $pin [clock_arrival $pin]
+  }
+  return $arrivals
+}
+
+proc spread_of {arrivals} {
+  set times [dict values $arrivals]
+  list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+}
+
+proc extremes {arrivals} {
+  set sorted [lsort -real -stride 2 -index 1 $arrivals]
+  format "earliest %.3f ns at %s, latest %.3f ns at %s" [lindex $sorted 1] [lindex $sorted 0] \
+    [lindex $sorted end] [lindex $sorted end-1]
+}
+
+# Arrivals are read in the functional mode, as sign-off reads the tree: the flow's constraints release
+# test_mode, and test_clk's later edge through the root muxes would otherwise be the worst arrival.
+proc trim_clock_skew {} {
+  set block [ord::get_db_block]
+  set trimmed 0
+  set_case_analysis 0 [get_ports test_mode]
+  foreach {domain name} $::clock_roots {
+    set arrivals [domain_arrivals $name]
+    lassign [spread_of $arrivals] mean skew
+    puts [format "eco clock %s: register skew %.3f ns on the extraction, mean %.3f ns, %s" $domain $skew $mean \
+      [extremes $arrivals]]
+    if {$skew <= $::clock_skew_aim} continue
+
+    # Late: buffers most of whose registers are late, one size larger
+    set late [dict create]
+    set early {}
+    dict for {pin arrival} $arrivals {
+      set iterm [sta::sta_to_db_pin [get_pins $pin]]
+      if {$arrival > $mean + $::clock_trim_limit} {
+        foreach inst [register_clock_path $iterm] {
+          dict incr late [$inst getName]
+        }
+      } elseif {$arrival < $mean - $::clock_trim_limit} {
+        lappend early $iterm
+      }
+    }
+    set larger 0
+    dict for {buffer count} $late {
+      set inst [$block findInst $buffer]
+      set master [[$inst getMaster] getName]
+      set index [lsearch $::clock_buffer_cells $master]
+      if {$index < 0 || $index == [llength $::clock_buffer_cells] - 1} continue
+      if {2 * $count < [llength [lindex [clock_sinks [[$inst findITerm X] getNet]] 0]]} continue
+      replace_cell $buffer [lindex $::clock_buffer_cells [expr {$index + 1}]]
+      incr larger
+    }
+    # The resizer refuses a buffer insertion on parasitics that a replaced cell left out of step
+    if {$larger} {
+      estimate_parasitics -placement
+      read_extraction
+    }
+
+    # Early: a cell in front of the register, or of its whole leaf
+    set fronts [dict create]
+    foreach iterm $early {
+      set driver [driver_inst $iterm]
+      set loads {}
+      set leaf 1
+      foreach other [[$iterm getNet] getITerms] {
+        if {![$other isInputSignal] || [[[$other getInst] getMaster] getName] eq $::antenna_diode} continue
+        if {[regexp {^sg13g2_(buf|dlygate)} [[[$other getInst] getMaster] getName]]} {
+          set leaf 0
+        }
+        lappend loads $other
+      }
+      if {$leaf && $driver ne "" && [string match sg13g2_buf_* [[$driver getMaster] getName]] &&
+          [lsearch -exact [lmap other $loads {expr {$other in $early}}] 0] < 0} {
+        dict set fronts [$driver getName] [$driver findITerm A]
+      } else {
+        dict set fronts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $iterm
+      }
+    }
+    set count 0
+    dict for {what iterm} $fronts {
+      set box [[$iterm getInst] getBBox]
+      insert_buffer -buffer_cell $::clock_trim_cell \
+        -load_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] \
+        -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMax]]] \
+        -buffer_name ${domain}_skew_trim -net_name ${domain}_skew_trim
+      incr count
+    }
+    puts [format "eco clock %s: %d buffers on late branches one size larger, %d cells in front of %d early registers" \
+      $domain $larger $count [llength $early]]
+    incr trimmed [expr {$larger + $count}]
+  }
+  if {$trimmed} {
+    estimate_parasitics -placement
+    read_extraction
+    foreach {domain name} $::clock_roots {
+      set arrivals [domain_arrivals $name]
+      lassign [spread_of $arrivals] mean skew
+      puts [format "eco clock %s: register skew %.3f ns after the trim, on estimates for the changed nets, %s" $domain \
+        $skew [extremes $arrivals]]
+    }
+  }
+  unset_case_analysis [get_ports test_mode]
+}
+trim_clock_skew
+
 # Clock nets over the fanout limit
 #
 # The router's antenna repair puts its diodes on the net that it repairs, and each counts as a load.
@@ -216,7 +361,7 @@ foreach inst [$block getInsts] {
       [list [$inst getLocation] [[$inst getMaster] getName]]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
       dict set nets [$net getName] $net
     }
   }

@@ -31,6 +31,13 @@ set clock_trunk_delay_margin 0.03
 # A branch whose registers arrive this long after their domain's mean gets stronger buffers
 set clock_late_limit 0.15
 
+# Register skew aimed at in each domain, and the ECO's trim on the extracted tree: a register group
+# whose mean arrival lies more than clock_trim_limit from its domain's mean is moved toward it, with
+# clock_trim_cell ahead of an early one
+set clock_skew_aim 0.5
+set clock_trim_limit 0.2
+set clock_trim_cell sg13g2_buf_2
+
 # Delay where a branch must arrive later than the tree makes it, the longest cell first
 set clock_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 
