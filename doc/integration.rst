@@ -304,8 +304,8 @@ The specification limits static IR drop to 3% of the supply on each rail. The bl
 at its own level, with each net fed at its TopMetal1 pins. Drops add across levels, so the drop in the chip's grid up
 to those pins comes on top of the block's.
 
-Run 018's sign-off (release 1.1) read a static drop of 0.092% (1.10 mV) on VDD and 0.050% (0.61 mV) on VSS, each fed
-at its TopMetal1 pins with ideal supplies: the block uses about 3.1% of the 3% limit (0.092 of 3 points). The drop in the chip's grid up to
+Run 020's sign-off (release 1.1) read a static drop of 0.071% (0.85 mV) on VDD and 0.050% (0.60 mV) on VSS, each fed
+at its TopMetal1 pins with ideal supplies: the block uses about 2.4% of the 3% limit (0.071 of 3 points). The drop in the chip's grid up to
 the pins is not in that figure.
 
 Test
@@ -460,15 +460,16 @@ runs, and any failure fails the target. ``make release`` runs the sign-off comma
 Open items
 ----------
 
-Release 1.1 is signed off (run 018: ``SIGNOFF PASS`` in ``make signoff`` and in ``make release``). Release 1.0
-(run 011) stays at tag ``v1.0``. ``signoff/pending`` holds one row of the project's own, the register-skew aim. What
+Release 1.1 is signed off (run 020: ``SIGNOFF PASS`` in a clean-checkout ``make signoff`` of commit a0d5689 and in
+``make release``; tag ``v1.1``). Release 1.0 (run 011) stays at tag ``v1.0``. ``signoff/pending`` is empty. What
 integration should know is still open:
 
 - Metal fill and density. The GDS holds no fill, and the kit's density rules were not run on it. Fill the block's
   area with the chip and check density there; keep fill out of the SRAMs' obstructions.
 - The kit's extra DRC rules ran in ``make signoff`` and passed; the release run leaves them out at this size.
-- Margins: register skew 0.577 ns on clk_dsp against the 0.6 ns limit (0.5 ns was aimed at), fast-corner hold
-  +0.072 ns, and the ``u_eb1`` memory input A_DIN[18] at 0.489 ns of slew against 0.595 ns at the slow corner. Every
+- Margins: register skew 0.480 / 0.450 / 0.228 ns on clk_adc / clk_dsp / hclk against the 0.6 ns limit (0.5 ns
+  aimed at; clk_dsp reaches it through the ECO's trim), fast-corner hold +0.068 ns, and the ``u_gsum`` memory input
+  A_DIN[1] at 0.470 ns of slew against 0.595 ns at the slow corner. Every
   pin lies at least 5% inside its slew and capacitance limits. The Liberty views carry the block's own clock
   latency.
 - The README's Status section lists the same items with the verification ones (two control-logic mutants that

@@ -1256,7 +1256,8 @@ most of whose registers arrive more than 0.2 ns after the domain's mean becomes 
 arrives more than 0.2 ns before the mean gets a buf_2 in front of its clock pin, or in front of its leaf buffer where
 the whole leaf is that early. Those early registers are mostly single registers that the tree builder hangs on a
 trunk buffer, which miss a leaf level. The nets of every changed clock cell are routed again, and the ECO's hold and
-setup repairs follow on the new arrivals.
+setup repairs follow on the new arrivals. In run 020 the first round took clk_dsp from 0.571 to 0.451 ns (32 buffers one size
+larger, 13 buf_2 in front of early registers) and left clk_adc, at 0.480 ns, alone.
 
 The registers ahead of each root gate (OCC, idle enable, wake-up and reset synchronizers, 22 on clk_adc and 27 on
 clk_dsp) are clocked from the port net and the mux output, ahead of the gate. They stand with the mux and the gate in

@@ -21,3 +21,5 @@ run,commit,stage,clock,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 016,4864923,global_route_stopped,clk_dsp,-1.058,-91.98,-0.193,0,,1945721,first release 1.1 run: tree skew 0.731 ns on clk_adc and 2 clock pins at 0.333 ns; fence pull moved Farrow logic so clk_adc read -2.592 ns after the tree repair and -3.821 ns at global route before repair; stopped; the fixes on its placement gave skew 0.382/0.389/0.228 ns and clk_dsp -0.172 ns at global route after repair
 017,b0976f3,signoff,clk_dsp,0.725,0,-0.024,0,0,3777421,clean-checkout make signoff THREADS=14: SIGNOFF FAIL only on fast hold of functional inputs against test_clk in shift cap_adc and cap_hclk (tun2_i[4] -0.024 ns); ECO clean in 1 round; own scripts 8 of 8 (clock-tree 2.371/2.324/2.058 ns skew 0.572/0.566/0.236); power 52.02 mW; idle 6.47%; utilization 53.07%
 018,4847ada,signoff,clk_dsp,0.772,0,0.072,0,0,3777421,release 1.1: clean clone of 4bf0507 to 6_final then resumed in its build after ECO fixes 15abd6c (clock net split at fanout 9 with antenna diodes) and 4847ada (scan_in hold against test_clk); SIGNOFF PASS 29 passed with the lock; ECO clean in 2 rounds; own scripts 8 of 8 (clock-tree 2.360/2.330/2.053 ns skew 0.500/0.577/0.229); power 52.08 mW; idle 6.47%; utilization 53.15%
+019,054aac7,signoff,clk_dsp,0.795,0,0.069,0,0,3777421,clean-checkout make signoff THREADS=12 to its end without a resume: scan_in hold against test_clk in tree.sdc; SIGNOFF PASS 29 passed with the lock; ECO clean in 1 round; own scripts 8 of 8 (clock-tree 2.327/2.331/2.045 ns skew 0.477/0.572/0.226); power 52.09 mW; idle 6.46%; utilization 53.15%; views pass
+020,a0d5689,signoff,clk_dsp,0.803,0,0.068,0,0,3777421,release 1.1: clean-checkout make signoff THREADS=12 to its end with the ECO's skew trim (clk_dsp 0.571 to 0.451 ns at the ECO); SIGNOFF PASS 29 passed with the lock; ECO clean in 2 rounds; own scripts 8 of 8 (clock-tree 2.325/2.266/2.049 ns skew 0.480/0.450/0.228); power 52.24 mW; idle 6.45%; utilization 53.17%; views pass; make release SIGNOFF PASS 30 passed (record 23 of 23)

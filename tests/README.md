@@ -26,11 +26,11 @@ netlists (see below). After that change it was run once more, on run 007's `6_fi
 in the middle of an instance. It stopped after 4 s with exit code 1 and printed
 `FAIL: verilator failed (1)`, quoting `netlist_sim.v:150000:29: syntax error, unexpected end of file`.
 
-## Results on run 018
+## Results on run 020
 
-`tests/own_signoff.sh build/hunza_div` on the hand-off database `7_eco` of run 018 (release 1.1), run by
-`make signoff` beside the sign-off command, with the ECO's last sign-off extraction
-(`build/hunza_div/7_eco_parasitics`). The script printed `8 passed, 0 failed`.
+`tests/own_signoff.sh build/hunza_div` on the hand-off database `7_eco` of run 020 (release 1.1, a clean-checkout
+`make signoff` of commit a0d5689), run by `make signoff` beside the sign-off command, with the ECO's last sign-off
+extraction (`build/hunza_div/7_eco_parasitics`). The script printed `8 passed, 0 failed`.
 
 | Script | Input | Verdict |
 |---|---|---|
@@ -38,13 +38,14 @@ in the middle of an instance. It stopped after 4 s with exit code 1 and printed
 | occ-sim | `7_eco.v` | `OCC PASS` |
 | occ-sdf | `7_eco.v`, slow and fast extraction | `OCC SDF PASS`, gate latency 0.400 ns (clk_dsp, slow) and 0.158 ns (fast) |
 | scan-flush | `7_eco.v`, `scan_chains.txt` | `SCAN FLUSH PASS`, 16 chains, 0 errors |
-| clock-tree | `7_eco.odb`, slow extraction | `CLOCK TREE PASS`: clk_adc 2.360 / 0.500 ns, clk_dsp 2.330 / 0.577 ns, hclk 2.053 / 0.229 ns (insertion / register skew) |
-| utilization | `7_eco.odb` | `UTILIZATION PASS`, 53.15% and 1.294:1 |
-| idle-power | `7_eco.v`, typical extraction | `PASS`, ratio 6.47% (3.4117 of 52.7596 mW) |
+| clock-tree | `7_eco.odb`, slow extraction | `CLOCK TREE PASS`: clk_adc 2.325 / 0.480 ns, clk_dsp 2.266 / 0.450 ns, hclk 2.049 / 0.228 ns (insertion / register skew) |
+| utilization | `7_eco.odb` | `UTILIZATION PASS`, 53.17% and 1.294:1 |
+| idle-power | `7_eco.v`, typical extraction | `PASS`, ratio 6.45% (3.4112 of 52.9219 mW) |
 
 The view check after it printed `VIEWS PASS: 15 views, 572 signal ports, clocks of 5 modes, 3 corners`. The
-clock-tree script checks the specification's 0.6 ns; the release's aim of 0.5 ns is not one of its limits and
-stands in `signoff/pending`.
+clock-tree script checks the specification's 0.6 ns; the release's aim of 0.5 ns is not one of its limits, and is
+read off the same lines (met in every domain here; run 018 read 0.500 / 0.577 / 0.229 ns and run 019
+0.477 / 0.572 / 0.226 ns).
 
 ## Results on run 011
 
