@@ -446,8 +446,22 @@ Each of the five streams follows valid/ready. A beat passes on a clk_dsp edge at
   every 4 cycles.
 * While ``mrc_out_ready`` is low, a finished carrier waits, no further beat issues, and the branch readys fall in turn.
 
-Apart from CTRL.IDLE_EN, the combiner takes no configuration, so register writes and restarts of the front and core
-do not affect it. CARRIERS counts the output handshakes.
+Apart from CTRL.IDLE_EN and MRC_CTRL.BRANCH_EN, the combiner takes no configuration, so other register writes and
+restarts of the front and core do not affect it. CARRIERS counts the output handshakes.
+
+A branch whose BRANCH_EN bit is 0 keeps its handshakes, its issue order, the throughput and the latency exactly as
+above, but its beats add nothing to the sums:
+
+::
+
+    acc_re = sum over enabled k of (h_i * y_i + h_q * y_q)
+    acc_im = sum over enabled k of (h_i * y_q - h_q * y_i)
+    acc_p  = sum over enabled k of (h_i * h_i + h_q * h_q)
+
+and the outputs follow from these as in the specification, with the rounding constant 512 added once. Every carrier
+is combined under one value of BRANCH_EN: the value that the clk_dsp copy holds in the cycle before the carrier's first
+beat issues, which is the cycle of its first handshake or a later one. With all four bits 0 every carrier leaves with 0
+on ``mrc_out_i``, ``mrc_out_q`` and ``mrc_out_power``, and with branch 0's first flag.
 
 
 AHB-Lite port
@@ -542,6 +556,11 @@ Register map
      - RO
      - 0
      - [15:0] TIMING_ERROR, [29:16] PEAK_POS
+   * - 0x034
+     - MRC_CTRL
+     - RW
+     - 0xF
+     - [3:0] BRANCH_EN, combining enable of branch 0 to 3 (release 1.2)
    * - 0x040, 0x044, 0x048, 0x04C
      - FREQ0 to FREQ3
      - RO
@@ -558,7 +577,7 @@ Register map
      - 0
      - [31:0] combined carriers delivered
 
-All other addresses (0x034 to 0x03C, and 0x064 to 0xFFC) are unmapped.
+All other addresses (0x038 to 0x03C, and 0x064 to 0xFFC) are unmapped. In release 1.1, 0x034 is unmapped too.
 
 Configuration registers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -619,7 +638,7 @@ A branch is faded while its peak metric is below THRESHOLD. FREQ_INITb is a sign
 (0.969 Hz). The front starts every restart with it, and the loop controller adds its integrator and proportional term
 to it in every update.
 
-A write to any configuration register (CTRL, LOOP_GAIN, THRESHOLD, FREQ_INIT0 to FREQ_INIT3) is sent to both the
+A write to any configuration register (CTRL, LOOP_GAIN, THRESHOLD, FREQ_INIT0 to FREQ_INIT3, MRC_CTRL) is sent to both the
 clk_adc and the clk_dsp domain, each by its own transfer. The register itself changes at once and reads back the new
 value. The written values reach both domains within 0.5 us of the write, whether a domain's clock runs or is woken by
 the transfer. Each domain receives a snapshot of all configuration registers taken after the write, and the last
@@ -645,6 +664,23 @@ snapshot it receives holds the final values of all writes. The fields take effec
        ALIGN_EN = 0 the loop controller also leaves the offsets, CLAMP flags and BRANCHb offset fields unchanged.
    * - IDLE_EN
      - at once. A domain stops its clock after 64 idle cycles.
+   * - BRANCH_EN
+     - clk_dsp only, from the next carrier whose first beat issues after the load. The clk_adc domain does not
+       receive it.
+
+.. list-table:: MRC_CTRL
+   :header-rows: 1
+   :widths: 8 16 76
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 3:0
+     - BRANCH_EN
+     - bit K = 1: branch K's beats are combined. 0: they are taken and issued as usual but add nothing. Reset 0xF.
+
+MRC_CTRL reads back the hclk register, which changes at once on a write. The clk_dsp copy that the combiner uses is
+not visible, and it follows within 0.5 us of the write.
 
 Interrupts
 ~~~~~~~~~~
@@ -798,6 +834,13 @@ Where requests meet
      - Never at once. A sample is read only after its write pointer has crossed, and the full test holds back the
        write to the oldest position that may still be read, rd_common - 192, until rd_common has moved past it and
        crossed back to clk_adc.
+   * - MRC_CTRL write while a carrier is partly issued
+     - The carrier keeps the value it started with. The first carrier whose first beat issues at least one clk_dsp
+       cycle after the copy has loaded takes the new value. Carriers in between take the old value, each whole.
+   * - MRC_CTRL write while clk_dsp is stopped (CTRL.IDLE_EN = 1)
+     - The transfer wakes clk_dsp, the copy loads within 0.5 us, and the next carrier takes the new value.
+   * - MRC_CTRL read right after a write
+     - Returns the new value, although the combiner may still use the old one for up to 0.5 us.
    * - Combiner beat of branch K while branch K's previous beat waits
      - Not possible, since ready is low until the previous beat has issued.
    * - Carrier finished while the previous one still waits at the output
@@ -833,15 +876,22 @@ inside the block on the second rising edge of its domain's clock after the pin r
      - Beats stop at once, because the buffers reset, and resume with the window with tag 2.
    * - Combiner inputs
      - dsp_rst_n
-     - All ``mrc_inK_ready`` are low during the reset and rise on the first clk_dsp edge after the internal release,
-       the third edge after dsp_rst_n rises. A beat offered in the first cycle after the reset waits and is taken.
-       Beats held inside at the reset are lost.
+     - All ``mrc_inK_ready`` are low during the reset and until the clk_dsp configuration copy has loaded the held
+       bank. They rise on the fourth clk_dsp edge after the internal release, the sixth edge after dsp_rst_n rises
+       (release 1.1: the first and the third). A beat offered in the first cycle after the reset waits and is taken.
+       Beats held inside at the reset are lost. The first carrier after the reset is combined under the BRANCH_EN
+       value of the last snapshot sent to clk_dsp.
    * - Combiner output
      - dsp_rst_n
      - ``mrc_out_valid`` is low during the reset, and a carrier in flight is lost. CARRIERS restarts at 0.
    * - Combiner
-     - adc_rst_n, hresetn
+     - adc_rst_n
      - no effect
+   * - Combiner
+     - hresetn
+     - MRC_CTRL returns to 0xF, and the reset snapshot sent after the release sets the clk_dsp copy to 0xF as well, so
+       every branch is combined from the next carrier that starts after that load. Carriers that start before it keep
+       the old value. Handshakes and timing do not change (release 1.1: no effect).
    * - AHB-Lite
      - hresetn
      - ``hreadyout`` is low and ``hresp`` low, and no transfer is taken while the slave is in reset. The slave is

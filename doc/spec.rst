@@ -688,6 +688,73 @@ finished carrier that cannot reach the output register stays in the accumulator,
 moved on, so the branch readys fall in turn and back-pressure reaches the four inputs. The latency limit holds while
 ``mrc_out_ready`` is high.
 
+Branch enable
+~~~~~~~~~~~~~
+
+In the two-tuner product two branches still deliver FFT beats, but their channel estimates are noise, and their
+products would enter the combined carrier and the channel power. Release 1.2 therefore adds a combining enable per
+branch, ``MRC_CTRL.BRANCH_EN`` (bit K for branch K, reset 0xF). A branch whose bit is 0 is handled exactly like an
+enabled one: its beats are taken, held and issued in the same order and in the same cycles, so the readys, the
+throughput and the latency do not change. Only its operands are gated. The lane's select for that branch is ANDed with
+the carrier's enable before the operand multiplexer, so the lane sees all-zero operands, whose partial-product rows add
+up to zero as for an idle lane. The beat then adds nothing to acc_re, acc_im or acc_p, and the accumulator still starts
+from the rounding constant 512.
+
+Every carrier is combined under one value of BRANCH_EN. The combiner keeps its own copy of the enables, the carrier
+enable, which loads from the clk_dsp configuration copy on every cycle in which no carrier is in progress, that is in
+every cycle after which no branch of the current carrier has issued (the cycle of a carrier's last issue included),
+and holds while a carrier is partly issued. A carrier is therefore combined under the value that the clk_dsp copy holds
+in the cycle before its first beat issues. In the timeline above that is cycle 0, the cycle of the handshake, and with
+carriers back to back it is the cycle in which the previous carrier's last beat issues.
+
+BRANCH_EN reaches clk_dsp in the configuration snapshot. The clk_dsp sender and receiver are 164 bits wide, with
+BRANCH_EN in bits 163 to 160, while the clk_adc pair keeps its 160 bits, since the front does not use the enables. A
+write to MRC_CTRL starts a transfer to both domains like any configuration write. It changes none of the fields that
+cause a restart, so neither domain restarts. With every bit 0, each carrier leaves with acc_re = acc_im = acc_p = 0
+before rounding, so ``mrc_out_i``, ``mrc_out_q`` and ``mrc_out_power`` are 0, ``mrc_out_first`` still comes from
+branch 0, and CARRIERS counts the carrier.
+
+The carrier enable and the bits of the clk_dsp copy reset to 1, like the register. After dsp_rst_n the copy is loaded
+from the held bank on the third clk_dsp edge after the internal release, and until then it holds the reset value and not
+the register's. The combiner readys therefore stay low until the receiver has made that first load (its ``primed``
+flag), so no carrier can start on the reset value. The readys rise on the fourth edge after the internal release
+instead of the first, which is the sixth edge after dsp_rst_n rises.
+
+.. list-table:: MRC_CTRL cases
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Write while a carrier is partly issued
+     - That carrier keeps the value it started with. The new value reaches the clk_dsp copy within 0.5 us, and the
+       first carrier whose first beat issues at least one cycle after the copy has loaded takes it. Carriers in
+       between take the old value, each whole.
+   * - Write while clk_dsp is stopped with CTRL.IDLE_EN
+     - The transfer wakes clk_dsp as for any configuration write, and the copy loads within 0.5 us. The clock stops
+       only when the combiner is empty, so the carrier enable loads in the next cycle and the next carrier takes the
+       new value. If the clock stops again first, the carrier enable loads on the first edge after the next wake-up,
+       which precedes any issue.
+   * - hresetn alone while a mask is set
+     - MRC_CTRL returns to 0xF, and after the release the sender sends the reset snapshot, as for every
+       configuration register. The combiner uses the old mask until the copy has loaded that snapshot and then 0xF
+       from the next carrier that starts. RUN goes to 0 with the same snapshot.
+   * - dsp_rst_n alone, mid-traffic
+     - Beats held in the combiner are lost, and the copy and the carrier enable reset to 0xF. The readys stay low
+       until the copy has loaded the held bank, which holds the last value sent, so the first carrier after the reset
+       is combined under that value. MRC_CTRL itself keeps its value.
+   * - adc_rst_n alone
+     - No effect on MRC_CTRL, the clk_dsp copy or the combiner.
+   * - Access in the first cycle after a reset
+     - After hresetn the transfer waits while ``hreadyout`` is low and then completes, and a write's transfer to clk_dsp
+       follows the reset snapshot. After dsp_rst_n or adc_rst_n the AHB port keeps working, and a write reaches
+       clk_dsp by the normal transfer, loaded at the latest with the receiver's first load after its reset.
+   * - All four bits 0
+     - Every carrier still passes at the normal rate, with 0 on ``mrc_out_i``, ``mrc_out_q`` and ``mrc_out_power``.
+   * - Read-back
+     - MRC_CTRL reads the hclk register, which changes at once on a write. A read does not show the clk_dsp copy or
+       the value that a carrier used.
+
 
 Memories
 --------
@@ -934,7 +1001,8 @@ Crossings
    * - hclk
      - clk_adc, clk_dsp
      - configuration
-     - held bank (160 bits) qualified by a toggle request, with a returned acknowledge (``config_tx``, ``config_rx``)
+     - held bank (160 bits to clk_adc, 164 bits with BRANCH_EN to clk_dsp) qualified by a toggle request, with a
+       returned acknowledge (``config_tx``, ``config_rx``)
    * - clk_adc, clk_dsp
      - hclk
      - status
@@ -992,14 +1060,16 @@ alone would make the other end load a cleared or stale bank.
    * - dsp_rst_n
      - The aligner, correlator, loop controller, combiner, configuration receiver and status sender reset, and so do
        both buffer ends and both ends of the update crossing. The combiner readys and mrc_out_valid are low during
-       the reset, and beats held in the combiner are lost.
+       the reset, and beats held in the combiner are lost. The readys rise once the configuration receiver has
+       loaded the held bank, so the combiner starts with the current BRANCH_EN.
      - The front keeps its NCO and resampler state and its last loop update, and restarts writing at start tag T =
        (tag_0 + 2) mod 128. The hclk status copy keeps the old core status until the core's first snapshot after reset.
    * - hresetn
-     - Registers take their reset values, IRQ_STATUS and irq clear, and the status copies reload from the domains'
-       held snapshots. Writes during the reset are ignored.
+     - Registers take their reset values (MRC_CTRL 0xF), IRQ_STATUS and irq clear, and the status copies reload from
+       the domains' held snapshots. Writes during the reset are ignored.
      - The configuration senders send the reset values to both domains. RUN goes to 0, so both domains restart and the
-       front writes nothing. Until that configuration arrives the domains keep their state.
+       front writes nothing, and the combiner combines all four branches from the next carrier. Until that
+       configuration arrives the domains keep their state.
 
 No port accepts a transfer while the logic behind it is in reset. The per-port rules are in the interface
 specification.
@@ -1283,3 +1353,69 @@ TopMetal1. TopMetal1 straps are 4.0 um wide at a pitch of 75.44 um. Metal5 strap
 the shortest, u_gsum's VDDARRAY! band of 73.3 um, is crossed at least twice. Signals route on Metal1 to Metal5 only.
 The block is flat, so it holds the whole limit of 3% static IR drop on each rail. Release 1.0 read 0.097% on VDD and
 0.079% on VSS with this grid (run 011).
+
+
+Release 1.2 engineering change
+------------------------------
+
+Release 1.2 adds the branch enable of the combiner as a functional ECO on release 1.1's routed database. The RTL,
+testbench, model, test cases and flow scripts of release 1.1 stay as they are, so that ``make`` still rebuilds 1.1's
+hand-off database ``build/hunza_div/7_eco.odb``. The change lives in ``eco/branch_enable/``: a patch each for the RTL,
+the model and the testbench, which make applies to a copy in ``build/hunza_div_branch_enable``, and the ECO script,
+which edits a copy of 1.1's database. The copy's RTL is synthesized by the flow's own synthesis script, and that netlist
+is the reference for the equivalence check of the ECO'd layout.
+
+Logic
+~~~~~
+
+The patch adds 16 registers, each reset to 1, and a few gates around them. The ECO builds the same logic cell by
+cell, with the register names of the patched synthesis, so that the final netlist can be compared register by
+register with both the patched synthesis and the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Registers
+     - Clock
+     - Next state
+   * - ``u_regs.branch_enable[3:0]``
+     - hclk
+     - written with byte lane 0 when a write's data phase addresses word 0x00D (0x034)
+   * - ``u_cfg_tx_dsp.bank[163:160]``
+     - hclk
+     - loads ``branch_enable`` on the sender's send, like bits 159 to 0
+   * - ``u_cfg_rx_dsp.cfg_bank[163:160]``
+     - clk_dsp
+     - loads the held bits on the receiver's load, like bits 159 to 0
+   * - ``u_mrc.carrier_enable[3:0]``
+     - clk_dsp
+     - loads ``cfg_bank[163:160]`` when ``issued | issue`` is 0000 or 1111, that is when no carrier is left in progress
+
+Around them, the read mux ORs ``branch_enable`` into ``hrdata[3:0]`` for word 0x00D, which reads 0 in release 1.1, and
+the MRC_CTRL write joins the other configuration writes into ``cfg_write``. Each of the four lane selects is ANDed with
+its carrier enable before it reaches the lane's operand multiplexer, while ``issue`` itself still drives the issue
+logic. The combiner's ``ready_enable`` becomes ``dsp_stay_next`` AND the receiver's ``primed`` flag.
+
+Timing
+~~~~~~
+
+The new paths are short, except the gated select. In release 1.1 the lane path runs from the ``issue`` registers
+through the operand multiplexer and the 25-row reduction tree into the product registers in one clk_dsp cycle, and the
+AND adds one gate between the register and the select's buffer tree. Its carrier-enable input comes from a register
+that changes only between carriers. The MRC_CTRL decode and read data add two gates to hclk paths with half a period of
+budget. The receiver bits are a qualified crossing like the rest of the held bank. Their held bits change only on the
+sender's send, two synchronizer stages before the receiver loads.
+
+Placement, clock and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No cell of release 1.1 moves. Every new cell is put at the centre of the cells that it connects to and legalized with
+every other cell locked, so it takes the nearest free sites. The design is at 53% utilization, which leaves free sites
+in every row near the registers that the new logic reads. Each new register is a scan flip-flop (``sdfrbpq_1``) whose
+clock pin joins the nearest leaf net of its own clock that drives fewer than 8 sinks, so no leaf passes the fanout
+limit of 8, and its reset pin joins the reset net of a neighbouring register of the same reset. The four registers of
+each unit are stitched together, after the register whose scan output is nearest, into that register's chain, which
+already holds only registers of that clock. Two hclk groups and two clk_dsp groups of four therefore lengthen up to four
+chains by four registers each. Each changed net is routed incrementally. The timing and electrical ECO rounds of
+release 1.1 follow only if the extraction of the changed database misses a limit.
