@@ -184,6 +184,31 @@ signoff: gds images views
 release: gds views
 	signoff run signoff/$(DESIGN).toml -D build=$(B) -j $(THREADS) --release --out $(B)/release
 
+# Release 1.2: the branch enable, an ECO on release 1.1's database. The patches in eco/branch_enable/
+# go onto a copy of the sources, and the copy's synthesis is the reference of the equivalence check.
+ECO := branch_enable
+ECO_DIR := build/$(DESIGN)_$(ECO)
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_SOURCES := $(RTL_FILES) $(sort $(wildcard tb/*.sv model/*.py tests/cases/*)) design.json eco/copy_design.py
+
+.PHONY: eco-copy eco-synth
+
+$(ECO_DIR)/stamps/copy: $(ECO_SOURCES) $(ECO_PATCHES) FORCE
+	$(update_stamp)
+
+$(ECO_DIR)/design.json: $(ECO_DIR)/stamps/copy
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/model $(ECO_DIR)/tests
+	mkdir -p $(ECO_DIR)/tests
+	cp -r rtl tb model $(ECO_DIR)/
+	cp -r tests/cases $(ECO_DIR)/tests/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_DIR) < $$patch || exit 1; done
+	python3 eco/copy_design.py design.json $(ECO_DIR) > $@
+
+eco-copy: $(ECO_DIR)/design.json
+
+eco-synth: $(ECO_DIR)/design.json
+	$(MAKE) synth BUILD_DIR=$(ECO_DIR) RTL_FILES="$$(ls $(ECO_DIR)/rtl/*.sv | sort | tr '\n' ' ')"
+
 # Stimulus and expected results from the reference model
 .PHONY: model
 model:
