@@ -6,7 +6,10 @@ below was worked through as a concrete case, and the plan was fixed before the R
 cases (S1 to S6) was raised later from the plan and the requirements alone, and was handled the same way. Each row
 names the testbench run, assertion or flow run that covers it. Testbench runs are named by their plusargs. The
 floorplan of release 1.1 (cases P1 to P10) was reviewed the same way, from the requirements and the revised
-Floorplan, Clock tree and Power grid sections alone, before its layout was run.
+Floorplan, Clock tree and Power grid sections alone, before its layout was run. The branch enable of release 1.2 (cases E1
+to E10) was reviewed from the requirements, the change request and the specification's branch-enable, crossing,
+reset and ECO sections alone. Its findings arrived after the RTL patch had been written, and their fixes went into the
+specification and the ECO script.
 
 .. list-table::
    :header-rows: 1
@@ -211,3 +214,72 @@ Floorplan, Clock tree and Power grid sections alone, before its layout was run.
      - The Power grid section now gives 4.0 um TopMetal1 straps at 75.44 um and 2.2 um Metal5 straps at 30.24 um per
        net, and names VDDARRAY!.
      - Static IR drop and the grid checks of run 018's sign-off
+   * - E1
+     - The ECO builds the 16 new registers, which reset to 1, on ``sdfrbpq_1``, whose only reset clears Q. As written,
+       MRC_CTRL would read 0 after reset and every carrier would leave as 0.
+     - serious
+     - The registers store their bit inverted, as the patched synthesis maps a register that resets to 1, with an
+       inverter where the true value is read. The specification now says so.
+     - Equivalence of the ECO netlist with the patched synthesis and RTL, and ``test=ahb`` (reset value 0xF) in the
+       gate-level runs of the final netlist
+   * - E2
+     - A receiver's first load after dsp_rst_n is not qualified by a toggle. A short reset pulse clears the
+       acknowledge, the sender takes it as the end of an outstanding transfer and can send the next bank just as the
+       receiver loads it.
+     - serious
+     - Not changed in the design, which has the same window for every configuration field since release 1.0.
+       dsp_rst_n and adc_rst_n must stay low for at least four hclk cycles (67 ns), so that the send lands during the
+       reset. The specification and the integration notes state the minimum.
+     - Open as a pulse-width rule. ``test=resets`` holds dsp_rst_n low for longer than the minimum.
+   * - E3
+     - dsp_rst_n in the middle of a carrier drops the beats already taken, so branches resume one carrier apart and
+       every later output mixes two carriers. The change request asks for this case and the plan gave no outcome.
+     - serious
+     - The outcome is stated: the combiner does not realign branches, and the four sources must restart at a common
+       carrier after the reset, as the FFT does when it resets with the core.
+     - ``test=resets`` with a mask set, sources restarted together after the reset
+   * - E4
+     - The plan said that the combiner starts after dsp_rst_n with the current BRANCH_EN, and that a write after the
+       reset is loaded at the latest with the receiver's first load. Both are wrong when a write waits behind an
+       outstanding transfer or comes just after the release.
+     - minor
+     - Text corrected: the first load takes the last snapshot sent, and a later write comes with its own transfer.
+     - ``test=resets``
+   * - E5
+     - A copy that loads on the edge ending a carrier's last issue cycle gave the next carrier the old value by one
+       rule and the new value by another.
+     - minor
+     - One rule is kept everywhere: a carrier takes the value that the copy holds in the cycle before its first
+       issue. At the ports, carriers that start within 0.5 us after a write may take either value, each whole.
+     - ``test=combiner``: every carrier must match the model under the old or the new mask, and never the old one
+       after the new one
+   * - E6
+     - After a write that wakes clk_dsp, beats that arrive with the wake-up can issue before the copy loads, so the
+       next carrier takes the old value, against the plan's wording.
+     - minor
+     - Text corrected. Such a carrier takes the old value, and every carrier that starts after the load the new one.
+     - ``test=idle`` with a write while clk_dsp is stopped
+   * - E7
+     - hresetn clears the held bank asynchronously. If it falls while a receiver loads the bank after a toggle, the copy
+       can hold a mix of old and reset bits for up to three clk_dsp cycles.
+     - minor
+     - Not changed in the design, which shares the window with every configuration field since release 1.0. The
+       specification describes it. A carrier that starts in those cycles can take a mask that was never written.
+     - Open, listed in the integration notes
+   * - E8
+     - The clock rule "nearest leaf of its own clock" could take the nets ahead of the root gate, and sink counts read
+       once could let four new registers fill one leaf to 11.
+     - minor
+     - The script takes only leaves of the tree that clocks the unit's registers behind the gate, and counts the sinks
+       again after each join.
+     - The ECO log (leaf per register) and the fanout check of the ECO's sign-off
+   * - E9
+     - Two groups can join one chain, and the new chain lengths were not given.
+     - note
+     - The script writes the chain file again, and the run record gives the chain and position of each group.
+     - ``make scan-flush`` through all 16 chains of the ECO netlist
+   * - E10
+     - No slack was given for the gated lane select, the one timing path that the change lengthens.
+     - note
+     - The run record gives release 1.1's slack on the path and the slack after the ECO.
+     - The ECO's sign-off timing at both corners

@@ -665,8 +665,8 @@ snapshot it receives holds the final values of all writes. The fields take effec
    * - IDLE_EN
      - at once. A domain stops its clock after 64 idle cycles.
    * - BRANCH_EN
-     - clk_dsp only, from the next carrier whose first beat issues after the load. The clk_adc domain does not
-       receive it.
+          - clk_dsp only. A carrier takes the value that the clk_dsp copy holds in the cycle before its first beat issues.
+       The clk_adc domain does not receive it.
 
 .. list-table:: MRC_CTRL
    :header-rows: 1
@@ -835,10 +835,11 @@ Where requests meet
        write to the oldest position that may still be read, rd_common - 192, until rd_common has moved past it and
        crossed back to clk_adc.
    * - MRC_CTRL write while a carrier is partly issued
-     - The carrier keeps the value it started with. The first carrier whose first beat issues at least one clk_dsp
-       cycle after the copy has loaded takes the new value. Carriers in between take the old value, each whole.
+          - The carrier keeps the value it started with. Carriers whose first beat issues within 0.5 us after the write
+       take the old or the new value, each whole, and once one has taken the new value every later one does too.
    * - MRC_CTRL write while clk_dsp is stopped (CTRL.IDLE_EN = 1)
-     - The transfer wakes clk_dsp, the copy loads within 0.5 us, and the next carrier takes the new value.
+          - The transfer wakes clk_dsp and the copy loads within 0.5 us. A carrier whose beats arrive with the wake-up can
+       issue before the load and take the old value. Every carrier that starts after the load takes the new one.
    * - MRC_CTRL read right after a write
      - Returns the new value, although the combiner may still use the old one for up to 0.5 us.
    * - Combiner beat of branch K while branch K's previous beat waits
@@ -879,8 +880,9 @@ inside the block on the second rising edge of its domain's clock after the pin r
      - All ``mrc_inK_ready`` are low during the reset and until the clk_dsp configuration copy has loaded the held
        bank. They rise on the fourth clk_dsp edge after the internal release, the sixth edge after dsp_rst_n rises
        (release 1.1: the first and the third). A beat offered in the first cycle after the reset waits and is taken.
-       Beats held inside at the reset are lost. The first carrier after the reset is combined under the BRANCH_EN
-       value of the last snapshot sent to clk_dsp.
+              Beats held inside at the reset are lost, and the combiner does not realign the branches, so the four sources
+       must restart at a common carrier. The first carrier after the reset is combined under the BRANCH_EN value of
+       the last snapshot sent to clk_dsp. dsp_rst_n must stay low for at least four hclk cycles (67 ns).
    * - Combiner output
      - dsp_rst_n
      - ``mrc_out_valid`` is low during the reset, and a carrier in flight is lost. CARRIERS restarts at 0.
@@ -889,9 +891,11 @@ inside the block on the second rising edge of its domain's clock after the pin r
      - no effect
    * - Combiner
      - hresetn
-     - MRC_CTRL returns to 0xF, and the reset snapshot sent after the release sets the clk_dsp copy to 0xF as well, so
-       every branch is combined from the next carrier that starts after that load. Carriers that start before it keep
-       the old value. Handshakes and timing do not change (release 1.1: no effect).
+          - MRC_CTRL returns to 0xF. The clk_dsp copy takes 0xF either during the reset, within three clk_dsp cycles of
+       hresetn falling, or with the reset snapshot after the release, within 0.5 us of the internal release,
+       depending on how many transfers the sender has made since its last reset. Every branch is combined from the
+       next carrier that starts after that load, and carriers that start before it keep the old value. Handshakes
+       and timing do not change (release 1.1: no effect).
    * - AHB-Lite
      - hresetn
      - ``hreadyout`` is low and ``hresp`` low, and no transfer is taken while the slave is in reset. The slave is

@@ -705,7 +705,10 @@ enable, which loads from the clk_dsp configuration copy on every cycle in which 
 every cycle after which no branch of the current carrier has issued (the cycle of a carrier's last issue included),
 and holds while a carrier is partly issued. A carrier is therefore combined under the value that the clk_dsp copy holds
 in the cycle before its first beat issues. In the timeline above that is cycle 0, the cycle of the handshake, and with
-carriers back to back it is the cycle in which the previous carrier's last beat issues.
+carriers back to back it is the cycle in which the previous carrier's last beat issues. A copy that loads on the edge
+ending that cycle is seen only by the carrier after. This is the only rule. At the ports it means that the carriers
+whose first beat issues within 0.5 us after an MRC_CTRL write may take the old or the new value, each carrier whole,
+and that once a carrier has taken the new value every later one takes it too.
 
 BRANCH_EN reaches clk_dsp in the configuration snapshot. The clk_dsp sender and receiver are 164 bits wide, with
 BRANCH_EN in bits 163 to 160, while the clk_adc pair keeps its 160 bits, since the front does not use the enables. A
@@ -714,11 +717,14 @@ cause a restart, so neither domain restarts. With every bit 0, each carrier leav
 before rounding, so ``mrc_out_i``, ``mrc_out_q`` and ``mrc_out_power`` are 0, ``mrc_out_first`` still comes from
 branch 0, and CARRIERS counts the carrier.
 
-The carrier enable and the bits of the clk_dsp copy reset to 1, like the register. After dsp_rst_n the copy is loaded
-from the held bank on the third clk_dsp edge after the internal release, and until then it holds the reset value and not
-the register's. The combiner readys therefore stay low until the receiver has made that first load (its ``primed``
-flag), so no carrier can start on the reset value. The readys rise on the fourth edge after the internal release
-instead of the first, which is the sixth edge after dsp_rst_n rises.
+The carrier enable and the bits of the clk_dsp sender and receiver reset to 1, like the register. Each of these 16
+registers stores its bit inverted on a scan flip-flop that resets to 0 (``sdfrbpq_1``), which is how the synthesis maps
+a register that resets to 1, with an inverter where the true value is read. After dsp_rst_n the copy is loaded from the
+held bank on the third clk_dsp edge after the internal release, and until then it holds the reset value and not the
+register's. The combiner readys therefore stay low until the receiver has made that first load (its ``primed`` flag),
+so no carrier can start on the reset value. The readys rise on the fourth edge after the internal release instead of
+the first, which is the sixth edge after dsp_rst_n rises. The first load takes the last snapshot sent, so a write that
+is still waiting behind an outstanding transfer reaches the combiner only with the next transfer.
 
 .. list-table:: MRC_CTRL cases
    :header-rows: 1
@@ -726,29 +732,35 @@ instead of the first, which is the sixth edge after dsp_rst_n rises.
 
    * - Case
      - Outcome
-   * - Write while a carrier is partly issued
-     - That carrier keeps the value it started with. The new value reaches the clk_dsp copy within 0.5 us, and the
-       first carrier whose first beat issues at least one cycle after the copy has loaded takes it. Carriers in
-       between take the old value, each whole.
+      * - Write while a carrier is partly issued
+     - That carrier keeps the value it started with. The new value reaches the clk_dsp copy within 0.5 us, and a
+       carrier takes it if the copy holds it in the cycle before the carrier's first issue. Carriers in between take
+       the old value, each whole.
    * - Write while clk_dsp is stopped with CTRL.IDLE_EN
      - The transfer wakes clk_dsp as for any configuration write, and the copy loads within 0.5 us. The clock stops
-       only when the combiner is empty, so the carrier enable loads in the next cycle and the next carrier takes the
-       new value. If the clock stops again first, the carrier enable loads on the first edge after the next wake-up,
-       which precedes any issue.
-   * - hresetn alone while a mask is set
-     - MRC_CTRL returns to 0xF, and after the release the sender sends the reset snapshot, as for every
-       configuration register. The combiner uses the old mask until the copy has loaded that snapshot and then 0xF
-       from the next carrier that starts. RUN goes to 0 with the same snapshot.
-   * - dsp_rst_n alone, mid-traffic
+       only when the combiner is empty. Beats that arrive together with the wake-up can issue before the copy loads,
+       up to three gated edges after the wake-up, and such a carrier takes the old value. Every carrier that starts
+       after the load takes the new one.
+      * - hresetn alone while a mask is set
+     - MRC_CTRL returns to 0xF, and the clk_dsp copy follows in one of two ways, as every configuration field has
+       since release 1.0. The sender's reset clears its request toggle and its held bank at once. If the toggle was
+       1, the receiver takes the clearing as a new request and loads the reset bank within three clk_dsp cycles of
+       hresetn falling, during the reset. If it was 0, the copy keeps the old value until the reset snapshot that the
+       sender sends after the release, which loads within 0.5 us of the internal release. Either way the combiner
+       takes 0xF from the first carrier that starts after the load, and RUN goes to 0 with the same load.
+      * - dsp_rst_n alone, mid-traffic
      - Beats held in the combiner are lost, and the copy and the carrier enable reset to 0xF. The readys stay low
        until the copy has loaded the held bank, which holds the last value sent, so the first carrier after the reset
-       is combined under that value. MRC_CTRL itself keeps its value.
+       is combined under that value. MRC_CTRL itself keeps its value. The combiner does not realign the branches, so
+       the four stream sources must restart at a common carrier after the reset, as the FFT does when it resets with
+       the core. A reset that leaves some branches one carrier ahead pairs beats of different carriers from then on.
    * - adc_rst_n alone
      - No effect on MRC_CTRL, the clk_dsp copy or the combiner.
    * - Access in the first cycle after a reset
-     - After hresetn the transfer waits while ``hreadyout`` is low and then completes, and a write's transfer to clk_dsp
+          - After hresetn the transfer waits while ``hreadyout`` is low and then completes, and a write's transfer to clk_dsp
        follows the reset snapshot. After dsp_rst_n or adc_rst_n the AHB port keeps working, and a write reaches
-       clk_dsp by the normal transfer, loaded at the latest with the receiver's first load after its reset.
+       clk_dsp by the normal transfer. That transfer can load after the receiver's first load, and so after the first
+       carrier of the reset has started.
    * - All four bits 0
      - Every carrier still passes at the normal rate, with 0 on ``mrc_out_i``, ``mrc_out_q`` and ``mrc_out_power``.
    * - Read-back
@@ -1060,19 +1072,32 @@ alone would make the other end load a cleared or stale bank.
    * - dsp_rst_n
      - The aligner, correlator, loop controller, combiner, configuration receiver and status sender reset, and so do
        both buffer ends and both ends of the update crossing. The combiner readys and mrc_out_valid are low during
-       the reset, and beats held in the combiner are lost. The readys rise once the configuration receiver has
-       loaded the held bank, so the combiner starts with the current BRANCH_EN.
+              the reset, and beats held in the combiner are lost. The readys rise once the configuration receiver has
+       loaded the held bank, so the combiner starts with the BRANCH_EN of the last snapshot sent.
      - The front keeps its NCO and resampler state and its last loop update, and restarts writing at start tag T =
        (tag_0 + 2) mod 128. The hclk status copy keeps the old core status until the core's first snapshot after reset.
    * - hresetn
      - Registers take their reset values (MRC_CTRL 0xF), IRQ_STATUS and irq clear, and the status copies reload from
        the domains' held snapshots. Writes during the reset are ignored.
-     - The configuration senders send the reset values to both domains. RUN goes to 0, so both domains restart and the
-       front writes nothing, and the combiner combines all four branches from the next carrier. Until that
-       configuration arrives the domains keep their state.
+          - Each domain loads the reset values, during the reset or with the snapshot that its sender sends after the
+       release (see below). RUN goes to 0, so both domains restart and the front writes nothing, and the combiner
+       combines all four branches from the next carrier. Until that load the domains keep their state.
 
 No port accepts a transfer while the logic behind it is in reset. The per-port rules are in the interface
 specification.
+
+dsp_rst_n and adc_rst_n must stay low for at least four hclk cycles (67 ns). A receiver's reset clears its
+acknowledge, and the sender can take that as the acknowledge of an outstanding transfer and send the next one, which
+it does within three hclk cycles. With the minimum width that send lands during the reset, and the receiver's first
+load after the release, three edges later, reads a held bank that has settled. A shorter pulse can let the send meet
+that first load.
+
+An hresetn clears each sender's request toggle and held bank at once. When the toggle was 1, the receiver sees a new
+request and loads the reset bank during hresetn, and when it was 0 the receiver waits for the reset snapshot after the
+release, so the domains take the reset values at one of those two times. An hresetn that falls within three clk_dsp
+cycles after a configuration send can also clear the held bank while the receiver loads it, so the copy may hold a mix of old and reset bits for up to three clk_dsp cycles. The reset snapshot's toggle
+then loads the reset values. This holds for every configuration field since release 1.0, and from release 1.2 also for
+BRANCH_EN, where a carrier that starts in those cycles can be combined under a mask that was never written.
 
 
 Latency and throughput
@@ -1410,12 +1435,57 @@ sender's send, two synchronizer stages before the receiver loads.
 Placement, clock and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-No cell of release 1.1 moves. Every new cell is put at the centre of the cells that it connects to and legalized with
-every other cell locked, so it takes the nearest free sites. The design is at 53% utilization, which leaves free sites
-in every row near the registers that the new logic reads. Each new register is a scan flip-flop (``sdfrbpq_1``) whose
-clock pin joins the nearest leaf net of its own clock that drives fewer than 8 sinks, so no leaf passes the fanout
-limit of 8, and its reset pin joins the reset net of a neighbouring register of the same reset. The four registers of
-each unit are stitched together, after the register whose scan output is nearest, into that register's chain, which
-already holds only registers of that clock. Two hclk groups and two clk_dsp groups of four therefore lengthen up to four
-chains by four registers each. Each changed net is routed incrementally. The timing and electrical ECO rounds of
-release 1.1 follow only if the extraction of the changed database misses a limit.
+No cell of release 1.1 moves. Every new cell is put at the centre of the placed cells of its own unit that it
+connects to and legalized with every other cell locked, so it takes the nearest free sites. The design is at 53%
+utilization, which leaves free sites in every row near the registers that the new logic reads. Each new register is a
+scan flip-flop (``sdfrbpq_1``) whose clock pin joins the nearest leaf of the tree that clocks the unit's existing
+registers, behind the root gate (``clknet_leaf_*_hclk_root`` or ``clknet_leaf_*_dsp_clk_regs``). A leaf is taken only
+while it drives fewer than 8 sinks, counted again after each new register joins, so no leaf passes the fanout limit
+of 8. The nets ahead of the root gates are never candidates. The reset pin joins the nearest reset net of a register of
+the same unit with a free load, and the scan enable the nearest scan-enable net with a free load.
+
+The four registers of each unit are stitched together, nearest first, right after the register of the same domain
+that lies nearest to them, in that register's chain, which already holds only registers of that clock. Two groups
+could pick the same chain, which then grows by eight. The chain file of release 1.1 is written again with the new
+registers, and the scan flush runs on it. Each changed net is routed incrementally. The timing and electrical ECO
+rounds of release 1.1 follow only if the extraction of the changed database misses a limit, and then with every cell
+of release 1.1 locked.
+
+Timing of the change
+~~~~~~~~~~~~~~~~~~~~
+
+The gated select is the one path that the change lengthens. On release 1.1's database, with its sign-off extraction
+and the flow's constraints at the slow corner, the worst path into the lane's product registers had 0.599 ns of
+slack. The ECO puts a ``nor2b_2`` between each ``issue`` register and the lane's share of its buffer tree, which adds
+0.47 ns with its eight loads, and the same path then has 0.347 ns (run 021). The lane's share keeps its buffers: a
+buffer whose loads all lie in the lane moves behind the gate whole, and a buffer that also feeds issue logic or a scan
+input stays, with a copy of it behind the gate for its lane loads, so no net passes the fanout limit.
+
+Sign-off of the change
+~~~~~~~~~~~~~~~~~~~~~~
+
+The change has its own configuration, ``signoff/hunza_div_branch_enable.toml``, with the same locked limits and the
+settings shared with release 1.1 (``signoff/hunza_div.common.toml``). It names the patched copy's design and bench,
+the patched synthesis as the reference netlist and ``8_eco`` as the final database. Its ``[frozen]`` table holds the
+ports, the pin shapes and order, the outline and the placement of every cell against release 1.1's ``7_eco``. Its
+own goals come from the patched synthesis, which grows the four changed units and the top by 86 cells (16 registers
+among them) against release 1.1's. The ECO may add at most those 86 cells, removes none and moves none:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Derivation
+   * - cells_added
+     - at most 86
+     - ahb_regs +16, config_tx (clk_dsp) +17, config_rx (clk_dsp) +26, mrc_combiner +21, top +6 in the patched synthesis
+   * - cells_removed
+     - 0
+     - the change only adds logic
+   * - cells_moved
+     - 0
+     - the change is made in free sites
+   * - die_area_um2, power_mw
+     - at most 3,780,000 um2 and 58 mW
+     - release 1.1's goals
