@@ -22,6 +22,25 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Names are looked up as the reports and the database give them. Release 1.1's rounds escaped the
+# brackets once more, which drops a memory's bus pins (u_eb1/u_ram/u_macro/A_DIN[10]) and every
+# bracketed database name from the lookup. Its rounds keep doing so (ECO_LEGACY_NAMES), so that its
+# database rebuilds unchanged. Otherwise a name that is not found stops the round.
+proc sta_name {name} {
+  if {[info exists ::env(ECO_LEGACY_NAMES)]} {
+    return [string map {[ \\[ ] \\]} $name]
+  }
+  return $name
+}
+
+proc report_pin {name} {
+  set pin [get_pins -quiet [sta_name $name]]
+  if {$pin eq "" && ![info exists ::env(ECO_LEGACY_NAMES)]} {
+    utl::error FLW 53 "no pin $name"
+  }
+  return $pin
+}
+
 # Nets that the repair creates or changes get placement estimates, and every other net keeps the
 # sign-off extraction of the input, read over the estimates. Placement estimates cannot see the
 # router's detours, and a tenth of the nets sampled by flow/wire_estimates.tcl extracted at over
@@ -79,7 +98,7 @@ set drivers {}
 foreach line [split $report \n] {
   if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((MET|VIOLATED)\)} $line -> name limit value]} continue
   if {$limit <= 0 || $value <= $keep * $limit} continue
-  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  set pin [report_pin $name]
   if {$pin eq ""} continue
   set net [get_nets -quiet -of_objects $pin]
   if {$net eq ""} continue
@@ -88,7 +107,7 @@ foreach line [split $report \n] {
   }
 }
 foreach name [dict keys $drivers] {
-  set inst [get_cells [string map {[ \\[ ] \\]} $name]]
+  set inst [get_cells [sta_name $name]]
   set cell [get_property $inst ref_name]
   set stronger [stronger_cell $cell]
   if {$stronger eq ""} {
@@ -269,7 +288,7 @@ set report [utl::redirectStringEnd]
 set split_nets {}
 foreach line [split $report \n] {
   if {![regexp {^(\S+)\s+(\d+)\s+(\d+)\s} $line -> name limit fanout]} continue
-  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  set pin [report_pin $name]
   if {$pin eq ""} continue
   set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
   if {[$net getSigType] ne "CLOCK"} continue
@@ -307,7 +326,7 @@ foreach line [split $report \n] {
   lassign [iterm_point [lindex $moved 0]] x y
   set buffer_name [$driver getName]_split
   insert_buffer -buffer_cell [[$driver getMaster] getName] -net [$net getName] \
-    -load_pins [lmap iterm $moved {get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]}] \
+    -load_pins [lmap iterm $moved {get_pins [sta_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]}] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $buffer_name \
     -net_name [$net getName]_split
   lappend split_nets [$net getName]
@@ -344,7 +363,8 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [$inst isFixed]} continue
-  if {[lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} continue
+  # A functional ECO moves no cell of its start, resized ones included (ECO_KEEP_PLACED)
+  if {![info exists ::env(ECO_KEEP_PLACED)] && [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
