@@ -168,22 +168,25 @@ $(B)/7_eco.gds: $(STAMPS)/7_eco_gds
 $(B)/%.png: $(B)/%.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DB=$< $(OPENROAD) flow/image.tcl 2>&1 | tee $(B)/$*_image.log
 
-# Every stage to GDS and the hand-off views, then the full sign-off with its record, the project's own
-# scripts beside it and the view check, first for release 1.1 and then for the branch enable ECO on
-# its database (release 1.2); all of them run, and any failure fails
+# Every stage to GDS and the hand-off views, then the full sign-off of release 1.1 against its record
+# and of the branch enable ECO on its database (release 1.2) with --record, side by side on half the
+# threads each, the project's own scripts on both hand-off netlists and the view checks. All of them
+# run, and any failure fails.
 signoff: gds images views eco-gds eco-images eco-views
-	status=0; \
+	status=0; half=$$(( ($(THREADS) + 1) / 2 )); \
 	mkdir -p build/own; \
 	bash tests/own_signoff.sh $(B) > build/own/own_signoff.log 2>&1 & own=$$!; \
-	signoff run signoff/$(DESIGN).toml -D build=$(B) -j $(THREADS) --record || status=1; \
-	wait $$own || status=1; \
-	cat build/own/own_signoff.log; \
-	$(MAKE) check-views || status=1; \
 	bash tests/own_signoff.sh $(ECO_DIR) 8_eco $(ECO_DIR)/8_eco_parasitics $(ECO_DIR)/tb \
-		> build/own/own_signoff_$(ECO).log 2>&1 & own=$$!; \
-	signoff run $(ECO_CONFIG) -j $(THREADS) --record || status=1; \
+		> build/own/own_signoff_$(ECO).log 2>&1 & own_eco=$$!; \
+	signoff run signoff/$(DESIGN).toml -D build=$(B) -j $$half > build/own/signoff_$(DESIGN).log 2>&1 & release=$$!; \
+	signoff run $(ECO_CONFIG) -j $$half --record > build/own/signoff_$(ECO).log 2>&1 & change=$$!; \
+	wait $$release || status=1; \
+	wait $$change || status=1; \
 	wait $$own || status=1; \
-	cat build/own/own_signoff_$(ECO).log; \
+	wait $$own_eco || status=1; \
+	cat build/own/signoff_$(DESIGN).log build/own/own_signoff.log; \
+	$(MAKE) check-views || status=1; \
+	cat build/own/signoff_$(ECO).log build/own/own_signoff_$(ECO).log; \
 	$(MAKE) eco-check-views || status=1; \
 	exit $$status
 

@@ -9,7 +9,7 @@ floorplan of release 1.1 (cases P1 to P10) was reviewed the same way, from the r
 Floorplan, Clock tree and Power grid sections alone, before its layout was run. The branch enable of release 1.2 (cases E1
 to E10) was reviewed from the requirements, the change request and the specification's branch-enable, crossing,
 reset and ECO sections alone. Its findings arrived after the RTL patch had been written, and their fixes went into the
-specification and the ECO script.
+specification and the ECO script. Case E11 came from the testbench of the change.
 
 .. list-table::
    :header-rows: 1
@@ -283,3 +283,12 @@ specification and the ECO script.
      - note
      - The run record gives release 1.1's slack on the path and the slack after the ECO.
      - The ECO's sign-off timing at both corners
+   * - E11
+     - Found by the testbench, not the review: the plan said that after hresetn the combiner keeps the old mask until
+       the reset snapshot sent after the release. In ``test=resets`` the mask went to 0xF 12 clk_dsp cycles after
+       hresetn fell, because the sender's reset clears a request toggle that stood at 1, and the receiver loads the
+       cleared bank as a new request.
+     - minor
+     - The specification now gives both outcomes, which every configuration field has had since release 1.0: 0xF
+       during the reset when the toggle stood at 1, or after the release with the reset snapshot.
+     - ``test=resets``: hresetn after an odd and after an even number of transfers

@@ -95,7 +95,8 @@ Resets
 released inside the block through a two-flop synchronizer on its domain's root clock, on the second rising edge after
 the pin rises, so the chip needs no synchronizer of its own. A reset of either clk_adc or clk_dsp also resets both ends
 of the four elastic buffers and of the loop update crossing. No port accepts a transfer while the logic behind it is
-in reset.
+in reset. adc_rst_n and dsp_rst_n must stay low for at least four hclk cycles (67 ns), so that a configuration
+transfer that the reset releases lands while the domain is still in reset (specification, Resets).
 
 .. list-table:: Reset of one domain alone, as seen at the ports
    :header-rows: 1
@@ -111,8 +112,10 @@ in reset.
        ports carry on. Status reads return the old front status until the front's first snapshot after the reset.
    * - dsp_rst_n
      - ``fft_valid``, ``fft_start``, every ``mrc_inK_ready`` and ``mrc_out_valid`` are low during the reset. The readys
-       rise on the third clk_dsp edge after the pin rises, so a beat offered in the first cycle after the reset waits
-       and is taken. Beats held inside the combiner are lost, and CARRIERS restarts at 0. The first FFT beat starts a
+       rise on the sixth clk_dsp edge after the pin rises in release 1.2, once the configuration copy holds
+       MRC_CTRL (the third in release 1.1), so a beat offered in the first cycle after the reset waits and is taken.
+       Beats held inside the combiner are lost, and CARRIERS restarts at 0. The combiner does not realign the
+       branches, so the four stream sources must restart at a common carrier. The first FFT beat starts a
        window with tag T, two more than branch 0's tag at the reset (modulo 128).
      - The tuner port keeps capturing, and writing into the buffers restarts at tag T. The AHB port carries on, and
        status reads return the old core status until the core's first snapshot after the reset.
@@ -121,8 +124,10 @@ in reset.
        the pin rises, so a transfer started in the first cycle after the reset waits and then takes effect. The
        registers take their reset values.
      - Both domains receive the reset configuration, with RUN at 0, so the front writes nothing and the FFT port stays
-       quiet until software sets RUN again. The combiner carries on. Until that configuration arrives the domains keep
-       their state.
+       quiet until software sets RUN again. The combiner carries on, and in release 1.2 combines every
+       branch again (MRC_CTRL 0xF) from the carrier after the load. Until that configuration arrives the domains keep
+       their state. It arrives during the reset or within 0.5 us after it, depending on the number of transfers
+       since the last reset.
 
 The per-port rules in full are in the interface specification, section Reset behaviour per port. In test mode the
 synchronizers are bypassed and the resets act straight from the pins. They also reset the OCCs, so a domain's reset
@@ -405,8 +410,10 @@ capture pulse at the functional period per capture, and that only test_clk pulse
 Hand-off views
 --------------
 
-``make views`` writes the views of the hand-off database (``build/hunza_div/7_eco.odb``, after the ECO stage) into
-``build/hunza_div/views/``. When the database exists, the views take it as it stands and the flow is not run again.
+``make views`` writes the views of release 1.1's hand-off database (``build/hunza_div/7_eco.odb``, after the ECO
+stage) into ``build/hunza_div/views/``, and ``make eco-views`` those of release 1.2 (``8_eco.odb``, the branch enable
+ECO on that database) into ``build/hunza_div_branch_enable/views/``, with the same file names. The chip takes release
+1.2's views. Release 1.1's stay buildable as the ECO's start. When the database exists, the views take it as it stands and the flow is not run again.
 A build folder without it runs the flow first. Any single view can be built by naming its path as the make target.
 
 .. list-table::

@@ -1,9 +1,13 @@
-# Hand-off views of the hand-off database 7_eco: make views, then make check-views
+# Hand-off views of the hand-off database (7_eco, or FINAL): make views, then make check-views
+
+FINAL ?= 7_eco
+VIEW_CONFIG ?= signoff/$(DESIGN).toml
+export FINAL
 
 VIEWS ?= $(B)/views
 VIEW_WORK := $(B)/7_3_views
 VIEW_MODES := $(shell python3 -c 'import sys, tomllib; print(*(mode["name"] for mode in \
-	tomllib.load(open(sys.argv[1], "rb"))["mode"]))' signoff/$(DESIGN).toml)
+	tomllib.load(open(sys.argv[1], "rb"))["mode"]))' signoff/$(DESIGN).common.toml)
 VIEW_CORNERS := slow typ fast
 CORNER_slow := slow_1p08V_125C
 CORNER_typ := typ_1p20V_25C
@@ -15,12 +19,12 @@ VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .v _pg.v .lef $(VIEW_CORNERS:%
 # The views take the hand-off database as it stands once it exists, and never start the flow again,
 # since the stage stamps also follow script edits meant for the next run. A build folder without the
 # database runs the flow first.
-HANDOFF := $(B)/7_eco.odb $(B)/7_eco.gds
+HANDOFF := $(B)/$(FINAL).odb $(B)/$(FINAL).gds
 HANDOFF_MISSING := $(filter-out $(wildcard $(HANDOFF)),$(HANDOFF))
-# The ECO stage's last extraction, which is the sign-off command's own of 7_eco
-EXTRACTION := $(B)/7_eco_parasitics
+# The ECO stage's last extraction, which is the sign-off command's own of the hand-off database
+EXTRACTION := $(B)/$(FINAL)_parasitics
 VIEW_INPUTS := $(HANDOFF) $(EXTRACTION)/slow_1p08V_125C.spef flow/views_layout.tcl flow/views_sdc.tcl flow/views_liberty.tcl $(SETUP) \
-	$(sort $(wildcard constraints/*.sdc)) signoff/$(DESIGN).toml
+	$(sort $(wildcard constraints/*.sdc)) $(VIEW_CONFIG)
 
 .PHONY: check-views
 
@@ -39,7 +43,7 @@ $(STAMPS)/7_3_views: $(HANDOFF_MISSING) FORCE
 # Layout, netlists and abstract
 $(VIEWS)/$(DESIGN).gds: $(STAMPS)/7_3_views
 	@mkdir -p $(@D)
-	cp $(B)/7_eco.gds $@
+	cp $(B)/$(FINAL).gds $@
 
 $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_pg.v $(VIEWS)/$(DESIGN).lef &: $(STAMPS)/7_3_views
 	@mkdir -p $(VIEWS) $(VIEW_WORK)
@@ -62,5 +66,5 @@ $(VIEWS)/$(DESIGN)_%.lib: $(STAMPS)/7_3_views $(VIEWS)/$(DESIGN)_func.sdc $(VIEW
 
 # Views read back against the hand-off database and the modes; VIEWS can name another folder
 check-views:
-	DB=$(B)/7_eco.odb VIEWS=$(VIEWS) LAYOUT_THREADS=$(THREADS) \
+	DB=$(B)/$(FINAL).odb VIEWS=$(VIEWS) LAYOUT_THREADS=$(THREADS) \
 		tests/layout/run.sh tests/check_views.tcl VIEWS $(VIEW_WORK)/check_views.log

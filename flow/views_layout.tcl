@@ -4,7 +4,7 @@ source [file dirname [info script]]/common.tcl
 
 set views $build/views
 
-read_db $build/7_eco.odb
+read_db $build/$::env(FINAL).odb
 source $block_dir/route.tcl
 
 write_verilog -remove_cells $fill_cells $views/$design.v

@@ -15,7 +15,7 @@ dict set corner_libs typ $typ_libs
 # One corner a session. The model takes its units and nominal conditions from the first library
 # read, so with both corners loaded the fast model was labelled 1.08 V and 125 C.
 set corners [list $corner]
-read_db $build/7_eco.odb
+read_db $build/$::env(FINAL).odb
 read_libraries
 
 # The clock ports are left without a driving cell, so that the model's clock latency starts at its

@@ -7,7 +7,7 @@ set views $build/views
 
 # The slow corner alone, where setup and the port budgets are signed off
 set corners {slow}
-read_db $build/7_eco.odb
+read_db $build/$::env(FINAL).odb
 read_libraries
 set ::clock_tree_built 1
 read_constraints constraints/$mode.sdc

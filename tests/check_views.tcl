@@ -53,12 +53,12 @@ proc read_text {file} {
 
 # Modes as configured for sign-off
 set modes {}
-set config [read_text signoff/$design.toml]
+set config [read_text signoff/$design.common.toml]
 foreach {match name files} [regexp -all -inline {\[\[mode\]\]\s*name\s*=\s*"([^"]+)"\s*sdc\s*=\s*\[([^\]]*)\]} $config] {
   dict set modes $name [regexp -all -inline {[^\s",]+} $files]
 }
 if {![dict exists $modes func]} {
-  fault "signoff/$design.toml lists no func mode"
+  fault "signoff/$design.common.toml lists no func mode"
 }
 
 # Every view present

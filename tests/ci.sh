@@ -1,43 +1,66 @@
 #!/usr/bin/env bash
-# CI steps; each one counts as a test and the last line gives the totals
+# CI steps; each one counts as a test and the last line gives the totals. Release 1.1's function
+# checks, the patched copy's (release 1.2) and the placement run side by side.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=""
+threads="${THREADS:-8}"
 mkdir -p build/ci
+rm -f build/ci/*.result
 
 step() {
   local name="$1"
   shift
   local log="build/ci/$name.log"
   local start=$SECONDS
-  echo "== $name: $*"
   if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "   pass ($((SECONDS - start)) s)"
+    echo "pass $name $((SECONDS - start))" > "build/ci/$name.result"
   else
-    failed=$((failed + 1))
-    failures="$failures $name"
-    echo "   FAIL ($((SECONDS - start)) s), last lines of $log:"
-    tail -n 40 "$log" | sed 's/^/   | /'
+    echo "FAIL $name $((SECONDS - start))" > "build/ci/$name.result"
   fi
 }
 
 # signoff's verdict line must be PARTIAL or OPEN for a partial run
 verdict() {
-  local out="$1"
-  shift
-  signoff run signoff/hunza_div.toml "$@" --out "$out" | tee "$out.txt"
+  local config="$1"
+  local out="$2"
+  shift 2
+  signoff run "$config" "$@" --out "$out" | tee "$out.txt"
   tail -n 1 "$out.txt" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
-step function verdict build/ci/function -j "${THREADS:-8}" --only lock,design,bench,coverage,mutants
-step flow make place THREADS="${THREADS:-8}"
-step early verdict build/ci/early -j "${THREADS:-8}" --early build/hunza_div/3_1_place_gp.odb
-step floorplan make check THREADS="${THREADS:-8}"
+release=signoff/hunza_div.toml
+change=signoff/hunza_div_branch_enable.toml
+share=$(( (threads + 2) / 3 ))
 
+step function verdict $release build/ci/function -j $share --only lock,design,bench,coverage,mutants &
+(
+  step eco_synth make eco-synth THREADS=$share
+  step eco_early verdict $change build/ci/eco_early -j $share --early build/hunza_div_branch_enable/1_synth.v
+  step eco_function verdict $change build/ci/eco_function -j $share --only lock,design,bench,coverage,mutants
+) &
+(
+  step flow make place THREADS=$share
+  step early verdict $release build/ci/early -j $share --early build/hunza_div/3_1_place_gp.odb
+  step floorplan make check THREADS=$share
+) &
+wait
+
+passed=0
+failed=0
+failures=""
+for name in function eco_synth eco_early eco_function flow early floorplan; do
+  result="build/ci/$name.result"
+  if [ -f "$result" ] && read -r verdict _ seconds < "$result" && [ "$verdict" = pass ]; then
+    passed=$((passed + 1))
+    echo "== $name: pass ($seconds s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "== $name: FAIL, last lines of build/ci/$name.log:"
+    tail -n 40 "build/ci/$name.log" 2>/dev/null | sed 's/^/   | /'
+  fi
+done
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

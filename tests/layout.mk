@@ -5,12 +5,12 @@ SCAN_NETLIST ?= build/hunza_div/7_eco.v
 SCAN_CHAINS ?= build/hunza_div/scan_chains.txt
 DB ?= build/hunza_div/7_eco.odb
 SPEF ?=
-DB_NAME = $(basename $(notdir $(DB)))
+DB_NAME = $(notdir $(patsubst %/,%,$(dir $(DB))))_$(basename $(notdir $(DB)))
 
 .PHONY: scan-flush clock-tree utilization
 
 scan-flush:
-	tests/scan/run.sh $(SCAN_NETLIST) $(SCAN_CHAINS) build/tests/scan/$(basename $(notdir $(SCAN_NETLIST)))
+	tests/scan/run.sh $(SCAN_NETLIST) $(SCAN_CHAINS) build/tests/scan/$(notdir $(patsubst %/,%,$(dir $(SCAN_NETLIST))))_$(basename $(notdir $(SCAN_NETLIST)))
 
 clock-tree:
 	DB=$(DB) SPEF=$(SPEF) tests/layout/run.sh tests/layout/clock_tree.tcl "CLOCK TREE" build/tests/layout/clock_tree_$(DB_NAME).log

@@ -2,7 +2,8 @@
 # occ-sdf also takes PARASITICS, the folder of that netlist's sign-off extraction at the slow and the fast corner.
 
 NETLIST ?= build/hunza_div/1_synth.v
-NETLIST_NAME = $(basename $(notdir $(NETLIST)))
+# Results go under the build folder's name and the netlist's, so that two releases' checks keep apart
+NETLIST_NAME = $(notdir $(patsubst %/,%,$(dir $(NETLIST))))_$(basename $(notdir $(NETLIST)))
 PARASITICS ?= build/hunza_div/7_eco_parasitics
 
 .PHONY: xcheck occ-sim occ-sdf

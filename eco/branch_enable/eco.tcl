@@ -354,8 +354,10 @@ for {set bit 0} {$bit < 4} {incr bit} {
 # multiplexer. The lane's share of the tree moves behind a gate (issue AND carrier enable): buffers
 # whose loads all lie in the lane move whole, and a buffer that also feeds issue logic or a scan
 # input keeps those loads and hands its lane loads to the gate.
+# A scan input stays on the issue register, so that the chain shifts whatever the carrier enable holds
 proc lane_load {iterm} {
-  return [string match {u_mrc/g_lane\\\[0\\\].u_lane/*} [[$iterm getInst] getName]]
+  return [expr {[string match {u_mrc/g_lane\\\[0\\\].u_lane/*} [[$iterm getInst] getName]] &&
+    [[$iterm getMTerm] getName] ni {SCD SCE}}]
 }
 
 # lane, other or both, for the loads below a net
