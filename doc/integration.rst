@@ -467,17 +467,25 @@ runs, and any failure fails the target. ``make release`` runs the sign-off comma
 Open items
 ----------
 
-Release 1.1 is signed off (run 020: ``SIGNOFF PASS`` in a clean-checkout ``make signoff`` of commit a0d5689 and in
-``make release``; tag ``v1.1``). Release 1.0 (run 011) stays at tag ``v1.0``. ``signoff/pending`` is empty. What
-integration should know is still open:
+Release 1.2 adds MRC_CTRL.BRANCH_EN as a functional ECO on release 1.1's database (``eco/branch_enable/``). Its
+hand-off database ``build/hunza_div_branch_enable/8_eco.odb`` passed every check of its sign-off configuration on
+run 020's build (run 021), with no cell of release 1.1 moved, but a clean-checkout ``make signoff`` and ``make
+release`` of it are still to come. Release 1.1 is signed off (run 020, tag ``v1.1``), and release 1.0 (run 011)
+stays at tag ``v1.0``. ``signoff/pending`` is empty. What integration should know is still open:
 
+- MRC_CTRL. The chip's software writes BRANCH_EN before the carriers that it must govern, at least 0.5 us ahead.
+  Carriers that start within 0.5 us after a write take the old or the new value, each whole. After hresetn the
+  combiner takes 0xF again, during the reset or within 0.5 us after it.
+- Resets. adc_rst_n and dsp_rst_n must stay low for at least 67 ns (four hclk cycles), and after dsp_rst_n the FFT
+  and the other combiner stream sources must restart at a common carrier. An hresetn within three clk_dsp cycles
+  after a configuration send can leave a mix of old and reset configuration bits in a domain for three cycles.
 - Metal fill and density. The GDS holds no fill, and the kit's density rules were not run on it. Fill the block's
   area with the chip and check density there; keep fill out of the SRAMs' obstructions.
-- The kit's extra DRC rules ran in ``make signoff`` and passed; the release run leaves them out at this size.
-- Margins: register skew 0.480 / 0.450 / 0.228 ns on clk_adc / clk_dsp / hclk against the 0.6 ns limit (0.5 ns
-  aimed at; clk_dsp reaches it through the ECO's trim), fast-corner hold +0.068 ns, and the ``u_gsum`` memory input
-  A_DIN[1] at 0.470 ns of slew against 0.595 ns at the slow corner. Every
-  pin lies at least 5% inside its slew and capacitance limits. The Liberty views carry the block's own clock
-  latency.
-- The README's Status section lists the same items with the verification ones (two control-logic mutants that
-  survive).
+- The kit's extra DRC rules ran in ``make signoff`` and in run 021 and passed; the release run leaves them out at this
+  size.
+- Margins of release 1.2 (run 021): register skew 0.479 / 0.450 / 0.259 ns on clk_adc / clk_dsp / hclk against the
+  0.6 ns limit (0.5 ns aimed at), setup +0.523 ns in func and cap_dsp (the combiner's gated lane select), fast-corner
+  hold +0.068 ns, the worst clock-pin slew 102 ps at a register that the ECO added, and the ``u_gsum`` memory input
+  A_DIN[1] at 0.470 ns of slew against 0.595 ns at the slow corner. Every pin lies at least 5% inside its slew and
+  capacitance limits. The Liberty views carry the block's own clock latency.
+- The README's Status section lists the same items with the verification ones.

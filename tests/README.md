@@ -26,6 +26,26 @@ netlists (see below). After that change it was run once more, on run 007's `6_fi
 in the middle of an instance. It stopped after 4 s with exit code 1 and printed
 `FAIL: verilator failed (1)`, quoting `netlist_sim.v:150000:29: syntax error, unexpected end of file`.
 
+## Results on run 021 (branch enable ECO)
+
+`tests/own_signoff.sh build/hunza_div_branch_enable 8_eco build/hunza_div_branch_enable/8_eco_parasitics
+build/hunza_div_branch_enable/tb` on release 1.2's hand-off database `8_eco`, the branch enable ECO on run 020's
+`7_eco`, with its sign-off extraction and the patched copy's bench for the idle power. The script printed
+`8 passed, 0 failed`.
+
+| Script | Input | Verdict |
+|---|---|---|
+| xcheck | patched `1_synth.v`, `8_eco.v` | `XCHECK PASS` on both |
+| occ-sim | `8_eco.v` | `OCC PASS` |
+| occ-sdf | `8_eco.v`, slow and fast extraction | `OCC SDF PASS` |
+| scan-flush | `8_eco.v`, the ECO's `scan_chains.txt` | `SCAN FLUSH PASS`, 16 chains, 0 errors, chains 9, 13, 14 and 15 four registers longer |
+| clock-tree | `8_eco.odb`, slow extraction | `CLOCK TREE PASS`: clk_adc 2.324 / 0.479 ns, clk_dsp 2.266 / 0.450 ns, hclk 2.082 / 0.259 ns (insertion / register skew) |
+| utilization | `8_eco.odb` | `UTILIZATION PASS`, 53.21% and 1.294:1 |
+| idle-power | `8_eco.v`, typical extraction, the patched bench | `PASS`, ratio 6.49% (3.4397 of 53.0262 mW) |
+
+`make eco-views` and `make eco-check-views` then printed `VIEWS PASS: 15 views, 572 signal ports, clocks of 5
+modes, 3 corners`.
+
 ## Results on run 020
 
 `tests/own_signoff.sh build/hunza_div` on the hand-off database `7_eco` of run 020 (release 1.1, a clean-checkout
