@@ -366,7 +366,9 @@ One domain is captured at a time. test_mode and the test_cap pins are static for
 pin is 0 in functional operation. Sixteen scan chains run from ``scan_in`` to ``scan_out``, about 400 flops each.
 No chain mixes clock domains, and none ends on a synchronizer's first stage. The flops clocked ahead of the root gates
 (OCC state, idle enable and wake-up flops) see the free-running clock in capture and are kept out of the chains. The
-stitched order is written to ``build/hunza_div/scan_chains.txt``.
+stitched order is written to ``build/hunza_div/scan_chains.txt``. Release 1.2's ECO appends its 16 registers to
+chains 9, 13, 14 and 15 (4 each, in their own domain) and writes the new order to
+``build/hunza_div_branch_enable/scan_chains.txt``.
 
 .. list-table::
    :header-rows: 1
