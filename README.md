@@ -7,7 +7,7 @@ controller steer every branch onto one common FFT window, and after the FFT a ma
 branches carrier by carrier. Registers sit on a 32-bit AHB-Lite port. The block is one flat level, `hunza_div`, with
 seven SRAM macros.
 
-![Routed layout of release 1.2 (run 021): release 1.1's layout with the 70 cells of the branch enable ECO circled, the elastic-buffer memories on the west and the correlator memories in the south-east corner](runs/021_eco.png)
+![Routed layout of release 1.2 (run 021; run 022 gave the same frozen-check counts): release 1.1's layout with the 70 cells of the branch enable ECO circled, the elastic-buffer memories on the west and the correlator memories in the south-east corner](runs/021_eco.png)
 
 **Release 1.2** adds a per-branch combining enable, `MRC_CTRL` at 0x034 (`BRANCH_EN`, reset 0xF), for the
 two-tuner product: a branch whose bit is 0 keeps its handshakes, issue order, throughput and latency but adds nothing
@@ -24,7 +24,8 @@ ECO's start, and **release 1.0** (tag `v1.0`, run 011) from its tag.
 Every limit is the specification's; the aims are release 1.1's own. The release 1.2 figures come from run 021
 (`runs/021_branch_enable_eco.rst`): the ECO made by `make eco-eco` on run 020's hand-off database in run 020's
 build, signed off with `signoff/hunza_div_branch_enable.toml`, the project's own scripts on `8_eco` and the view
-check. Release 1.1's come from run 020. `runs/runs.csv` lists every run with its commit.
+check. The clean-checkout run 022 (`runs/022_release_1_2.rst`) read the same figures for every row below that it
+prints (setup, hold, power, die area, frozen counts, skew, insertion, idle ratio, utilization). Release 1.1's come from run 020. `runs/runs.csv` lists every run with its commit.
 
 | Target | Limit or aim | Release 1.2 (run 021) | Release 1.1 (run 020) | Status |
 |---|---|---|---|---|
@@ -73,11 +74,11 @@ Release 1.1's own work (power and area recovery, the power tree, the skew trim) 
 
 ## Status
 
-Release 1.2 is **not signed off yet**. Run 021 passed every sign-off check on the ECO'd database in run 020's build
-(every group but the function checks 25 of 25, the function checks on their own), the frozen check against release
-1.1 with no cell moved, the own scripts 8 of 8 and the view check. The release needs one `make signoff` from a clean
-checkout, which now builds release 1.1, signs it off against its record, applies the ECO and signs off the new
-configuration with `--record`, then `make release` for both.
+Release 1.2 is **signed off** (run 022, commit 48a1d2a, tag `v1.2`): a clean-checkout `make signoff THREADS=12`
+with the locked limits beside it read `SIGNOFF PASS hunza_div: 30 passed` (record matched) and `SIGNOFF PASS
+hunza_div_branch_enable: 30 passed` (written with `--record`), own scripts 8 of 8 on both hand-off netlists and
+`VIEWS PASS` for both databases; `make release THREADS=14` on the same build, at commit 544f919 with the record,
+read `SIGNOFF PASS hunza_div: 30 passed` and `SIGNOFF PASS hunza_div_branch_enable: 31 passed`.
 
 Release 1.1 is **signed off** (run 020, `SIGNOFF PASS hunza_div: 29 passed` in a clean-checkout `make signoff`, and
 30 passed in `make release`, tag `v1.1`).
@@ -89,7 +90,8 @@ rounds keep the old lookup, so that its database rebuilds unchanged).
 
 Open:
 
-- No clean-checkout run of release 1.2 and no `make release` of it yet.
+- `make release` leaves out the kit's extra DRC rules for a design of this size (the command's own note); the
+  `make signoff` of run 022 ran them on both databases.
 - dsp_rst_n and adc_rst_n need a minimum pulse of 67 ns, and an hresetn within three clk_dsp cycles after a
   configuration send can leave a mixed copy for three cycles (cases E2 and E7). Both windows exist for every
   configuration field since release 1.0 and are stated for integration.
