@@ -155,7 +155,7 @@ $(STAMPS)/7_eco: $(B)/6_final.odb $(SPEF_DIR)/slow_1p08V_125C.spef flow/eco.sh f
 	$(update_stamp)
 
 $(B)/7_eco.odb: $(STAMPS)/7_eco
-	ECO_LEGACY_NAMES=1 bash flow/eco.sh 2>&1 | tee $(B)/7_eco.log
+	bash flow/eco.sh 2>&1 | tee $(B)/7_eco.log
 
 $(STAMPS)/7_eco_gds: $(B)/7_eco.odb flow/stream.py FORCE
 	$(update_stamp)
@@ -168,107 +168,23 @@ $(B)/7_eco.gds: $(STAMPS)/7_eco_gds
 $(B)/%.png: $(B)/%.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DB=$< $(OPENROAD) flow/image.tcl 2>&1 | tee $(B)/$*_image.log
 
-# Every stage to GDS and the hand-off views, then the full sign-off of release 1.1 against its record
-# and of the branch enable ECO on its database (release 1.2) with --record, side by side on half the
-# threads each, the project's own scripts on both hand-off netlists and the view checks. All of them
-# run, and any failure fails.
-signoff: gds images views eco-gds eco-images eco-views
-	status=0; half=$$(( ($(THREADS) + 1) / 2 )); \
+# Every stage to GDS and the hand-off views, then the full sign-off with --record, the project's own
+# scripts on the hand-off netlist and the view check. All of them run, and any failure fails.
+signoff: gds images views
+	status=0; \
 	mkdir -p build/own; \
 	bash tests/own_signoff.sh $(B) > build/own/own_signoff.log 2>&1 & own=$$!; \
-	bash tests/own_signoff.sh $(ECO_DIR) 8_eco $(ECO_DIR)/8_eco_parasitics $(ECO_DIR)/tb \
-		> build/own/own_signoff_$(ECO).log 2>&1 & own_eco=$$!; \
-	signoff run signoff/$(DESIGN).toml -D build=$(B) -j $$half > build/own/signoff_$(DESIGN).log 2>&1 & release=$$!; \
-	signoff run $(ECO_CONFIG) -j $$half --record > build/own/signoff_$(ECO).log 2>&1 & change=$$!; \
+	signoff run signoff/$(DESIGN).toml -D build=$(B) -j $(THREADS) --record > build/own/signoff_$(DESIGN).log 2>&1 & release=$$!; \
 	wait $$release || status=1; \
-	wait $$change || status=1; \
 	wait $$own || status=1; \
-	wait $$own_eco || status=1; \
 	cat build/own/signoff_$(DESIGN).log build/own/own_signoff.log; \
 	$(MAKE) check-views || status=1; \
-	cat build/own/signoff_$(ECO).log build/own/own_signoff_$(ECO).log; \
-	$(MAKE) eco-check-views || status=1; \
 	exit $$status
 
-# The release bars, on the same build, with report folders of their own. A release compares its
+# The release bars, on the same build, with a report folder of its own. A release compares its
 # figures with the record, so it runs after make signoff.
-release: gds views eco-gds eco-views
-	status=0; \
-	signoff run signoff/$(DESIGN).toml -D build=$(B) -j $(THREADS) --release --out $(B)/release || status=1; \
-	signoff run $(ECO_CONFIG) -j $(THREADS) --release --out $(ECO_DIR)/release || status=1; \
-	exit $$status
-
-# Release 1.2: the branch enable, an ECO on release 1.1's database. The patches in eco/branch_enable/
-# go onto a copy of the sources, and the copy's synthesis is the reference of the equivalence check.
-ECO := branch_enable
-ECO_DIR := build/$(DESIGN)_$(ECO)
-ECO_CONFIG := signoff/$(DESIGN)_$(ECO).toml
-ECO_STAMPS := $(ECO_DIR)/stamps
-ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
-ECO_SOURCES := $(RTL_FILES) $(sort $(wildcard tb/*.sv model/*.py tests/cases/*)) design.json eco/copy_design.py
-
-.PHONY: eco-copy eco-synth eco-change eco-eco eco-gds eco-images eco-views eco-check-views
-
-eco-copy: $(ECO_DIR)/design.json
-eco-synth: $(ECO_DIR)/1_synth.v
-eco-change: $(ECO_DIR)/8_1_change.odb
-eco-eco: $(ECO_DIR)/8_eco.odb
-eco-gds: $(ECO_DIR)/8_eco.gds
-eco-images: $(ECO_DIR)/8_eco.png
-
-$(ECO_STAMPS)/copy: $(ECO_SOURCES) $(ECO_PATCHES) FORCE
-	$(update_stamp)
-
-$(ECO_DIR)/design.json: $(ECO_STAMPS)/copy
-	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/model $(ECO_DIR)/tests
-	mkdir -p $(ECO_DIR)/tests
-	cp -r rtl tb model $(ECO_DIR)/
-	cp -r tests/cases $(ECO_DIR)/tests/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_DIR) < $$patch || exit 1; done
-	python3 eco/copy_design.py design.json $(ECO_DIR) > $@
-
-# The copy's synthesis runs in a make of its own, which finds the patched sources and builds it with
-# the release's own rule
-ifneq ($(B),$(ECO_DIR))
-$(ECO_DIR)/1_synth.v: $(ECO_DIR)/design.json FORCE
-	$(MAKE) synth BUILD_DIR=$(ECO_DIR) RTL_FILES="$$(ls $(ECO_DIR)/rtl/*.sv | sort | tr '\n' ' ')"
-endif
-
-# The change on 1.1's hand-off database, then the timing and electrical rounds only if its
-# extraction misses a limit. 8_eco is release 1.2's hand-off database.
-$(ECO_STAMPS)/8_1_change: $(B)/7_eco.odb $(B)/scan_chains.txt $(ECO_DIR)/1_synth.v eco/$(ECO)/eco.tcl \
-		flow/report.tcl flow/$(DESIGN)/route.tcl $(SETUP) FORCE
-	$(update_stamp)
-
-$(ECO_DIR)/8_1_change.odb: $(ECO_STAMPS)/8_1_change
-	BUILD_DIR=$(ECO_DIR) ECO_START=$(B)/7_eco.odb ECO_START_CHAINS=$(B)/scan_chains.txt ECO_SYNTH=$(ECO_DIR)/1_synth.v \
-		ECO_OUTPUT=8_1_change $(OPENROAD) eco/$(ECO)/eco.tcl 2>&1 | tee $(ECO_DIR)/8_1_change.log
-
-$(ECO_STAMPS)/8_eco: $(ECO_DIR)/8_1_change.odb flow/eco.sh flow/eco.tcl flow/eco_check.tcl flow/report.tcl \
-		flow/$(DESIGN)/route.tcl flow/$(DESIGN)/clock.tcl $(SETUP) $(CONSTRAINTS) flow/$(DESIGN)/tree.sdc $(ECO_CONFIG) FORCE
-	$(update_stamp)
-
-$(ECO_DIR)/8_eco.odb: $(ECO_STAMPS)/8_eco
-	BUILD_DIR=$(ECO_DIR) ECO_INPUT=8_1_change ECO_CHECK_INPUT=1 ECO_RESULT=8_eco ECO_KEEP_PLACED=1 \
-		SIGNOFF_CONFIG=$(ECO_CONFIG) bash flow/eco.sh 2>&1 | tee $(ECO_DIR)/8_eco.log
-
-$(ECO_STAMPS)/8_eco_gds: $(ECO_DIR)/8_eco.odb flow/stream.py FORCE
-	$(update_stamp)
-
-$(ECO_DIR)/8_eco.gds: $(ECO_STAMPS)/8_eco_gds
-	klayout -b -r flow/stream.py -rd design=$(DESIGN) -rd def_file=$(ECO_DIR)/8_eco.def -rd gds=$@ \
-		-rd kit=$(PDK_ROOT)/ihp-sg13g2 2>&1 | tee $(ECO_DIR)/8_eco_gds.log
-
-# The routed layout with the cells of the change marked
-$(ECO_DIR)/8_eco.png: $(ECO_DIR)/8_eco.odb $(B)/7_eco.odb flow/image.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_DB=$< IMAGE_START=$(B)/7_eco.odb $(OPENROAD) flow/image.tcl \
-		2>&1 | tee $(ECO_DIR)/8_eco_image.log
-
-eco-views: $(ECO_DIR)/8_eco.gds
-	$(MAKE) views BUILD_DIR=$(ECO_DIR) FINAL=8_eco VIEW_CONFIG=$(ECO_CONFIG)
-
-eco-check-views:
-	$(MAKE) check-views BUILD_DIR=$(ECO_DIR) FINAL=8_eco VIEW_CONFIG=$(ECO_CONFIG)
+release: gds views
+	signoff run signoff/$(DESIGN).toml -D build=$(B) -j $(THREADS) --release --out $(B)/release
 
 # Stimulus and expected results from the reference model
 .PHONY: model

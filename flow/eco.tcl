@@ -22,20 +22,11 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Names are looked up as the reports and the database give them. Release 1.1's rounds escaped the
-# brackets once more, which drops a memory's bus pins (u_eb1/u_ram/u_macro/A_DIN[10]) and every
-# bracketed database name from the lookup. Its rounds keep doing so (ECO_LEGACY_NAMES), so that its
-# database rebuilds unchanged. Otherwise a name that is not found stops the round.
-proc sta_name {name} {
-  if {[info exists ::env(ECO_LEGACY_NAMES)]} {
-    return [string map {[ \\[ ] \\]} $name]
-  }
-  return $name
-}
-
+# Names are looked up as the reports and the database give them, and a name that is not found
+# stops the round
 proc report_pin {name} {
-  set pin [get_pins -quiet [sta_name $name]]
-  if {$pin eq "" && ![info exists ::env(ECO_LEGACY_NAMES)]} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
     utl::error FLW 53 "no pin $name"
   }
   return $pin
@@ -107,7 +98,7 @@ foreach line [split $report \n] {
   }
 }
 foreach name [dict keys $drivers] {
-  set inst [get_cells [sta_name $name]]
+  set inst [get_cells $name]
   set cell [get_property $inst ref_name]
   set stronger [stronger_cell $cell]
   if {$stronger eq ""} {
@@ -326,7 +317,7 @@ foreach line [split $report \n] {
   lassign [iterm_point [lindex $moved 0]] x y
   set buffer_name [$driver getName]_split
   insert_buffer -buffer_cell [[$driver getMaster] getName] -net [$net getName] \
-    -load_pins [lmap iterm $moved {get_pins [sta_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]}] \
+    -load_pins [lmap iterm $moved {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $buffer_name \
     -net_name [$net getName]_split
   lappend split_nets [$net getName]

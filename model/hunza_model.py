@@ -193,15 +193,20 @@ def wrap(value, length):
 
 # Combiner
 
-def combine(y_i, y_q, h_i, h_q):
-    """Arrays shaped (carriers, 4); returns mrc_out_i, mrc_out_q, mrc_out_power."""
+def combine(y_i, y_q, h_i, h_q, branch_enable=0xF):
+    """Arrays shaped (carriers, 4); returns mrc_out_i, mrc_out_q, mrc_out_power.
+
+    branch_enable is the BRANCH_EN value of each carrier, or one value for all of them.
+    """
     y_i = np.asarray(y_i, np.int64)
     y_q = np.asarray(y_q, np.int64)
     h_i = np.asarray(h_i, np.int64)
     h_q = np.asarray(h_q, np.int64)
-    acc_re = np.sum(h_i * y_i + h_q * y_q, axis=1)
-    acc_im = np.sum(h_i * y_q - h_q * y_i, axis=1)
-    acc_p = np.sum(h_i * h_i + h_q * h_q, axis=1)
+    mask = np.broadcast_to(np.asarray(branch_enable, np.int64), (len(y_i),))
+    enabled = (mask[:, None] >> np.arange(4)) & 1
+    acc_re = np.sum(enabled * (h_i * y_i + h_q * y_q), axis=1)
+    acc_im = np.sum(enabled * (h_i * y_q - h_q * y_i), axis=1)
+    acc_p = np.sum(enabled * (h_i * h_i + h_q * h_q), axis=1)
     out_i = sat((acc_re + 512) >> 10, 16)
     out_q = sat((acc_im + 512) >> 10, 16)
     power = (acc_p + 512) >> 10

@@ -19,7 +19,7 @@ module ahb_regs (
   output logic [31:0]  hrdata,
   output logic         irq,
 
-  output logic [159:0] cfg_bank,
+  output logic [163:0] cfg_bank,
   output logic         cfg_write,
 
   input  logic [100:0] adc_status,
@@ -46,6 +46,7 @@ module ahb_regs (
   localparam logic [9:0] ADDR_STATUS     = 10'h00A;
   localparam logic [9:0] ADDR_SYMBOLS    = 10'h00B;
   localparam logic [9:0] ADDR_TIMING     = 10'h00C;
+  localparam logic [9:0] ADDR_MRC_CTRL   = 10'h00D;
   localparam logic [9:0] ADDR_FREQ0      = 10'h010;
   localparam logic [9:0] ADDR_FREQ1      = 10'h011;
   localparam logic [9:0] ADDR_FREQ2      = 10'h012;
@@ -113,6 +114,7 @@ module ahb_regs (
   logic [3:0]  write_freq_init;
   logic        write_irq_status;
   logic        write_irq_enable;
+  logic        write_mrc_ctrl;
 
   assign lane_mask = {{8{data_lanes[3]}}, {8{data_lanes[2]}}, {8{data_lanes[1]}}, {8{data_lanes[0]}}};
 
@@ -125,18 +127,21 @@ module ahb_regs (
   assign write_freq_init[3] = data_write && (data_addr == ADDR_FREQ_INIT3);
   assign write_irq_status   = data_write && (data_addr == ADDR_IRQ_STATUS);
   assign write_irq_enable   = data_write && (data_addr == ADDR_IRQ_ENABLE);
+  assign write_mrc_ctrl     = data_write && (data_addr == ADDR_MRC_CTRL);
 
   // configuration registers
   logic [9:0]  ctrl;
   logic [15:0] loop_gain;
   logic [12:0] threshold;
   logic [23:0] freq_init [4];
+  logic [3:0]  branch_enable;
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       ctrl      <= '0;
       loop_gain <= 16'h4321;
       threshold <= 13'd64;
+      branch_enable <= 4'hF;
       cfg_write <= 1'b0;
     end else begin
       if (write_ctrl)
@@ -145,7 +150,9 @@ module ahb_regs (
         loop_gain <= (loop_gain & ~lane_mask[15:0]) | (hwdata[15:0] & lane_mask[15:0]);
       if (write_threshold)
         threshold <= (threshold & ~lane_mask[12:0]) | (hwdata[12:0] & lane_mask[12:0]);
-      cfg_write <= write_ctrl || write_loop_gain || write_threshold || (|write_freq_init);
+      if (write_mrc_ctrl)
+        branch_enable <= (branch_enable & ~lane_mask[3:0]) | (hwdata[3:0] & lane_mask[3:0]);
+      cfg_write <= write_ctrl || write_loop_gain || write_threshold || (|write_freq_init) || write_mrc_ctrl;
     end
   end
 
@@ -158,8 +165,8 @@ module ahb_regs (
     end
   end
 
-  // The fields fill 144 bits, and the top 16 bits of the bank are zero
-  assign cfg_bank = {16'h0000, freq_init[3], freq_init[2], freq_init[1], freq_init[0],
+  // The fields fill 144 bits, and bits 159 to 144 are zero. The branch enables go to clk_dsp alone, above them.
+  assign cfg_bank = {branch_enable, 16'h0000, freq_init[3], freq_init[2], freq_init[1], freq_init[0],
                      3'b000, threshold, loop_gain, 6'b000000, ctrl};
 
   // status copies
@@ -252,6 +259,7 @@ module ahb_regs (
       ADDR_STATUS:     hrdata[14:0] = {dsp_on, adc_on, dsp_locked, adc_overflow, dsp_clamped, dsp_faded};
       ADDR_SYMBOLS:    hrdata[22:0] = {dsp_ref_tag, dsp_results};
       ADDR_TIMING:     hrdata[29:0] = {dsp_peak_pos, dsp_timing_error};
+      ADDR_MRC_CTRL:   hrdata[3:0] = branch_enable;
       ADDR_FREQ0:      hrdata[23:0] = adc_freq[0];
       ADDR_FREQ1:      hrdata[23:0] = adc_freq[1];
       ADDR_FREQ2:      hrdata[23:0] = adc_freq[2];

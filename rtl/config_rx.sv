@@ -3,7 +3,8 @@
 // returns the request as the acknowledge. Once the synchronizer has settled after reset the bank is loaded
 // unconditionally, because the sender may have toggled an even number of times while this domain was in reset.
 module config_rx #(
-  parameter int WIDTH = 160
+  parameter int               WIDTH       = 160,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -11,12 +12,12 @@ module config_rx #(
   input  logic [WIDTH-1:0] bank_in,
   output logic             ack_toggle,
   output logic [WIDTH-1:0] cfg_bank,
-  output logic             cfg_load
+  output logic             cfg_load,
+  output logic             primed
 );
 
   logic       req_sync;
   logic [1:0] settle;
-  logic       primed;
   logic       load;
 
   sync_2ff #(.WIDTH(1)) u_sync_req (
@@ -42,7 +43,7 @@ module config_rx #(
       primed     <= 1'b0;
       ack_toggle <= 1'b0;
       cfg_load   <= 1'b0;
-      cfg_bank   <= '0;
+      cfg_bank   <= RESET_VALUE;
     end else begin
       primed   <= settle[1];
       cfg_load <= load;

@@ -228,18 +228,19 @@ module hunza_div #(
   // configuration crossings
   localparam logic [159:0] CFG_RESET = {16'h0000, 96'h0, 3'b000, 13'd64, 16'h4321, 6'b000000, 10'h000};
 
-  logic [159:0] cfg_bank;
+  logic [163:0] cfg_bank;
   logic         cfg_write;
   logic         adc_cfg_req;
   logic         adc_cfg_ack;
   logic [159:0] adc_cfg_held;
   logic         dsp_cfg_req;
   logic         dsp_cfg_ack;
-  logic [159:0] dsp_cfg_held;
+  logic [163:0] dsp_cfg_held;
   logic [159:0] adc_cfg;
   logic         adc_cfg_load;
-  logic [159:0] dsp_cfg;
+  logic [163:0] dsp_cfg;
   logic         dsp_cfg_load;
+  logic         dsp_cfg_primed;
 
   config_tx #(
     .WIDTH       (160),
@@ -247,7 +248,7 @@ module hunza_div #(
   ) u_cfg_tx_adc (
     .clk        (hclk_root),
     .rst_n      (hclk_rst_n),
-    .bank_in    (cfg_bank),
+    .bank_in    (cfg_bank[159:0]),
     .write      (cfg_write),
     .ack_toggle (adc_cfg_ack),
     .req_toggle (adc_cfg_req),
@@ -256,8 +257,8 @@ module hunza_div #(
   );
 
   config_tx #(
-    .WIDTH       (160),
-    .RESET_VALUE (CFG_RESET)
+    .WIDTH       (164),
+    .RESET_VALUE ({4'hF, CFG_RESET})
   ) u_cfg_tx_dsp (
     .clk        (hclk_root),
     .rst_n      (hclk_rst_n),
@@ -278,11 +279,13 @@ module hunza_div #(
     .bank_in    (adc_cfg_held),
     .ack_toggle (adc_cfg_ack),
     .cfg_bank   (adc_cfg),
-    .cfg_load   (adc_cfg_load)
+    .cfg_load   (adc_cfg_load),
+    .primed     ()
   );
 
   config_rx #(
-    .WIDTH (160)
+    .WIDTH       (164),
+    .RESET_VALUE ({4'hF, 160'h0})
   ) u_cfg_rx_dsp (
     .clk        (dsp_clk),
     .rst_n      (dsp_rst_sync_n),
@@ -290,7 +293,8 @@ module hunza_div #(
     .bank_in    (dsp_cfg_held),
     .ack_toggle (dsp_cfg_ack),
     .cfg_bank   (dsp_cfg),
-    .cfg_load   (dsp_cfg_load)
+    .cfg_load   (dsp_cfg_load),
+    .primed     (dsp_cfg_primed)
   );
 
   // clk_adc configuration fields
@@ -331,6 +335,7 @@ module hunza_div #(
   logic [23:0] dsp_freq_init1;
   logic [23:0] dsp_freq_init2;
   logic [23:0] dsp_freq_init3;
+  logic [3:0]  dsp_branch_enable;
 
   assign dsp_std          = dsp_cfg[1];
   assign dsp_fft_mode     = dsp_cfg[3:2];
@@ -348,6 +353,7 @@ module hunza_div #(
   assign dsp_freq_init1   = dsp_cfg[95:72];
   assign dsp_freq_init2   = dsp_cfg[119:96];
   assign dsp_freq_init3   = dsp_cfg[143:120];
+  assign dsp_branch_enable = dsp_cfg[163:160];
 
   // Symbol lengths are registered, and the restart pulse is delayed with them so that every unit restarts
   // on the new lengths
@@ -1012,7 +1018,8 @@ module hunza_div #(
   ) u_mrc (
     .clk           (dsp_clk),
     .rst_n         (dsp_rst_sync_n),
-    .ready_enable  (dsp_stay_next),
+    .ready_enable  (dsp_stay_next && dsp_cfg_primed),
+    .branch_enable (dsp_branch_enable),
     .mrc_in0_valid (mrc_in0_valid),
     .mrc_in0_ready (mrc_in0_ready),
     .mrc_in0_first (mrc_in0_first),

@@ -9,6 +9,7 @@ module mrc_combiner #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        ready_enable,
+  input  logic [3:0]  branch_enable,
 
   input  logic        mrc_in0_valid,
   output logic        mrc_in0_ready,
@@ -79,6 +80,7 @@ module mrc_combiner #(
   logic [MRC_LANES-1:0][3:0]  lane_select;
   logic [3:0]                 issue;
   logic                       carrier_first;
+  logic [3:0]                 carrier_enable;
 
   logic [MRC_LANES-1:0][26:0] re_sum;
   logic [MRC_LANES-1:0][26:0] re_carry;
@@ -207,12 +209,24 @@ module mrc_combiner #(
     end
   end
 
+  // Branch enables
+  // A carrier takes the enables once, in the cycle before its first issue, and keeps them until its last issue,
+  // so a configuration load in the middle of a carrier waits for the next one. A disabled branch still issues,
+  // but its lane select is gated off the operands, which then add nothing.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carrier_enable <= 4'hF;
+    end else if (issued_next == 4'b0000) begin
+      carrier_enable <= branch_enable;
+    end
+  end
+
   // Lanes
   for (genvar l = 0; l < MRC_LANES; l++) begin : g_lane
     mrc_lane u_lane (
       .clk         (clk),
       .rst_n       (rst_n),
-      .select      (lane_select[l]),
+      .select      (lane_select[l] & carrier_enable),
       .y_i         (held_y_i),
       .y_q         (held_y_q),
       .h_i         (held_h_i),

@@ -14,6 +14,7 @@ module hunza_div_tb;
   localparam logic [11:0] ADDR_STATUS = 12'h028;
   localparam logic [11:0] ADDR_SYMBOLS = 12'h02C;
   localparam logic [11:0] ADDR_TIMING = 12'h030;
+  localparam logic [11:0] ADDR_MRC_CTRL = 12'h034;
   localparam logic [11:0] ADDR_FREQ = 12'h040;
   localparam logic [11:0] ADDR_BRANCH = 12'h050;
   localparam logic [11:0] ADDR_CARRIERS = 12'h060;
@@ -303,6 +304,141 @@ module hunza_div_tb;
     .hresp     (hresp),
     .hrdata    (hrdata)
   );
+
+  // MRC_CTRL as the register port writes it, for the combiner's reference. The slave takes transfers from the
+  // third hclk edge after hresetn rises, and the reset snapshot goes out after its release on the second.
+  logic [3:0] branch_enable = 4'hF;
+  bit         enable_write = 0;
+  logic [2:0] enable_size;
+  logic [1:0] enable_lane;
+  int         bus_edges = 0;
+  longint     enable_writes = 0;
+  bit         config_write = 0;
+
+  // clk_dsp configuration sender, from the bench's own writes. Its acknowledge can come back no sooner than two hclk
+  // and one clk_dsp cycle after a send, and no later than ACK_MAX_NS. A write made before that window is held for the
+  // next send, and a write inside it leaves the request toggle unknown until the next hresetn.
+  localparam real ACK_MAX_NS = 600.0;
+  localparam real UNBOUND_NS = 1.0e18;
+  int  sender_toggle = 0;
+  bit  sender_known = 1;
+  bit  sender_acked = 1;
+  bit  sender_pending = 0;
+  real send_to_ns = -1.0;
+  real ack_from_ns = 0.0;
+  real ack_to_ns = 0.0;
+
+  function automatic void sender_send(input real from_ns, input real to_ns);
+    sender_toggle ^= 1;
+    sender_acked = 0;
+    sender_pending = 0;
+    send_to_ns = to_ns + 3.0 * hclk_period;
+    ack_from_ns = from_ns + 2.0 * hclk_period + dsp_period;
+    ack_to_ns = send_to_ns + ACK_MAX_NS;
+    if (!dsp_rst_n && sender_toggle == 0) begin
+      sender_acked = 1;
+    end else if (!dsp_rst_n) begin
+      ack_from_ns = UNBOUND_NS;
+      ack_to_ns = UNBOUND_NS;
+    end
+  endfunction
+
+  // Acknowledges that have surely come back by now, and the held write that each one lets go
+  function automatic void sender_settle(input real now_ns);
+    while (!sender_acked && now_ns > ack_to_ns) begin
+      sender_acked = 1;
+      if (sender_pending)
+        sender_send(ack_from_ns, ack_to_ns);
+    end
+  endfunction
+
+  function automatic void sender_write(input real now_ns);
+    sender_settle(now_ns);
+    if (dsp_hold)
+      sender_known = 0;
+    if (sender_acked)
+      sender_send(now_ns, now_ns);
+    else if (now_ns > send_to_ns && now_ns < ack_from_ns)
+      sender_pending = 1;
+    else
+      sender_known = 0;
+  endfunction
+
+  // A receiver in reset holds its acknowledge at 0, which acknowledges a toggle of 0 and holds back a toggle of 1
+  // until its first load, on the fifth clk_dsp edge after the pin rises
+  always @(negedge dsp_rst_n) begin
+    sender_settle($realtime);
+    if (!sender_acked && sender_pending && $realtime >= ack_from_ns)
+      sender_known = 0;
+    if (sender_toggle == 0) begin
+      sender_acked = 1;
+      if (sender_pending)
+        sender_send($realtime, $realtime);
+    end else begin
+      sender_acked = 0;
+      ack_from_ns = UNBOUND_NS;
+      ack_to_ns = UNBOUND_NS;
+    end
+  end
+
+  always @(posedge dsp_rst_n) begin
+    if (!sender_acked) begin
+      ack_from_ns = $realtime + 4.0 * dsp_period + hclk_period;
+      ack_to_ns = $realtime + ACK_MAX_NS;
+    end
+  end
+
+  // hresetn clears the toggle. The combiner's reference learns which of the two outcomes the toggle selects.
+  always @(negedge hresetn) begin
+    int toggle;
+    sender_settle($realtime);
+    toggle = sender_toggle;
+    if (!sender_known || (!sender_acked && sender_pending && $realtime >= ack_from_ns) ||
+        $realtime < send_to_ns + 4.0 * dsp_period)
+      toggle = -1;
+    u_mrc.hreset_fall($realtime, toggle, dsp_period);
+    sender_toggle = 0;
+    sender_known = 1;
+    sender_acked = 1;
+    sender_pending = 0;
+  end
+
+  always @(posedge bus_clk or negedge hresetn) begin
+    if (!hresetn) begin
+      branch_enable = 4'hF;
+      enable_write = 0;
+      config_write = 0;
+      bus_edges = 0;
+    end else begin
+      if (bus_edges < 3)
+        bus_edges++;
+      if (bus_edges == 2) begin
+        u_mrc.hreset_release($realtime);
+        sender_send($realtime, $realtime);
+      end
+      if (config_write && hready) begin
+        sender_write($realtime);
+        config_write = 0;
+      end
+      if (enable_write && hready) begin
+        if (enable_size >= 3'd2 || (enable_size == 3'd1 && !enable_lane[1]) || enable_lane == 2'd0) begin
+          branch_enable = hwdata[3:0];
+          u_mrc.mask_write(branch_enable, $realtime);
+          enable_writes++;
+        end
+        enable_write = 0;
+      end
+      if (hready && bus_edges >= 3) begin
+        config_write = hsel && htrans[1] && hwrite &&
+                       (haddr[11:2] == ADDR_CTRL[11:2] || haddr[11:2] == ADDR_LOOP_GAIN[11:2] ||
+                        haddr[11:2] == ADDR_THRESHOLD[11:2] || haddr[11:2] == ADDR_MRC_CTRL[11:2] ||
+                        haddr[11:4] == ADDR_FREQ_INIT[11:4]);
+        enable_write = hsel && htrans[1] && hwrite && haddr[11:2] == ADDR_MRC_CTRL[11:2];
+        enable_size = hsize;
+        enable_lane = haddr[1:0];
+      end
+    end
+  end
 
   // Run state
   string  test_name = "";
@@ -892,6 +1028,148 @@ module hunza_div_tb;
   endtask
 
   //--------------------------------------------------------------------------------------------------------------
+  // Branch enable
+
+  task automatic expect_branch_enable(input string text);
+    expect_reg(ADDR_MRC_CTRL, 32'hFFFFFFFF, 32'(branch_enable), text);
+  endtask
+
+  // Carriers under each BRANCH_EN value so far, how often a carrier took a value older than the newest, and how
+  // often a value came too late for the carrier
+  task automatic mask_summary(input string text);
+    string counts;
+    counts = "";
+    for (int m = 0; m < 16; m++)
+      counts = {counts, $sformatf(" %h:%0d", 4'(m), u_mrc.mask_carriers[m])};
+    $display("branch enable %s: %0d MRC_CTRL writes, carriers per value%s; %0d on an older value, %0d changes, %0d %s",
+             text, enable_writes, counts, u_mrc.mask_late, u_mrc.mask_moves, u_mrc.mask_timed,
+             "with a later value ruled out");
+  endtask
+
+  // Wait until the carriers of the list before line k have left
+  task automatic wait_list_out(input int k, input string text);
+    int cycles;
+    cycles = 0;
+    while (u_mrc.list_checked < k) begin
+      wait_dsp(1);
+      cycles++;
+      if (cycles > 20000) begin
+        fail($sformatf("%s: %0d of %0d list carriers out", text, u_mrc.list_checked, k));
+        break;
+      end
+    end
+  endtask
+
+  // The model's branch enable list: settled groups under every value, and writes while a carrier is partly taken
+  task automatic run_enable_list();
+    logic [15:0] control;
+    longint base;
+    int count;
+    int next;
+    int partly;
+    int cycles;
+    need_file({CASES, "mrc_enable_info.hex"});
+    $readmemh({CASES, "mrc_enable_info.hex"}, case_info, 0, 0);
+    count = int'(case_info[0]);
+    u_mrc.load({CASES, "mrc_enable_in.hex"}, {CASES, "mrc_enable_out.hex"}, count);
+    base = u_mrc.index[0];
+    u_mrc.list_stop = 0;
+    u_mrc.mode = u_mrc.LIST;
+    partly = 0;
+    for (int k = 0; k < count; k++) begin
+      control = u_mrc.list_in[k][223:208];
+      if (control[15:12] == 4'd1) begin
+        wait_list_out(k, "settle");
+        reg_write(ADDR_MRC_CTRL, 32'(control[3:0]));
+        wait_us(0.6);
+        next = k + 1;
+        while (next < count && u_mrc.list_in[next][223:220] != 4'd1)
+          next++;
+        u_mrc.list_stop = next;
+      end else if (control[15:12] == 4'd2) begin
+        cycles = 0;
+        while (u_mrc.index[0] - base <= k && cycles < 20000) begin
+          @(negedge core_clk);
+          cycles++;
+        end
+        if (u_mrc.index[3] - base <= k)
+          partly++;
+        reg_write(ADDR_MRC_CTRL, 32'(control[3:0]));
+      end
+    end
+    wait_list_out(count, "list end");
+    u_mrc.mode = u_mrc.OFF;
+    $display("branch enable list: %0d carriers, %0d under the value after a write mid-carrier, %0d writes %s",
+             u_mrc.list_checked, u_mrc.list_after, partly, "with branch 3 of the carrier still to come");
+    if (u_mrc.list_checked != count)
+      fail($sformatf("%0d of %0d branch enable carriers out", u_mrc.list_checked, count));
+    if (u_mrc.list_after == 0 || partly == 0)
+      fail("no write of the list landed inside a carrier");
+  endtask
+
+  // A carrier whose first beats issue before a write and the others after it keeps the value from before its
+  // first issue, for every set of early branches
+  task automatic staggered_carriers();
+    logic [3:0] old_mask;
+    longint masked;
+    longint carriers;
+    int cycles;
+    u_mrc.gap_cycles = 0;
+    for (int early = 1; early < 15; early++) begin
+      old_mask = (early % 2 == 1) ? 4'hF : 4'h0;
+      reg_write(ADDR_MRC_CTRL, 32'(old_mask));
+      wait_us(0.6);
+      masked = u_mrc.mask_carriers[old_mask];
+      carriers = u_mrc.carriers_out;
+      u_mrc.held_back = ~4'(early);
+      u_mrc.mode = u_mrc.SINGLE;
+      wait_dsp(40);
+      reg_write(ADDR_MRC_CTRL, 32'(~old_mask));
+      wait_us(0.6);
+      u_mrc.held_back = 4'b0000;
+      cycles = 0;
+      while (u_mrc.carriers_out == carriers && cycles < 200) begin
+        wait_dsp(1);
+        cycles++;
+      end
+      drain_combiner();
+      if (u_mrc.carriers_out != carriers + 1 || u_mrc.mask_carriers[old_mask] != masked + 1)
+        fail($sformatf("branches %b ahead of a write: %0d carriers, %0d under BRANCH_EN %h", 4'(early),
+                       u_mrc.carriers_out - carriers, u_mrc.mask_carriers[old_mask] - masked, old_mask));
+    end
+    u_mrc.gap_cycles = 3;
+  endtask
+
+  // MRC_CTRL writes at random times and widths while carriers flow. A read right behind a write returns the hclk
+  // register, whatever value the combiner still uses.
+  bit mask_writing = 0;
+  bit mask_writer_done = 0;
+
+  task automatic mask_writer();
+    logic [31:0] data;
+    logic [31:0] read_back;
+    while (mask_writing) begin
+      if ($urandom_range(0, 3) == 0)
+        #(20.0 * $urandom_range(1, 10));
+      else
+        #(150.0 * $urandom_range(1, 8));
+      data = $urandom;
+      case ($urandom_range(0, 5))
+        0: u_ahb.write(ADDR_MRC_CTRL + 12'(1 + $urandom_range(0, 2)), data, 3'd0);
+        1: u_ahb.write(ADDR_MRC_CTRL, data, 3'd0);
+        2: u_ahb.write(ADDR_MRC_CTRL + 12'd2, data, 3'd1);
+        3: u_ahb.write(ADDR_MRC_CTRL, data, 3'd1);
+        default: begin
+          u_ahb.write_read(ADDR_MRC_CTRL, data, read_back);
+          if (read_back !== 32'(data[3:0]))
+            fail($sformatf("MRC_CTRL read right behind a write of %08h returns %08h", data, read_back));
+        end
+      endcase
+    end
+    mask_writer_done = 1;
+  endtask
+
+  //--------------------------------------------------------------------------------------------------------------
   // Runs
 
   // Sustained DVB-T 2K with loops on, a busy combiner and polled registers
@@ -1049,68 +1327,136 @@ module hunza_div_tb;
     stop_polling();
   endtask
 
-  // Each reset alone in mid-traffic, and an access in the first cycle after it ends
+  // The combiner readys after dsp_rst_n: low until the clk_dsp configuration copy has loaded, then high on the
+  // sixth clk_dsp edge after the pin rises
+  task automatic check_ready_release();
+    for (int edges = 1; edges <= 6; edges++) begin
+      @(negedge clk_dsp);
+      if (mrc_in_ready !== ((edges == 6) ? 4'b1111 : 4'b0000))
+        fail($sformatf("combiner readys %b after clk_dsp edge %0d from dsp_rst_n, they rise on edge 6",
+                       mrc_in_ready, edges));
+    end
+  endtask
+
+  // Carriers that leave while a reset is on
+  task automatic carriers_through(input longint start, input string text);
+    if (u_mrc.carriers_out - start < 5)
+      fail($sformatf("%0d carriers while %s", u_mrc.carriers_out - start, text));
+  endtask
+
+  // Which way the clk_dsp copy took 0xF in the last hresetn, from the carriers that started during the reset
+  task automatic check_hreset_toggle(input int toggle, input string text);
+    $display("hresetn %s with request toggle %0d: %0d carriers started in the reset under the old value, %0d under F",
+             text, u_mrc.hreset_toggle, u_mrc.hreset_old, u_mrc.hreset_new);
+    if (u_mrc.hreset_toggle != toggle)
+      fail($sformatf("hresetn %s: request toggle %0d from the bench's writes, the run is built for %0d", text,
+                     u_mrc.hreset_toggle, toggle));
+    if (toggle == 1 && u_mrc.hreset_new < 3)
+      fail($sformatf("hresetn %s: %0d carriers under F during the reset", text, u_mrc.hreset_new));
+    if (toggle == 0 && u_mrc.hreset_old < 3)
+      fail($sformatf("hresetn %s: %0d carriers under the old value during the reset", text, u_mrc.hreset_old));
+  endtask
+
+  // Each reset alone in mid-traffic with a BRANCH_EN mask set, and an access in the first cycle after it ends.
+  // Configuration writes before an hresetn are 1 us apart, so each one is a transfer of its own and the bench knows
+  // the request toggle.
   task automatic test_resets();
     logic [31:0] data;
     logic [31:0] status_reads[$];
     longint windows;
     longint wait_states;
+    longint carriers;
     watchdog_us = 2500.0;
     reset_all();
+    wait_us(1.0);
     start_polling(1500.0);
     u_fft.n_len = 2048;
     reg_write(ADDR_CTRL, ctrl_word(0, 0, 0, 0));
+    wait_us(1.0);
+    reg_write(ADDR_MRC_CTRL, 32'h9);
     u_tuner.start(u_tuner.RANDOM);
     u_mrc.mode = u_mrc.RANDOM;
     wait_windows(1, 700.0, "start");
     wait_us(30.0);
 
-    // adc_rst_n alone, a strobe in the first cycle after it
+    // adc_rst_n alone, a strobe and an MRC_CTRL write in the first cycle after it. The combiner runs through it.
     $display("adc_rst_n alone at %0t", $time);
+    stop_polling();
     u_fft.restarts_allowed = 2;
+    carriers = u_mrc.carriers_out;
     @(negedge clk_adc);
     adc_rst_n = 1'b0;
     wait_us(1.0);
     @(posedge tun_strobe);
     adc_rst_n = 1'b1;
+    u_ahb.write(ADDR_MRC_CTRL, 32'hC);
+    carriers_through(carriers, "adc_rst_n is low");
+    expect_branch_enable("MRC_CTRL written in the first cycle after adc_rst_n");
+    start_polling(1500.0);
     wait_windows(2, 800.0, "after adc_rst_n");
     reg_read(ADDR_STATUS, data);
     if (data[11:8] != 0)
       fail("overflow after adc_rst_n");
 
-    // dsp_rst_n alone, combiner beats offered through it
+    // dsp_rst_n alone, combiner beats offered through it. The first carriers take the mask in the held bank,
+    // not the reset value of the copy.
     $display("dsp_rst_n alone at %0t", $time);
     u_fft.restarts_allowed = 2;
     u_mrc.mode = u_mrc.STREAM;
     wait_dsp(37);
+    carriers = u_mrc.mask_carriers[4'hC];
     @(negedge clk_dsp);
     #(dsp_period / 4.0);
     dsp_rst_n = 1'b0;
     wait_us(1.0);
     @(negedge clk_dsp);
     dsp_rst_n = 1'b1;
-    for (int edges = 1; edges <= 3; edges++) begin
-      @(negedge clk_dsp);
-      if (mrc_in_ready !== ((edges == 3) ? 4'b1111 : 4'b0000))
-        fail($sformatf("combiner readys %b after clk_dsp edge %0d from dsp_rst_n, they rise on edge 3",
-                       mrc_in_ready, edges));
-    end
-    wait_dsp(197);
+    check_ready_release();
+    wait_dsp(194);
+    expect_branch_enable("MRC_CTRL kept through dsp_rst_n");
+    if (u_mrc.carriers_since_reset < 20 || u_mrc.mask_carriers[4'hC] - carriers < u_mrc.carriers_since_reset)
+      fail("carriers after dsp_rst_n not under the mask in the held bank");
     u_mrc.mode = u_mrc.RANDOM;
     wait_windows(2, 800.0, "after dsp_rst_n");
     drain_combiner();
     check_carrier_count();
     if (u_mrc.carriers_since_reset < 100)
       fail("combiner idle after dsp_rst_n");
+
+    // dsp_rst_n again, an MRC_CTRL write inside it and one in the first hclk cycle after it
+    stop_polling();
+    u_fft.restarts_allowed += 2;
+    u_mrc.mode = u_mrc.STREAM;
+    wait_dsp(53);
+    dsp_rst_n = 1'b0;
+    wait_us(0.3);
+    reg_write(ADDR_MRC_CTRL, 32'h6);
+    wait_us(0.3);
+    @(negedge clk_dsp);
+    dsp_rst_n = 1'b1;
+    fork
+      check_ready_release();
+    join_none
+    u_ahb.write(ADDR_MRC_CTRL, 32'h3);
+    wait_dsp(300);
+    expect_branch_enable("MRC_CTRL written in the first cycle after dsp_rst_n");
+    start_polling(1500.0);
     u_mrc.mode = u_mrc.RANDOM;
+    wait_us(20.0);
 
     // hresetn alone: writes inside the reset are ignored, and a write in the first cycle after it is held by
-    // hready until the registers leave reset, then takes effect
+    // hready until the registers leave reset, then takes effect. MRC_CTRL returns to F. The transfers since the
+    // last reset leave the request toggle at 1, so the combiner takes F within three clk_dsp cycles.
     $display("hresetn alone at %0t", $time);
     stop_polling();
     reg_write(ADDR_THRESHOLD, 32'd100);
+    wait_us(1.0);
     reg_write(ADDR_LOOP_GAIN, 32'h1234);
+    wait_us(1.0);
+    reg_write(ADDR_MRC_CTRL, 32'h5);
+    wait_us(5.0);
     windows = u_fft.windows;
+    carriers = u_mrc.carriers_out;
     u_ahb.check_bus = 1;
     @(negedge hclk);
     hresetn = 1'b0;
@@ -1118,7 +1464,9 @@ module hunza_div_tb;
     reg_write(ADDR_LOOP_GAIN, 32'h5678);
     reg_write(ADDR_CTRL, ctrl_word(0, 0, 0, 0));
     reg_write(ADDR_IRQ_ENABLE, 32'hF);
+    reg_write(ADDR_MRC_CTRL, 32'h2);
     wait_us(0.5);
+    carriers_through(carriers, "hresetn is low");
     wait_states = u_ahb.wait_states;
     @(negedge hclk);
     hresetn = 1'b1;
@@ -1134,6 +1482,12 @@ module hunza_div_tb;
     expect_reg(ADDR_LOOP_GAIN, 32'hFFFF, 32'h4321, "LOOP_GAIN after hresetn");
     expect_reg(ADDR_CTRL, 32'h3FF, 32'h0, "CTRL after hresetn");
     expect_reg(ADDR_IRQ_ENABLE, 32'hF, 32'h0, "IRQ_ENABLE after hresetn");
+    expect_reg(ADDR_MRC_CTRL, 32'hFFFFFFFF, 32'hF, "MRC_CTRL after hresetn, write in reset ignored");
+    carriers = u_mrc.mask_carriers[4'hF];
+    wait_us(3.0);
+    if (u_mrc.mask_carriers[4'hF] - carriers < 10)
+      fail("carriers after hresetn not under F");
+    check_hreset_toggle(1, "alone");
     reg_write(ADDR_THRESHOLD, 32'd77);
     expect_reg(ADDR_THRESHOLD, 32'h1FFF, 32'd77, "THRESHOLD written after hresetn");
     reg_write(ADDR_FREQ_INIT + 12, 32'h0);
@@ -1156,6 +1510,29 @@ module hunza_div_tb;
       fail($sformatf("STATUS taken on the fourth edge after hresetn reads %08h, ADC_ON and DSP_ON must be 1",
                      status_reads[1]));
 
+    // hresetn with a mask set, and an MRC_CTRL write in the first cycle after it. The reset snapshot and the write
+    // of 7 leave the request toggle at 0, so the combiner keeps 7 through the reset, then takes F from the reset
+    // snapshot and then the written value. Carriers run back to back without back-pressure, so none can take F
+    // during the reset.
+    u_mrc.mode = u_mrc.STREAM;
+    wait_us(1.0);
+    reg_write(ADDR_MRC_CTRL, 32'h7);
+    wait_us(3.0);
+    @(negedge hclk);
+    hresetn = 1'b0;
+    wait_us(1.0);
+    @(negedge hclk);
+    hresetn = 1'b1;
+    u_ahb.write_read(ADDR_MRC_CTRL, 32'hFFFFFFFA, data, 1'b1);
+    if (data !== 32'hA)
+      fail($sformatf("MRC_CTRL written in the first cycle after hresetn reads %08h", data));
+    carriers = u_mrc.mask_carriers[4'hA];
+    wait_us(3.0);
+    if (u_mrc.mask_carriers[4'hA] - carriers < 10)
+      fail("carriers after the write behind hresetn not under A");
+    check_hreset_toggle(0, "with mask 7");
+    u_mrc.mode = u_mrc.RANDOM;
+
     // RUN went to 0 with the reset, so the FFT port falls quiet
     wait_us(60.0);
     windows = u_fft.windows;
@@ -1169,6 +1546,40 @@ module hunza_div_tb;
     reg_write(ADDR_CTRL, ctrl_word(0, 0, 0, 0));
     wait_windows(1, 800.0, "RUN after hresetn");
     stop_polling();
+    drain_combiner();
+    mask_summary("through the resets");
+  endtask
+
+  // A clock that has stopped runs again after a wake-up, seen on the running flag
+  task automatic wake_seen(input logic [31:0] flag, input string text);
+    logic [31:0] data;
+    real start;
+    start = $realtime;
+    forever begin
+      reg_read(ADDR_STATUS, data);
+      if ((data & flag) != 0)
+        break;
+      if ($realtime - start > 2000.0) begin
+        fail($sformatf("%s: STATUS still %08h 2 us after the wake-up", text, data));
+        break;
+      end
+    end
+  endtask
+
+  // One carrier into the core, which must take the mask unless the write is still on its way
+  task automatic idle_carrier(input logic [3:0] mask, input bit settled = 1);
+    longint masked;
+    longint carriers;
+    masked = u_mrc.mask_carriers[mask];
+    carriers = u_mrc.carriers_out;
+    u_mrc.gap_cycles = 0;
+    u_mrc.mode = u_mrc.SINGLE;
+    wait (u_mrc.carriers_out > carriers);
+    u_mrc.mode = u_mrc.OFF;
+    wait_dsp(20);
+    if (u_mrc.carriers_out != carriers + 1 || (settled && u_mrc.mask_carriers[mask] != masked + 1))
+      fail($sformatf("%0d carriers, %0d under BRANCH_EN %h, of one", u_mrc.carriers_out - carriers,
+                     u_mrc.mask_carriers[mask] - masked, mask));
   endtask
 
   // Idle: both gates close under polling, then a carrier and a tuner burst wake the block
@@ -1220,6 +1631,20 @@ module hunza_div_tb;
     if (u_mrc.carriers_out != 1)
       fail($sformatf("%0d carriers out of one", u_mrc.carriers_out));
     wait_reg(ADDR_STATUS, STATUS_ADC_ON | STATUS_DSP_ON, 0, 100.0, "gates close after the carrier");
+
+    // MRC_CTRL written while clk_dsp is stopped: the transfer wakes the core, which stops again, and the next
+    // carrier takes the new value
+    reg_write(ADDR_MRC_CTRL, 32'h6);
+    wake_seen(STATUS_DSP_ON, "MRC_CTRL write");
+    wait_reg(ADDR_STATUS, STATUS_ADC_ON | STATUS_DSP_ON, 0, 100.0, "gates close after the MRC_CTRL write");
+    idle_carrier(4'h6);
+
+    // A write while stopped, with a carrier right behind it
+    reg_write(ADDR_MRC_CTRL, 32'h9);
+    idle_carrier(4'h9, 0);
+    wait_reg(ADDR_STATUS, STATUS_ADC_ON | STATUS_DSP_ON, 0, 100.0, "gates close after the second MRC_CTRL write");
+    idle_carrier(4'h9);
+    expect_branch_enable("MRC_CTRL after the writes while idle");
 
     // A tuner burst: windows of N + N/8 samples, guard from the second write pair
     u_tuner.start(u_tuner.RANDOM);
@@ -1426,26 +1851,27 @@ module hunza_div_tb;
     logic [31:0] data;
     logic [31:0] value;
     logic [31:0] bus;
-    logic [11:0] rw_addr [9];
-    logic [31:0] rw_mask [9];
-    logic [31:0] rw_reset [9];
+    logic [11:0] rw_addr [10];
+    logic [31:0] rw_mask [10];
+    logic [31:0] rw_reset [10];
     logic [11:0] ro_addr [15];
     logic [11:0] unmapped [12];
-    logic [31:0] keep [9];
+    logic [31:0] keep [10];
     watchdog_us = 1500.0;
     rw_addr = '{ADDR_CTRL, ADDR_LOOP_GAIN, ADDR_THRESHOLD, 12'h010, 12'h014, 12'h018, 12'h01C, ADDR_IRQ_ENABLE,
-                ADDR_CTRL};
-    rw_mask = '{32'h3FF, 32'hFFFF, 32'h1FFF, 32'hFFFFFF, 32'hFFFFFF, 32'hFFFFFF, 32'hFFFFFF, 32'hF, 32'h3FF};
-    rw_reset = '{32'h0, 32'h4321, 32'd64, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
+                ADDR_MRC_CTRL, ADDR_CTRL};
+    rw_mask = '{32'h3FF, 32'hFFFF, 32'h1FFF, 32'hFFFFFF, 32'hFFFFFF, 32'hFFFFFF, 32'hFFFFFF, 32'hF, 32'hF,
+                32'h3FF};
+    rw_reset = '{32'h0, 32'h4321, 32'd64, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'hF, 32'h0};
     ro_addr = '{ADDR_ID, ADDR_STATUS, ADDR_SYMBOLS, ADDR_TIMING, 12'h040, 12'h044, 12'h048, 12'h04C, 12'h050,
                 12'h054, 12'h058, 12'h05C, ADDR_CARRIERS, ADDR_ID, ADDR_ID};
-    unmapped = '{12'h034, 12'h038, 12'h03C, 12'h064, 12'h068, 12'h0FC, 12'h100, 12'h404, 12'h80C, 12'hC20,
-                 12'hFFC, 12'h824};
+    unmapped = '{12'h038, 12'h03C, 12'h064, 12'h068, 12'h0FC, 12'h100, 12'h404, 12'h80C, 12'hC20, 12'hFFC,
+                 12'h824, 12'h83C};
     reset_all();
 
     // Reset values
     expect_reg(ADDR_ID, 32'hFFFFFFFF, ID_VALUE, "ID");
-    for (int k = 0; k < 8; k++)
+    for (int k = 0; k < 9; k++)
       expect_reg(rw_addr[k], 32'hFFFFFFFF, rw_reset[k], "reset value");
     expect_reg(ADDR_IRQ_STATUS, 32'hFFFFFFFF, 0, "IRQ_STATUS reset");
     expect_reg(ADDR_SYMBOLS, 32'hFFFF, 0, "SYMBOLS reset");
@@ -1457,7 +1883,7 @@ module hunza_div_tb;
       fail("irq after reset");
 
     // Word writes, with the read directly behind the write
-    for (int k = 0; k < 8; k++) begin
+    for (int k = 0; k < 9; k++) begin
       u_ahb.write_read(rw_addr[k], 32'hFFFFFFFF, data);
       if (data !== rw_mask[k])
         fail($sformatf("register %03h reads %08h after all ones", rw_addr[k], data));
@@ -1469,7 +1895,7 @@ module hunza_div_tb;
     end
 
     // Byte and halfword writes take their lanes only
-    for (int k = 0; k < 8; k++) begin
+    for (int k = 0; k < 9; k++) begin
       for (int lane = 0; lane < 4; lane++) begin
         reg_write(rw_addr[k], 32'h0);
         bus = ~(32'hFF << (8 * lane)) & 32'h5A5A5A5A | (32'hC3 << (8 * lane));
@@ -1485,6 +1911,9 @@ module hunza_div_tb;
       end
       reg_write(rw_addr[k], 32'h0);
     end
+    u_ahb.write(ADDR_MRC_CTRL, 32'h5A5A_5A5B, 3'd3);
+    expect_reg(ADDR_MRC_CTRL, 32'hFFFFFFFF, 32'hB, "MRC_CTRL after a write of size 3");
+    reg_write(ADDR_MRC_CTRL, 32'h0);
 
     // Byte and halfword reads of ID
     for (int lane = 0; lane < 4; lane++) begin
@@ -1497,11 +1926,11 @@ module hunza_div_tb;
       fail($sformatf("halfword read of ID gives %08h", data));
 
     // Known values, then read-only and unmapped writes change nothing
-    for (int k = 0; k < 8; k++) begin
+    for (int k = 0; k < 9; k++) begin
       keep[k] = $urandom & rw_mask[k] & ~32'h101;
       reg_write(rw_addr[k], keep[k]);
     end
-    keep[8] = keep[0];
+    keep[9] = keep[0];
     for (int k = 0; k < 15; k++)
       reg_write(ro_addr[k], 32'hFFFFFFFF);
     expect_reg(ADDR_ID, 32'hFFFFFFFF, ID_VALUE, "ID after writes");
@@ -1512,9 +1941,9 @@ module hunza_div_tb;
     end
     for (int kind = 0; kind < 3; kind++)
       u_ahb.write_ignored(ADDR_THRESHOLD, 32'h1ABC, kind);
-    for (int k = 0; k < 8; k++)
+    for (int k = 0; k < 9; k++)
       expect_reg(rw_addr[k], 32'hFFFFFFFF, keep[k], "kept through ignored writes");
-    for (int k = 0; k < 8; k++)
+    for (int k = 0; k < 9; k++)
       reg_write(rw_addr[k], rw_reset[k]);
 
     // A hardware set: hold clk_dsp while the front writes until a buffer overflows
@@ -1524,7 +1953,17 @@ module hunza_div_tb;
     u_tuner.start(u_tuner.RANDOM);
     wait_windows(1, 700.0, "start");
     dsp_hold = 1;
-    wait_us(50.0);
+    wait_us(1.0);
+
+    // MRC_CTRL reads back the hclk register at once, although clk_dsp is stopped and its copy cannot load
+    for (int k = 0; k < 4; k++) begin
+      value = 32'(k * 5 + 3) & 32'hF;
+      u_ahb.write_read(ADDR_MRC_CTRL, value, data);
+      if (data !== value)
+        fail($sformatf("MRC_CTRL reads %08h right behind a write of %08h with clk_dsp stopped", data, value));
+    end
+    reg_write(ADDR_MRC_CTRL, 32'hF);
+    wait_us(49.0);
     dsp_hold = 0;
     u_fft.restarts_allowed = 4;
     wait_reg(ADDR_IRQ_STATUS, IRQ_OVERFLOW, IRQ_OVERFLOW, 20.0, "overflow event");
@@ -1557,35 +1996,83 @@ module hunza_div_tb;
     reg_write(ADDR_IRQ_ENABLE, 0);
   endtask
 
-  // Combiner: the model's carrier list, then random valid and ready, then both arrival patterns
+  // Combiner: the model's carrier lists, then random valid and ready under random BRANCH_EN writes, all branches
+  // off, and both arrival patterns before and after a write
   task automatic test_combiner();
+    longint zero_carriers;
+    int single_full;
     watchdog_us = 1000.0;
     reset_all();
+    expect_reg(ADDR_MRC_CTRL, 32'hFFFFFFFF, 32'hF, "MRC_CTRL reset");
     need_file({CASES, "mrc_info.hex"});
     $readmemh({CASES, "mrc_info.hex"}, case_info, 0, 0);
-    u_mrc.load({CASES, "mrc_in.hex"}, {CASES, "mrc_out.hex"}, int'(case_info[0]));
+    u_mrc.load_plain({CASES, "mrc_in.hex"}, {CASES, "mrc_out.hex"}, int'(case_info[0]));
     start_polling(2000.0);
     u_mrc.mode = u_mrc.LIST;
     while (u_mrc.list_checked < u_mrc.list_count && $realtime < 400000.0)
       wait_dsp(100);
     if (u_mrc.list_checked != u_mrc.list_count)
       fail($sformatf("%0d of %0d listed carriers out", u_mrc.list_checked, u_mrc.list_count));
+    run_enable_list();
+    mask_summary("after the lists");
+    for (int m = 0; m < 16; m++)
+      if (u_mrc.mask_carriers[m] == 0)
+        fail($sformatf("no carrier of the lists under BRANCH_EN %h", m));
+
     u_mrc.mode = u_mrc.RANDOM;
     u_mrc.random_first = 1;
+    mask_writing = 1;
+    fork
+      mask_writer();
+    join_none
     for (int k = 0; k < 6; k++) begin
       u_mrc.valid_percent = 20 + 15 * k;
       u_mrc.ready_percent = 95 - 15 * k;
       wait_dsp(1500);
     end
+    mask_writing = 0;
+    wait (mask_writer_done);
+    expect_branch_enable("MRC_CTRL after the random writes");
+
+    // All four bits 0: zeros with branch 0's first flag, and CARRIERS counts them
+    reg_write(ADDR_MRC_CTRL, 32'h0);
+    wait_us(0.6);
+    zero_carriers = u_mrc.mask_carriers[0];
+    wait_dsp(1500);
     u_mrc.random_first = 0;
+    drain_combiner();
+    check_carrier_count();
+    if (u_mrc.mask_carriers[0] - zero_carriers < 100)
+      fail($sformatf("%0d carriers with every branch off", u_mrc.mask_carriers[0] - zero_carriers));
+    staggered_carriers();
+
+    // Both arrival patterns keep their timing under a partial mask, and a write mid-stream stalls nothing
+    reg_write(ADDR_MRC_CTRL, 32'hF);
+    wait_us(0.6);
+    u_mrc.latency_worst_single = 0;
+    u_mrc.mode = u_mrc.SINGLE;
+    wait_dsp(600);
+    single_full = u_mrc.latency_worst_single;
     u_mrc.mode = u_mrc.STREAM;
-    wait_dsp(1000);
+    wait_dsp(500);
+    reg_write(ADDR_MRC_CTRL, 32'h6);
+    wait_dsp(500);
+    drain_combiner();
+    u_mrc.latency_worst_single = 0;
     u_mrc.mode = u_mrc.SINGLE;
     wait_dsp(600);
     drain_combiner();
     stop_polling();
     check_carrier_count();
     mrc_figures();
+    if (u_mrc.latency_worst_single != single_full)
+      fail($sformatf("single carriers leave after %0d cycles under BRANCH_EN 6, after %0d under F",
+                     u_mrc.latency_worst_single, single_full));
+    if (u_mrc.stream_interval_max > 4)
+      fail($sformatf("%0d cycles between carriers back to back across a write", u_mrc.stream_interval_max));
+    mask_summary("at the end");
+    if (u_mrc.mask_late == 0 || u_mrc.mask_moves < 40 || u_mrc.mask_timed == 0)
+      fail("too few carriers around the writes to judge which value they take");
   endtask
 
   //--------------------------------------------------------------------------------------------------------------

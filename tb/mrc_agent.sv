@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// Combiner streams: four branch sources, output sink, reference and latency check
+// Combiner streams: four branch sources, output sink, reference, branch enable and latency check
 module mrc_agent #(
   parameter int DEPTH = 4096
 ) (
@@ -40,12 +40,12 @@ module mrc_agent #(
   } beat_t;
 
   typedef struct {
-    logic        first;
-    logic [15:0] i;
-    logic [15:0] q;
-    logic [15:0] power;
-    longint      done_cycle;
-    longint      index;
+    logic             first;
+    logic [3:0][47:0] operands;
+    longint           done_cycle;
+    real              first_ns;
+    longint           open_cycle;
+    longint           index;
   } result_t;
 
   int     mode = OFF;
@@ -54,13 +54,45 @@ module mrc_agent #(
   int     symbol_carriers = 24;
   bit     random_first = 0;
   int     gap_cycles = 3;
+  logic [3:0] held_back = 4'b0000;
 
-  // Carrier list of the combiner case
-  logic [207:0] list_in [0:DEPTH-1];
-  logic [51:0]  list_out [0:DEPTH-1];
+  // Carrier list of a combiner case, with the BRANCH_EN values before and after a write on each line
+  logic [223:0] list_in [0:DEPTH-1];
+  logic [103:0] list_out [0:DEPTH-1];
   int     list_count = 0;
+  int     list_stop = DEPTH;
   int     list_sent [4];
   int     list_checked = 0;
+  longint list_after = 0;
+
+  // BRANCH_EN as written on the register port, oldest first. The floor is the oldest value that a carrier may
+  // still take. A value binds every carrier whose first handshake comes 0.5 us after its write, or after the
+  // release of a dsp_rst_n that the write's transfer met.
+  localparam real MASK_SETTLE_NS = 500.0;
+  localparam real MASK_MARGIN_NS = 25.0;
+  localparam real UNBOUND_NS = 1.0e18;
+  logic [3:0] mask_value [$];
+  real    mask_ns [$];
+  real    mask_due [$];
+  int     mask_floor = 0;
+  real    reset_from_ns = -1.0;
+  real    reset_to_ns = -1.0;
+  longint mask_carriers [16];
+  longint mask_late = 0;
+  longint mask_moves = 0;
+  longint mask_cycle [$];
+  longint mask_timed = 0;
+  longint last_taken_cycle = -1;
+
+  // hresetn with a mask set. The clk_dsp copy takes 0xF during the reset when the sender's request toggle was 1, and
+  // with the reset snapshot when it was 0. With the toggle unknown the bench accepts either.
+  real    hreset_fall_ns = -1.0;
+  real    hreset_release_ns = -1.0;
+  int     hreset_toggle = -1;
+  int     hreset_entry = -1;
+  int     hreset_base = 0;
+  longint hreset_old = 0;
+  longint hreset_new = 0;
 
   int     errors = 0;
   longint carriers_in = 0;
@@ -81,6 +113,7 @@ module mrc_agent #(
   longint index [4];
   beat_t  stored [4][longint];
   longint taken_cycle [4][longint];
+  real    taken_ns [4][longint];
 
   result_t expected [$];
   longint  next_complete = 0;
@@ -109,7 +142,16 @@ module mrc_agent #(
       index[b] = 0;
       list_sent[b] = 0;
     end
+    for (int m = 0; m < 16; m++)
+      mask_carriers[m] = 0;
+    mask_value.push_back(4'hF);
+    mask_ns.push_back(0.0);
+    mask_due.push_back(-1.0);
+    mask_cycle.push_back(0);
   end
+
+  always @(negedge rst_n) reset_from_ns = $realtime;
+  always @(posedge rst_n) reset_to_ns = $realtime;
 
   task automatic load(input string in_file, input string out_file, input int count);
     int handle_in;
@@ -126,6 +168,20 @@ module mrc_agent #(
     $readmemh(in_file, list_in, 0, count - 1);
     $readmemh(out_file, list_out, 0, count - 1);
     list_count = count;
+    list_stop = DEPTH;
+    list_checked = 0;
+    list_after = 0;
+    for (int b = 0; b < 4; b++)
+      list_sent[b] = 0;
+  endtask
+
+  // The release 1.1 case has no BRANCH_EN columns, so every line runs under 0xF
+  task automatic load_plain(input string in_file, input string out_file, input int count);
+    load(in_file, out_file, count);
+    for (int k = 0; k < count; k++) begin
+      list_in[k][223:208] = 16'h00FF;
+      list_out[k][103:52] = list_out[k][51:0];
+    end
   endtask
 
   function automatic void fail(input string text);
@@ -153,9 +209,8 @@ module mrc_agent #(
     return 16'(value);
   endfunction
 
-  // Combined carrier from the formulas of the specification
-  function automatic result_t combine(input longint carrier);
-    result_t r;
+  // Combined carrier from the formulas of the specification, over the enabled branches
+  function automatic logic [48:0] combine(input result_t r, input logic [3:0] mask);
     longint acc_re;
     longint acc_im;
     longint acc_p;
@@ -167,22 +222,123 @@ module mrc_agent #(
     acc_im = 0;
     acc_p = 0;
     for (int b = 0; b < 4; b++) begin
-      yi = longint'($signed(stored[b][carrier].y_i));
-      yq = longint'($signed(stored[b][carrier].y_q));
-      hi = longint'($signed(stored[b][carrier].h_i));
-      hq = longint'($signed(stored[b][carrier].h_q));
+      if (!mask[b])
+        continue;
+      yi = longint'($signed(r.operands[b][47:36]));
+      yq = longint'($signed(r.operands[b][35:24]));
+      hi = longint'($signed(r.operands[b][23:12]));
+      hq = longint'($signed(r.operands[b][11:0]));
       acc_re += hi * yi + hq * yq;
       acc_im += hi * yq - hq * yi;
       acc_p += hi * hi + hq * hq;
     end
-    r.first = stored[0][carrier].first;
-    r.i = saturate16((acc_re + 512) >>> 10);
-    r.q = saturate16((acc_im + 512) >>> 10);
-    r.power = 16'((acc_p + 512) >> 10);
     if (((acc_p + 512) >> 10) > 65535)
       fail("power beyond 16 bits in the reference");
-    r.index = carrier;
-    return r;
+    return {r.first, saturate16((acc_re + 512) >>> 10), saturate16((acc_im + 512) >>> 10), 16'((acc_p + 512) >> 10)};
+  endfunction
+
+  // A write binds from 0.5 us on, counted from the release of a dsp_rst_n that fell before that
+  function automatic real mask_binds_ns(input int k);
+    real from;
+    if (mask_due[k] >= 0.0)
+      return mask_due[k];
+    from = mask_ns[k];
+    if (reset_to_ns >= 0.0 && reset_from_ns <= from + MASK_SETTLE_NS && reset_to_ns >= from)
+      from = reset_to_ns;
+    return from + MASK_SETTLE_NS + MASK_MARGIN_NS;
+  endfunction
+
+  function automatic void mask_write(input logic [3:0] value, input real at_ns);
+    mask_value.push_back(value);
+    mask_ns.push_back(at_ns);
+    mask_due.push_back(-1.0);
+    mask_cycle.push_back(cycle);
+  endfunction
+
+  // hresetn falls. With toggle 1 the copy loads 0xF by the third clk_dsp edge, so a carrier whose first handshake
+  // comes after the fourth takes it. With the toggle unknown, 0xF binds only 0.5 us after the internal release, and
+  // with toggle 0 it comes with the reset snapshot alone.
+  function automatic void hreset_fall(input real at_ns, input int toggle, input real period_ns);
+    hreset_fall_ns = at_ns;
+    hreset_release_ns = -1.0;
+    hreset_toggle = toggle;
+    hreset_base = mask_value.size();
+    hreset_entry = -1;
+    hreset_old = 0;
+    hreset_new = 0;
+    if (toggle == 0)
+      return;
+    hreset_entry = mask_value.size();
+    mask_value.push_back(4'hF);
+    mask_ns.push_back(at_ns);
+    mask_due.push_back(toggle == 1 ? at_ns + 4.0 * period_ns : UNBOUND_NS);
+    mask_cycle.push_back(cycle);
+  endfunction
+
+  // Internal release of hresetn, where the reset snapshot goes out
+  function automatic void hreset_release(input real at_ns);
+    hreset_release_ns = at_ns;
+    if (hreset_entry >= 0 && mask_due[hreset_entry] == UNBOUND_NS)
+      mask_due[hreset_entry] = at_ns + MASK_SETTLE_NS + MASK_MARGIN_NS;
+    mask_write(4'hF, at_ns);
+  endfunction
+
+  function automatic bit in_hreset(input real at_ns);
+    return hreset_fall_ns >= 0.0 && at_ns >= hreset_fall_ns &&
+           (hreset_release_ns < 0.0 || at_ns < hreset_release_ns + MASK_SETTLE_NS + MASK_MARGIN_NS);
+  endfunction
+
+  // One BRANCH_EN value for the whole carrier: one written no earlier than the floor, and none older than the
+  // last that bound before the carrier's first handshake. The value found becomes the floor. Without
+  // back-pressure a carrier issues its first beat within five cycles of its first handshake or of the previous
+  // carrier's last one, so a value written after that cannot be its own.
+  function automatic void judge(input result_t r, input logic [48:0] value);
+    int bound;
+    int top;
+    int found;
+    string text;
+    bound = mask_floor;
+    for (int k = mask_floor + 1; k < mask_value.size(); k++)
+      if (mask_binds_ns(k) < r.first_ns)
+        bound = k;
+    top = mask_value.size() - 1;
+    if (ready_low_cycle < r.open_cycle - 8) begin
+      while (top > bound && mask_cycle[top] > r.open_cycle + 5)
+        top--;
+      if (top < mask_value.size() - 1)
+        mask_timed++;
+    end
+    found = -1;
+    for (int k = bound; k <= top && found < 0; k++)
+      if (combine(r, mask_value[k]) === value)
+        found = k;
+    if (found < 0) begin
+      text = "";
+      for (int k = bound; k <= top && k < bound + 4; k++)
+        text = {text, $sformatf(" %h under BRANCH_EN %h", combine(r, mask_value[k]), mask_value[k])};
+      for (int m = 0; m < 16; m++)
+        if (combine(r, 4'(m)) === value)
+          text = {text, $sformatf(" (it is the value under %h)", 4'(m))};
+      if (in_hreset(r.first_ns))
+        text = {text, $sformatf(", first taken %0g ns after hresetn fell with request toggle %0d", r.first_ns -
+                                hreset_fall_ns, hreset_toggle)};
+      fail($sformatf("carrier %0d is %h, expected%s", r.index, value, text));
+      mask_floor = bound;
+      return;
+    end
+    if (hreset_fall_ns >= 0.0 && r.first_ns >= hreset_fall_ns &&
+        (hreset_release_ns < 0.0 || r.first_ns < hreset_release_ns)) begin
+      if (found >= hreset_base)
+        hreset_new++;
+      else
+        hreset_old++;
+    end
+    if (found != mask_floor)
+      mask_moves++;
+    mask_floor = found;
+    mask_carriers[mask_value[found]]++;
+    if (found < mask_value.size() - 1)
+      mask_late++;
   endfunction
 
   function automatic beat_t new_beat(input int b, input longint carrier);
@@ -213,23 +369,41 @@ module mrc_agent #(
   function automatic void record(input int b, input longint handshake);
     longint carrier;
     longint done;
+    real first_ns;
     carrier = index[b];
     stored[b][carrier] = current[b];
     taken_cycle[b][carrier] = handshake;
+    taken_ns[b][carrier] = $realtime;
     index[b]++;
     while (stored[0].exists(next_complete) && stored[1].exists(next_complete) &&
            stored[2].exists(next_complete) && stored[3].exists(next_complete)) begin
       result_t r;
       done = 0;
-      for (int k = 0; k < 4; k++)
+      first_ns = taken_ns[0][next_complete];
+      for (int k = 0; k < 4; k++) begin
         if (taken_cycle[k][next_complete] > done)
           done = taken_cycle[k][next_complete];
-      r = combine(next_complete);
+        if (taken_ns[k][next_complete] < first_ns)
+          first_ns = taken_ns[k][next_complete];
+        r.operands[k] = {stored[k][next_complete].y_i, stored[k][next_complete].y_q, stored[k][next_complete].h_i,
+                         stored[k][next_complete].h_q};
+      end
+      r.first = stored[0][next_complete].first;
+      r.index = next_complete;
       r.done_cycle = done;
+      r.first_ns = first_ns;
+      r.open_cycle = taken_cycle[0][next_complete];
+      for (int k = 1; k < 4; k++)
+        if (taken_cycle[k][next_complete] < r.open_cycle)
+          r.open_cycle = taken_cycle[k][next_complete];
+      if (last_taken_cycle > r.open_cycle)
+        r.open_cycle = last_taken_cycle;
+      last_taken_cycle = done;
       expected.push_back(r);
       for (int k = 0; k < 4; k++) begin
         stored[k].delete(next_complete);
         taken_cycle[k].delete(next_complete);
+        taken_ns[k].delete(next_complete);
       end
       next_complete++;
       carriers_in++;
@@ -241,24 +415,41 @@ module mrc_agent #(
     for (int b = 0; b < 4; b++) begin
       stored[b].delete();
       taken_cycle[b].delete();
+      taken_ns[b].delete();
       index[b] = 0;
     end
     next_complete = 0;
     shown = 0;
     carriers_since_reset = 0;
     single_index = -1;
+    last_taken_cycle = -1;
   endfunction
 
   function automatic bit may_offer(input int b);
     case (mode)
       STREAM: return 1;
       RANDOM: return $urandom_range(0, 99) < valid_percent;
-      LIST: return list_sent[b] < list_count;
-      SINGLE: return index[b] == single_index;
+      LIST: return list_sent[b] < list_count && list_sent[b] < list_stop &&
+                   (!list_in[list_sent[b]][216] || $urandom_range(0, 99) < 45);
+      SINGLE: return index[b] == single_index && !held_back[b];
       DRAIN: return index[b] < index[0] + pending[0] || index[b] < index[1] + pending[1] ||
                     index[b] < index[2] + pending[2] || index[b] < index[3] + pending[3];
       default: return 0;
     endcase
+  endfunction
+
+  // A list line may show the result under its value before or after the write, and the second only on lines
+  // that have one of their own
+  function automatic void list_compare(input int k, input logic [48:0] value);
+    logic [48:0] old_value;
+    logic [48:0] new_value;
+    old_value = {list_out[k][103:100] == 4'h1, list_out[k][99:52]};
+    new_value = {list_out[k][51:48] == 4'h1, list_out[k][47:0]};
+    if (value === new_value && value !== old_value)
+      list_after++;
+    if (value !== old_value && value !== new_value)
+      fail($sformatf("list carrier %0d is %h, file has %h under BRANCH_EN %h and %h under %h", k, value, old_value,
+                     list_in[k][215:212], new_value, list_in[k][211:208]));
   endfunction
 
   // Sources: each branch holds its beat until the handshake
@@ -317,6 +508,8 @@ module mrc_agent #(
 
     if (mode == RANDOM)
       out_ready = $urandom_range(0, 99) < ready_percent;
+    else if (mode == LIST && list_checked < list_count && list_in[list_checked][217])
+      out_ready = $urandom_range(0, 99) < 40;
     else
       out_ready = 1'b1;
     if (!out_ready)
@@ -348,14 +541,12 @@ module mrc_agent #(
           end
         end
         if (out_ready) begin
-          if (value !== {head.first, head.i, head.q, head.power})
-            fail($sformatf("carrier %0d is %h, expected %h", head.index, value,
-                           {head.first, head.i, head.q, head.power}));
+          judge(head, value);
           if (mode == LIST) begin
             if (list_checked >= list_count)
               fail("more carriers than the list");
-            else if (value !== {list_out[list_checked][51:48] == 4'h1, list_out[list_checked][47:0]})
-              fail($sformatf("list carrier %0d is %h, file has %h", list_checked, value, list_out[list_checked]));
+            else
+              list_compare(list_checked, value);
             list_checked++;
           end
           if (mode == STREAM) begin
