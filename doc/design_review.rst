@@ -227,10 +227,11 @@ specification and the ECO script. Case E11 came from the testbench of the change
        acknowledge, the sender takes it as the end of an outstanding transfer and can send the next bank just as the
        receiver loads it.
      - serious
-     - Not changed in the design, which has the same window for every configuration field since release 1.0.
-       dsp_rst_n and adc_rst_n must stay low for at least four hclk cycles (67 ns), so that the send lands during the
-       reset. The specification and the integration notes state the minimum.
-     - Open as a pulse-width rule. ``test=resets`` holds dsp_rst_n low for longer than the minimum.
+     - Release 1.2 stated a minimum pulse of four hclk cycles. Release 1.3 fixes the cause: the acknowledge is link
+       state, which a receiver's reset alone does not clear, and a receiver loads only a bank that a toggle announced,
+       with a reload request after its own reset (specification, Crossings). The minimum pulse is one period of the
+       reset's own clock.
+     - ``test=resets``: each reset alone with a send outstanding, at one period of its own clock and at a long pulse
    * - E3
      - dsp_rst_n in the middle of a carrier drops the beats already taken, so branches resume one carrier apart and
        every later output mixes two carriers. The change request asks for this case and the plan gave no outcome.
@@ -263,9 +264,10 @@ specification and the ECO script. Case E11 came from the testbench of the change
      - hresetn clears the held bank asynchronously. If it falls while a receiver loads the bank after a toggle, the copy
        can hold a mix of old and reset bits for up to three clk_dsp cycles.
      - minor
-     - Not changed in the design, which shares the window with every configuration field since release 1.0. The
-       specification describes it. A carrier that starts in those cycles can take a mask that was never written.
-     - Open, listed in the integration notes
+     - Release 1.3 fixes the cause: the held bank and the request toggle are link state, which hresetn alone does not
+       clear, and a send copies the bank one edge ahead of its toggle, so a bank that a reset edge caught half written
+       is never announced.
+     - ``test=resets``: hresetn alone with a send outstanding, every carrier checked against the model
    * - E8
      - The clock rule "nearest leaf of its own clock" could take the nets ahead of the root gate, and sink counts read
        once could let four new registers fill one leaf to 11.
@@ -289,6 +291,7 @@ specification and the ECO script. Case E11 came from the testbench of the change
        hresetn fell, because the sender's reset clears a request toggle that stood at 1, and the receiver loads the
        cleared bank as a new request.
      - minor
-     - The specification now gives both outcomes, which every configuration field has had since release 1.0: 0xF
-       during the reset when the toggle stood at 1, or after the release with the reset snapshot.
-     - ``test=resets``: hresetn after an odd and after an even number of transfers
+     - Release 1.2 gave both outcomes in the specification. Release 1.3 fixes the cause with the link state above:
+       hresetn alone leaves the toggle as it was, and the copy loads 0xF with the reset snapshot after the release in
+       every case.
+     - ``test=resets``: hresetn after an odd and after an even number of transfers, one outcome required

@@ -94,9 +94,11 @@ Resets
 ``adc_rst_n``, ``dsp_rst_n`` and ``hresetn`` are active low and may be asserted at any time, asynchronously. Each is
 released inside the block through a two-flop synchronizer on its domain's root clock, on the second rising edge after
 the pin rises, so the chip needs no synchronizer of its own. A reset of either clk_adc or clk_dsp also resets both ends
-of the four elastic buffers and of the loop update crossing. No port accepts a transfer while the logic behind it is
-in reset. adc_rst_n and dsp_rst_n must stay low for at least four hclk cycles (67 ns), so that a configuration
-transfer that the reset releases lands while the domain is still in reset (specification, Resets).
+of the four elastic buffers. The configuration, status and loop update crossings keep their handshake through a reset
+of one domain alone and are cleared only when both of their domains are in reset together. No port accepts a transfer
+while the logic behind it is in reset. Each pin must stay low for at least one period of its own clock (15.4 ns for
+adc_rst_n, 8.2 ns for dsp_rst_n, 16.7 ns for hresetn). Two pins whose low times overlap must overlap by at least one
+period of the slower clock of the two, and at power-up all three are low together (specification, Resets).
 
 .. list-table:: Reset of one domain alone, as seen at the ports
    :header-rows: 1
@@ -112,8 +114,8 @@ transfer that the reset releases lands while the domain is still in reset (speci
        ports carry on. Status reads return the old front status until the front's first snapshot after the reset.
    * - dsp_rst_n
      - ``fft_valid``, ``fft_start``, every ``mrc_inK_ready`` and ``mrc_out_valid`` are low during the reset. The readys
-       rise on the sixth clk_dsp edge after the pin rises in release 1.2, once the configuration copy holds
-       MRC_CTRL (the third in release 1.1), so a beat offered in the first cycle after the reset waits and is taken.
+       rise once the configuration copy has loaded, within 0.2 us of the pin rising (release 1.2: the sixth clk_dsp
+       edge), so a beat offered in the first cycle after the reset waits and is taken.
        Beats held inside the combiner are lost, and CARRIERS restarts at 0. The combiner does not realign the
        branches, so the four stream sources must restart at a common carrier. The first FFT beat starts a
        window with tag T, two more than branch 0's tag at the reset (modulo 128).
@@ -124,10 +126,10 @@ transfer that the reset releases lands while the domain is still in reset (speci
        the pin rises, so a transfer started in the first cycle after the reset waits and then takes effect. The
        registers take their reset values.
      - Both domains receive the reset configuration, with RUN at 0, so the front writes nothing and the FFT port stays
-       quiet until software sets RUN again. The combiner carries on, and in release 1.2 combines every
-       branch again (MRC_CTRL 0xF) from the carrier after the load. Until that configuration arrives the domains keep
-       their state. It arrives during the reset or within 0.5 us after it, depending on the number of transfers
-       since the last reset.
+       quiet until software sets RUN again. The combiner carries on, and combines every branch again
+       (MRC_CTRL 0xF) from the carrier after the load. Until that configuration arrives the domains keep their state.
+       It arrives within 0.5 us after the pin rises, whatever the number of earlier transfers. Status reads return 0
+       until each domain has answered with a fresh snapshot, within the same 0.5 us.
 
 The per-port rules in full are in the interface specification, section Reset behaviour per port. In test mode the
 synchronizers are bypassed and the resets act straight from the pins. They also reset the OCCs, so a domain's reset
@@ -478,9 +480,8 @@ stays at tag ``v1.0``. ``signoff/pending`` is empty. What integration should kno
 - MRC_CTRL. The chip's software writes BRANCH_EN before the carriers that it must govern, at least 0.5 us ahead.
   Carriers that start within 0.5 us after a write take the old or the new value, each whole. After hresetn the
   combiner takes 0xF again, during the reset or within 0.5 us after it.
-- Resets. adc_rst_n and dsp_rst_n must stay low for at least 67 ns (four hclk cycles), and after dsp_rst_n the FFT
-  and the other combiner stream sources must restart at a common carrier. An hresetn within three clk_dsp cycles
-  after a configuration send can leave a mix of old and reset configuration bits in a domain for three cycles.
+- Resets. Each reset pin must stay low for at least one period of its own clock, and after dsp_rst_n the FFT and the
+  other combiner stream sources must restart at a common carrier.
 - Metal fill and density. The GDS holds no fill, and the kit's density rules were not run on it. Fill the block's
   area with the chip and check density there; keep fill out of the SRAMs' obstructions.
 - The kit's extra DRC rules ran in ``make signoff`` and in run 021 and passed; the release run leaves them out at this

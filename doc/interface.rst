@@ -665,7 +665,7 @@ snapshot it receives holds the final values of all writes. The fields take effec
    * - IDLE_EN
      - at once. A domain stops its clock after 64 idle cycles.
    * - BRANCH_EN
-          - clk_dsp only. A carrier takes the value that the clk_dsp copy holds in the cycle before its first beat issues.
+     - clk_dsp only. A carrier takes the value that the clk_dsp copy holds in the cycle before its first beat issues.
        The clk_adc domain does not receive it.
 
 .. list-table:: MRC_CTRL
@@ -823,8 +823,9 @@ Where requests meet
    * - Status read while a domain is in reset
      - Returns the last snapshot pushed before the reset until the domain pushes its first snapshot after the reset.
        ADC_ON and DSP_ON read 1.
-   * - Status read while hclk is in reset
-     - The copies reload from the domains' held snapshots within a few hclk cycles after the release.
+   * - Status read while hclk is in reset, or just after it
+     - The copies read 0 from the reset until each domain answers the reload request with a fresh snapshot, within
+       0.5 us of hresetn rising. A read in the first cycle after the reset waits for ``hreadyout`` and returns 0.
    * - Loop update and restart in the front in the same cycle
      - The restart wins and the update is dropped.
    * - New branch offsets and a reference mark
@@ -835,10 +836,10 @@ Where requests meet
        write to the oldest position that may still be read, rd_common - 192, until rd_common has moved past it and
        crossed back to clk_adc.
    * - MRC_CTRL write while a carrier is partly issued
-          - The carrier keeps the value it started with. Carriers whose first beat issues within 0.5 us after the write
+     - The carrier keeps the value it started with. Carriers whose first beat issues within 0.5 us after the write
        take the old or the new value, each whole, and once one has taken the new value every later one does too.
    * - MRC_CTRL write while clk_dsp is stopped (CTRL.IDLE_EN = 1)
-          - The transfer wakes clk_dsp and the copy loads within 0.5 us. A carrier whose beats arrive with the wake-up can
+     - The transfer wakes clk_dsp and the copy loads within 0.5 us. A carrier whose beats arrive with the wake-up can
        issue before the load and take the old value. Every carrier that starts after the load takes the new one.
    * - MRC_CTRL read right after a write
      - Returns the new value, although the combiner may still use the old one for up to 0.5 us.
@@ -877,12 +878,12 @@ inside the block on the second rising edge of its domain's clock after the pin r
      - Beats stop at once, because the buffers reset, and resume with the window with tag 2.
    * - Combiner inputs
      - dsp_rst_n
-     - All ``mrc_inK_ready`` are low during the reset and until the clk_dsp configuration copy has loaded the held
-       bank. They rise on the fourth clk_dsp edge after the internal release, the sixth edge after dsp_rst_n rises
-       (release 1.1: the first and the third). A beat offered in the first cycle after the reset waits and is taken.
-              Beats held inside at the reset are lost, and the combiner does not realign the branches, so the four sources
-       must restart at a common carrier. The first carrier after the reset is combined under the BRANCH_EN value of
-       the last snapshot sent to clk_dsp. dsp_rst_n must stay low for at least four hclk cycles (67 ns).
+     - All ``mrc_inK_ready`` are low during the reset and until the clk_dsp configuration copy has made its first load,
+       within 0.2 us of dsp_rst_n rising (release 1.2: on the sixth clk_dsp edge after it rises). A beat offered in the
+       first cycle after the reset waits and is taken. Beats held inside at the reset are lost, and the combiner does
+       not realign the branches, so the four sources must restart at a common carrier. The first carrier after the
+       reset is combined under the BRANCH_EN value of that first load. dsp_rst_n must stay low for at least one
+       clk_dsp period (8.2 ns).
    * - Combiner output
      - dsp_rst_n
      - ``mrc_out_valid`` is low during the reset, and a carrier in flight is lost. CARRIERS restarts at 0.
@@ -891,11 +892,10 @@ inside the block on the second rising edge of its domain's clock after the pin r
      - no effect
    * - Combiner
      - hresetn
-          - MRC_CTRL returns to 0xF. The clk_dsp copy takes 0xF either during the reset, within three clk_dsp cycles of
-       hresetn falling, or with the reset snapshot after the release, within 0.5 us of the internal release,
-       depending on how many transfers the sender has made since its last reset. Every branch is combined from the
-       next carrier that starts after that load, and carriers that start before it keep the old value. Handshakes
-       and timing do not change (release 1.1: no effect).
+     - MRC_CTRL returns to 0xF. The clk_dsp copy keeps its value through the reset and takes 0xF with the reset
+       snapshot after the release, within 0.5 us of hresetn rising, after any transfer whose toggle left before
+       hresetn fell. Every branch is combined from the next carrier that starts after that load, and carriers that
+       start before it keep the old value. Handshakes and timing do not change.
    * - AHB-Lite
      - hresetn
      - ``hreadyout`` is low and ``hresp`` low, and no transfer is taken while the slave is in reset. The slave is

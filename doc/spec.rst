@@ -597,7 +597,7 @@ Update to the front
 ~~~~~~~~~~~~~~~~~~~
 
 The controller writes the four frequency words, the four step adjustments and the slip into the staging bank of
-``loop_update_tx`` and toggles the request. No new update is sent before the acknowledge of the previous one has
+``loop_update_tx``, which toggles the request on the next clk_dsp edge. No new update is sent before the acknowledge of the previous one has
 returned. ``loop_update_rx`` synchronizes the toggle into clk_adc with two flops and drives the load enables of both
 front stages straight from the edge detect. The bank stays unchanged from the toggle until the acknowledge, so the
 front reads it without a register of its own. The acknowledge toggles back once both stages have loaded.
@@ -623,7 +623,9 @@ The worst case from the clk_dsp edge that writes the staging bank is 7 clk_adc c
    * - 7
      - branch 0 enters both stages, and all four branches load their new words on this edge
 
-Seven cycles are 107.7 ns. There is no room for another register stage in the receiver.
+The toggle leaves one clk_dsp period (8.2 ns) after the write, less than one clk_adc period, so edge 1 is still the
+worst edge to miss it and the count stays at 7. Seven cycles are 107.7 ns. There is no room for another register stage
+in the receiver. While the front is in reset the receiver acknowledges an update without a load.
 
 
 Maximum-ratio combiner
@@ -719,12 +721,13 @@ branch 0, and CARRIERS counts the carrier.
 
 The carrier enable and the bits of the clk_dsp sender and receiver reset to 1, like the register. Each of these 16
 registers stores its bit inverted on a scan flip-flop that resets to 0 (``sdfrbpq_1``), which is how the synthesis maps
-a register that resets to 1, with an inverter where the true value is read. After dsp_rst_n the copy is loaded from the
-held bank on the third clk_dsp edge after the internal release, and until then it holds the reset value and not the
-register's. The combiner readys therefore stay low until the receiver has made that first load (its ``primed`` flag),
-so no carrier can start on the reset value. The readys rise on the fourth edge after the internal release instead of
-the first, which is the sixth edge after dsp_rst_n rises. The first load takes the last snapshot sent, so a write that
-is still waiting behind an outstanding transfer reaches the combiner only with the next transfer.
+a register that resets to 1, with an inverter where the true value is read. After dsp_rst_n the copy holds the reset
+value, not the register's, until its first load, which is a transfer that was outstanding at the reset or else the
+answer to the receiver's reload request. The combiner readys therefore stay low until the receiver has made that first
+load (its ``primed`` flag), so no carrier can start on the reset value. With the sender idle the load comes about 0.13 us
+after dsp_rst_n rises (four clk_dsp edges to the reload request, four hclk edges to the answer's toggle and three
+clk_dsp edges to the load), and within 0.2 us. A write that is still waiting behind an outstanding transfer reaches the
+combiner only with the next transfer.
 
 .. list-table:: MRC_CTRL cases
    :header-rows: 1
@@ -732,7 +735,7 @@ is still waiting behind an outstanding transfer reaches the combiner only with t
 
    * - Case
      - Outcome
-      * - Write while a carrier is partly issued
+   * - Write while a carrier is partly issued
      - That carrier keeps the value it started with. The new value reaches the clk_dsp copy within 0.5 us, and a
        carrier takes it if the copy holds it in the cycle before the carrier's first issue. Carriers in between take
        the old value, each whole.
@@ -741,26 +744,26 @@ is still waiting behind an outstanding transfer reaches the combiner only with t
        only when the combiner is empty. Beats that arrive together with the wake-up can issue before the copy loads,
        up to three gated edges after the wake-up, and such a carrier takes the old value. Every carrier that starts
        after the load takes the new one.
-      * - hresetn alone while a mask is set
-     - MRC_CTRL returns to 0xF, and the clk_dsp copy follows in one of two ways, as every configuration field has
-       since release 1.0. The sender's reset clears its request toggle and its held bank at once. If the toggle was
-       1, the receiver takes the clearing as a new request and loads the reset bank within three clk_dsp cycles of
-       hresetn falling, during the reset. If it was 0, the copy keeps the old value until the reset snapshot that the
-       sender sends after the release, which loads within 0.5 us of the internal release. Either way the combiner
-       takes 0xF from the first carrier that starts after the load, and RUN goes to 0 with the same load.
-      * - dsp_rst_n alone, mid-traffic
+   * - hresetn alone while a mask is set
+     - MRC_CTRL returns to 0xF at once. The clk_dsp copy keeps the mask through the reset, whatever the number of
+       earlier transfers, and loads 0xF with the reset snapshot that the sender sends after the release, within 0.5 us
+       of hresetn rising. A transfer whose toggle left before hresetn fell loads first. The combiner takes 0xF from the
+       first carrier that starts after the load, and RUN goes to 0 with the same load.
+   * - dsp_rst_n alone, mid-traffic
      - Beats held in the combiner are lost, and the copy and the carrier enable reset to 0xF. The readys stay low
-       until the copy has loaded the held bank, which holds the last value sent, so the first carrier after the reset
-       is combined under that value. MRC_CTRL itself keeps its value. The combiner does not realign the branches, so
-       the four stream sources must restart at a common carrier after the reset, as the FFT does when it resets with
-       the core. A reset that leaves some branches one carrier ahead pairs beats of different carriers from then on.
+       until the copy's first load, so the first carrier after the reset is combined under the value that MRC_CTRL
+       held when the answering transfer was sent. MRC_CTRL itself keeps its value. The combiner does not realign the
+       branches, so the four stream sources must restart at a common carrier after the reset, as the FFT does when it
+       resets with the core. A reset that leaves some branches one carrier ahead pairs beats of different carriers
+       from then on.
    * - adc_rst_n alone
      - No effect on MRC_CTRL, the clk_dsp copy or the combiner.
    * - Access in the first cycle after a reset
-          - After hresetn the transfer waits while ``hreadyout`` is low and then completes, and a write's transfer to clk_dsp
-       follows the reset snapshot. After dsp_rst_n or adc_rst_n the AHB port keeps working, and a write reaches
-       clk_dsp by the normal transfer. That transfer can load after the receiver's first load, and so after the first
-       carrier of the reset has started.
+     - After hresetn the transfer waits while ``hreadyout`` is low and then completes, and a write's transfer to
+       clk_dsp follows the reset snapshot. After dsp_rst_n or adc_rst_n the AHB port keeps working, and a write
+       reaches clk_dsp by the normal transfer. A write made before the answer to the reload request is sent goes out
+       with that answer, and a later one with the transfer after it, which can load after the first carrier of the
+       reset has started.
    * - All four bits 0
      - Every carrier still passes at the normal rate, with 0 on ``mrc_out_i``, ``mrc_out_q`` and ``mrc_out_power``.
    * - Read-back
@@ -1014,11 +1017,12 @@ Crossings
      - clk_adc, clk_dsp
      - configuration
      - held bank (160 bits to clk_adc, 164 bits with BRANCH_EN to clk_dsp) qualified by a toggle request, with a
-       returned acknowledge (``config_tx``, ``config_rx``)
+       returned acknowledge and a returned reload request (``config_tx``, ``config_rx``)
    * - clk_adc, clk_dsp
      - hclk
      - status
-     - snapshot pushed as a held bank with a toggle and a returned acknowledge (``status_tx``, ``status_rx``)
+     - snapshot pushed as a held bank with a toggle, a returned acknowledge and a returned reload request
+       (``status_tx``, ``status_rx``)
    * - clk_adc, clk_dsp
      - hclk
      - clock running flags
@@ -1028,33 +1032,61 @@ Crossings
      - wake-up requests
      - two-flop synchronizers on the ungated roots
    * - adc_rst_n, dsp_rst_n
-     - both buffer ends, both ends of the update crossing
+     - both buffer ends
      - buffer reset
      - the AND of both pins through a ``reset_sync`` on each end
+   * - two reset pins
+     - both ends of a held-bank crossing
+     - link reset
+     - the OR of the two domains' pins through a ``reset_sync`` on each end, so it is asserted only while both
+       domains are in reset
 
 Every held bank stays unchanged from its toggle until its acknowledge, and each toggle passes through two flops, so the
 receiver loads a stable bank. The synchronizer flops are plain registers named stage1 and stage2 in ``sync_2ff``.
 
+Each held-bank crossing keeps its handshake in link state: the request toggle and the held bank in the sender, the
+acknowledge and the reload request in the receiver, and the synchronizers of all three toggles. Only the link reset
+clears it, and three of them exist: hclk with clk_adc (hresetn, adc_rst_n), hclk with clk_dsp (hresetn, dsp_rst_n), and
+clk_dsp with clk_adc for the loop updates (dsp_rst_n, adc_rst_n, and the front restart as for the buffers). A reset of
+one domain alone clears that domain's own side, such as a pending flag or a receiver's copy, and leaves every toggle and
+bank as it was. This is the point of the scheme. A receiver never sees a cleared request toggle as a new request, a
+sender never takes a cleared acknowledge as the end of its transfer, and no bank changes under a receiver that loads
+it.
+
+A send takes two edges of the sender's clock. The first copies the data into the held bank and sets ``captured``, and
+the second toggles the request. ``captured`` is cleared by the sender's own reset, which after the pin falls stays
+asserted inside the block for at least two edges. A bank that a reset edge caught half written is therefore never
+announced, and a transfer counts as sent once its toggle has left.
+
+A receiver loads only a bank that a toggle announced. After each of its own resets it toggles its reload request on the
+second edge after the internal release, and the sender answers with a fresh transfer of its current data, as though a
+write had been made. A transfer that was outstanding when the receiver's reset fell is still loaded first, since its
+toggle stands unanswered. A load that the receiver's reset cut may be acknowledged without being kept, and the reload
+request then brings the data again.
+
 A configuration write on hclk marks the transfer pending. Whenever the previous transfer has been acknowledged, the
 sender copies the current registers into its held bank and toggles. Writes made while a transfer is outstanding only
-update the hclk registers, and the latest values then go out with one new toggle. After its reset the sender sends the
-bank once, and after its own reset a receiver loads the held bank once its synchronizer has settled, since the sender
-may have toggled an even number of times in the meantime.
+update the hclk registers, and the latest values then go out with one new toggle. After its own reset the sender sends
+once, which carries the registers' reset values.
 
 A domain pushes a status snapshot whenever its status differs from the last snapshot and the previous push has been
-acknowledged, and always once after its reset. An event (a new result, a branch that became faded or clamped, a
-dropped sample) stays flagged in its domain until a snapshot has carried it.
+acknowledged, always once after its own reset, and once for each reload request from hclk. An event (a new result, a
+branch that became faded or clamped, a dropped sample) stays flagged in its domain until a snapshot has carried it, and
+every load on hclk marks the events that it carries.
 
 
 Resets
 ------
 
 Each domain has its own reset pin, asserted asynchronously and released through a two-flop reset synchronizer
-(``reset_sync``) on the domain's root clock: ``adc_rst_n``, ``dsp_rst_n`` and ``hresetn``. A reset of either clk_adc
-or clk_dsp resets both ends of every elastic buffer and both ends of the loop update crossing, each end released
-through its own synchronizer. Clearing one end of a buffer alone would move its pointer by many Gray bits at once
-while the other end is running, and the other end would see a false fill. Clearing one end of the update crossing
-alone would make the other end load a cleared or stale bank.
+(``reset_sync``) on the domain's root clock: ``adc_rst_n``, ``dsp_rst_n`` and ``hresetn``. The internal reset is
+released on the second edge of the domain's clock after the pin rises. A reset of either clk_adc or clk_dsp resets both
+ends of every elastic buffer, each end released through its own synchronizer, because clearing one end of a buffer
+alone would move its pointer by many Gray bits at once while the other end is running.
+
+The held-bank crossings (configuration, status and loop updates) keep their handshake through a reset of one domain
+alone, and only the link reset of a pair clears it (see Crossings). Each domain's side of a crossing restarts on its own
+reset, and the other side notices nothing but a late acknowledge or a reload request.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -1063,42 +1095,45 @@ alone would make the other end load a cleared or stale bank.
      - Its own domain
      - The other domains
    * - adc_rst_n
-     - The front, the configuration receiver and the status sender reset, and so do both buffer ends and both ends
-       of the update crossing. After release the configuration receiver loads the current bank, and the front
-       restarts (with RUN = 0 nothing is written).
+     - The front, the configuration receiver and the status sender reset, and so do both buffer ends. The copy holds
+       the reset values until it loads the current registers, which the reload request brings within 0.25 us of the
+       pin rising. An update whose toggle reaches the front during the reset, up to the third clk_adc edge after the
+       pin rises, is acknowledged without a load. The front restarts, and with RUN = 0 nothing is written.
      - The core restarts its aligner and correlator on the buffer restart. The loop controller keeps its integrators,
-       offsets and result count. The front runs on FREQ_INIT and the nominal step until the next loop update. The
-       hclk status copy keeps the old front status until the front's first snapshot after reset.
+       offsets and result count, and an outstanding update is acknowledged. The front runs on FREQ_INIT and the nominal
+       step until the next loop update. The hclk status copy keeps the old front status, including a snapshot whose
+       toggle left before the reset, until the front's first snapshot after the reset.
    * - dsp_rst_n
      - The aligner, correlator, loop controller, combiner, configuration receiver and status sender reset, and so do
-       both buffer ends and both ends of the update crossing. The combiner readys and mrc_out_valid are low during
-              the reset, and beats held in the combiner are lost. The readys rise once the configuration receiver has
-       loaded the held bank, so the combiner starts with the BRANCH_EN of the last snapshot sent.
-     - The front keeps its NCO and resampler state and its last loop update, and restarts writing at start tag T =
-       (tag_0 + 2) mod 128. The hclk status copy keeps the old core status until the core's first snapshot after reset.
+       both buffer ends. The combiner readys and mrc_out_valid are low during the reset, and beats held in the combiner
+       are lost. The copy holds the reset values (BRANCH_EN 0xF) until its first load, which is a transfer that was
+       outstanding at the reset or else the answer to the reload request, within 0.2 us of the pin rising. The readys
+       rise after that load, so the combiner starts with the BRANCH_EN of that snapshot.
+     - The front keeps its NCO and resampler state and takes an update whose toggle left before the reset, and
+       restarts writing at start tag T = (tag_0 + 2) mod 128. The hclk status copy keeps the old core status,
+       including a snapshot whose toggle left before the reset, until the core's first snapshot after the reset.
    * - hresetn
-     - Registers take their reset values (MRC_CTRL 0xF), IRQ_STATUS and irq clear, and the status copies reload from
-       the domains' held snapshots. Writes during the reset are ignored.
-          - Each domain loads the reset values, during the reset or with the snapshot that its sender sends after the
-       release (see below). RUN goes to 0, so both domains restart and the front writes nothing, and the combiner
-       combines all four branches from the next carrier. Until that load the domains keep their state.
+     - Registers take their reset values (MRC_CTRL 0xF), IRQ_STATUS and irq clear, and the status copies clear to 0
+       until each domain answers the reload request with a fresh snapshot, within 0.5 us of the pin rising. Writes
+       during the reset are ignored.
+     - The clk_adc and clk_dsp copies keep their values during the reset, and a transfer whose toggle left before
+       hresetn fell is still loaded. After the release the senders send the reset values, which load within 0.5 us of
+       the pin rising. RUN goes to 0, so both domains restart with that load, the front writes nothing, and the
+       combiner combines all four branches from the next carrier.
 
 No port accepts a transfer while the logic behind it is in reset. The per-port rules are in the interface
 specification.
 
-dsp_rst_n and adc_rst_n must stay low for at least four hclk cycles (67 ns). A receiver's reset clears its
-acknowledge, and the sender can take that as the acknowledge of an outstanding transfer and send the next one, which
-it does within three hclk cycles. With the minimum width that send lands during the reset, and the receiver's first
-load after the release, three edges later, reads a held bank that has settled. A shorter pulse can let the send meet
-that first load.
+Each reset pin must stay low for at least one period of its own clock: 15.4 ns for adc_rst_n, 8.2 ns for dsp_rst_n and
+16.7 ns for hresetn. That is what the domain's own ``reset_sync`` needs, with margin over the flops' minimum reset
+pulse, and no rule depends on another domain's clock. A shorter pulse still resets the domain if it clears the
+synchronizer, since the internal reset then lasts to the second edge after the pin rises.
 
-An hresetn clears each sender's request toggle and held bank at once. When the toggle was 1, the receiver sees a new
-request and loads the reset bank during hresetn, and when it was 0 the receiver waits for the reset snapshot after the
-release, so the domains take the reset values at one of those two times. An hresetn that falls within three clk_dsp
-cycles after a configuration send can also clear the held bank while the receiver loads it, so the copy may hold a mix of old and reset bits for up to three clk_dsp cycles. The reset snapshot's toggle
-then loads the reset values. This holds for every configuration field since release 1.0, and from release 1.2 also for
-BRANCH_EN, where a carrier that starts in those cycles can be combined under a mask that was never written.
-
+The resets of two domains that are low at the same time assert the link reset between them, which clears that
+crossing's toggles and banks on both sides. Their outcome is then that of power-up: every copy holds its reset values
+until the sender's first transfer after the release. At power-up all three pins are low together for at least one
+hclk period. Two pins whose low times overlap must overlap by at least one period of the slower clock of the pair,
+since a shorter overlap can clear the link on one side only.
 
 Latency and throughput
 ----------------------

@@ -225,6 +225,65 @@ module hunza_div #(
     .rst_out_n (buffer_rrst_n)
   );
 
+  // Link resets of the held-bank crossings, asserted only while both domains of a crossing are in reset.
+  // A reset of one domain alone then leaves every toggle, acknowledge and held bank as it was, and neither
+  // side can take it for a transfer. The update link also takes the front restart, as the buffers do.
+  logic adc_link_rst;
+  logic dsp_link_rst;
+  logic update_link_rst;
+  logic hclk_adc_link_rst_n;
+  logic adc_hclk_link_rst_n;
+  logic hclk_dsp_link_rst_n;
+  logic dsp_hclk_link_rst_n;
+  logic update_wrst_n;
+  logic update_rrst_n;
+
+  assign adc_link_rst    = hresetn | adc_rst_n;
+  assign dsp_link_rst    = hresetn | dsp_rst_n;
+  assign update_link_rst = (adc_rst_n | dsp_rst_n) & (test_mode | !adc_restart);
+
+  reset_sync u_rst_link_adc_hclk (
+    .clk       (hclk_root),
+    .rst_in_n  (adc_link_rst),
+    .test_mode (test_mode),
+    .rst_out_n (hclk_adc_link_rst_n)
+  );
+
+  reset_sync u_rst_link_adc (
+    .clk       (adc_root),
+    .rst_in_n  (adc_link_rst),
+    .test_mode (test_mode),
+    .rst_out_n (adc_hclk_link_rst_n)
+  );
+
+  reset_sync u_rst_link_dsp_hclk (
+    .clk       (hclk_root),
+    .rst_in_n  (dsp_link_rst),
+    .test_mode (test_mode),
+    .rst_out_n (hclk_dsp_link_rst_n)
+  );
+
+  reset_sync u_rst_link_dsp (
+    .clk       (dsp_root),
+    .rst_in_n  (dsp_link_rst),
+    .test_mode (test_mode),
+    .rst_out_n (dsp_hclk_link_rst_n)
+  );
+
+  reset_sync u_rst_update_write (
+    .clk       (adc_root),
+    .rst_in_n  (update_link_rst),
+    .test_mode (test_mode),
+    .rst_out_n (update_wrst_n)
+  );
+
+  reset_sync u_rst_update_read (
+    .clk       (dsp_root),
+    .rst_in_n  (update_link_rst),
+    .test_mode (test_mode),
+    .rst_out_n (update_rrst_n)
+  );
+
   // configuration crossings
   localparam logic [159:0] CFG_RESET = {16'h0000, 96'h0, 3'b000, 13'd64, 16'h4321, 6'b000000, 10'h000};
 
@@ -232,9 +291,11 @@ module hunza_div #(
   logic         cfg_write;
   logic         adc_cfg_req;
   logic         adc_cfg_ack;
+  logic         adc_cfg_reload;
   logic [159:0] adc_cfg_held;
   logic         dsp_cfg_req;
   logic         dsp_cfg_ack;
+  logic         dsp_cfg_reload;
   logic [163:0] dsp_cfg_held;
   logic [159:0] adc_cfg;
   logic         adc_cfg_load;
@@ -246,10 +307,12 @@ module hunza_div #(
     .WIDTH       (160),
     .RESET_VALUE (CFG_RESET)
   ) u_cfg_tx_adc (
-    .clk        (hclk_root),
-    .rst_n      (hclk_rst_n),
-    .bank_in    (cfg_bank[159:0]),
-    .write      (cfg_write),
+    .clk           (hclk_root),
+    .rst_n         (hclk_rst_n),
+    .link_rst_n    (hclk_adc_link_rst_n),
+    .bank_in       (cfg_bank[159:0]),
+    .write         (cfg_write),
+    .reload_toggle (adc_cfg_reload),
     .ack_toggle (adc_cfg_ack),
     .req_toggle (adc_cfg_req),
     .bank       (adc_cfg_held),
@@ -260,10 +323,12 @@ module hunza_div #(
     .WIDTH       (164),
     .RESET_VALUE ({4'hF, CFG_RESET})
   ) u_cfg_tx_dsp (
-    .clk        (hclk_root),
-    .rst_n      (hclk_rst_n),
-    .bank_in    (cfg_bank),
-    .write      (cfg_write),
+    .clk           (hclk_root),
+    .rst_n         (hclk_rst_n),
+    .link_rst_n    (hclk_dsp_link_rst_n),
+    .bank_in       (cfg_bank),
+    .write         (cfg_write),
+    .reload_toggle (dsp_cfg_reload),
     .ack_toggle (dsp_cfg_ack),
     .req_toggle (dsp_cfg_req),
     .bank       (dsp_cfg_held),
@@ -273,10 +338,12 @@ module hunza_div #(
   config_rx #(
     .WIDTH (160)
   ) u_cfg_rx_adc (
-    .clk        (adc_clk),
-    .rst_n      (adc_rst_sync_n),
-    .req_toggle (adc_cfg_req),
-    .bank_in    (adc_cfg_held),
+    .clk           (adc_clk),
+    .rst_n         (adc_rst_sync_n),
+    .link_rst_n    (adc_hclk_link_rst_n),
+    .req_toggle    (adc_cfg_req),
+    .bank_in       (adc_cfg_held),
+    .reload_toggle (adc_cfg_reload),
     .ack_toggle (adc_cfg_ack),
     .cfg_bank   (adc_cfg),
     .cfg_load   (adc_cfg_load),
@@ -287,10 +354,12 @@ module hunza_div #(
     .WIDTH       (164),
     .RESET_VALUE ({4'hF, 160'h0})
   ) u_cfg_rx_dsp (
-    .clk        (dsp_clk),
-    .rst_n      (dsp_rst_sync_n),
-    .req_toggle (dsp_cfg_req),
-    .bank_in    (dsp_cfg_held),
+    .clk           (dsp_clk),
+    .rst_n         (dsp_rst_sync_n),
+    .link_rst_n    (dsp_hclk_link_rst_n),
+    .req_toggle    (dsp_cfg_req),
+    .bank_in       (dsp_cfg_held),
+    .reload_toggle (dsp_cfg_reload),
     .ack_toggle (dsp_cfg_ack),
     .cfg_bank   (dsp_cfg),
     .cfg_load   (dsp_cfg_load),
@@ -547,11 +616,11 @@ module hunza_div #(
     .start_tag (start_tag)
   );
 
-  // Both ends of the update crossing take the buffer reset, so a reset of one side alone never makes the
-  // other load a cleared or stale bank
+  // The front's side clears with clk_adc or with the link, and the link alone holds the toggles
   loop_update_rx u_upd_rx (
     .clk            (adc_clk),
-    .rst_n          (buffer_wrst_n),
+    .rst_n          (adc_rst_sync_n & update_wrst_n),
+    .link_rst_n     (update_wrst_n),
     .req_toggle     (upd_req),
     .bank           (upd_bank),
     .ack_toggle     (upd_ack),
@@ -575,17 +644,20 @@ module hunza_div #(
 
 `ifndef SYNTHESIS
   // Loop update budget: with the tuners streaming, both front stages load an update within 9 clk_adc cycles of
-  // the clk_dsp edge that wrote it. The first clk_adc edge that sees the new toggle comes less than one period
-  // after the write, so counting edges from there is never optimistic.
+  // the clk_dsp edge that wrote it. The toggle leaves one clk_dsp cycle after that write, and the first clk_adc
+  // edge that sees it comes less than one clk_adc period later, so one edge is added to the count.
   logic update_done_toggle;
   logic update_freq_done;
   logic update_time_done;
   logic update_clean;
   int   update_edges;
   int   strobe_gap;
+  logic update_monitor_rst_n;
 
-  always_ff @(posedge adc_clk or negedge buffer_wrst_n) begin
-    if (!buffer_wrst_n) begin
+  assign update_monitor_rst_n = adc_rst_sync_n & update_wrst_n;
+
+  always_ff @(posedge adc_clk or negedge update_monitor_rst_n) begin
+    if (!update_monitor_rst_n) begin
       update_done_toggle <= upd_req;
       update_freq_done <= 1'b0;
       update_time_done <= 1'b0;
@@ -613,8 +685,8 @@ module hunza_div #(
           update_freq_done <= 1'b0;
           update_time_done <= 1'b0;
           update_edges <= 0;
-          assert (!update_clean || update_edges + 1 <= 9)
-            else $error("loop update loaded %0d clk_adc edges after its write", update_edges + 1);
+          assert (!update_clean || update_edges + 2 <= 9)
+            else $error("loop update loaded %0d clk_adc edges after its write", update_edges + 2);
         end
       end
     end
@@ -988,7 +1060,8 @@ module hunza_div #(
 
   loop_update_tx u_upd_tx (
     .clk        (dsp_clk),
-    .rst_n      (buffer_rrst_n),
+    .rst_n      (dsp_rst_sync_n & update_rrst_n),
+    .link_rst_n (update_rrst_n),
     .load       (upd_load),
     .freq0      (upd_out_freq0),
     .freq1      (upd_out_freq1),
@@ -1105,6 +1178,7 @@ module hunza_div #(
   logic         adc_status_sent;
   logic         adc_status_req;
   logic         adc_status_ack;
+  logic         adc_status_reload;
   logic [100:0] adc_status_held;
   logic [100:0] adc_status_copy;
   logic         adc_status_load;
@@ -1115,6 +1189,7 @@ module hunza_div #(
   logic         dsp_status_sent;
   logic         dsp_status_req;
   logic         dsp_status_ack;
+  logic         dsp_status_reload;
   logic [184:0] dsp_status_held;
   logic [184:0] dsp_status_copy;
   logic         dsp_status_load;
@@ -1151,8 +1226,10 @@ module hunza_div #(
     .WIDTH (101)
   ) u_status_tx_adc (
     .clk        (adc_clk),
-    .rst_n      (adc_rst_sync_n),
-    .status     (adc_status),
+    .rst_n         (adc_rst_sync_n),
+    .link_rst_n    (adc_hclk_link_rst_n),
+    .status        (adc_status),
+    .reload_toggle (adc_status_reload),
     .ack_toggle (adc_status_ack),
     .req_toggle (adc_status_req),
     .bank       (adc_status_held),
@@ -1164,8 +1241,10 @@ module hunza_div #(
     .WIDTH (185)
   ) u_status_tx_dsp (
     .clk        (dsp_clk),
-    .rst_n      (dsp_rst_sync_n),
-    .status     (dsp_status),
+    .rst_n         (dsp_rst_sync_n),
+    .link_rst_n    (dsp_hclk_link_rst_n),
+    .status        (dsp_status),
+    .reload_toggle (dsp_status_reload),
     .ack_toggle (dsp_status_ack),
     .req_toggle (dsp_status_req),
     .bank       (dsp_status_held),
@@ -1177,7 +1256,9 @@ module hunza_div #(
     .WIDTH (101)
   ) u_status_rx_adc (
     .clk        (hclk_root),
-    .rst_n      (hclk_rst_n),
+    .rst_n         (hclk_rst_n),
+    .link_rst_n    (hclk_adc_link_rst_n),
+    .reload_toggle (adc_status_reload),
     .req_toggle (adc_status_req),
     .bank_in    (adc_status_held),
     .ack_toggle (adc_status_ack),
@@ -1189,7 +1270,9 @@ module hunza_div #(
     .WIDTH (185)
   ) u_status_rx_dsp (
     .clk        (hclk_root),
-    .rst_n      (hclk_rst_n),
+    .rst_n         (hclk_rst_n),
+    .link_rst_n    (hclk_dsp_link_rst_n),
+    .reload_toggle (dsp_status_reload),
     .req_toggle (dsp_status_req),
     .bank_in    (dsp_status_held),
     .ack_toggle (dsp_status_ack),

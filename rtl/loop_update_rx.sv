@@ -1,7 +1,10 @@
-// Loop update receiver on clk_adc: toggle detect, load enables and acknowledge
+// Loop update receiver on clk_adc: toggle detect, load enables and acknowledge.
+// While the front is in reset an update is acknowledged without a load. The edge detect and the acknowledge keep
+// their state through a clk_adc reset alone, and only the link reset clears them.
 module loop_update_rx (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         link_rst_n,
   input  logic         req_toggle,
   input  logic [255:0] bank,
   output logic         ack_toggle,
@@ -25,6 +28,7 @@ module loop_update_rx (
 
   logic req_sync;
   logic req_seen;
+  logic running;
   logic request;
   logic freq_wait;
   logic time_wait;
@@ -35,13 +39,13 @@ module loop_update_rx (
     .WIDTH (1)
   ) u_req_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (link_rst_n),
     .d     (req_toggle),
     .q     (req_sync)
   );
 
   // The edge drives the load enables in the same cycle: the update budget leaves no room for a register here
-  assign request = req_sync ^ req_seen;
+  assign request = running & (req_sync ^ req_seen);
   assign upd_freq_valid = request | freq_wait;
   assign upd_time_valid = request | time_wait;
   assign freq_wait_next = upd_freq_valid & !upd_freq_taken;
@@ -49,14 +53,22 @@ module loop_update_rx (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      req_seen <= 1'b0;
+      running <= 1'b0;
       freq_wait <= 1'b0;
       time_wait <= 1'b0;
+    end else begin
+      running <= 1'b1;
+      freq_wait <= freq_wait_next;
+      time_wait <= time_wait_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      req_seen <= 1'b0;
       ack_toggle <= 1'b0;
     end else begin
       req_seen <= req_sync;
-      freq_wait <= freq_wait_next;
-      time_wait <= time_wait_next;
       if (!freq_wait_next && !time_wait_next) begin
         ack_toggle <= req_sync;
       end

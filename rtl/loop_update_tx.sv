@@ -1,7 +1,11 @@
-// Loop update sender on clk_dsp: staging bank and toggle request toward the front
+// Loop update sender on clk_dsp: staging bank and toggle request toward the front.
+// The bank is taken one cycle ahead of the toggle, so a bank that dsp_rst_n caught half written is never
+// announced. The toggle, the bank and the acknowledge synchronizer keep their state through a clk_dsp reset
+// alone, so an update whose toggle has left always reaches the front.
 module loop_update_tx (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         link_rst_n,
   input  logic         load,
   input  logic [23:0]  freq0,
   input  logic [23:0]  freq1,
@@ -22,26 +26,39 @@ module loop_update_tx (
 );
 
   logic ack_sync;
+  logic captured;
+  logic take;
 
   sync_2ff #(
     .WIDTH (1)
   ) u_ack_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (link_rst_n),
     .d     (ack_toggle),
     .q     (ack_sync)
   );
 
-  assign busy = req_toggle ^ ack_sync;
+  assign busy = (req_toggle ^ ack_sync) || captured;
+  assign take = load && !busy;
+
+  // Cleared by the link reset too, so that a restart never finds a toggle waiting behind a cleared bank
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      captured <= 1'b0;
+    else
+      captured <= take;
+  end
 
   // The bank stays unchanged until the front acknowledges, because the receiver loads it without a register
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
       req_toggle <= 1'b0;
       bank <= '0;
-    end else if (load && !busy) begin
-      req_toggle <= !req_toggle;
-      bank <= {slip3, slip2, slip1, slip0, step_adj3, step_adj2, step_adj1, step_adj0, freq3, freq2, freq1, freq0};
+    end else begin
+      if (captured)
+        req_toggle <= !req_toggle;
+      if (take)
+        bank <= {slip3, slip2, slip1, slip0, step_adj3, step_adj2, step_adj1, step_adj0, freq3, freq2, freq1, freq0};
     end
   end
 

@@ -1,4 +1,4 @@
-# Settings that release 1.1 and the branch enable ECO share
+# Modes, crossings and netlist structure
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -38,19 +38,19 @@ sdc = ["constraints/cap_hclk.sdc"]
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["front_writing", "u_aligner.rd_common_gray", "u_eb*.wr_ptr_gray", "u_cfg_rx_adc.ack_toggle", "u_cfg_rx_dsp.ack_toggle", "u_cfg_tx_adc.busy", "u_cfg_tx_adc.req_toggle", "u_cfg_tx_dsp.busy", "u_cfg_tx_dsp.req_toggle", "u_clk_adc.clk_running", "u_clk_dsp.clk_running", "u_status_rx_adc.ack_toggle", "u_status_rx_dsp.ack_toggle", "u_status_tx_adc.req_toggle", "u_status_tx_dsp.req_toggle", "u_upd_rx.ack_toggle", "u_upd_tx.req_toggle"]
-reason = "Gray-coded buffer pointers, toggle requests and acknowledges of the held-data crossings, and level flags, each into a two-flop synchronizer of the receiving clock"
+from = ["front_writing", "u_aligner.rd_common_gray", "u_eb*.wr_ptr_gray", "u_cfg_rx_adc.ack_toggle", "u_cfg_rx_dsp.ack_toggle", "u_cfg_rx_adc.reload_toggle", "u_cfg_rx_dsp.reload_toggle", "u_cfg_tx_adc.busy", "u_cfg_tx_adc.req_toggle", "u_cfg_tx_dsp.busy", "u_cfg_tx_dsp.req_toggle", "u_clk_adc.clk_running", "u_clk_dsp.clk_running", "u_status_rx_adc.ack_toggle", "u_status_rx_dsp.ack_toggle", "u_status_rx_adc.reload_toggle", "u_status_rx_dsp.reload_toggle", "u_status_tx_adc.req_toggle", "u_status_tx_dsp.req_toggle", "u_upd_rx.ack_toggle", "u_upd_tx.req_toggle"]
+reason = "Gray-coded buffer pointers, the request, acknowledge and reload toggles of the held-bank crossings, and level flags, each into a two-flop synchronizer of the receiving clock"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_tx_adc.bank", "u_cfg_tx_dsp.bank", "u_status_tx_adc.bank", "u_status_tx_dsp.bank", "u_upd_tx.bank"]
-reason = "held banks: the receiver loads a bank only after its synchronized toggle request, and the sender changes it only after the acknowledge has come back"
+reason = "held banks: the receiver loads a bank only on a synchronized request toggle, the sender changes it only after the acknowledge has come back, and neither side's reset alone clears a bank or a toggle"
 
 [[crossing]]
 scheme = "reset"
 from = ["adc_rst_n", "dsp_rst_n", "hresetn", "adc_restart"]
 modes = ["func"]
-reason = "domain resets and the front restart reach only reset synchronizers, which release each domain and each buffer end on its own clock"
+reason = "domain resets and the front restart reach only reset synchronizers, which release each domain, each buffer end and each end of a crossing's link reset on its own clock"
 
 [[crossing]]
 scheme = "other"
