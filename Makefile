@@ -28,7 +28,7 @@ define update_stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-.PHONY: all synth floorplan scan pdn place repair detail cts cts_repair grt route final gds images \
+.PHONY: all synth floorplan scan pdn place place_spares repair detail cts cts_repair grt route final gds images \
 	eco views signoff check check-floorplan ci clean FORCE
 
 all: gds images
@@ -38,6 +38,7 @@ floorplan: $(B)/2_1_floorplan.odb
 scan: $(B)/2_2_scan.odb
 pdn: $(B)/2_3_pdn.odb
 place: $(B)/3_1_place_gp.odb
+place_spares: $(B)/3_1_place_spares.odb
 repair: $(B)/3_2_place_repair.odb
 detail: $(B)/3_3_place_dp.odb
 cts: $(B)/4_1_cts.odb
@@ -76,14 +77,20 @@ $(STAMPS)/2_3_pdn: $(B)/2_2_scan.odb flow/pdn.tcl flow/$(DESIGN)/pdn.tcl $(SETUP
 $(B)/2_3_pdn.odb: $(STAMPS)/2_3_pdn
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(B)/2_3_pdn.log
 
-# Placement: global with the scan chains stitched, repair, detailed
+# Placement: global with the scan chains stitched, spare cells, repair, detailed
 $(STAMPS)/3_1_place_gp: $(B)/2_3_pdn.odb flow/place.tcl flow/stitch.tcl flow/$(DESIGN)/fences.tcl $(SETUP) $(CONSTRAINTS) FORCE
 	$(update_stamp)
 
 $(B)/3_1_place_gp.odb: $(STAMPS)/3_1_place_gp
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(B)/3_1_place_gp.log
 
-$(STAMPS)/3_2_place_repair: $(B)/3_1_place_gp.odb flow/repair.tcl flow/$(DESIGN)/clock.tcl $(SETUP) $(CONSTRAINTS) FORCE
+$(STAMPS)/3_1_place_spares: $(B)/3_1_place_gp.odb flow/spares.tcl flow/$(DESIGN)/fences.tcl $(SETUP) $(CONSTRAINTS) FORCE
+	$(update_stamp)
+
+$(B)/3_1_place_spares.odb: $(STAMPS)/3_1_place_spares
+	$(OPENROAD) flow/spares.tcl 2>&1 | tee $(B)/3_1_place_spares.log
+
+$(STAMPS)/3_2_place_repair: $(B)/3_1_place_spares.odb flow/repair.tcl flow/$(DESIGN)/clock.tcl $(SETUP) $(CONSTRAINTS) FORCE
 	$(update_stamp)
 
 $(B)/3_2_place_repair.odb: $(STAMPS)/3_2_place_repair
@@ -115,7 +122,7 @@ $(STAMPS)/5_1_grt: $(B)/4_2_cts_repair.odb flow/grt.tcl flow/$(DESIGN)/route.tcl
 $(B)/5_1_grt.odb: $(STAMPS)/5_1_grt
 	$(OPENROAD) flow/grt.tcl 2>&1 | tee $(B)/5_1_grt.log
 
-$(STAMPS)/5_2_route: $(B)/5_1_grt.odb flow/route.tcl flow/$(DESIGN)/route.tcl $(SETUP) $(CONSTRAINTS) flow/$(DESIGN)/tree.sdc FORCE
+$(STAMPS)/5_2_route: $(B)/5_1_grt.odb flow/route.tcl flow/report.tcl flow/$(DESIGN)/route.tcl $(SETUP) $(CONSTRAINTS) flow/$(DESIGN)/tree.sdc FORCE
 	$(update_stamp)
 
 $(B)/5_2_route.odb: $(STAMPS)/5_2_route

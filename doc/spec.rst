@@ -1242,26 +1242,51 @@ release 1.0 measured from there to the routed database:
    * - Quantity
      - Release 1.0 (run 011)
      - Release 1.1
+     - Release 1.3
    * - Cells after the scan swap
      - 0.944 mm2
      - 0.877 mm2
+     - 0.881 mm2, with 5,398 ties, one per load
+   * - Cells at detailed placement
+     - 
+     - 0.906 mm2 (51.5%, run 016)
+     - 0.911 mm2, with 994 shared ties (0.007 mm2) and the spare cells and their ties (0.015 mm2)
    * - Ties, repair, hold and ECO buffers
      - 7.2% of the above
      - 7.2% assumed
+     - 7.05% of the placed logic without ties, as release 1.1 grew from detailed placement to the final database:
+       0.063 mm2, clock tree included
    * - Clock tree
      - 0.064 mm2 (1,410 buffers, buf_16)
      - 0.020 mm2 (the tree sized for power, built on release 1.0's placement)
+     - in the growth above
+   * - Held for later RTL changes
+     - 
+     - 
+     - 0.004 mm2 (about 40 registers with their logic)
    * - Memories
+     - 0.996 mm2
      - 0.996 mm2
      - 0.996 mm2
    * - Core at 53%
      - 3.86 mm2
      - (0.996 + 0.877 x 1.072 + 0.020) / 0.53 = 3.69 mm2
+     - (0.996 + 0.911 + 0.063 + 0.004) / 0.53 = 3.725 mm2
 
-At 1.3:1 this gives 2190.60 x 1685.07 um. The core is 2190.72 x 1685.88 um, 4564 sites by 446 rows (1.299:1), and the
-die adds a margin of 10.08 um in x and 11.34 um in y for the pins: 2210.88 x 1708.56 um, 3.777 mm2. The clock tree
-was 413 buf_2, 613 buf_4, 307 buf_8 and 4 buf_16 on release 1.0's placement. The floorplan check holds the
-utilization within 4 points of 53%.
+For release 1.1 this gave 2190.60 x 1685.07 um at 1.3:1, and the core was 2190.72 x 1685.88 um, 4564 sites by 446
+rows. It ended at 53.17% (run 020), so the rule's 7.2% was short, and release 1.1 grew from 0.906 mm2 at detailed
+placement to 0.968 mm2 in the final database. That is 7.05% of its placed cells less their ties (about 4,500 cells,
+0.033 mm2), and release 1.3 sizes its outline on that growth. Release 1.3 shares its ties and adds spare cells (see
+Spare cells), neither of which grows after placement. It is sized on the netlist with the reset-safe crossings and
+their six new reset synchronizers, and 0.004 mm2 is held for later changes to the RTL.
+
+At 1.3:1 the release 1.3 core gives 2200.6 x 1692.8 um. The core is 2201.28 x 1693.44 um, 4586 sites by 448 rows
+(1.300:1), and the die adds a margin of 10.08 um in x and 11.34 um in y for the pins: 2221.44 x 1716.12 um, 3.812 mm2,
+within the specification's limit of 3.99 mm2. The project's die goal is therefore at most 3,812,240 um2. On this
+outline the detailed placement stands at 51.16%, and the final database is expected at (0.911 + 0.063 + 0.004 +
+0.996) / 3.728 = 52.96%. Release 1.1's placed area is known to 0.1 point, which moves the estimate by 0.05 points. The
+utilization check must read 53.0 +- 0.5% on the final database. The clock tree was 413 buf_2, 613 buf_4, 307 buf_8
+and 4 buf_16 on release 1.0's placement. The floorplan check holds the utilization within 4 points of 53%.
 
 The memories do not shrink with the logic. The buffer column and the correlator stack therefore keep their widths,
 and the logic bands take the change: the front band and the core band share the width that is left in the
@@ -1275,24 +1300,24 @@ proportion of release 1.0 (279 to 310 um), and the register band and the north b
      - Place
      - Contents
    * - Front
-     - west band, x below 256 um
+     - west band, x below 261 um
      - tuner capture, NCO, resampler, update receiver, clk_adc root beside its pin
    * - Buffer column
-     - x 256 to 1038 um, y 306 to 1548 um
+     - x 261 to 1043 um, y 311 to 1553 um
      - u_eb0 and u_eb1 across channel A, u_eb2 and u_eb3 across channel B, write logic and read registers in the
        channels
    * - Core
-     - x 1038 to 1322 um, and the band above the buffer column
+     - x 1043 to 1333 um, and the band above the buffer column
      - clk_dsp root, mux, gate and OCC beside its pin, aligner and FFT output registers at the north edge, correlator
        datapath, loop controller
    * - Combiner
-     - north-east, x above 1322 um, y above 792 um
+     - north-east, x above 1333 um, y above 792 um
      - readys and input registers under their pins, lanes, output registers beside the east pins
    * - Correlator memories
-     - south-east corner, x from 1322 um, y below 792 um
+     - south-east corner, x from 1333 um, y below 792 um
      - u_gdl1, u_gdl0 and u_gsum
    * - Registers and test
-     - south band, y below 306 um, x below 1322 um
+     - south band, y below 311 um, x below 1333 um
      - AHB slave and registers, hclk root, reset synchronizers, test pins
 
 Every macro keeps a 20 um halo, and rows are cut under macros and halos. Soft blockages keep the placer out of the
@@ -1315,7 +1340,7 @@ and written back, so their read registers, the merge logic and the write registe
 that channel. It is therefore 140 um wide. The stack reaches 191.34 + 140 + 191.34 + 40 + 118.78 = 681.5 um, plus the
 halo and a pin channel of 90 um above u_gsum, up to y = 792 um. u_gdl1 stands on the core's south edge, so its
 south halo lies outside the core. The stack is 784.48 + 20 + 60 = 864.5 um wide, and the region east of
-x = 1322.02 um gives 868.7 um.
+x = 1332.58 um gives 868.7 um.
 
 The interface registers of the buffer pairs are fenced into channels A and B. The correlator channel has no fence,
 because fencing only its registers pushed the merge logic out and sent every bit through the channel mouths twice
@@ -1331,22 +1356,22 @@ because fencing only its registers pushed the merge logic out and sent every bit
    * - West, from the south
      - tuners 2 and 3 toward the lower buffer pair; clk_adc and adc_rst_n; tun_strobe and tuners 0 and 1 toward the
        upper pair
-     - 345.3 to 921.6; 932.4 to 963.6; 973.5 to 1549.7
+     - 346.8 to 925.7; 936.5 to 967.9; 977.9 to 1556.5
      - 83
    * - North, from the west
      - FFT over the aligner; clk_dsp and dsp_rst_n; combiner inputs over the lanes
-     - 282.8 to 1289.4; 1300.2 to 1352.0; 1362.8 to 2190.5
+     - 284.1 to 1295.5; 1306.4 to 1358.4; 1369.3 to 2201.0
      - 311
    * - East, from the south
      - combiner outputs beside the output registers
-     - 827.6 to 1685.7
+     - 831.3 to 1693.1
      - 51
    * - South, from the west
      - AHB-Lite; hclk and hresetn; test_clk and the test pins under the register band
-     - 20.6 to 838.4; 849.2 to 891.2; 901.2 to 1326.5
+     - 20.7 to 842.4; 853.3 to 895.5; 905.5 to 1332.9
      - 127
 
-The ranges are set as fractions of each edge, so they keep release 1.0's proportions. The test pins end 6 um short
+The ranges are set as fractions of each edge, so they keep release 1.0's proportions. The test pins end 10 um short
 of the register band's east edge, clear of u_gdl1's halo. The AHB-Lite pins are those of the interface specification
 (a 12-bit address, no burst, protection or lock signals).
 Pins on the north and south edges are on Metal2, those on the west and east edges on Metal3. The combiner inputs are
@@ -1403,6 +1428,211 @@ The insertion and skew limits apply to the three functional clocks. In shift all
 which enters on the south edge about 1.7 mm from the clk_dsp and clk_adc roots. Each scan chain stays within one
 domain, and the trees' means are aligned to each other at the tree stage, so the shift mode's setup and hold at both
 corners cover the remaining skew between the domains.
+
+Spare cells
+~~~~~~~~~~~
+
+The layout carries spare cells, so that the next functional change after tape-out can be made in the metal layers
+alone. They are sized on the one change that the block has seen, release 1.2's branch enable: 70 cells, 16 of them
+scan registers. Every region of the floorplan holds enough free spares to build a change of that size inside it, and
+every register of the design lies within 150 um of a free spare register, counted as Manhattan distance between cell
+centres, as the wires run.
+
+Each region gets the change's cells, mapped onto eight spare types:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Cells of release 1.2's change
+     - Spare cell
+     - Per region
+   * - Registers
+     - 16 sdfrbpq_1
+     - sdfrbpq_1
+     - 16, or one per cluster where a region has more than 16 clusters
+   * - Multiplexers
+     - 16 mux2_1
+     - mux2_1
+     - 16
+   * - AND and OR gates
+     - 4 and2_1, 6 or2_1, 4 a21o_1
+     - a21o_1
+     - 14
+   * - Inverters
+     - 8 inv_1
+     - inv_1
+     - 8
+   * - Buffers
+     - 6 copies of select-tree buffers, 1 buf_1
+     - buf_4
+     - 7
+   * - Gates with an inverted input
+     - 4 nor2b_2
+     - nor2b_2
+     - 4
+   * - Decoders
+     - 2 nor4_1, 1 nor3_1
+     - nor4_1
+     - 3
+   * - Decoders
+     - 2 and4_1
+     - and4_1
+     - 2
+
+An a21o_1 ((A1 AND A2) OR B1) is an AND2 with B1 left tied low and an OR2 with A1 and A2 on the same net, and a
+nor4_1 is a NOR3 with one input left tied low. A buf_4 drives a copied repair buffer's eight loads.
+
+The spares stand in clusters, which the spare stage (``flow/spares.tcl``) places right after global placement.
+Candidate sites lie on a 30 um grid, on rows and clear of the halos, the channel mouths and the clock roots' boxes.
+Outside the channels a site also lies 30 um inside its region, so that its cluster neither leaves the region nor
+enters a fence. Region by region, the stage takes the site that reaches the most registers of the region not yet
+reached within 135 um, until every register is reached. The 15 um left to the 150 um limit cover the cluster's own
+size and the moves of repair and legalization. The region's spares are then dealt out over its clusters, the busiest
+first, and every cluster gets a spare register. A cluster's cells stand in a block at half density around its site,
+which the detailed placer spreads among the cells already there, and the spares in channels A and B join the
+channel's fence. Rows of the buffer column outside the channels count with the band on the nearest side of the
+column.
+
+Measured on the rolled-in netlist at detailed placement with ``make spares``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Clusters
+     - Spare cells
+     - Spare registers
+   * - Front
+     - 15
+     - 70
+     - 16
+   * - Channel A
+     - 6
+     - 70
+     - 16
+   * - Channel B
+     - 5
+     - 70
+     - 16
+   * - Core
+     - 25
+     - 79
+     - 25
+   * - Combiner
+     - 20
+     - 74
+     - 20
+   * - Correlator
+     - 12
+     - 70
+     - 16
+   * - Registers and test
+     - 18
+     - 72
+     - 18
+   * - Block
+     - 101
+     - 505
+     - 127
+
+The 505 spares take 13,145 um2, 1.44% of the 911,164 um2 of standard cells, and their inputs hold 246 tie cells
+(1,785 um2) more. The farthest register lies 138.9 um from a free spare register (``u_eb0/rd_word[17]``, in channel
+A).
+
+In the base layout every spare input is tied low, at most 8 to a tie of the cluster, and every output is open. A
+spare register therefore sits in reset with its clock, data, scan data and scan enable low, and it is on no clock
+tree and no scan chain (the stitching skips ``spare_*``). Every spare but the registers is dont_touch, so that repair
+neither removes nor resizes it. A dont_touch register would stop the tree builder (ODB-0370), and a register with
+its clock tied has no timing path for repair to work on. The constraint check lists the spare registers' clock pins
+as unclocked, and the spare stage accepts exactly those pins.
+
+Spare registers get no clock because a clocked register draws power at every edge whatever its data does. At
+release 1.1's workload the 6,700 registers drew 26.31 mW, about 3.9 uW each, so 127 clocked spares would cost
+about 0.5 mW, and more in their 16 or more extra leaf buffers. Every one of them would also load a leaf and move its
+arrival.
+
+Changes after tape-out
+^^^^^^^^^^^^^^^^^^^^^^
+
+A change made in metal alone follows these rules:
+
+- Only the signal wiring changes: Metal1 to Metal5 and Via1 to Via4 of signal nets. The cells, their places and
+  their own shapes, the power grid (Metal1 rails, Metal5 and TopMetal1 straps and their vias) and TopMetal2 stay.
+- New logic is built from ``spare_*`` cells only, nearest first, in the region of the logic that it joins. An
+  existing cell may only have a pin moved from one net to another.
+- A spare input is freed by cutting its branch of the tie net back to the tie and wiring the pin to its new net.
+  The tie keeps its other loads, and a tie left without a load stays where it is, its output open. A used spare
+  keeps its dont_touch.
+- A used register's clock pin joins the nearest leaf net of its domain's tree behind the root gate
+  (``clknet_leaf_*_adc_clk_regs``, ``clknet_leaf_*_dsp_clk_regs`` or ``clknet_leaf_*_hclk_root``) that drives fewer
+  than 8 sinks, counted again after each new register, so no leaf passes the fanout limit of 8. The nets ahead of the
+  root gates are never used. Its reset pin leaves the tie, since a register tied low there would stay in reset, and
+  joins the nearest reset net of its domain with a free load.
+- A used register joins the scan chain of its domain right after the register nearest to it: its scan data takes
+  that register's output, and the register (or ``scan_out``) that followed takes the new register's output. Its scan
+  enable joins the nearest scan-enable net with a free load. The chain file is written again, and the scan flush runs
+  on it.
+- The change's timing is checked on the extraction of the changed layout, with each used register clocked at its
+  leaf's arrival, and the ECO rounds follow only on a miss, with every other cell locked.
+
+Tie cells
+^^^^^^^^^
+
+The floorplan gives every constant load a tie of its own, so that the global placer puts each tie beside its load.
+The spare stage then lets loads of one kind share ties. A kind is tie low or tie high, and for memory pins the
+memory, so that no tie net crosses a channel to the facing memory. Loads are gathered in 40 um squares, at most 8 to
+a tie (the fanout limit), and the tie nearest their centre stays. For logic loads it moves to that centre, so that
+every load lies within 40 um of its tie in x and in y. The global placer had left the ties of fenced registers where
+the registers stood before the fences drew them in, up to 1.1 mm away. Memory pins keep their ties where the fences
+put them, in the channel at the pins, and a tie that a fence holds is kept before the tie of a memory clock pin. The
+fences leave clock pins out, so the legalizer pushed such a tie, with the fenced pins that it had taken over, out of
+the channel to its mouth, up to 368 um from its pins. Only ``hresp``, which is tied low (the slave never answers with an error),
+keeps a tie of its own beside its pin.
+
+.. list-table:: Tie cells of the rolled-in netlist by load
+   :header-rows: 1
+
+   * - Loads
+     - Pins
+     - Ties, one per load (floorplan)
+     - Ties, shared (spare stage)
+   * - Memory BIST inputs, tied low
+     - 1,049
+     - 1,049
+     - 203
+   * - Memory masks, and the data and enables of unused ports
+     - 584
+     - 584
+     - 117
+   * - Memory delay inputs (A_DLY, B_DLY), tied high
+     - 11
+     - 11
+     - 11
+   * - Resets of registers that have none (RESET_B, tied high)
+     - 128
+     - 128
+     - 67
+   * - Register data constants
+     - 25
+     - 25
+     - 15
+   * - Logic constants, mostly in the combiner's carry-save trees
+     - 3,610
+     - 3,582
+     - 580
+   * - Output ports (16 ``scan_out`` until stitching, ``hresp``)
+     - 17
+     - 17
+     - 1
+   * - Total
+     - 5,424
+     - 5,398
+     - 994
+
+A tie that serves two kinds of memory pin counts with the kind of most of its loads. The shared ties save 32,000 um2
+against one per load, and the spare cells' inputs hold 246 more. At detailed placement and at global route the
+farthest load lay 77.5 um from its tie (the data input of ``u_rst_update_write/stage1``).
 
 Power grid
 ~~~~~~~~~~

@@ -24,6 +24,7 @@ connect_supplies
 estimate_parasitics -placement
 
 report_clock_tree
+report_register_skew 4_2_cts_repair
 report_clock_slew $clock_slew_limit
 report_stage 4_2_cts_repair
 report_hold

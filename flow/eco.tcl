@@ -260,6 +260,7 @@ proc trim_clock_skew {} {
   unset_case_analysis [get_ports test_mode]
 }
 trim_clock_skew
+report_register_skew "$output, extraction with estimates for the trimmed nets"
 
 # Clock nets over the fanout limit
 #

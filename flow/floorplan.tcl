@@ -27,8 +27,9 @@ check_macros
 
 source $block_dir/pins.tcl
 
-# One tie cell per load. ABC's buffers were sized for a guessed load, so they make way for the
-# resizer's once cells are placed.
+# One tie cell per load, so that the global placer puts each beside its load. The spare stage
+# then lets nearby loads share one. ABC's buffers were sized for a guessed load, so they make way
+# for the resizer's once cells are placed.
 foreach {cell port} [concat $tie_low $tie_high] {
   set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
   repair_tie_fanout -separation 0 $library/$cell/$port

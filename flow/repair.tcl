@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/common.tcl
 
-load_stage 3_1_place_gp.odb
+load_stage 3_1_place_spares.odb
 set_dont_use $dont_use
 estimate_parasitics -placement
 source $block_dir/clock.tcl

@@ -95,3 +95,54 @@ proc report_clock_slew {limit} {
   puts [format "clock slew: worst %.3f ns on %d register pins, %d over %.3f ns" $worst $count [llength $over] $limit]
   llength $over
 }
+
+# Register skew of each functional clock, as the clock-tree check reads it: the latest against the
+# earliest rising arrival at the clock pins of the registers behind the root gate (every hclk
+# register), memories and the registers ahead of the gates left out. test_mode is held low meanwhile,
+# since test_clk's edge through the root muxes would otherwise be the latest arrival.
+proc register_clock_source {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return port
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {![regexp {^sg13g2_(buf|inv)_\d+$} $master]} {
+      return $master
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return none
+}
+
+proc report_register_skew {stage} {
+  set_case_analysis 0 [get_ports test_mode]
+  sta::worst_slack_cmd max
+  foreach {domain name} $::clock_roots {
+    set times {}
+    foreach pin [all_registers -clock $domain -clock_pins -edge_triggered] {
+      if {$domain ni [lmap clock [get_property $pin clock_domains] {get_name $clock}]} continue
+      if {[get_property [get_cells -of_objects $pin] ref_name] in $::macros} continue
+      if {[string match *u_gate* $name] &&
+          ![string match sg13g2_*lgcp_* [register_clock_source [sta::sta_to_db_pin $pin]]]} continue
+      set time [get_property $pin arrival_max_rise]
+      if {[string is double -strict $time] && abs($time) < 1e6} {
+        lappend times $time
+      }
+    }
+    if {![llength $times]} {
+      puts "register skew $domain none ($stage, no clocked register)"
+      continue
+    }
+    puts [format "register skew %s %.3f ns (%s, %d registers, %.3f to %.3f ns)" $domain \
+      [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] $stage [llength $times] \
+      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  }
+  unset_case_analysis [get_ports test_mode]
+}

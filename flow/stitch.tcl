@@ -116,8 +116,9 @@ set flops {}
 foreach {domain count} $scan_chains {
   dict set flops $domain {}
 }
+# Spare flops stay off the chains until a change uses them
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $scan_masters} continue
+  if {[[$inst getMaster] getName] ni $scan_masters || [string match spare_* [$inst getName]]} continue
   dict lappend flops [clock_domain $inst] [list [hilbert $inst] $inst]
 }
 
@@ -179,7 +180,7 @@ close $chain_file
 
 set unstitched 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $scan_masters} continue
+  if {[[$inst getMaster] getName] ni $scan_masters || [string match spare_* [$inst getName]]} continue
   set scan_data [[$inst findITerm SCD] getNet]
   if {$scan_data eq [[$inst findITerm Q] getNet]} {
     incr unstitched

@@ -11,11 +11,11 @@ synth = "$build/1_synth.v"
 odb = "$build/$final.odb"
 gds = "$build/$final.gds"
 
-# Release 1.1 targets: the outline derived again from the netlist (specification, Floorplan), and
-# the workload power a sixth below release 1.0's 70.19 mW
+# Release 1.3 targets: the outline derived again from the rolled-in netlist with its spare cells and
+# ties (specification, Floorplan), and the workload power of release 1.1
 [[goal]]
 figure = "die_area_um2"
-max = 3780000
+max = 3812240
 
 [[goal]]
 figure = "power_mw"

@@ -35,6 +35,7 @@ run occ_sdf make occ-sdf NETLIST="$build/$final.v" PARASITICS="$parasitics"
 run scan_flush make scan-flush SCAN_NETLIST="$build/$final.v" SCAN_CHAINS="$build/scan_chains.txt"
 run clock_tree make clock-tree DB="$build/$final.odb" SPEF="$parasitics/slow_1p08V_125C.spef"
 run utilization make utilization DB="$build/$final.odb"
+run spares make spares DB="$build/$final.odb"
 run idle_power make idle-power NETLIST="$build/$final.v" SPEF="$parasitics/typ_1p20V_25C.spef" BENCH_DIR="$bench" \
   POWER_WORK="build/power/$(basename "$build")"
 

@@ -48,10 +48,12 @@ set synth_units {
 
 # Mapped for area, the CORDIC loop of u_loop and the request path of u_cfg_rx_dsp had under
 # 0.35 ns left after placement, and the combiner's output stage (its last carry-save trees and
-# adders) failed by 0.58 ns. They keep the delay-driven script at the clk_dsp period.
+# adders) failed by 0.58 ns. They keep the delay-driven script. At the full clk_dsp period ABC
+# built the rolled-in combiner's output adders as ripple chains of 40 gates, 1.6 ns short at
+# global route, so they get the same target as every other clk_dsp unit.
 set synth_speed_units {u_loop u_cfg_rx_dsp}
 set synth_speed_modules {mrc_combiner* *.u_mrc.u_*_tree}
-set synth_period_ps 8203
+set synth_period_ps 6350
 
 # Booth multipliers in the front, where they map to about 1,000 fewer cells a unit than arrays
 set synth_booth_units {u_farrow u_nco}
@@ -63,11 +65,11 @@ set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 
 # Floorplan
-# The core is sized by the specification's rule from the scan-stage cell area, the memories and the
-# growth that release 1.0 measured, see the Floorplan section of the specification. It is a whole
-# number of sites and rows, 4564 by 446.
-set core_width 2190.72
-set core_height 1685.88
+# The core is sized by the specification's rule from the cell area at detailed placement, spare cells
+# and ties included, the memories and the growth that release 1.1 measured from there. It is a whole
+# number of sites and rows, 4586 by 448.
+set core_width 2201.28
+set core_height 1693.44
 set die_margin_x 10.08
 set die_margin_y 11.34
 set utilization_target 53.0
@@ -105,6 +107,27 @@ set scan_flops {
 
 # Placement
 set place_density 0.65
+
+# Tie cells: the loads of a kind share a tie, up to the fanout limit, within squares of this side (um)
+set tie_fanout 8
+set tie_square 40.0
+
+# Spare cells: every region holds one change of release 1.2's size, cell for cell, and more
+# registers where its clusters outnumber them, so that every cluster has one. Clusters are placed
+# within the reach of every register, less a margin for the legalizer.
+set spare_cells {
+  sg13g2_sdfrbpq_1 16
+  sg13g2_mux2_1    16
+  sg13g2_a21o_1    14
+  sg13g2_inv_1      8
+  sg13g2_buf_4      7
+  sg13g2_nor2b_2    4
+  sg13g2_nor4_1     3
+  sg13g2_and4_1     2
+}
+set spare_reach 150.0
+set spare_reach_margin 15.0
+set spare_site_step 30.0
 
 # Clock domains by the root cell that drives their registers
 set clock_roots {

@@ -3,10 +3,9 @@
 
 source flow/hunza_div/setup.tcl
 
-# We allow two points either side of the utilization target at the final database. The outline is
-# fixed at RTL freeze from an estimate of what the clock tree and timing repair will add, and two points,
-# some 7% of the standard-cell area, cover that estimate's error.
-set utilization_tolerance 2.0
+# The final database must land within half a point of the utilization target. The outline is sized
+# from the detailed placement and the growth that release 1.1 measured after it.
+set utilization_tolerance 0.5
 # The die is a whole number of sites and rows with a pin margin around the core, so its aspect is held
 # to within 1% of the target.
 set aspect_tolerance 0.01

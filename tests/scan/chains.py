@@ -110,7 +110,9 @@ def main():
         sys.exit(f"chains: {netlist_file} has no scan_in bus")
     ports = int(port.group(1)) + 1
     netlist = Netlist(text)
-    scan_registers = {name for name, cell in netlist.cells.items() if SCAN_CELL.fullmatch(cell)}
+    # Spare flops stay off the chains until a change uses them
+    scan_registers = {name for name, cell in netlist.cells.items()
+                      if SCAN_CELL.fullmatch(cell) and not name.startswith("spare_")}
 
     # Every scan port has a chain, positions run from 0 without a gap, one domain a chain
     if sorted(chains) != list(range(ports)):
