@@ -412,7 +412,7 @@ foreach region $regions {
     for {set first 0} {$first < [llength $inputs]} {incr first $tie_fanout} {
       set tie_name ${name}_tie_[expr {$first / $tie_fanout}]
       set tie [odb::dbInst_create $block $tie_master $tie_name]
-      set net [odb::dbNet_create $block $tie_name]
+      set net [odb::dbNet_create $block ${tie_name}_low]
       [$tie findITerm [lindex $tie_low 1]] connect $net
       foreach iterm [lrange $inputs $first [expr {$first + $tie_fanout - 1}]] {
         $iterm connect $net
