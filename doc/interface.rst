@@ -824,8 +824,10 @@ Where requests meet
      - Returns the last snapshot pushed before the reset until the domain pushes its first snapshot after the reset.
        ADC_ON and DSP_ON read 1.
    * - Status read while hclk is in reset, or just after it
-     - The copies read 0 from the reset until each domain answers the reload request with a fresh snapshot, within
-       0.5 us of hresetn rising. A read in the first cycle after the reset waits for ``hreadyout`` and returns 0.
+     - The copies read 0 from the reset until their first load after it: a push whose toggle left before or during
+       the reset, on the fourth hclk edge after hresetn rises, or else the answer to the reload request, within 0.5 us
+       of hresetn rising. A read in the first cycle after the reset waits for ``hreadyout`` and returns the copy as
+       it stands on the edge that completes it. Events carried by such a load are flagged in IRQ_STATUS.
    * - Loop update and restart in the front in the same cycle
      - The restart wins and the update is dropped.
    * - New branch offsets and a reference mark
@@ -854,7 +856,10 @@ Reset behaviour per port
 ------------------------
 
 No port accepts a transfer while the logic behind it is in reset. Each reset is asserted asynchronously and released
-inside the block on the second rising edge of its domain's clock after the pin rises.
+inside the block on the second rising edge of its domain's clock after the pin rises. Each reset pin must stay low for at least one period of its own clock: 15.4 ns for adc_rst_n, 8.2 ns for
+dsp_rst_n and 16.7 ns for hresetn. Two pins whose low times overlap must overlap by at least 1 ns or not at all, and
+overlapping resets of two domains clear the crossing between them, so that every copy there holds its reset values
+until the sender's first transfer after the release, as at power-up.
 
 .. list-table::
    :header-rows: 1

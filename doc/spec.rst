@@ -751,8 +751,8 @@ combiner only with the next transfer.
        first carrier that starts after the load, and RUN goes to 0 with the same load.
    * - dsp_rst_n alone, mid-traffic
      - Beats held in the combiner are lost, and the copy and the carrier enable reset to 0xF. The readys stay low
-       until the copy's first load, so the first carrier after the reset is combined under the value that MRC_CTRL
-       held when the answering transfer was sent. MRC_CTRL itself keeps its value. The combiner does not realign the
+       until the copy's first load, so the first carrier after the reset is combined under the value of that load,
+       which is a transfer outstanding at the reset or else the answer to the reload request. MRC_CTRL itself keeps its value. The combiner does not realign the
        branches, so the four stream sources must restart at a common carrier after the reset, as the FFT does when it
        resets with the core. A reset that leaves some branches one carrier ahead pairs beats of different carriers
        from then on.
@@ -1056,7 +1056,11 @@ it.
 A send takes two edges of the sender's clock. The first copies the data into the held bank and sets ``captured``, and
 the second toggles the request. ``captured`` is cleared by the sender's own reset, which after the pin falls stays
 asserted inside the block for at least two edges. A bank that a reset edge caught half written is therefore never
-announced, and a transfer counts as sent once its toggle has left.
+announced, and a transfer counts as sent once its toggle has left. The sender's reset can only lower the bank's write
+enable, never raise it: the reset sets ``blocked``, which holds off a send for the cycle after each send, and clears
+``pending`` and ``running``, and the status sender compares its status with the bank through a register. So an edge
+near the reset never writes the bank while a toggle for its earlier contents leaves. After the release the sender
+sends its reset snapshot once ``running`` has risen.
 
 A receiver loads only a bank that a toggle announced. After each of its own resets it toggles its reload request on the
 second edge after the internal release, and the sender answers with a fresh transfer of its current data, as though a
@@ -1114,8 +1118,9 @@ reset, and the other side notices nothing but a late acknowledge or a reload req
        including a snapshot whose toggle left before the reset, until the core's first snapshot after the reset.
    * - hresetn
      - Registers take their reset values (MRC_CTRL 0xF), IRQ_STATUS and irq clear, and the status copies clear to 0
-       until each domain answers the reload request with a fresh snapshot, within 0.5 us of the pin rising. Writes
-       during the reset are ignored.
+       until their first load after the release. That is a push whose toggle left before or during the reset, on the
+       fourth hclk edge after the pin rises, or else the answer to the reload request, within 0.5 us. Events that such
+       a load carries are flagged in IRQ_STATUS. Writes during the reset are ignored.
      - The clk_adc and clk_dsp copies keep their values during the reset, and a transfer whose toggle left before
        hresetn fell is still loaded. After the release the senders send the reset values, which load within 0.5 us of
        the pin rising. RUN goes to 0, so both domains restart with that load, the front writes nothing, and the
@@ -1131,9 +1136,9 @@ synchronizer, since the internal reset then lasts to the second edge after the p
 
 The resets of two domains that are low at the same time assert the link reset between them, which clears that
 crossing's toggles and banks on both sides. Their outcome is then that of power-up: every copy holds its reset values
-until the sender's first transfer after the release. At power-up all three pins are low together for at least one
-hclk period. Two pins whose low times overlap must overlap by at least one period of the slower clock of the pair,
-since a shorter overlap can clear the link on one side only.
+until the sender's first transfer after the release. At power-up all three pins are low together. Two pins whose low
+times overlap must overlap by at least 1 ns, which covers the reset synchronizers' minimum reset pulse with margin, or
+not at all. A shorter overlap can clear the link on one side only, and its outcome is not defined.
 
 Latency and throughput
 ----------------------

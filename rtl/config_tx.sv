@@ -23,8 +23,10 @@ module config_tx #(
   logic ack_sync;
   logic reload_sync;
   logic reload_seen;
+  logic running;
   logic pending;
   logic captured;
+  logic blocked;
   logic acked;
   logic reload;
   logic send;
@@ -43,22 +45,27 @@ module config_tx #(
     .q     (reload_sync)
   );
 
-  assign acked  = (ack_sync == req_toggle) && !captured;
+  assign acked  = (ack_sync == req_toggle) && !blocked;
   assign reload = reload_sync != reload_seen;
   assign send   = acked && (pending || write || reload);
 
-  // pending and captured clear with hclk, so a send cut by hresetn never toggles, and the reset snapshot follows
+  // A reset may only lower the bank's write enable: pending and captured clear, and blocked is set, so a send
+  // cut by hresetn never toggles. The reset snapshot goes out once running has risen.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pending  <= 1'b1;
+      running  <= 1'b0;
+      pending  <= 1'b0;
       captured <= 1'b0;
+      blocked  <= 1'b1;
       busy     <= 1'b1;
     end else begin
+      running <= 1'b1;
       if (send)
         pending <= 1'b0;
-      else if (write || reload)
+      else if (write || reload || !running)
         pending <= 1'b1;
       captured <= send;
+      blocked  <= send || !running;
       busy     <= send || captured || !acked || pending;
     end
   end

@@ -27,6 +27,7 @@ module loop_update_tx (
 
   logic ack_sync;
   logic captured;
+  logic blocked;
   logic take;
 
   sync_2ff #(
@@ -38,15 +39,19 @@ module loop_update_tx (
     .q     (ack_sync)
   );
 
-  assign busy = (req_toggle ^ ack_sync) || captured;
+  assign busy = (req_toggle ^ ack_sync) || blocked;
   assign take = load && !busy;
 
-  // Cleared by the link reset too, so that a restart never finds a toggle waiting behind a cleared bank
+  // Cleared by the link reset too, so that a restart never finds a toggle waiting behind a cleared bank. A reset
+  // may only lower take: captured clears and blocked is set.
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
       captured <= 1'b0;
-    else
+      blocked <= 1'b1;
+    end else begin
       captured <= take;
+      blocked <= take;
+    end
   end
 
   // The bank stays unchanged until the front acknowledges, because the receiver loads it without a register

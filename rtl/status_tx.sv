@@ -25,7 +25,9 @@ module status_tx #(
   logic reload_seen;
   logic primed;
   logic captured;
+  logic blocked;
   logic acked;
+  logic differs;
   logic changed;
   logic push;
 
@@ -43,19 +45,25 @@ module status_tx #(
     .q     (reload_sync)
   );
 
-  assign acked   = (ack_sync == req_toggle) && !captured;
-  assign changed = !primed || (status != bank) || (reload_sync != reload_seen);
+  // The comparison is registered, so that a status that this domain's reset clears cannot raise push in the
+  // same instant. A reset may only lower push: captured and differs clear, and blocked is set.
+  assign acked   = (ack_sync == req_toggle) && !blocked;
+  assign changed = differs || (reload_sync != reload_seen);
   assign push    = acked && changed;
   assign sent    = push;
-  assign busy    = !acked || changed;
+  assign busy    = !acked || changed || !primed;
 
   // The first snapshot after reset is pushed even when it equals the held bank
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       primed   <= 1'b0;
       captured <= 1'b0;
+      blocked  <= 1'b1;
+      differs  <= 1'b0;
     end else begin
       captured <= push;
+      blocked  <= push;
+      differs  <= !primed || (status != bank);
       if (push)
         primed <= 1'b1;
     end
