@@ -125,7 +125,8 @@ module ahb_master (
   endfunction
 
   // Pipelined beats, driven on the falling edge. hready is stable from one rising edge to the next, so its
-  // value at the falling edge tells whether the coming rising edge ends the address and data phases.
+  // value at the falling edge tells whether the coming rising edge ends the address and data phases. A plan for
+  // the current cycle starts at once in the low phase, and at the falling edge in the high phase.
   task automatic run_beats(input beat_t plan[$], output logic [31:0] read_data[$], input bit this_cycle = 0);
     int address;
     int data;
@@ -135,7 +136,7 @@ module ahb_master (
     last_write = 0;
     read_data = {};
     acquire();
-    if (!this_cycle)
+    if (!this_cycle || hclk === 1'b1)
       @(negedge hclk);
     forever begin
       if (address < plan.size())
@@ -183,12 +184,22 @@ module ahb_master (
     run_beats(plan, unused);
   endtask
 
-  task automatic read(input logic [11:0] addr, output logic [31:0] data, input logic [2:0] size = 3'd2);
+  task automatic read(input logic [11:0] addr, output logic [31:0] data, input logic [2:0] size = 3'd2,
+                      input bit this_cycle = 0);
     beat_t plan[$];
     logic [31:0] result[$];
     plan.push_back(beat(addr, 1'b0, '0, size));
-    run_beats(plan, result);
+    run_beats(plan, result, this_cycle);
     data = result[0];
+  endtask
+
+  // Writes with their address phases back to back
+  task automatic write_list(input logic [11:0] addrs[$], input logic [31:0] values[$]);
+    beat_t plan[$];
+    logic [31:0] unused[$];
+    foreach (addrs[k])
+      plan.push_back(beat(addrs[k], 1'b1, values[k]));
+    run_beats(plan, unused);
   endtask
 
   // Two writes with their address phases back to back
@@ -208,6 +219,17 @@ module ahb_master (
     logic [31:0] result[$];
     plan.push_back(beat(addr, 1'b1, data));
     plan.push_back(beat(addr, 1'b0));
+    run_beats(plan, result, this_cycle);
+    rdata = result[0];
+  endtask
+
+  // A write and a read of another address behind it, optionally from the current cycle on
+  task automatic write_then_read(input logic [11:0] write_addr, input logic [31:0] data, input logic [11:0] read_addr,
+                                 output logic [31:0] rdata, input bit this_cycle = 0);
+    beat_t plan[$];
+    logic [31:0] result[$];
+    plan.push_back(beat(write_addr, 1'b1, data));
+    plan.push_back(beat(read_addr, 1'b0));
     run_beats(plan, result, this_cycle);
     rdata = result[0];
   endtask

@@ -315,37 +315,36 @@ module hunza_div_tb;
   longint     enable_writes = 0;
   bit         config_write = 0;
 
-  // clk_dsp configuration sender, from the bench's own writes. Its acknowledge can come back no sooner than two hclk
-  // and one clk_dsp cycle after a send, and no later than ACK_MAX_NS. A write made before that window is held for the
-  // next send, and a write inside it leaves the request toggle unknown until the next hresetn.
+  // clk_dsp configuration sender, from the bench's own writes and resets, to count its transfers. The count is
+  // link state, which only a reset of both domains together clears. A send toggles on the second hclk edge after
+  // the write, and its acknowledge comes back through two clk_dsp and two hclk flops, no later than ACK_MAX_NS.
+  // A write while a send is outstanding is held for one more send. Only a second write held while the
+  // acknowledge may already be back, or a write that may still join a send, leaves the count unknown until the
+  // next link reset.
   localparam real ACK_MAX_NS = 600.0;
-  localparam real UNBOUND_NS = 1.0e18;
-  int  sender_toggle = 0;
+  localparam real RELOAD_MAX_NS = 200.0;
+  int  sender_transfers = 0;
   bit  sender_known = 1;
   bit  sender_acked = 1;
   bit  sender_pending = 0;
   real send_to_ns = -1.0;
   real ack_from_ns = 0.0;
   real ack_to_ns = 0.0;
+  real hreset_rise_ns = -1.0;
 
   function automatic void sender_send(input real from_ns, input real to_ns);
-    sender_toggle ^= 1;
+    sender_transfers++;
     sender_acked = 0;
     sender_pending = 0;
-    send_to_ns = to_ns + 3.0 * hclk_period;
-    ack_from_ns = from_ns + 2.0 * hclk_period + dsp_period;
+    send_to_ns = to_ns + 2.5 * hclk_period;
+    ack_from_ns = from_ns + 3.0 * hclk_period + 2.0 * dsp_period;
     ack_to_ns = send_to_ns + ACK_MAX_NS;
-    if (!dsp_rst_n && sender_toggle == 0) begin
-      sender_acked = 1;
-    end else if (!dsp_rst_n) begin
-      ack_from_ns = UNBOUND_NS;
-      ack_to_ns = UNBOUND_NS;
-    end
   endfunction
 
-  // Acknowledges that have surely come back by now, and the held write that each one lets go
+  // Acknowledges that have surely come back by now, and the held write that each one lets go. A receiver in reset
+  // returns none.
   function automatic void sender_settle(input real now_ns);
-    while (!sender_acked && now_ns > ack_to_ns) begin
+    while (!sender_acked && now_ns > ack_to_ns && dsp_rst_n) begin
       sender_acked = 1;
       if (sender_pending)
         sender_send(ack_from_ns, ack_to_ns);
@@ -358,50 +357,44 @@ module hunza_div_tb;
       sender_known = 0;
     if (sender_acked)
       sender_send(now_ns, now_ns);
-    else if (now_ns > send_to_ns && now_ns < ack_from_ns)
-      sender_pending = 1;
-    else
+    else if (now_ns <= send_to_ns || (sender_pending && now_ns >= ack_from_ns))
       sender_known = 0;
+    else
+      sender_pending = 1;
   endfunction
 
-  // A receiver in reset holds its acknowledge at 0, which acknowledges a toggle of 0 and holds back a toggle of 1
-  // until its first load, on the fifth clk_dsp edge after the pin rises
-  always @(negedge dsp_rst_n) begin
-    sender_settle($realtime);
-    if (!sender_acked && sender_pending && $realtime >= ack_from_ns)
+  // A send whose reload request or write may meet another can make one transfer or two
+  function automatic void sender_request(input real from_ns, input real to_ns);
+    sender_settle(from_ns);
+    if (sender_acked)
+      sender_send(from_ns, to_ns);
+    else if (sender_pending && to_ns >= ack_from_ns)
       sender_known = 0;
-    if (sender_toggle == 0) begin
-      sender_acked = 1;
-      if (sender_pending)
-        sender_send($realtime, $realtime);
-    end else begin
-      sender_acked = 0;
-      ack_from_ns = UNBOUND_NS;
-      ack_to_ns = UNBOUND_NS;
-    end
-  end
+    else
+      sender_pending = 1;
+  endfunction
 
+  // The receiver's reset keeps the link: an outstanding transfer is loaded after the release, and the reload
+  // request then asks for one more transfer
   always @(posedge dsp_rst_n) begin
-    if (!sender_acked) begin
-      ack_from_ns = $realtime + 4.0 * dsp_period + hclk_period;
-      ack_to_ns = $realtime + ACK_MAX_NS;
+    if (clocks_on && hresetn) begin
+      if (!sender_acked)
+        ack_to_ns = $realtime + ACK_MAX_NS;
+      sender_request($realtime, $realtime + RELOAD_MAX_NS);
     end
   end
 
-  // hresetn clears the toggle. The combiner's reference learns which of the two outcomes the toggle selects.
+  // hresetn keeps the link too. A send that has not toggled yet is dropped, and the writes held for later are
+  // dropped with it, since the reset snapshot follows the release.
   always @(negedge hresetn) begin
-    int toggle;
     sender_settle($realtime);
-    toggle = sender_toggle;
-    if (!sender_known || (!sender_acked && sender_pending && $realtime >= ack_from_ns) ||
-        $realtime < send_to_ns + 4.0 * dsp_period)
-      toggle = -1;
-    u_mrc.hreset_fall($realtime, toggle, dsp_period);
-    sender_toggle = 0;
-    sender_known = 1;
-    sender_acked = 1;
+    if ($realtime < send_to_ns)
+      sender_known = 0;
     sender_pending = 0;
+    u_mrc.hreset_fall($realtime, sender_known ? sender_transfers % 2 : -1);
   end
+
+  always @(posedge hresetn) hreset_rise_ns = $realtime;
 
   always @(posedge bus_clk or negedge hresetn) begin
     if (!hresetn) begin
@@ -413,8 +406,8 @@ module hunza_div_tb;
       if (bus_edges < 3)
         bus_edges++;
       if (bus_edges == 2) begin
-        u_mrc.hreset_release($realtime);
-        sender_send($realtime, $realtime);
+        u_mrc.hreset_release($realtime, hreset_rise_ns);
+        sender_request($realtime, $realtime);
       end
       if (config_write && hready) begin
         sender_write($realtime);
@@ -571,6 +564,10 @@ module hunza_div_tb;
     adc_rst_n = 1'b0;
     dsp_rst_n = 1'b0;
     hresetn = 1'b0;
+    sender_transfers = 0;
+    sender_known = 1;
+    sender_acked = 1;
+    sender_pending = 0;
     #(200.0);
     @(negedge hclk);
     u_ahb.check_bus = 1;
@@ -1327,15 +1324,85 @@ module hunza_div_tb;
     stop_polling();
   endtask
 
-  // The combiner readys after dsp_rst_n: low until the clk_dsp configuration copy has loaded, then high on the
-  // sixth clk_dsp edge after the pin rises
+  // Reset pins as the runs drive them
+  localparam int PIN_ADC = 0;
+  localparam int PIN_DSP = 1;
+  localparam int PIN_HCLK = 2;
+  localparam real READY_LIMIT_NS = 200.0;
+  localparam real ADC_LOAD_NS = 250.0;
+  localparam real STATUS_SETTLE_NS = 500.0;
+
+  function automatic real pin_period(input int pin);
+    case (pin)
+      PIN_ADC: return adc_period;
+      PIN_DSP: return dsp_period;
+      default: return hclk_period;
+    endcase
+  endfunction
+
+  // One reset pin low from a random point of its clock's cycle, away from the rising edge, for length_ns or, with
+  // 0, for exactly one period of its own clock, the shortest pulse allowed. The pulse spans one rising edge or more.
+  // With on_strobe it ends with a tuner strobe, which is then high in the first cycle after the reset.
+  task automatic reset_pulse(input int pin, input real length_ns, input bit on_strobe = 0);
+    real period;
+    period = pin_period(pin);
+    case (pin)
+      PIN_ADC: @(negedge clk_adc);
+      PIN_DSP: @(negedge clk_dsp);
+      default: @(negedge hclk);
+    endcase
+    if ($urandom_range(0, 1) == 0)
+      #(period * real'($urandom_range(10, 45)) / 100.0);
+    else
+      #(period * real'($urandom_range(55, 90)) / 100.0);
+    case (pin)
+      PIN_ADC: adc_rst_n = 1'b0;
+      PIN_DSP: dsp_rst_n = 1'b0;
+      default: hresetn = 1'b0;
+    endcase
+    #((length_ns > 0.0) ? length_ns : period);
+    if (on_strobe)
+      @(posedge tun_strobe);
+    case (pin)
+      PIN_ADC: adc_rst_n = 1'b1;
+      PIN_DSP: dsp_rst_n = 1'b1;
+      default: hresetn = 1'b1;
+    endcase
+  endtask
+
+  // The combiner readys after dsp_rst_n: low while the internal reset holds, on the first two clk_dsp edges after
+  // the pin rises, and on the third, the first on which the copy can load, since the registered readys follow the
+  // load. Then all four rise together, within 0.2 us of the pin.
+  real ready_worst_ns = 0.0;
+  int  ready_first_edge = 1000;
+  int  ready_checks = 0;
+
   task automatic check_ready_release();
-    for (int edges = 1; edges <= 6; edges++) begin
-      @(negedge clk_dsp);
-      if (mrc_in_ready !== ((edges == 6) ? 4'b1111 : 4'b0000))
-        fail($sformatf("combiner readys %b after clk_dsp edge %0d from dsp_rst_n, they rise on edge 6",
+    real rise_ns;
+    int edges;
+    rise_ns = $realtime;
+    edges = 0;
+    forever begin
+      @(posedge clk_dsp);
+      edges++;
+      #(dsp_period / 4.0);
+      if (edges > 3 && mrc_in_ready === 4'b1111)
+        break;
+      if (mrc_in_ready !== 4'b0000) begin
+        fail($sformatf("combiner readys %b after clk_dsp edge %0d from dsp_rst_n, all four rise together from edge 4",
                        mrc_in_ready, edges));
+        return;
+      end
+      if ($realtime - rise_ns > READY_LIMIT_NS) begin
+        fail($sformatf("combiner readys still low %0.1f ns after dsp_rst_n rose", $realtime - rise_ns));
+        return;
+      end
     end
+    ready_checks++;
+    if (edges < ready_first_edge)
+      ready_first_edge = edges;
+    if ($realtime - rise_ns > ready_worst_ns)
+      ready_worst_ns = $realtime - rise_ns;
   endtask
 
   // Carriers that leave while a reset is on
@@ -1344,29 +1411,285 @@ module hunza_div_tb;
       fail($sformatf("%0d carriers while %s", u_mrc.carriers_out - start, text));
   endtask
 
-  // Which way the clk_dsp copy took 0xF in the last hresetn, from the carriers that started during the reset
-  task automatic check_hreset_toggle(input int toggle, input string text);
-    $display("hresetn %s with request toggle %0d: %0d carriers started in the reset under the old value, %0d under F",
-             text, u_mrc.hreset_toggle, u_mrc.hreset_old, u_mrc.hreset_new);
-    if (u_mrc.hreset_toggle != toggle)
-      fail($sformatf("hresetn %s: request toggle %0d from the bench's writes, the run is built for %0d", text,
-                     u_mrc.hreset_toggle, toggle));
-    if (toggle == 1 && u_mrc.hreset_new < 3)
-      fail($sformatf("hresetn %s: %0d carriers under F during the reset", text, u_mrc.hreset_new));
-    if (toggle == 0 && u_mrc.hreset_old < 3)
-      fail($sformatf("hresetn %s: %0d carriers under the old value during the reset", text, u_mrc.hreset_old));
+  // Every carrier since the combiner's last reset under one mask, base being the count under it at that reset
+  task automatic expect_all_under(input logic [3:0] mask, input longint base, input string text);
+    longint taken;
+    taken = u_mrc.mask_carriers[mask] - base;
+    if (u_mrc.carriers_since_reset < 10 || taken != u_mrc.carriers_since_reset)
+      fail($sformatf("%s: %0d of %0d carriers since dsp_rst_n under BRANCH_EN %h", text, taken,
+                     u_mrc.carriers_since_reset, mask));
   endtask
 
-  // Each reset alone in mid-traffic with a BRANCH_EN mask set, and an access in the first cycle after it ends.
-  // Configuration writes before an hresetn are 1 us apart, so each one is a transfer of its own and the bench knows
-  // the request toggle.
+  // A CARRIERS read from the hclk copy: a count delivered since the last clk_dsp reset, no older than the floor
+  task automatic expect_carriers_copy(input logic [31:0] data, input longint floor, input longint top,
+                                      input string text);
+    if (longint'(data) < floor || longint'(data) > top)
+      fail($sformatf("%s: CARRIERS reads %0d, the copy holds %0d to %0d", text, data, floor, top));
+  endtask
+
+  longint carriers_at_fall = 0;
+  always @(negedge dsp_rst_n) carriers_at_fall = u_mrc.carriers_since_reset;
+
+  task automatic wait_after_hreset(input real delay_ns);
+    if (hreset_rise_ns + delay_ns > $realtime)
+      #(hreset_rise_ns + delay_ns - $realtime);
+  endtask
+
+  // One dsp_rst_n, k hclk cycles after an MRC_CTRL write, with carriers offered back to back through it and a
+  // status push outstanding, since CARRIERS changes with every carrier. The write's own transfer or the answer to
+  // the reload request brings the new mask, so every carrier after the reset takes it and none the copy's reset
+  // value. A CARRIERS read in the first hclk cycle after the pin rises, and during a long reset, returns the copy
+  // from before the reset.
+  task automatic dsp_reset_step(input logic [3:0] mask, input int k, input real length_ns);
+    logic [31:0] data;
+    longint floor;
+    longint base;
+    u_mrc.mode = u_mrc.STREAM;
+    wait_us(1.0);
+    floor = u_mrc.carriers_since_reset;
+    wait_us(0.6);
+    reg_write(ADDR_MRC_CTRL, 32'(mask));
+    repeat (k) @(negedge hclk);
+    u_fft.restarts_allowed += 2;
+    if (length_ns > 0.0) begin
+      fork
+        reset_pulse(PIN_DSP, length_ns);
+      join_none
+      wait (dsp_rst_n === 1'b0);
+      #(length_ns / 2.0);
+      reg_read(ADDR_STATUS, data);
+      if ((data & STATUS_DSP_ON) == 0)
+        fail($sformatf("STATUS reads %08h during dsp_rst_n, DSP_ON must be 1", data));
+      reg_read(ADDR_CARRIERS, data);
+      expect_carriers_copy(data, floor, carriers_at_fall, "during dsp_rst_n");
+      wait (dsp_rst_n === 1'b1);
+    end else begin
+      reset_pulse(PIN_DSP, 0.0);
+    end
+    base = u_mrc.mask_carriers[mask];
+    fork
+      check_ready_release();
+    join_none
+    u_ahb.read(ADDR_CARRIERS, data, 3'd2, 1'b1);
+    expect_carriers_copy(data, floor, carriers_at_fall, "first hclk cycle after dsp_rst_n");
+    wait_us(1.0);
+    expect_all_under(mask, base, $sformatf("dsp_rst_n of %0.1f ns, %0d hclk cycles after the write",
+                                           length_ns > 0.0 ? length_ns : dsp_period, k));
+    expect_branch_enable("MRC_CTRL kept through dsp_rst_n");
+  endtask
+
+  // One adc_rst_n, k hclk cycles after FREQ_INIT0 to FREQ_INIT3 are written back to back, optionally followed by
+  // a second shortest pulse again_ns after the first ends, while the reload or the front's first status push is
+  // on its way. With RUN set and the loops off, the front restarts from its copy once the copy has loaded, so
+  // FREQ0 to FREQ3 end as one snapshot of the registers: the first n writes for some n of 1 to 4, never a mix,
+  // never the copy's reset values. A FREQ0 read in the first hclk cycle after the pin rises returns the copy from
+  // before the reset.
+  logic [23:0] front_freq [4];
+  int freq_snapshots [5];
+
+  task automatic adc_reset_step(input int k, input real length_ns, input real again_ns, input int first_mask = -1);
+    logic [11:0] addrs[$];
+    logic [31:0] values[$];
+    logic [23:0] written [4];
+    logic [23:0] seen [4];
+    logic [31:0] data;
+    int n;
+    bit same;
+    for (int b = 0; b < 4; b++) begin
+      written[b] = 24'($urandom) | 24'h000010;
+      if (written[b] == front_freq[b])
+        written[b] = ~written[b];
+      addrs.push_back(ADDR_FREQ_INIT + 12'(4 * b));
+      values.push_back(32'(written[b]));
+    end
+    u_fft.restarts_allowed += 6;
+    u_ahb.write_list(addrs, values);
+    repeat (k) @(negedge hclk);
+    reset_pulse(PIN_ADC, length_ns, length_ns > 0.0);
+    if (again_ns > 0.0) begin
+      #(again_ns);
+      reset_pulse(PIN_ADC, 0.0);
+    end else if (first_mask >= 0) begin
+      u_ahb.write_then_read(ADDR_MRC_CTRL, 32'(first_mask), ADDR_FREQ, data, 1'b1);
+      if (data[23:0] !== front_freq[0])
+        fail($sformatf("FREQ0 read right after adc_rst_n is %06h, the copy held %06h", data[23:0], front_freq[0]));
+    end else begin
+      u_ahb.read(ADDR_FREQ, data, 3'd2, 1'b1);
+      if (data[23:0] !== front_freq[0])
+        fail($sformatf("FREQ0 read in the first hclk cycle after adc_rst_n is %06h, the copy held %06h (written %06h)",
+                       data[23:0], front_freq[0], written[0]));
+    end
+    #(ADC_LOAD_NS + STATUS_SETTLE_NS + 200.0);
+    for (int b = 0; b < 4; b++) begin
+      reg_read(ADDR_FREQ + 12'(4 * b), data);
+      seen[b] = data[23:0];
+    end
+    n = -1;
+    for (int count = 1; count <= 4 && n < 0; count++) begin
+      same = 1;
+      for (int b = 0; b < 4; b++)
+        if (seen[b] !== (b < count ? written[b] : front_freq[b]))
+          same = 0;
+      if (same)
+        n = count;
+    end
+    if (n < 0)
+      fail($sformatf("adc_rst_n %0d hclk cycles after the writes: FREQ0-3 read %06h %06h %06h %06h, writes %06h %06h %06h %06h over %06h %06h %06h %06h",
+                     k, seen[0], seen[1], seen[2], seen[3], written[0], written[1], written[2], written[3],
+                     front_freq[0], front_freq[1], front_freq[2], front_freq[3]));
+    else
+      freq_snapshots[n]++;
+    front_freq = seen;
+  endtask
+
+  // One hresetn, k hclk cycles after an MRC_CTRL write, with carriers back to back through it. The clk_dsp copy
+  // keeps a written mask through the reset, whatever the number of transfers before, and takes F from the reset
+  // snapshot within 0.5 us of the pin rising. A CARRIERS read in the first cycle after the reset waits for
+  // hreadyout and returns the cleared copy, or a snapshot that a toggle announced before the reload request.
+  int hreset_parities [2];
+  int hreset_pushed = 0;
+
+  task automatic check_hreset_outcome(input int parity, input string text);
+    string count;
+    string wanted;
+    count = "an unknown number of";
+    if (u_mrc.hreset_parity >= 0)
+      count = (u_mrc.hreset_parity == 1) ? "an odd number of" : "an even number of";
+    wanted = (parity == 1) ? "odd" : "even";
+    $display("hresetn %s after %s transfers: %0d carriers started in the reset under the old value, %0d under F",
+             text, count, u_mrc.hreset_old, u_mrc.hreset_new);
+    if (parity >= 0 && u_mrc.hreset_parity != parity)
+      fail($sformatf("hresetn %s: after %s transfers by the bench's count, the run is built for an %s number", text,
+                     count, wanted));
+    if (u_mrc.hreset_new != 0)
+      fail($sformatf("hresetn %s: %0d carriers under F during the reset", text, u_mrc.hreset_new));
+    if (u_mrc.hreset_parity >= 0)
+      hreset_parities[u_mrc.hreset_parity]++;
+  endtask
+
+  task automatic hreset_step(input logic [3:0] mask, input int k, input real length_ns);
+    logic [31:0] data;
+    longint floor;
+    longint base;
+    longint carriers;
+    u_mrc.mode = u_mrc.STREAM;
+    wait_us(1.0);
+    floor = u_mrc.carriers_since_reset;
+    wait_us(0.6);
+    reg_write(ADDR_MRC_CTRL, 32'(mask));
+    repeat (k) @(negedge hclk);
+    reset_pulse(PIN_HCLK, length_ns);
+    u_ahb.read(ADDR_CARRIERS, data, 3'd2, 1'b1);
+    if (data != 0) begin
+      expect_carriers_copy(data, floor, u_mrc.carriers_since_reset, "first cycle after hresetn");
+      hreset_pushed++;
+    end
+    wait_after_hreset(STATUS_SETTLE_NS + 50.0);
+    expect_reg(ADDR_MRC_CTRL, 32'hFFFFFFFF, 32'hF, "MRC_CTRL after hresetn");
+    base = u_mrc.mask_carriers[4'hF];
+    carriers = u_mrc.carriers_out;
+    wait_us(0.5);
+    if (u_mrc.carriers_out - carriers < 10 || u_mrc.mask_carriers[4'hF] - base != u_mrc.carriers_out - carriers)
+      fail($sformatf("hresetn %0d hclk cycles after the write: %0d of %0d carriers under F from 0.5 us after it",
+                     k, u_mrc.mask_carriers[4'hF] - base, u_mrc.carriers_out - carriers));
+    check_hreset_outcome(-1, $sformatf("of %0.1f ns %0d hclk cycles after the write", length_ns > 0.0 ? length_ns :
+                                       hclk_period, k));
+  endtask
+
+  // With nothing changing in the domains no push is outstanding, so after hresetn a status copy reads 0 in the
+  // first cycle and the domain's value again within 0.5 us of the pin rising, once it has answered the reload
+  // request. A CTRL change with RUN at 0 restarts the front on FREQ_INIT0, and the reset snapshot then changes no
+  // field that restarts it.
+  task automatic status_reload(input logic [11:0] addr, input logic [31:0] mask, input logic [31:0] value);
+    logic [31:0] data;
+    reset_pulse(PIN_HCLK, 0.0);
+    u_ahb.read(addr, data, 3'd2, 1'b1);
+    if ((data & mask) != 0)
+      fail($sformatf("register %03h reads %08h in the first cycle after hresetn, the copy is cleared", addr, data));
+    wait_after_hreset(STATUS_SETTLE_NS);
+    expect_reg(addr, mask, value, "status copy 0.5 us after hresetn");
+  endtask
+
+  // hresetn and dsp_rst_n low together clear the link between them, as at power-up. The bench's transfer count
+  // starts again, and the combiner runs under the reset mask F from the reset snapshot.
+  task automatic sender_link_reset();
+    sender_transfers = 0;
+    sender_known = 1;
+    sender_acked = 1;
+    sender_pending = 0;
+  endtask
+
+  always @(negedge dsp_rst_n) begin
+    if (!hresetn)
+      sender_link_reset();
+  end
+
+  // hresetn and dsp_rst_n low together. With dsp_first the core leaves reset 1 us before the registers, and the
+  // copy must hold its reset values until the sender's first transfer after hresetn, so the readys stay low
+  // whatever the request toggle stood at. Otherwise the registers leave reset first.
+  task automatic link_reset(input bit dsp_first);
+    longint base;
+    real start;
+    u_fft.restarts_allowed += 2;
+    @(negedge hclk);
+    hresetn = 1'b0;
+    wait_us(0.1);
+    dsp_rst_n = 1'b0;
+    wait_us(0.5);
+    if (dsp_first) begin
+      @(negedge clk_dsp);
+      dsp_rst_n = 1'b1;
+      start = $realtime;
+      while ($realtime - start < 1000.0) begin
+        @(negedge clk_dsp);
+        if (mrc_in_ready !== 4'b0000)
+          fail($sformatf("combiner readys %b after dsp_rst_n with hresetn still low", mrc_in_ready));
+      end
+      @(negedge hclk);
+      hresetn = 1'b1;
+      start = $realtime;
+      while (mrc_in_ready !== 4'b1111 && $realtime - start < STATUS_SETTLE_NS)
+        @(negedge clk_dsp);
+      if (mrc_in_ready !== 4'b1111)
+        fail($sformatf("combiner readys %b 0.5 us after the link reset", mrc_in_ready));
+      base = u_mrc.mask_carriers[4'hF];
+    end else begin
+      @(negedge hclk);
+      hresetn = 1'b1;
+      wait_us(1.0);
+      @(negedge clk_dsp);
+      dsp_rst_n = 1'b1;
+      base = u_mrc.mask_carriers[4'hF];
+      check_ready_release();
+    end
+    wait_us(2.0);
+    expect_all_under(4'hF, base, "after the link reset");
+    check_hreset_outcome(-1, "with dsp_rst_n");
+  endtask
+
+  // Spaced writes of THRESHOLD with its own value, until the count of transfers has the parity
+  task automatic transfer_parity(input int parity);
+    logic [31:0] data;
+    if (!sender_known)
+      fail("the bench lost the count of transfers to clk_dsp");
+    if (sender_transfers % 2 != parity) begin
+      reg_read(ADDR_THRESHOLD, data);
+      reg_write(ADDR_THRESHOLD, data);
+      wait_us(1.0);
+    end
+  endtask
+
+  // Each reset alone in mid-traffic with a configuration send outstanding, at one period of its own clock and at a
+  // long pulse, and an access in the first cycle after each. Tuner strobes and combiner beats are offered in every
+  // cycle through the resets, so each also meets the first cycle after a release.
   task automatic test_resets();
     logic [31:0] data;
     logic [31:0] status_reads[$];
     longint windows;
     longint wait_states;
     longint carriers;
-    watchdog_us = 2500.0;
+    int first;
+    watchdog_us = 3000.0;
     reset_all();
     wait_us(1.0);
     start_polling(1500.0);
@@ -1378,18 +1701,18 @@ module hunza_div_tb;
     u_mrc.mode = u_mrc.RANDOM;
     wait_windows(1, 700.0, "start");
     wait_us(30.0);
-
-    // adc_rst_n alone, a strobe and an MRC_CTRL write in the first cycle after it. The combiner runs through it.
-    $display("adc_rst_n alone at %0t", $time);
     stop_polling();
+    for (int b = 0; b < 4; b++) begin
+      reg_read(ADDR_FREQ + 12'(4 * b), data);
+      front_freq[b] = data[23:0];
+    end
+
+    // adc_rst_n alone, long, with FREQ_INIT writes outstanding, a strobe, an MRC_CTRL write and a FREQ0 read in the
+    // first cycle after it. The combiner runs through it.
+    $display("adc_rst_n alone at %0t", $time);
     u_fft.restarts_allowed = 2;
     carriers = u_mrc.carriers_out;
-    @(negedge clk_adc);
-    adc_rst_n = 1'b0;
-    wait_us(1.0);
-    @(posedge tun_strobe);
-    adc_rst_n = 1'b1;
-    u_ahb.write(ADDR_MRC_CTRL, 32'hC);
+    adc_reset_step(2, 1000.0, 0.0, 4'hC);
     carriers_through(carriers, "adc_rst_n is low");
     expect_branch_enable("MRC_CTRL written in the first cycle after adc_rst_n");
     start_polling(1500.0);
@@ -1397,34 +1720,43 @@ module hunza_div_tb;
     reg_read(ADDR_STATUS, data);
     if (data[11:8] != 0)
       fail("overflow after adc_rst_n");
+    stop_polling();
 
-    // dsp_rst_n alone, combiner beats offered through it. The first carriers take the mask in the held bank,
-    // not the reset value of the copy.
+    // adc_rst_n at one clk_adc period, at each moment of the transfers, and twice in a row
+    for (int k = 0; k < 10; k++)
+      adc_reset_step(k, 0.0, 0.0);
+    for (int k = 0; k < 4; k++)
+      adc_reset_step(k, 0.0, 100.0 + 60.0 * k);
+    for (int k = 0; k < 2; k++)
+      adc_reset_step(k + 4, 200.0, 0.0);
+    $display("adc_rst_n: FREQ0-3 from the first 1, 2, 3 and all 4 writes %0d, %0d, %0d and %0d times",
+             freq_snapshots[1], freq_snapshots[2], freq_snapshots[3], freq_snapshots[4]);
+
+    // The front writes again from the mark with tag 2
+    first = u_fft.start_tags.size();
+    wait_windows(2, 800.0, "after the short adc_rst_n pulses");
+    if (u_fft.start_tags.size() > first && u_fft.start_tags[first] != 2)
+      fail($sformatf("first window after adc_rst_n has tag %0d", u_fft.start_tags[first]));
+
+    // dsp_rst_n alone, long, then at one clk_dsp period at each moment of the transfer
     $display("dsp_rst_n alone at %0t", $time);
-    u_fft.restarts_allowed = 2;
-    u_mrc.mode = u_mrc.STREAM;
-    wait_dsp(37);
-    carriers = u_mrc.mask_carriers[4'hC];
-    @(negedge clk_dsp);
-    #(dsp_period / 4.0);
-    dsp_rst_n = 1'b0;
-    wait_us(1.0);
-    @(negedge clk_dsp);
-    dsp_rst_n = 1'b1;
-    check_ready_release();
-    wait_dsp(194);
-    expect_branch_enable("MRC_CTRL kept through dsp_rst_n");
-    if (u_mrc.carriers_since_reset < 20 || u_mrc.mask_carriers[4'hC] - carriers < u_mrc.carriers_since_reset)
-      fail("carriers after dsp_rst_n not under the mask in the held bank");
+    dsp_reset_step(4'hD, 3, 1000.0);
     u_mrc.mode = u_mrc.RANDOM;
+    start_polling(1500.0);
     wait_windows(2, 800.0, "after dsp_rst_n");
+    stop_polling();
     drain_combiner();
     check_carrier_count();
     if (u_mrc.carriers_since_reset < 100)
       fail("combiner idle after dsp_rst_n");
+    for (int k = 0; k < 10; k++)
+      dsp_reset_step(4'((5 * k + 2) % 15), k, 0.0);
+    for (int k = 0; k < 2; k++)
+      dsp_reset_step(4'(k + 3), k + 4, 100.0);
+    $display("dsp_rst_n: %0d readys checked, the earliest after edge %0d, the latest %0.1f ns after the pin rose",
+             ready_checks, ready_first_edge, ready_worst_ns);
 
     // dsp_rst_n again, an MRC_CTRL write inside it and one in the first hclk cycle after it
-    stop_polling();
     u_fft.restarts_allowed += 2;
     u_mrc.mode = u_mrc.STREAM;
     wait_dsp(53);
@@ -1440,24 +1772,33 @@ module hunza_div_tb;
     u_ahb.write(ADDR_MRC_CTRL, 32'h3);
     wait_dsp(300);
     expect_branch_enable("MRC_CTRL written in the first cycle after dsp_rst_n");
-    start_polling(1500.0);
+    drain_combiner();
+    check_carrier_count();
+    u_mrc.mode = u_mrc.STREAM;
+    wait_us(5.0);
+
+    // hresetn and dsp_rst_n together: a link reset, after which the bench counts the transfers again
+    $display("link reset at %0t", $time);
+    link_reset(0);
+    reg_write(ADDR_CTRL, ctrl_word(0, 0, 0, 0));
     u_mrc.mode = u_mrc.RANDOM;
     wait_us(20.0);
 
-    // hresetn alone: writes inside the reset are ignored, and a write in the first cycle after it is held by
-    // hready until the registers leave reset, then takes effect. MRC_CTRL returns to F. The transfers since the
-    // last reset leave the request toggle at 1, so the combiner takes F within three clk_dsp cycles.
+    // hresetn alone after an odd number of transfers: writes inside the reset are ignored, and a write in the
+    // first cycle after it is held by hready until the registers leave reset, then takes effect. MRC_CTRL returns
+    // to F, and the combiner keeps the old mask until after the release.
     $display("hresetn alone at %0t", $time);
-    stop_polling();
+    u_mrc.mode = u_mrc.STREAM;
     reg_write(ADDR_THRESHOLD, 32'd100);
     wait_us(1.0);
     reg_write(ADDR_LOOP_GAIN, 32'h1234);
     wait_us(1.0);
     reg_write(ADDR_MRC_CTRL, 32'h5);
-    wait_us(5.0);
+    wait_us(1.0);
+    transfer_parity(1);
+    wait_us(4.0);
     windows = u_fft.windows;
     carriers = u_mrc.carriers_out;
-    u_ahb.check_bus = 1;
     @(negedge hclk);
     hresetn = 1'b0;
     reg_write(ADDR_THRESHOLD, 32'd200);
@@ -1487,10 +1828,14 @@ module hunza_div_tb;
     wait_us(3.0);
     if (u_mrc.mask_carriers[4'hF] - carriers < 10)
       fail("carriers after hresetn not under F");
-    check_hreset_toggle(1, "alone");
+    check_hreset_outcome(1, "alone");
+    if (u_mrc.hreset_old < 3)
+      fail($sformatf("hresetn alone: %0d carriers under the old value during the reset", u_mrc.hreset_old));
     reg_write(ADDR_THRESHOLD, 32'd77);
     expect_reg(ADDR_THRESHOLD, 32'h1FFF, 32'd77, "THRESHOLD written after hresetn");
+    wait_us(1.0);
     reg_write(ADDR_FREQ_INIT + 12, 32'h0);
+    wait_us(1.0);
 
     // hresetn again with another slave on the bus, so hready stays high while this slave's hreadyout is low. The
     // first STATUS read is taken on the third edge after hresetn rises, one edge after the registers leave reset,
@@ -1510,14 +1855,15 @@ module hunza_div_tb;
       fail($sformatf("STATUS taken on the fourth edge after hresetn reads %08h, ADC_ON and DSP_ON must be 1",
                      status_reads[1]));
 
-    // hresetn with a mask set, and an MRC_CTRL write in the first cycle after it. The reset snapshot and the write
-    // of 7 leave the request toggle at 0, so the combiner keeps 7 through the reset, then takes F from the reset
-    // snapshot and then the written value. Carriers run back to back without back-pressure, so none can take F
-    // during the reset.
-    u_mrc.mode = u_mrc.STREAM;
+    // hresetn with mask 7 set after an even number of transfers, and an MRC_CTRL write in the first cycle after
+    // it. The combiner keeps 7 through the reset, as after an odd number, then takes F from the reset snapshot
+    // and then the written value. Carriers run back to back without back-pressure, so none can take F during the
+    // reset.
     wait_us(1.0);
     reg_write(ADDR_MRC_CTRL, 32'h7);
-    wait_us(3.0);
+    wait_us(1.0);
+    transfer_parity(0);
+    wait_us(2.0);
     @(negedge hclk);
     hresetn = 1'b0;
     wait_us(1.0);
@@ -1530,10 +1876,40 @@ module hunza_div_tb;
     wait_us(3.0);
     if (u_mrc.mask_carriers[4'hA] - carriers < 10)
       fail("carriers after the write behind hresetn not under A");
-    check_hreset_toggle(0, "with mask 7");
+    check_hreset_outcome(0, "with mask 7");
+    if (u_mrc.hreset_old < 3)
+      fail($sformatf("hresetn with mask 7: %0d carriers under the old value during the reset", u_mrc.hreset_old));
+
+    // Link resets with the core released first, twice with one transfer between them, so that the request toggle
+    // stands at 1 at one of them whatever it stood at before
+    wait_us(2.0);
+    transfer_parity(1);
+    $display("link reset after an odd number of transfers, clk_dsp released first, at %0t", $time);
+    u_mrc.mode = u_mrc.STREAM;
+    link_reset(1);
+    link_reset(1);
+
+    // hresetn at one hclk period at each moment of the transfer, and at a long pulse
+    for (int k = 0; k < 8; k++)
+      hreset_step(4'((3 * k + 1) % 15), k, 0.0);
+    hreset_step(4'h6, 2, 300.0);
+    $display("hresetn: %0d after an odd and %0d after an even number of transfers, %0d first reads of CARRIERS %s",
+             hreset_parities[1], hreset_parities[0], hreset_pushed, "from a push announced before the reload");
+    if (hreset_parities[1] < 1 || hreset_parities[0] < 1)
+      fail("hresetn not checked after both an odd and an even number of transfers");
+
+    // Status copies cleared by hresetn and reloaded, with the combiner idle and the front on FREQ_INIT0
+    drain_combiner();
+    reg_write(ADDR_FREQ_INIT, 32'h0ABCDE);
+    reg_write(ADDR_CTRL, 32'h010);
+    wait_us(1.0);
+    reg_write(ADDR_CTRL, 32'h000);
+    wait_reg(ADDR_FREQ, 32'hFFFFFF, 32'h0ABCDE, 5.0, "front restarted on FREQ_INIT0");
+    status_reload(ADDR_CARRIERS, 32'hFFFFFFFF, 32'(u_mrc.carriers_since_reset));
+    status_reload(ADDR_FREQ, 32'hFFFFFF, 32'h0ABCDE);
     u_mrc.mode = u_mrc.RANDOM;
 
-    // RUN went to 0 with the reset, so the FFT port falls quiet
+    // RUN went to 0 with the resets, so the FFT port falls quiet
     wait_us(60.0);
     windows = u_fft.windows;
     wait_us(300.0);
@@ -1674,6 +2050,78 @@ module hunza_div_tb;
     check_carrier_count();
   endtask
 
+  // Loop updates through a reset of either end. SYMBOLS and FREQ0 are read back to back, so the time from a result
+  // seen on SYMBOLS to its update seen on FREQ0 is known to about 70 ns, and a reset can fall while the update is
+  // on its way to the front.
+  task automatic watch_result(output real symbol_ns, output real freq_ns, input real limit_us);
+    logic [31:0] data;
+    logic [15:0] symbols;
+    logic [23:0] freq;
+    real start;
+    reg_read(ADDR_SYMBOLS, data);
+    symbols = data[15:0];
+    reg_read(ADDR_FREQ, data);
+    freq = data[23:0];
+    symbol_ns = -1.0;
+    freq_ns = -1.0;
+    start = $realtime;
+    while (freq_ns < 0.0 && $realtime - start < limit_us * 1000.0) begin
+      reg_read(ADDR_SYMBOLS, data);
+      if (symbol_ns < 0.0 && data[15:0] != symbols)
+        symbol_ns = $realtime;
+      reg_read(ADDR_FREQ, data);
+      if (symbol_ns >= 0.0 && data[23:0] != freq)
+        freq_ns = $realtime;
+    end
+  endtask
+
+  // A shortest reset that falls lead_ns old_word the next update would show on FREQ0. After dsp_rst_n the front keeps
+  // its words or takes the update whose toggle had left, never a cleared bank, so FREQ0 to FREQ3 never read 0.
+  // After adc_rst_n the front restarts on FREQ_INIT and the update on its way is acknowledged. Either way a later
+  // result moves the words again.
+  task automatic update_reset(input int pin, input real lead_ns, input real delay_ns);
+    logic [31:0] data;
+    logic [15:0] symbols;
+    logic [23:0] old_word;
+    real symbol_ns;
+    real freq_ns;
+    real start;
+    bit moved;
+    reg_read(ADDR_SYMBOLS, data);
+    symbols = data[15:0];
+    reg_read(ADDR_FREQ, data);
+    old_word = data[23:0];
+    start = $realtime;
+    while (data[15:0] == symbols && $realtime - start < 1000000.0)
+      reg_read(ADDR_SYMBOLS, data);
+    symbol_ns = $realtime;
+    if (symbol_ns + delay_ns - lead_ns > $realtime)
+      #(symbol_ns + delay_ns - lead_ns - $realtime);
+    u_fft.restarts_allowed += 2;
+    reset_pulse(pin, 0.0);
+    moved = 0;
+    start = $realtime;
+    while ($realtime - start < ADC_LOAD_NS + STATUS_SETTLE_NS + 200.0) begin
+      for (int b = 0; b < 4; b++) begin
+        reg_read(ADDR_FREQ + 12'(4 * b), data);
+        if (pin == PIN_DSP && data[23:0] == 24'h0)
+          fail($sformatf("FREQ%0d reads 0 after dsp_rst_n with a loop update on its way", b));
+        if (b == 0 && data[23:0] != old_word)
+          moved = 1;
+      end
+    end
+    if (pin == PIN_ADC)
+      for (int b = 0; b < 4; b++)
+        expect_reg(ADDR_FREQ + 12'(4 * b), 32'hFFFFFF, 32'h001234, "front restarted by adc_rst_n");
+    if (moved)
+      $display("%s %0.0f ns ahead of the update: FREQ0 moved", pin == PIN_ADC ? "adc_rst_n" : "dsp_rst_n", lead_ns);
+    else
+      $display("%s %0.0f ns ahead of the update: FREQ0 kept", pin == PIN_ADC ? "adc_rst_n" : "dsp_rst_n", lead_ns);
+    watch_result(symbol_ns, freq_ns, 1500.0);
+    if (freq_ns < 0.0)
+      fail($sformatf("no loop update within 1.5 ms after %s", pin == PIN_ADC ? "adc_rst_n" : "dsp_rst_n"));
+  endtask
+
   // Identical samples on all four branches with the frequency loop on. Each update reaches the four NCOs on one
   // tuner sample, so the branches of every beat stay equal through every change of the frequency word.
   task automatic test_lockstep();
@@ -1682,7 +2130,9 @@ module hunza_div_tb;
     logic [31:0] last_freq;
     int changes;
     real start;
-    watchdog_us = 2500.0;
+    real symbol_ns;
+    real freq_ns;
+    watchdog_us = 7000.0;
     reset_all();
     start_polling(3000.0);
     for (int b = 0; b < 4; b++)
@@ -1720,6 +2170,18 @@ module hunza_div_tb;
     end
     wait_windows(1, 300.0, "window after the last update");
     stop_polling();
+
+    // Each end of the update crossing reset while an update is on its way, the branches compared throughout
+    watch_result(symbol_ns, freq_ns, 600.0);
+    if (freq_ns < 0.0) begin
+      fail("no loop update to time the resets by");
+    end else begin
+      $display("update seen on FREQ0 %0.0f ns after its result on SYMBOLS", freq_ns - symbol_ns);
+      update_reset(PIN_DSP, 200.0, freq_ns - symbol_ns);
+      update_reset(PIN_ADC, 200.0, freq_ns - symbol_ns);
+      update_reset(PIN_DSP, 300.0, freq_ns - symbol_ns);
+      update_reset(PIN_ADC, 300.0, freq_ns - symbol_ns);
+    end
     $display("lockstep: %0d beats compared across the branches", u_fft.lockstep_beats);
     if (u_fft.lockstep_beats < 4 * 2048)
       fail("fewer than four windows compared across the branches");
@@ -1819,10 +2281,16 @@ module hunza_div_tb;
     u_ahb.release_edges = u_ahb.RELEASE_EDGES + 1;
     u_ahb.check_bus = 1;
     expect_reg(ADDR_ID, 32'hFFFFFFFF, ID_VALUE, "ID on test_clk");
+
     start_polling(4000.0);
     u_fft.n_len = 2048;
     u_tuner.spacing = 7;
     u_tuner.start(u_tuner.RANDOM);
+
+    // No loop update has been sent since the reset, so the front takes samples on the reset FREQ_INIT of 0
+    wait_us(3.0);
+    for (int b = 0; b < 4; b++)
+      expect_reg(ADDR_FREQ + 12'(4 * b), 32'hFFFFFF, 32'h0, "frequency word after the reset in shift");
     reg_write(ADDR_CTRL, ctrl_word(1, 0, 0, 0));
     expect_reg(ADDR_CTRL, 32'h3FF, ctrl_word(1, 0, 0, 0), "CTRL on test_clk");
 
@@ -1844,6 +2312,10 @@ module hunza_div_tb;
     $display("STATUS in shift %08h", data);
     if (data[11:8] != 0)
       fail($sformatf("STATUS overflow %b in shift", data[11:8]));
+
+    // With the loops off the front keeps FREQ_INIT, which the pins' reset left at 0
+    for (int b = 0; b < 4; b++)
+      expect_reg(ADDR_FREQ + 12'(4 * b), 32'hFFFFFF, 32'h0, "frequency word in shift");
   endtask
 
   // Register port

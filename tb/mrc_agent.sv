@@ -70,7 +70,6 @@ module mrc_agent #(
   // release of a dsp_rst_n that the write's transfer met.
   localparam real MASK_SETTLE_NS = 500.0;
   localparam real MASK_MARGIN_NS = 25.0;
-  localparam real UNBOUND_NS = 1.0e18;
   logic [3:0] mask_value [$];
   real    mask_ns [$];
   real    mask_due [$];
@@ -84,12 +83,11 @@ module mrc_agent #(
   longint mask_timed = 0;
   longint last_taken_cycle = -1;
 
-  // hresetn with a mask set. The clk_dsp copy takes 0xF during the reset when the sender's request toggle was 1, and
-  // with the reset snapshot when it was 0. With the toggle unknown the bench accepts either.
+  // hresetn with a mask set. The clk_dsp copy keeps its value through the reset and takes 0xF with the reset
+  // snapshot after the release, whatever the parity of the sender's transfers before it.
   real    hreset_fall_ns = -1.0;
   real    hreset_release_ns = -1.0;
-  int     hreset_toggle = -1;
-  int     hreset_entry = -1;
+  int     hreset_parity = -1;
   int     hreset_base = 0;
   longint hreset_old = 0;
   longint hreset_new = 0;
@@ -255,32 +253,21 @@ module mrc_agent #(
     mask_cycle.push_back(cycle);
   endfunction
 
-  // hresetn falls. With toggle 1 the copy loads 0xF by the third clk_dsp edge, so a carrier whose first handshake
-  // comes after the fourth takes it. With the toggle unknown, 0xF binds only 0.5 us after the internal release, and
-  // with toggle 0 it comes with the reset snapshot alone.
-  function automatic void hreset_fall(input real at_ns, input int toggle, input real period_ns);
+  // hresetn falls. Every value written so far may still reach the copy, and no new one can until the release.
+  function automatic void hreset_fall(input real at_ns, input int parity);
     hreset_fall_ns = at_ns;
     hreset_release_ns = -1.0;
-    hreset_toggle = toggle;
+    hreset_parity = parity;
     hreset_base = mask_value.size();
-    hreset_entry = -1;
     hreset_old = 0;
     hreset_new = 0;
-    if (toggle == 0)
-      return;
-    hreset_entry = mask_value.size();
-    mask_value.push_back(4'hF);
-    mask_ns.push_back(at_ns);
-    mask_due.push_back(toggle == 1 ? at_ns + 4.0 * period_ns : UNBOUND_NS);
-    mask_cycle.push_back(cycle);
   endfunction
 
-  // Internal release of hresetn, where the reset snapshot goes out
-  function automatic void hreset_release(input real at_ns);
+  // Internal release of hresetn, where the reset snapshot goes out. It binds 0.5 us after the pin rose.
+  function automatic void hreset_release(input real at_ns, input real rise_ns);
     hreset_release_ns = at_ns;
-    if (hreset_entry >= 0 && mask_due[hreset_entry] == UNBOUND_NS)
-      mask_due[hreset_entry] = at_ns + MASK_SETTLE_NS + MASK_MARGIN_NS;
     mask_write(4'hF, at_ns);
+    mask_due[mask_due.size() - 1] = rise_ns + MASK_SETTLE_NS + MASK_MARGIN_NS;
   endfunction
 
   function automatic bit in_hreset(input real at_ns);
@@ -320,8 +307,8 @@ module mrc_agent #(
         if (combine(r, 4'(m)) === value)
           text = {text, $sformatf(" (it is the value under %h)", 4'(m))};
       if (in_hreset(r.first_ns))
-        text = {text, $sformatf(", first taken %0g ns after hresetn fell with request toggle %0d", r.first_ns -
-                                hreset_fall_ns, hreset_toggle)};
+        text = {text, $sformatf(", first taken %0g ns after hresetn fell after an %s number of transfers",
+                                r.first_ns - hreset_fall_ns, hreset_parity == 1 ? "odd" : "even")};
       fail($sformatf("carrier %0d is %h, expected%s", r.index, value, text));
       mask_floor = bound;
       return;
