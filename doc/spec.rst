@@ -1287,9 +1287,11 @@ their six new reset synchronizers, and 0.004 mm2 is held for later changes to th
 
 At 1.3:1 the release 1.3 core gives 2200.6 x 1692.8 um. The core is 2201.28 x 1693.44 um, 4586 sites by 448 rows
 (1.300:1), and the die adds a margin of 10.08 um in x and 11.34 um in y for the pins: 2221.44 x 1716.12 um, 3.812 mm2,
-within the specification's limit of 3.99 mm2. The project's die goal is therefore at most 3,812,240 um2. On this
-outline the detailed placement stands at 51.16%, and the final database is expected at (0.911 + 0.063 + 0.004 +
-0.996) / 3.728 = 52.96%. Release 1.1's placed area is known to 0.1 point, which moves the estimate by 0.05 points. The
+within the specification's limit of 3.99 mm2. The die is exactly 3,812,257.6 um2, and the project's die goal is therefore at most 3,812,300 um2. On this
+outline the detailed placement stands at 51.16%. The 0.004 mm2 held for later RTL changes is not in the database until
+a change uses it, so the final database is expected at (0.911 + 0.063 + 0.996) / 3.7277 = 52.85%, which is 0.35 point
+above the check's floor of 52.5%. Release 1.1 ended 0.17 point away from its own estimate, and its placed area is
+known to 0.1 point, which moves the estimate by 0.05 points. The
 utilization check must read 53.0 +- 0.5% on the final database. The clock tree was 413 buf_2, 613 buf_4, 307 buf_8
 and 4 buf_16 on release 1.0's placement. The floorplan check holds the utilization within 4 points of 53%.
 
@@ -1421,13 +1423,15 @@ larger, 13 buf_2 in front of early registers) and left clk_adc, at 0.480 ns, alo
 
 The registers ahead of each root gate (OCC, idle enable, wake-up and reset synchronizers, 22 on clk_adc and 27 on
 clk_dsp) are clocked from the port net and the mux output, ahead of the gate. They stand with the mux and the gate in
-a 70 x 70 um box against the core edge, centred on the clock pin: on clk_adc at the west edge around y = 921 um, on
-clk_dsp at the north edge around x = 1290 um, which lies in the core band 32 um west of the combiner region. hclk has
+a 70 x 70 um box against the core edge, centred on the clock pin. The clk_adc box spans y = 890.7 to 960.7 um at the
+west edge, and the clk_dsp box x = 1262.9 to 1332.9 um at the north edge, in the core band (the ``*_root`` regions of
+the placed database). hclk has
 no gate, and its mux stands beside its pin on the south edge. These registers must arrive 0.1 ns ahead of the gated
 registers' mean, so they get delay cells (dlygate4sd3, dlygate4sd2, dlygate4sd1 and buf_2, longest first) in place
-of a buf_16 chain. The clk_dsp box reaches 1 um into the combiner
-region and over the last 23 um of the FFT pin range, and the clk_adc box over the top 24 um of the tuner 2 and 3
-range, which leaves those pins' wiring free.
+of a buf_16 chain. The clk_dsp box reaches 0.3 um into the combiner
+region, which starts at x = 1332.6 um, and lies under the last 22.5 um of the FFT pin range, where no FFT pin stands
+(the last is 68.7 um west of the box). The clk_adc box lies beside the top 24 um of the tuner 2 and 3 range. Both boxes
+therefore leave those pins' wiring free.
 
 The insertion and skew limits apply to the three functional clocks. In shift all three trees run from test_clk,
 which enters on the south edge about 1.7 mm from the clk_dsp and clk_adc roots. Each scan chain stays within one
@@ -1439,11 +1443,11 @@ Spare cells
 
 The layout carries spare cells, so that the next functional change after tape-out can be made in the metal layers
 alone. They are sized on the one change that the block has seen, release 1.2's branch enable: 70 cells, 16 of them
-scan registers. Every region of the floorplan holds enough free spares to build a change of that size inside it, and
-every register of the design lies within 150 um of a free spare register, counted as Manhattan distance between cell
-centres, as the wires run.
+scan registers, each with an enable. Every region of the floorplan holds enough free spares to build a change of that
+size inside it and to repair its timing, and every register of the design lies within 150 um of one cluster that
+holds a free spare register and a free mux2_1, counted as Manhattan distance between cell centres, as the wires run.
 
-Each region gets the change's cells, mapped onto eight spare types:
+Each region gets the change's cells, mapped onto eight spare types, and a delay cell:
 
 .. list-table::
    :header-rows: 1
@@ -1459,11 +1463,11 @@ Each region gets the change's cells, mapped onto eight spare types:
    * - Multiplexers
      - 16 mux2_1
      - mux2_1
-     - 16
+     - 16, or one per cluster as for the registers
    * - AND and OR gates
      - 4 and2_1, 6 or2_1, 4 a21o_1
      - a21o_1
-     - 14
+     - 14, and more where a region has more than 18 clusters (below)
    * - Inverters
      - 8 inv_1
      - inv_1
@@ -1471,11 +1475,11 @@ Each region gets the change's cells, mapped onto eight spare types:
    * - Buffers
      - 6 copies of select-tree buffers, 1 buf_1
      - buf_4
-     - 7
+     - 9, two of them for repair
    * - Gates with an inverted input
      - 4 nor2b_2
      - nor2b_2
-     - 4
+     - 4, and more where a region has more than 18 clusters
    * - Decoders
      - 2 nor4_1, 1 nor3_1
      - nor4_1
@@ -1484,22 +1488,38 @@ Each region gets the change's cells, mapped onto eight spare types:
      - 2 and4_1
      - and4_1
      - 2
+   * - Hold repair
+     - none
+     - dlygate4sd3_1
+     - 1
 
 An a21o_1 ((A1 AND A2) OR B1) is an AND2 with B1 left tied low and an OR2 with A1 and A2 on the same net, and a
 nor4_1 is a NOR3 with one input left tied low. A buf_4 drives a copied repair buffer's eight loads.
+
+A metal-only change cannot add a cell, so the repair of its own timing must come from spares as well. Release 1.2's
+change needed no repair round (run 021), but its cells were placed at will, and a spare can stand 150 um from the
+logic that it joins. Two buf_4 per region cover the two repairs that buffers make: splitting a new net that passes
+the fanout, slew or capacitance limit (release 1.2's first attempt had seven such nets) and driving a long new wire
+that misses setup. The scan rule below puts a used register after a register on its own clock leaf, so the new scan
+hop sees that leaf's skew and no more, and its hold rests on the register's clock-to-output, 0.12 to 0.20 ns at the
+fast corner. One dlygate4sd3_1 per region covers a hop that still misses hold. A region therefore holds 73 spares.
 
 The spares stand in clusters, which the spare stage (``flow/spares.tcl``) places right after global placement.
 Candidate sites lie on a 30 um grid, on rows and clear of the halos, the channel mouths and the clock roots' boxes.
 Outside the channels a site also lies 30 um inside its region, so that its cluster neither leaves the region nor
 enters a fence. Region by region, the stage takes the site that reaches the most registers of the region not yet
-reached within 135 um, until every register is reached. The 15 um left to the 150 um limit cover the cluster's own
-size and the moves of repair and legalization. The region's spares are then dealt out over its clusters, the busiest
-first, and every cluster gets a spare register. A cluster's cells stand in a block at half density around its site,
-which the detailed placer spreads among the cells already there, and the spares in channels A and B join the
-channel's fence. Rows of the buffer column outside the channels count with the band on the nearest side of the
-column.
+reached within 125 um, until every register is reached. The 25 um left to the 150 um limit cover the cluster's own
+size and the moves of repair and legalization. With 15 um, one register of a development build ended 150.0 um from
+its nearest free mux2_1 after detailed placement, with its register and multiplexer in two different clusters. Each cluster then gets a register set: a spare register, a mux2_1 and
+one gate (an a21o_1 or a nor2b_2, whichever has more left), so that a used register's enable logic stands in its own
+cluster. Where a region has more clusters than the mix holds, those counts are raised to one per cluster. The rest of
+the region's share is dealt out over its clusters, the busiest first. A cluster's cells stand in a block at half
+density around its site, with the register set in the block's middle row, and the detailed placer spreads them among
+the cells already there. The spares in channels A and B join the channel's fence. Rows of the buffer column outside
+the channels count with the band on the nearest side of the column.
 
-Measured on the rolled-in netlist at detailed placement with ``make spares``:
+Measured with ``make spares``'s script on the spare stage's output (``3_1_place_spares``) of a development build of
+the current RTL:
 
 .. list-table::
    :header-rows: 1
@@ -1507,43 +1527,43 @@ Measured on the rolled-in netlist at detailed placement with ``make spares``:
    * - Region
      - Clusters
      - Spare cells
-     - Spare registers
+     - Spare registers and multiplexers
    * - Front
-     - 15
-     - 70
+     - 16
+     - 73
      - 16
    * - Channel A
      - 6
-     - 70
+     - 73
      - 16
    * - Channel B
-     - 5
-     - 70
+     - 4
+     - 73
      - 16
    * - Core
-     - 25
-     - 79
-     - 25
+     - 29
+     - 110
+     - 29
    * - Combiner
      - 20
-     - 74
+     - 83
      - 20
    * - Correlator
-     - 12
-     - 70
+     - 14
+     - 73
      - 16
    * - Registers and test
-     - 18
-     - 72
-     - 18
+     - 25
+     - 98
+     - 25
    * - Block
-     - 101
-     - 505
-     - 127
+     - 114
+     - 583
+     - 138
 
-The 505 spares take 13,145 um2, 1.44% of the 911,164 um2 of standard cells, and their inputs hold 246 tie cells
-(1,785 um2) more. The farthest register lies 138.9 um from a free spare register (``u_eb0/rd_word[17]``, in channel
-A).
+The 583 spares take 14,887 um2, 1.63% of the 914,066 um2 of standard cells, and their inputs hold 268 tie cells more.
+The farthest register lies 137.3 um from a cluster with a free spare register and a free mux2_1. The sign-off run's
+figures on the final database are in the run record of the release.
 
 In the base layout every spare input is tied low, at most 8 to a tie of the cluster, and every output is open. A
 spare register therefore sits in reset with its clock, data, scan data and scan enable low, and it is on no clock
@@ -1553,7 +1573,7 @@ its clock tied has no timing path for repair to work on. The constraint check li
 as unclocked, and the spare stage accepts exactly those pins.
 
 Spare registers get no clock because a clocked register draws power at every edge whatever its data does. At
-release 1.1's workload the 6,700 registers drew 26.31 mW, about 3.9 uW each, so 127 clocked spares would cost
+release 1.1's workload the 6,700 registers drew 26.31 mW, about 3.9 uW each, so 128 clocked spares would cost
 about 0.5 mW, and more in their 16 or more extra leaf buffers. Every one of them would also load a leaf and move its
 arrival.
 
@@ -1564,43 +1584,56 @@ A change made in metal alone follows these rules:
 
 - Only the signal wiring changes: Metal1 to Metal5 and Via1 to Via4 of signal nets. The cells, their places and
   their own shapes, the power grid (Metal1 rails, Metal5 and TopMetal1 straps and their vias) and TopMetal2 stay.
-- New logic is built from ``spare_*`` cells only, nearest first, in the region of the logic that it joins. An
-  existing cell may only have a pin moved from one net to another.
+- New logic and every repair of the change's timing are built from ``spare_*`` cells only, nearest first, in the
+  region of the logic that they join. No cell is added, removed, resized or moved, and an existing cell may only have
+  a pin moved from one net to another. The flow's ECO rounds insert cells, so they never run on such a change.
 - A spare input is freed by cutting its branch of the tie net back to the tie and wiring the pin to its new net.
   The tie keeps its other loads, and a tie left without a load stays where it is, its output open. A used spare
   keeps its dont_touch.
-- A used register's clock pin joins the nearest leaf net of its domain's tree behind the root gate
-  (``clknet_leaf_*_adc_clk_regs``, ``clknet_leaf_*_dsp_clk_regs`` or ``clknet_leaf_*_hclk_root``) that drives fewer
-  than 8 sinks, counted again after each new register, so no leaf passes the fanout limit of 8. The nets ahead of the
-  root gates are never used. Its reset pin leaves the tie, since a register tied low there would stay in reset, and
-  joins the nearest reset net of its domain with a free load.
-- A used register joins the scan chain of its domain right after the register nearest to it: its scan data takes
-  that register's output, and the register (or ``scan_out``) that followed takes the new register's output. Its scan
-  enable joins the nearest scan-enable net with a free load. The chain file is written again, and the scan flush runs
-  on it.
-- The change's timing is checked on the extraction of the changed layout, with each used register clocked at its
-  leaf's arrival, and the ECO rounds follow only on a miss, with every other cell locked.
+- A used register's clock pin joins the leaf net of its domain's tree behind the root gate
+  (``clknet_leaf_*_adc_clk_regs``, ``clknet_leaf_*_dsp_clk_regs`` or ``clknet_leaf_*_hclk_root``) whose buffer is
+  nearest among those that drive fewer than 8 sinks, counted again after each new register. That buffer must lie
+  within 80 um of the register. Release 1.2's farthest new register, 60 um from its leaf buffer, read 102.1 ps of
+  clock-pin slew, and leaf buffers cannot be resized in metal. Where no leaf qualifies, the next cluster's spare
+  register is used. The nets ahead of the root gates are never used.
+- Its reset pin leaves the tie, since a register tied low there would stay in reset, and the reset net is chosen by
+  function. A register that extends a held bank, a toggle or a synchronizer of a crossing takes that crossing's link
+  reset on its own side (for example ``hclk_dsp_link_rst_n`` for a bit added to ``u_cfg_tx_dsp.bank`` and
+  ``dsp_hclk_link_rst_n`` for its copy in ``u_cfg_rx_dsp``), so that it keeps its value through a reset of one domain
+  alone like the rest of the bank. Every other register takes the reset net of the registers that it extends. The
+  crossing check of the change names each used reset pin.
+- A register that resets to 1, as all 16 of release 1.2 did, is built with inverted storage: a spare inv_1 on its D
+  and another on its Q, so that the stored 0 of the reset reads as 1.
+- A used register joins the scan chain of its domain right after a register on the same clock leaf: its scan data
+  takes that register's output, and the register (or ``scan_out``) that followed takes the new register's output.
+  Its scan enable joins the nearest scan-enable net with a free load. The chain file is written again, and the scan
+  flush runs on it.
+- The change is checked on the extraction of the changed layout, with each used register clocked at its leaf's
+  arrival: setup and hold in every mode, hold at the fast corner, clock-pin slew within 150 ps and register skew per
+  domain. A miss is repaired from the region's spare buffers and delay cell. A change that cannot be repaired that
+  way cannot be made in metal alone.
 
 Tie cells
 ^^^^^^^^^
 
 The floorplan gives every constant load a tie of its own, so that the global placer puts each tie beside its load.
 The spare stage then lets loads of one kind share ties. A kind is tie low or tie high, and for memory pins the
-memory, so that no tie net crosses a channel to the facing memory. Loads are gathered in 40 um squares, at most 8 to
-a tie (the fanout limit), and the tie nearest their centre stays. For logic loads it moves to that centre, so that
-every load lies within 40 um of its tie in x and in y. The global placer had left the ties of fenced registers where
-the registers stood before the fences drew them in, up to 1.1 mm away. Memory pins keep their ties where the fences
+memory, so that no tie net crosses a channel to the facing memory. Loads are gathered in fixed 40 um squares of the
+core, at most 8 to a tie (the fanout limit), and the tie nearest their centre stays. Two loads on either side of a
+square's edge never share, however close they are. For logic loads the tie moves to the centre, so that every load
+lies within 40 um of its tie in x and in y. The global placer had left the ties of fenced registers where the
+registers stood before the fences drew them in, up to 1.1 mm away. Memory pins keep their ties where the fences
 put them, in the channel at the pins, and a tie that a fence holds is kept before the tie of a memory clock pin. The
 fences leave clock pins out, so the legalizer pushed such a tie, with the fenced pins that it had taken over, out of
-the channel to its mouth, up to 368 um from its pins. Only ``hresp``, which is tied low (the slave never answers with an error),
-keeps a tie of its own beside its pin.
+the channel to its mouth, up to 368 um from its pins. Where a group's own ties were all kept for other groups, which
+happens to a tie that synthesis left on two loads, the group gets a new tie at its centre.
 
 .. list-table:: Tie cells of the rolled-in netlist by load
    :header-rows: 1
 
    * - Loads
      - Pins
-     - Ties, one per load (floorplan)
+     - Ties at the floorplan
      - Ties, shared (spare stage)
    * - Memory BIST inputs, tied low
      - 1,049
@@ -1609,19 +1642,19 @@ keeps a tie of its own beside its pin.
    * - Memory masks, and the data and enables of unused ports
      - 584
      - 584
-     - 117
+     - 118
    * - Memory delay inputs (A_DLY, B_DLY), tied high
      - 11
      - 11
-     - 11
+     - 10
    * - Resets of registers that have none (RESET_B, tied high)
      - 128
      - 128
      - 67
    * - Register data constants
-     - 25
-     - 25
-     - 15
+     - 27
+     - 27
+     - 17
    * - Logic constants, mostly in the combiner's carry-save trees
      - 3,610
      - 3,582
@@ -1631,13 +1664,25 @@ keeps a tie of its own beside its pin.
      - 17
      - 1
    * - Total
-     - 5,424
+     - 5,426
      - 5,398
-     - 994
+     - 996
 
-A tie that serves two kinds of memory pin counts with the kind of most of its loads. The shared ties save 32,000 um2
-against one per load, and the spare cells' inputs hold 246 more. At detailed placement and at global route the
-farthest load lay 77.5 um from its tie (the data input of ``u_rst_update_write/stage1``).
+The floorplan's split leaves 28 ties that synthesis made in one module for pins in two (for example ``u_regs`` for
+both configuration senders) on two logic pins each, so the logic row has 28 fewer ties than pins. Two more ties at
+the floorplan drive no load and are not counted, and the spare stage removes them. A tie that serves two kinds of
+memory pin counts with the kind of most of its loads. One tie per load remains only at ``hresp``, which is tied low
+(the slave never answers with an error) and keeps its tie beside its pin, so that the port's net is not run into the
+logic. The delay inputs follow the square rule like the other memory pins. A two-port memory's A_DLY and B_DLY lie
+71.2 um apart on its pin edge, so they never share a square, and only one of the 11 shares a tie with other
+tie-high pins of its memory. The shared ties save about 32,000 um2 against one per load, and the spare cells' inputs
+hold 249 more. The farthest load lay 80.5 um from its tie at detailed placement. The figures are from the build
+measured above.
+
+Release 1.2's 4,509 ties cannot be counted by class here, since its database is not rebuilt. Its method was the same,
+one tie per load from the floorplan on, and its memory wrappers and ports are those of the rolled-in netlist. So 1,644
+of its ties served memory pins and 17 served ports before stitching (1 after), which leaves 2,848 to 2,864 for
+register resets, register data and logic, against 3,737 here. The difference lies in the logic rows, which follow each synthesis.
 
 Power grid
 ~~~~~~~~~~

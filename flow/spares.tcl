@@ -60,8 +60,10 @@ foreach inst [$block getInsts] {
   }
 }
 
+set db [ord::get_db]
 set kept {}
 set shared 0
+set added_ties 0
 dict for {key members} $loads {
   set members [lsort -integer -index 1 [lsort -integer -index 0 $members]]
   for {set first 0} {$first < [llength $members]} {incr first $tie_fanout} {
@@ -94,11 +96,17 @@ dict for {key members} $loads {
         set best_reach $reach
       }
     }
+
+    # A tie that synthesis left on two loads can already be kept for another group, and a group
+    # whose ties were all taken that way gets a new tie at its centre
     if {$best eq ""} {
-      utl::error FLW 80 "no free tie cell among the loads at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
+      set best [odb::dbInst_create $block [$db findMaster [lindex $key 0]] tie_shared_$added_ties]
+      [output_of $best] connect [odb::dbNet_create $block tie_shared_${added_ties}_net]
+      $best setPlacementStatus PLACED
+      incr added_ties
     }
     dict set kept $best 1
-    if {[lindex $key 1] eq "logic"} {
+    if {[lindex $key 1] eq "logic" || [string match tie_shared_* [$best getName]]} {
       set master [$best getMaster]
       $best setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     }
@@ -131,8 +139,8 @@ foreach inst [$block getInsts] {
   }
   incr removed
 }
-puts "ties: $ties_before before, [expr {$ties_before - $removed}] after ($shared loads moved to a shared tie,\
-  $port_ties kept at output ports)"
+puts "ties: $ties_before before, [expr {$ties_before + $added_ties - $removed}] after ($shared loads moved to a\
+  shared tie, $added_ties new ties, $port_ties kept at output ports)"
 
 # Regions
 #
@@ -319,20 +327,20 @@ foreach region $regions {
 
 # Spare cells
 #
-# Each region's share goes round its clusters, the busiest first, with at least one register in
-# every cluster. A cluster's cells stand in a block around its site at half the density of the
+# Each cluster of a region first gets a register, a multiplexer and a gate, so that a register's
+# enable logic stands beside it, and the rest of the region's share then goes round its clusters,
+# the busiest first. A cluster's cells stand in a block around its site at half the density of the
 # block, which the detailed placer spreads among the cells already there. Inputs are tied low, up to
 # tie_fanout a tie, and outputs are left open. Every spare but the registers is dont_touch, so
 # that no repair removes or resizes it; a dont_touch register would stop the tree builder.
-set db [ord::get_db]
 set tie_master [$db findMaster [lindex $tie_low 0]]
-set spare_flop [lindex $spare_cells 0]
+lassign $spare_set spare_flop spare_mux spare_gates
 set fences [dict create]
 foreach region [$block getRegions] {
   dict set fences [$region getName] $region
 }
 
-proc place_block {insts x y region} {
+proc place_block {insts centred x y region} {
   set area 0
   set width 0
   foreach inst $insts {
@@ -353,6 +361,35 @@ proc place_block {insts x y region} {
   set x1 [expr {min(max($x1, [$core xMin]), [$core xMax] - $block_width)}]
   set y1 [expr {min(max($y1, [$core yMin]), [$core yMax] - $rows * $::row_height)}]
   set y1 [expr {[$core yMin] + ($y1 - [$core yMin]) / $::row_height * $::row_height}]
+
+  # The register set goes into the block's middle row at the site, since a block corner can lie
+  # 40 um from the site
+  set register_set [lrange $insts 0 [expr {$centred - 1}]]
+  set others [lrange $insts $centred end]
+  set set_width 0
+  foreach inst $register_set {
+    incr set_width [expr {2 * [[$inst getMaster] getWidth]}]
+  }
+  set cursor_x $x1
+  set cursor_y $y1
+  set middle [expr {$y1 + $rows / 2 * $::row_height}]
+  set position [llength $others]
+  set index 0
+  foreach inst $others {
+    set inst_width [[$inst getMaster] getWidth]
+    if {$cursor_x + 2 * $inst_width > $x1 + $block_width} {
+      set cursor_x $x1
+      incr cursor_y $::row_height
+    }
+    if {$cursor_y > $middle || ($cursor_y == $middle && $cursor_x >= $x - $set_width / 2)} {
+      set position $index
+      break
+    }
+    incr cursor_x [expr {2 * $inst_width}]
+    incr index
+  }
+  set insts [concat [lrange $others 0 [expr {$position - 1}]] $register_set [lrange $others $position end]]
+
   set cursor_x $x1
   set cursor_y $y1
   foreach inst $insts {
@@ -373,19 +410,23 @@ set spare_area 0.0
 set tie_count 0
 foreach region $regions {
   set region_clusters [dict get $by_region $region]
-  set members [lrepeat [llength $region_clusters] {}]
+  set size [llength $region_clusters]
+  set left [dict create {*}$spare_cells]
+  set members {}
+  foreach cluster $region_clusters {
+    set gate [lindex [lsort -integer -decreasing -stride 2 -index 1 \
+      [concat {*}[lmap cell $spare_gates {list $cell [dict get $left $cell]}]]] 0]
+    lappend members [list $spare_flop $spare_mux $gate]
+    foreach cell [list $spare_flop $spare_mux $gate] {
+      dict incr left $cell -1
+    }
+  }
   set turn 0
   foreach {cell number} $spare_cells {
-    if {$cell eq $spare_flop} {
-      set number [expr {max($number, [llength $region_clusters])}]
-    }
-    for {set i 0} {$i < $number} {incr i} {
-      set slot [expr {$cell eq $spare_flop ? $i : $turn}]
-      set slot [expr {$slot % [llength $region_clusters]}]
+    for {set i 0} {$i < [dict get $left $cell]} {incr i} {
+      set slot [expr {$turn % $size}]
       lset members $slot [concat [lindex $members $slot] $cell]
-      if {$cell ne $spare_flop} {
-        incr turn
-      }
+      incr turn
     }
   }
 
@@ -425,7 +466,7 @@ foreach region $regions {
         $inst setDoNotTouch 1
       }
     }
-    place_block $insts $x $y $region
+    place_block $insts [llength $spare_set] $x $y $region
     if {[dict exists $fences $region]} {
       set fence [dict get $fences $region]
       foreach inst $insts {
@@ -437,8 +478,8 @@ foreach region $regions {
   }
   set flops [llength [lsearch -all [concat {*}$members] $spare_flop]]
   incr spare_flops $flops
-  puts [format "spares %-10s %3d clusters, %3d cells, %3d registers" $region [llength $region_clusters] \
-    [llength [concat {*}$members]] $flops]
+  puts [format "spares %-10s %3d clusters, %3d cells, %3d registers, %3d multiplexers" $region $size \
+    [llength [concat {*}$members]] $flops [llength [lsearch -all [concat {*}$members] $spare_mux]]]
 }
 puts [format "spares: %d cells, %.0f um2, with %d tie cells" $spare_count $spare_area $tie_count]
 

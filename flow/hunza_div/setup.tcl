@@ -112,21 +112,24 @@ set place_density 0.65
 set tie_fanout 8
 set tie_square 40.0
 
-# Spare cells: every region holds one change of release 1.2's size, cell for cell, and more
-# registers where its clusters outnumber them, so that every cluster has one. Clusters are placed
-# within the reach of every register, less a margin for the legalizer.
+# Spare cells: every region holds one change of release 1.2's size, cell for cell, with a delay cell
+# and two buffers more for its own repair. Each cluster first gets a register with its multiplexer
+# and a gate, raising those counts where a region has more clusters, and then a share of the rest.
+# Clusters are placed within the reach of every register, less a margin for the legalizer.
 set spare_cells {
-  sg13g2_sdfrbpq_1 16
-  sg13g2_mux2_1    16
-  sg13g2_a21o_1    14
-  sg13g2_inv_1      8
-  sg13g2_buf_4      7
-  sg13g2_nor2b_2    4
-  sg13g2_nor4_1     3
-  sg13g2_and4_1     2
+  sg13g2_sdfrbpq_1     16
+  sg13g2_mux2_1        16
+  sg13g2_a21o_1        14
+  sg13g2_inv_1          8
+  sg13g2_buf_4          9
+  sg13g2_nor2b_2        4
+  sg13g2_nor4_1         3
+  sg13g2_and4_1         2
+  sg13g2_dlygate4sd3_1  1
 }
+set spare_set {sg13g2_sdfrbpq_1 sg13g2_mux2_1 {sg13g2_a21o_1 sg13g2_nor2b_2}}
 set spare_reach 150.0
-set spare_reach_margin 15.0
+set spare_reach_margin 25.0
 set spare_site_step 30.0
 
 # Clock domains by the root cell that drives their registers

@@ -1,19 +1,21 @@
 # Spare cells against the specification's count, mix and reach, and the tie cells' sharing:
 # openroad -exit tests/layout/spares.tcl, with DB set
 
-# Each region must hold release 1.2's change in free spares, and every register a free spare
-# register within the reach
+# Each region must hold release 1.2's change and its repair cells in free spares, and every
+# register a free spare register and a free multiplexer of one cluster within the reach
 set change {
-  sg13g2_sdfrbpq_1 16
-  sg13g2_mux2_1    16
-  sg13g2_a21o_1    14
-  sg13g2_inv_1      8
-  sg13g2_buf_4      7
-  sg13g2_nor2b_2    4
-  sg13g2_nor4_1     3
-  sg13g2_and4_1     2
+  sg13g2_sdfrbpq_1     16
+  sg13g2_mux2_1        16
+  sg13g2_a21o_1        14
+  sg13g2_inv_1          8
+  sg13g2_buf_4          9
+  sg13g2_nor2b_2        4
+  sg13g2_nor4_1         3
+  sg13g2_and4_1         2
+  sg13g2_dlygate4sd3_1  1
 }
 set spare_flop sg13g2_sdfrbpq_1
+set spare_mux sg13g2_mux2_1
 set reach_limit 150.0
 set regions {front channel_a channel_b core combiner correlator registers}
 set tie_limit 8
@@ -107,7 +109,8 @@ proc free {inst} {
 
 set faults {}
 set counts [dict create]
-set free_flops {}
+set free_cells [dict create]
+set cluster_muxes [dict create]
 set spare_area 0.0
 set spares 0
 set used 0
@@ -143,8 +146,10 @@ foreach inst [$block getInsts] {
   }
   lassign [centre $inst] x y
   dict incr counts "[region_of $x $y] $cell"
-  if {$cell eq $spare_flop} {
-    lappend free_flops [list $x $y]
+  regexp {^(.+)_\d+$} $name -> cluster
+  dict lappend free_cells $cell [list $x $y $cluster]
+  if {$cell eq $spare_mux} {
+    dict lappend cluster_muxes $cluster [list $x $y]
   }
 }
 puts [format "%d spare cells, %d of them in use" $spares $used]
@@ -169,49 +174,113 @@ foreach region $regions {
   }
 }
 
-# Reach: every register to the nearest free spare register, Manhattan distance between centres
+# Reach by type: every register to the nearest free spare of each type, Manhattan distance between
+# centres. Registers and multiplexers must be within the limit, the other types are reported.
 set bucket_size [ord::microns_to_dbu $reach_limit]
+
+proc nearest {buckets x y} {
+  set best ""
+  for {set i -1} {$i <= 1} {incr i} {
+    for {set j -1} {$j <= 1} {incr j} {
+      set bucket "[expr {$x / $::bucket_size + $i}] [expr {$y / $::bucket_size + $j}]"
+      if {![dict exists $buckets $bucket]} continue
+      foreach spare [dict get $buckets $bucket] {
+        set distance [expr {abs([lindex $spare 0] - $x) + abs([lindex $spare 1] - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance [lindex $spare 2]]
+        }
+      }
+    }
+  }
+  return $best
+}
+
+if {![llength $registers]} {
+  lappend faults "no register in the database"
+}
+foreach {cell number} $change {
+  set buckets [dict create]
+  if {[dict exists $free_cells $cell]} {
+    foreach spare [dict get $free_cells $cell] {
+      lassign $spare x y
+      dict lappend buckets "[expr {$x / $bucket_size}] [expr {$y / $bucket_size}]" $spare
+    }
+  }
+  set worst -1
+  set worst_name ""
+  set beyond 0
+  foreach inst $registers {
+    lassign [centre $inst] x y
+    set distance [lindex [nearest $buckets $x $y] 0]
+    if {$distance eq "" || $distance > $bucket_size} {
+      incr beyond
+      continue
+    }
+    if {$distance > $worst} {
+      set worst $distance
+      set worst_name [$inst getName]
+    }
+  }
+  set required [expr {$cell in [list $spare_flop $spare_mux]}]
+  set verdict [expr {!$required ? "" : $beyond ? "FAIL" : "PASS"}]
+  set worst [expr {$beyond ? "over [format %.0f $reach_limit] um" : "[format %.1f [um $worst]] um ($worst_name)"}]
+  puts [format "reach %-14s worst %s, %d registers beyond %.0f um %s" [string range $cell 7 end] $worst $beyond \
+    $reach_limit $verdict]
+  if {$required && $beyond} {
+    lappend faults "$beyond registers lie more than $reach_limit um from a free [string range $cell 7 end]"
+  }
+}
+
+# Reach by cluster: a free register and a free multiplexer of one cluster, both within the limit
 set buckets [dict create]
-foreach flop $free_flops {
-  lassign $flop x y
-  dict lappend buckets "[expr {$x / $bucket_size}] [expr {$y / $bucket_size}]" $flop
+if {[dict exists $free_cells $spare_flop]} {
+  foreach spare [dict get $free_cells $spare_flop] {
+    lassign $spare x y
+    dict lappend buckets "[expr {$x / $bucket_size}] [expr {$y / $bucket_size}]" $spare
+  }
 }
 set worst -1
 set worst_name ""
 set beyond 0
 foreach inst $registers {
   lassign [centre $inst] x y
-  set nearest ""
+  set best ""
   for {set i -1} {$i <= 1} {incr i} {
     for {set j -1} {$j <= 1} {incr j} {
       set bucket "[expr {$x / $bucket_size + $i}] [expr {$y / $bucket_size + $j}]"
       if {![dict exists $buckets $bucket]} continue
-      foreach flop [dict get $buckets $bucket] {
-        set distance [expr {abs([lindex $flop 0] - $x) + abs([lindex $flop 1] - $y)}]
-        if {$nearest eq "" || $distance < $nearest} {
-          set nearest $distance
+      foreach spare [dict get $buckets $bucket] {
+        lassign $spare flop_x flop_y cluster
+        if {![dict exists $cluster_muxes $cluster]} continue
+        set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+        set mux_distance ""
+        foreach mux [dict get $cluster_muxes $cluster] {
+          set d [expr {abs([lindex $mux 0] - $x) + abs([lindex $mux 1] - $y)}]
+          if {$mux_distance eq "" || $d < $mux_distance} {
+            set mux_distance $d
+          }
+        }
+        set distance [expr {max($distance, $mux_distance)}]
+        if {$best eq "" || $distance < $best} {
+          set best $distance
         }
       }
     }
   }
-  if {$nearest eq "" || $nearest > $bucket_size} {
+  if {$best eq "" || $best > $bucket_size} {
     incr beyond
-    set nearest [expr {$nearest eq "" ? 2 * $bucket_size : $nearest}]
+    continue
   }
-  if {$nearest > $worst} {
-    set worst $nearest
+  if {$best > $worst} {
+    set worst $best
     set worst_name [$inst getName]
   }
 }
-if {![llength $registers]} {
-  lappend faults "no register in the database"
-} else {
-  puts [format "reach: %d registers, worst %s %s um from a free spare register (limit %.0f um), %d beyond %s" \
-    [llength $registers] $worst_name [expr {$beyond ? "over [format %.0f $reach_limit]" : [format %.1f [um $worst]]}] \
-    $reach_limit $beyond [expr {$beyond ? "FAIL" : "PASS"}]]
-  if {$beyond} {
-    lappend faults "$beyond registers lie more than $reach_limit um from a free spare register"
-  }
+set worst [expr {$beyond ? "over [format %.0f $reach_limit] um" : "[format %.1f [um $worst]] um ($worst_name)"}]
+puts [format "reach register and multiplexer of one cluster: worst %s, %d registers beyond %.0f um %s" $worst \
+  $beyond $reach_limit [expr {$beyond ? "FAIL" : "PASS"}]]
+if {$beyond} {
+  lappend faults "$beyond registers have no cluster with a free register and multiplexer within $reach_limit um"
 }
 
 puts [format "spare area %.0f um2 of %.0f um2 of standard cells, %.2f%%" $spare_area $cell_area \

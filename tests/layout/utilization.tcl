@@ -58,7 +58,7 @@ puts [format "core %.2f x %.2f um, %.0f um2; die %.2f x %.2f um" [ord::dbu_to_mi
 
 set failed 0
 set utilization_ok [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}]
-puts [format "utilization %.2f%% (target %.0f%% +/- %.0f points) %s" $utilization $utilization_target \
+puts [format "utilization %.2f%% (target %.1f%% +/- %.1f points) %s" $utilization $utilization_target \
   $utilization_tolerance [expr {$utilization_ok ? "PASS" : "FAIL"}]]
 set aspect_ok [expr {abs($aspect / $aspect_target - 1.0) <= $aspect_tolerance}]
 puts [format "die aspect %.3f:1 (target %.1f:1 within %.0f%%) %s" $aspect $aspect_target \

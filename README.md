@@ -117,8 +117,7 @@ the hand-off views and their use are described in `doc/integration.rst`.
 | `tests/` | generated cases, CI steps and the project's own sign-off scripts |
 | `constraints/` | SDC of the five modes, by clock and interface |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the block's own setup, floorplan, pin and grid files |
-| `eco/` | the branch enable ECO of release 1.2: patches, the ECO script and the copy's design file writer |
-| `signoff/` | sign-off configurations of release 1.1 and of the ECO, their shared settings and the locked limits |
+| `signoff/` | the sign-off configuration, its modes, crossings and structure settings, and the locked limits |
 | `doc/` | specification, interface, integration notes and the design review |
 | `runs/` | table of runs and a record of each run that decided something |
 
@@ -132,15 +131,14 @@ repository.
 
 | command | what it does |
 |---|---|
-| `bash tests/ci.sh` | the test command, which CI runs: function checks with coverage and mutants of release 1.1 and of the patched copy, the flow through global placement, early constraint checks on the placement and on the patched synthesis, and the floorplan check |
+| `bash tests/ci.sh` | the test command, which CI runs: function checks with coverage and mutants, the flow through global placement, early constraint checks on the placement and the floorplan check |
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make place` | synthesis, floorplan, scan swap, power grid and global placement |
+| `make place_spares` | the spare clusters and shared ties on the global placement (`3_1_place_spares`) |
 | `make final` | every stage to the routed database with fill (`6_final.*`) |
 | `make gds` | the ECO rounds on `6_final`, each repaired on the sign-off command's extraction, routed again, extracted and checked, then the hand-off database, netlist and GDS (`7_eco.*`) |
 | `make views` | the hand-off views in `build/hunza_div/views/`: GDS, netlists with and without supply pins, SPEF at three corners, SDC of the five modes, abstract LEF and Liberty at three corners |
-| `make eco-copy`, `make eco-synth` | the patched copy in `build/hunza_div_branch_enable/` and its synthesis |
-| `make eco-eco`, `make eco-gds`, `make eco-views` | the ECO on release 1.1's `7_eco`, checked on its extraction (`8_eco.*`), its GDS and its views |
-| `make signoff` | every stage of release 1.1 to GDS and the views, the ECO, then both sign-off runs (release 1.1 against its record, the ECO with `--record`), the project's own scripts on both hand-off netlists and both view checks |
-| `make release` | the sign-off command's release bars for both configurations on the same build, after `make signoff` |
-| `make check-views`, `make occ-sim`, `make occ-sdf`, `make idle-power`, `make clock-tree`, `make xcheck`, `make scan-flush`, `make utilization` | the project's own scripts one by one (`tests/README.md`) |
+| `make signoff` | every stage to GDS and the views, then the sign-off run with `--record`, the project's own scripts on the hand-off netlist and the view check |
+| `make release` | the sign-off command's release bars on the same build, after `make signoff` |
+| `make check-views`, `make occ-sim`, `make occ-sdf`, `make idle-power`, `make clock-tree`, `make xcheck`, `make scan-flush`, `make utilization`, `make spares` | the project's own scripts one by one (`tests/README.md`) |
 | `make wire-estimates`, `make wire-rc` | wire load before routing against the sign-off extraction, and the fit of the layer capacitances |
