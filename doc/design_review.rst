@@ -9,7 +9,9 @@ floorplan of release 1.1 (cases P1 to P10) was reviewed the same way, from the r
 Floorplan, Clock tree and Power grid sections alone, before its layout was run. The branch enable of release 1.2 (cases E1
 to E10) was reviewed from the requirements, the change request and the specification's branch-enable, crossing,
 reset and ECO sections alone. Its findings arrived after the RTL patch had been written, and their fixes went into the
-specification and the ECO script. Case E11 came from the testbench of the change.
+specification and the ECO script. Case E11 came from the testbench of the change. Release 1.3's reset-safe crossings
+and spare cells (cases F1 to F11) were reviewed from the requirements, the specification and the change alone, after
+the RTL and the spare stage were written, and cases E2, E7 and E11 now point at their fix.
 
 .. list-table::
    :header-rows: 1
@@ -295,3 +297,77 @@ specification and the ECO script. Case E11 came from the testbench of the change
        hresetn alone leaves the toggle as it was, and the copy loads 0xF with the reset snapshot after the release in
        every case.
      - ``test=resets``: hresetn after an odd and after an even number of transfers, one outcome required
+   * - F1
+     - A sender's own reset could raise its bank's write enable at the edge where the toggle for its earlier contents
+       leaves. A send at H(n) writes the bank and sets ``captured``; hresetn falling just before H(n+1) clears
+       ``captured`` and, with ``pending`` reset to 1, raises ``send``. A late-clocked bank flop can then load the
+       registers' reset values while the request toggles, and the receiver loads a mix.
+     - serious
+     - A reset may only lower a write enable: the senders set ``blocked`` on reset and after each send, clear
+       ``pending`` and ``running``, and the status sender compares its status with the bank through a register. The
+       reset snapshot goes out once ``running`` has risen.
+     - The race lies within one edge and no zero-delay simulation shows it, and the sign-off command does not judge
+       reset-domain crossings. ``test=resets`` resets each sender 0 to 9 cycles after a write and requires every copy
+       to equal a written snapshot.
+   * - F2
+     - The metal-only rule wired a used register's reset to the nearest reset net of its domain. A field added to a
+       held bank would then take hclk_rst_n and be cleared by hresetn alone while a receiver loads it (E7 again), and
+       the rule gave no way to build a register that resets to 1.
+     - serious
+     - The rule names the reset by function: link state takes its crossing's link reset, other registers the reset of
+       the registers they extend, and a register that resets to 1 stores its bit inverted with spare inverters.
+     - The specification's Spare cells section. A change made by the rule is checked by its own crossing run.
+   * - F3
+     - After hresetn a status push that was outstanding loads on the fourth hclk edge with its events, while the
+       tables said that the copies read 0 until the reload answer.
+     - minor
+     - The reset table and the interface specification give the first load after the release, an outstanding push
+       first, and its events.
+     - ``test=resets``: 0 required with no push in flight, a written snapshot otherwise
+   * - F4
+     - The MRC_CTRL case for dsp_rst_n named the reload answer as the first carrier's mask, while the copy loads a
+       transfer that was outstanding at the reset first.
+     - minor
+     - Text corrected to the value of the first load.
+     - ``test=resets``: dsp_rst_n with MRC_CTRL written 0 to 9 cycles before
+   * - F5
+     - The die goal (3,812,240 um2) was below the die it was derived from (3,812,257.6 um2).
+     - minor
+     - The goal is 3,812,300 um2.
+     - The goals check of the sign-off run
+   * - F6
+     - The tie table did not add up, kept one tie per load for the memory delay inputs without a reason, and did not
+       account for release 1.2's 4,509 ties.
+     - minor
+     - Recounted, with the reason for the one row kept at one tie per load (``hresp``). Release 1.2's ties could not
+       be counted by class, since its database is not rebuilt; the table gives what its method implies.
+     - ``make spares`` (ties at most 8 loads, farthest load)
+   * - F7
+     - Only the spare registers were placed within 150 um of every register; a register's multiplexer could lie in a
+       cluster 150 to 300 um away.
+     - minor
+     - Each cluster first gets a register set (register, mux2_1, gate), and clusters are sited within 125 um.
+     - ``make spares``: register and multiplexer of one cluster within 150 um of every register
+   * - F8
+     - A metal-only change could not repair its own timing miss: no delay cell and no spare buffer beyond the change's
+       own, and the rule sent a miss to ECO rounds that insert new cells. A used register chained after a register
+       on another leaf could miss shift hold.
+     - minor
+     - Two more buf_4 and a dlygate4sd3_1 per region; repair from spares only; a used register joins the chain after
+       a register on its own leaf, within 80 um of it, and the change is checked for hold, clock-pin slew and skew.
+     - The specification's Spare cells section and ``make spares`` (mix per region)
+   * - F9
+     - The utilization estimate counted the 0.004 mm2 reserve as cells.
+     - note
+     - Expected 52.85%, 0.35 point above the 52.5% floor.
+     - ``make utilization`` on the final database
+   * - F10
+     - The rule for overlapping resets counted one period of the slower clock, a count in another domain's clock.
+     - note
+     - Overlaps are at least 1 ns or none, stated in both specifications.
+     - ``test=resets``: hresetn with dsp_rst_n in both release orders
+   * - F11
+     - The clock tree text placed the clk_dsp root box inconsistently.
+     - note
+     - Restated from the release 1.3 database.
+     - None needed

@@ -48,12 +48,11 @@ set synth_units {
 
 # Mapped for area, the CORDIC loop of u_loop and the request path of u_cfg_rx_dsp had under
 # 0.35 ns left after placement, and the combiner's output stage (its last carry-save trees and
-# adders) failed by 0.58 ns. They keep the delay-driven script. At the full clk_dsp period ABC
-# built the rolled-in combiner's output adders as ripple chains of 40 gates, 1.6 ns short at
-# global route, so they get the same target as every other clk_dsp unit.
+# adders) failed by 0.58 ns. They keep the delay-driven script, which maps for the least delay and
+# takes no target.
 set synth_speed_units {u_loop u_cfg_rx_dsp}
 set synth_speed_modules {mrc_combiner* *.u_mrc.u_*_tree}
-set synth_period_ps 6350
+set synth_period_ps 8203
 
 # Booth multipliers in the front, where they map to about 1,000 fewer cells a unit than arrays
 set synth_booth_units {u_farrow u_nco}
