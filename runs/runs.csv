@@ -25,3 +25,6 @@ run,commit,stage,clock,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 020,a0d5689,signoff,clk_dsp,0.803,0,0.068,0,0,3777421,release 1.1: clean-checkout make signoff THREADS=12 to its end with the ECO's skew trim (clk_dsp 0.571 to 0.451 ns at the ECO); SIGNOFF PASS 29 passed with the lock; ECO clean in 2 rounds; own scripts 8 of 8 (clock-tree 2.325/2.266/2.049 ns skew 0.480/0.450/0.228); power 52.24 mW; idle 6.45%; utilization 53.17%; views pass; make release SIGNOFF PASS 30 passed (record 23 of 23)
 021,aa5d776,eco,clk_dsp,0.523,0,0.068,0,0,3777421,branch enable ECO on run 020 7_eco in its build: 70 cells added none moved removed or resized; clean as it stands (eco check setup 0.347 hold 0.053 on flow constraints); signoff every group but function 25 of 25 (goals and record need the bench and a record); function 18 of 18 bench; own scripts 8 of 8; views pass; power 52.34 mW
 022,48a1d2a,release,clk_dsp,0.523,0,0.068,0,0,3777420,clean-checkout make signoff of release 1.1 and 1.2: SIGNOFF PASS hunza_div 30 (record matched) and hunza_div_branch_enable 30 (--record); frozen 70 added 0 removed resized moved 234 nets rerouted; own scripts 8 of 8 on both; views pass on both; make release PASS 30 and 31 at 544f919
+023a,554fd76,grt,clk_dsp,-1.337,-3.788,,,,,rolled-in RTL on release 1.1's outline without spares: repair_timing strung about 50 buf_1 rebuffer cells on a u_mrc carry path (before repair -1.845)
+023b,554fd76,grt,clk_dsp,-0.136,-1.728,0.052,0,,3812258,new outline with spares and shared ties: before repair -1.636; tree skew 0.470/0.347/0.223 ns; 18.37% of tracks
+023c,554fd76,grt,clk_dsp,-0.489,-13.654,0.052,,,3812258,023b with rebuffer chains removed and repaired without buffering: worse and not taken
