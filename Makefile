@@ -122,7 +122,7 @@ $(STAMPS)/5_1_grt: $(B)/4_2_cts_repair.odb flow/grt.tcl flow/$(DESIGN)/route.tcl
 $(B)/5_1_grt.odb: $(STAMPS)/5_1_grt
 	$(OPENROAD) flow/grt.tcl 2>&1 | tee $(B)/5_1_grt.log
 
-$(STAMPS)/5_2_route: $(B)/5_1_grt.odb flow/route.tcl flow/report.tcl flow/$(DESIGN)/route.tcl $(SETUP) $(CONSTRAINTS) flow/$(DESIGN)/tree.sdc FORCE
+$(STAMPS)/5_2_route: $(B)/5_1_grt.odb flow/route.tcl flow/$(DESIGN)/route.tcl $(SETUP) $(CONSTRAINTS) flow/$(DESIGN)/tree.sdc FORCE
 	$(update_stamp)
 
 $(B)/5_2_route.odb: $(STAMPS)/5_2_route

@@ -19,6 +19,8 @@ foreach corner $corners {
 
 report_clock_slack
 report_hold
+source $flow_dir/report.tcl
+report_register_skew "$round, sign-off extraction"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -slack_max 0 -group_path_count 5 -format end
 report_checks -path_delay min -slack_max 0 -group_path_count 5 -format end

@@ -1,7 +1,6 @@
 # Detailed routing
 
 source [file dirname [info script]]/common.tcl
-source $flow_dir/report.tcl
 
 read_db $build/5_1_grt.odb
 read_libraries
@@ -19,14 +18,6 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 check_antennas -report_file $build/5_2_route_antenna.rpt
 connect_supplies
 save_stage 5_2_route
-
-# Register skew on the kit's nominal extraction of the detailed wires, after the database is saved,
-# since extraction drops the router's patches
-set ::clock_tree_built 1
-read_constraints $::env(SDC)
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-report_register_skew 5_2_route
 
 # The stage fails on any violation left, once its database is kept for inspection.
 set violations 0
