@@ -34,8 +34,8 @@ share=$(( (threads + 1) / 2 ))
 
 step function verdict $release build/ci/function -j $share --only lock,design,bench,coverage,mutants &
 (
-  step flow make place THREADS=$share
-  step early verdict $release build/ci/early -j $share --early build/hunza_div/3_1_place_gp.odb
+  step flow make place_spares THREADS=$share
+  step early verdict $release build/ci/early -j $share --early build/hunza_div/3_1_place_spares.odb
   step floorplan make check THREADS=$share
 ) &
 wait
