@@ -50,6 +50,10 @@ share
 opt
 memory -nomap
 opt_clean
+
+# The combiner's adders get a Han-Carlson carry tree. With the stock ripple carry unit they mapped
+# to chains of about 40 gates, the slowest clk_dsp paths of the rolled-in design.
+techmap -map +/techmap.v -map +/choices/han-carlson.v {*}$synth_speed_modules
 synth -top $rtl_top -run fine:check
 chformal -remove
 delete t:\$print
