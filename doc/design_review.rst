@@ -333,7 +333,8 @@ the RTL and the spare stage were written, and cases E2, E7 and E11 now point at 
    * - F5
      - The die goal (3,812,240 um2) was below the die it was derived from (3,812,257.6 um2).
      - minor
-     - The goal is 3,812,300 um2.
+     - The goal was set to 3,812,300 um2. Run 024 then read 52.42% on that outline, and the outline was derived again
+       from its final database: release 1.1's 2210.88 x 1708.56 um die (3,777,421.1 um2), with a goal of 3,777,500 um2.
      - The goals check of the sign-off run
    * - F6
      - The tie table did not add up, kept one tie per load for the memory delay inputs without a reason, and did not
@@ -359,7 +360,9 @@ the RTL and the spare stage were written, and cases E2, E7 and E11 now point at 
    * - F9
      - The utilization estimate counted the 0.004 mm2 reserve as cells.
      - note
-     - Expected 52.85%, 0.35 point above the 52.5% floor.
+     - Stated as 52.85%. Run 024 then read 52.42% on the final database, under the floor, because the design grew
+       5.2% after detailed placement and not 7.05%. The outline is now derived from run 024's final database
+       (specification, Floorplan), with 53.0% expected.
      - ``make utilization`` on the final database
    * - F10
      - The rule for overlapping resets counted one period of the slower clock, a count in another domain's clock.

@@ -198,13 +198,12 @@ shift period (20 ns). In func and in the captures each scan port is timed on the
 Outline and pins
 ----------------
 
-The core is 2201.28 x 1693.44 um, a whole number of sites and rows (4586 sites of 0.48 um by 448 rows of 3.78 um). The
-specification sizes it in its Floorplan section from the cell area at detailed placement, spare cells and shared ties
-included, the memories and the growth that release 1.1 measured from there, at 53% and 1.3:1. A margin for the pins
-surrounds it, 10.08 um (21 sites) on the west and east sides and 11.34 um (3 rows) on the south and north. The die is
-therefore 2201.28 + 2 x 10.08 = 2221.44 um wide and 1693.44 + 2 x 11.34 = 1716.12 um high, or 3.812 mm2 at 1.294:1,
-and the core's south-west corner sits at (10.08, 11.34) um. Releases 1.1 and 1.2 were 2210.88 x 1708.56 um
-(3.777 mm2), and release 1.0 2259.84 x 1746.36 um (3.946 mm2).
+The core is 2190.72 x 1685.88 um, a whole number of sites and rows (4564 sites of 0.48 um by 446 rows of 3.78 um), as
+in releases 1.1 and 1.2. The specification derives it in its Floorplan section from the cell area of a final
+database, spare cells and shared ties included, and the memories, at 53% and 1.3:1. A margin for the pins surrounds
+it, 10.08 um (21 sites) on the west and east sides and 11.34 um (3 rows) on the south and north. The die is therefore
+2190.72 + 2 x 10.08 = 2210.88 um wide and 1685.88 + 2 x 11.34 = 1708.56 um high, or 3.777 mm2 at 1.294:1, and the
+core's south-west corner sits at (10.08, 11.34) um. Release 1.0 was 2259.84 x 1746.36 um (3.946 mm2).
 
 Signal pins on the west and east sides are on Metal3 (horizontal), and those on the north and south sides on Metal2
 (vertical). Every group is held to a range of its edge and kept 20 um from the corners, and the pin placer spaces the
@@ -221,52 +220,52 @@ south on the west and east sides and from the west on the north and south sides.
      - Count
    * - West
      - Metal3
-     - 346.8 to 925.7
+     - 345.3 to 921.6
      - ``tun2_*``, ``tun3_*``
      - 40
    * - West
      - Metal3
-     - 936.5 to 967.9
+     - 932.4 to 963.6
      - ``clk_adc``, ``adc_rst_n``
      - 2
    * - West
      - Metal3
-     - 977.9 to 1556.5
+     - 973.5 to 1549.7
      - ``tun_strobe``, ``tun0_*``, ``tun1_*``
      - 41
    * - North
      - Metal2
-     - 284.1 to 1295.5
+     - 282.8 to 1289.4
      - ``fft_*``
      - 105
    * - North
      - Metal2
-     - 1306.4 to 1358.4
+     - 1300.2 to 1352.0
      - ``clk_dsp``, ``dsp_rst_n``
      - 2
    * - North
      - Metal2
-     - 1369.3 to 2201.0
+     - 1362.8 to 2190.5
      - ``mrc_in*``
      - 204
    * - East
      - Metal3
-     - 831.3 to 1693.1
+     - 827.6 to 1685.7
      - ``mrc_out_*``
      - 51
    * - South
      - Metal2
-     - 20.7 to 842.4
+     - 20.6 to 838.4
      - AHB-Lite and ``irq``
      - 87
    * - South
      - Metal2
-     - 853.3 to 895.5
+     - 849.2 to 891.2
      - ``hclk``, ``hresetn``
      - 2
    * - South
      - Metal2
-     - 905.5 to 1332.9
+     - 901.2 to 1326.5
      - ``test_clk``, ``test_mode``, ``scan_en``, ``test_cap_*``, ``scan_in``, ``scan_out``
      - 38
 
@@ -446,8 +445,7 @@ Each release's views come from its own commit, with the same file names:
      - ``make views`` at that commit
 
 Release 1.3 is a new layout, not an ECO of release 1.2, so its views replace release 1.2's in full: every cell
-and net moves, the outline grows to 2221.44 x 1716.12 um, and the pins keep their sides and their fractions of each
-edge.
+and net moves, while the outline and the pin ranges stay those of releases 1.1 and 1.2.
 
 .. list-table::
    :header-rows: 1

@@ -1276,24 +1276,30 @@ release 1.0 measured from there to the routed database:
    * - Core at 53%
      - 3.86 mm2
      - (0.996 + 0.877 x 1.072 + 0.020) / 0.53 = 3.69 mm2
-     - (0.996 + 0.911 + 0.063 + 0.004) / 0.53 = 3.725 mm2
+     - (0.996 + 0.958 + 0.003) / 0.53 = 3.693 mm2, from run 024's final database (first sized at 3.725 mm2 on
+       release 1.1's growth, see below)
 
 For release 1.1 this gave 2190.60 x 1685.07 um at 1.3:1, and the core was 2190.72 x 1685.88 um, 4564 sites by 446
 rows. It ended at 53.17% (run 020), so the rule's 7.2% was short, and release 1.1 grew from 0.906 mm2 at detailed
 placement to 0.968 mm2 in the final database. That is 7.05% of its placed cells less their ties (about 4,500 cells,
-0.033 mm2), and release 1.3 sizes its outline on that growth. Release 1.3 shares its ties and adds spare cells (see
-Spare cells), neither of which grows after placement. It is sized on the netlist with the reset-safe crossings and
-their six new reset synchronizers, and 0.004 mm2 is held for later changes to the RTL.
+0.033 mm2). Release 1.3 shares its ties and adds spare cells (see Spare cells), neither of which grows after
+placement.
 
-At 1.3:1 the release 1.3 core gives 2200.6 x 1692.8 um. The core is 2201.28 x 1693.44 um, 4586 sites by 448 rows
-(1.300:1), and the die adds a margin of 10.08 um in x and 11.34 um in y for the pins: 2221.44 x 1716.12 um, 3.812 mm2,
-within the specification's limit of 3.99 mm2. The die is exactly 3,812,257.6 um2, and the project's die goal is therefore at most 3,812,300 um2. On this
-outline the detailed placement stands at 51.16%. The 0.004 mm2 held for later RTL changes is not in the database until
-a change uses it, so the final database is expected at (0.911 + 0.063 + 0.996) / 3.7277 = 52.85%, which is 0.35 point
-above the check's floor of 52.5%. Release 1.1 ended 0.17 point away from its own estimate, and its placed area is
-known to 0.1 point, which moves the estimate by 0.05 points. The
-utilization check must read 53.0 +- 0.5% on the final database. The clock tree was 413 buf_2, 613 buf_4, 307 buf_8
-and 4 buf_16 on release 1.0's placement. The floorplan check holds the utilization within 4 points of 53%.
+Release 1.3 was first sized on that growth, with 0.004 mm2 held for later RTL changes: (0.996 + 0.911 + 0.063 +
+0.004) / 0.53 = 3.725 mm2, a core of 2201.28 x 1693.44 um. Its development run 024 ended there at 52.42%, with
+0.958 mm2 of cells in the final database: it grew 5.2% from detailed placement, not 7.05%, since the shared ties
+left fewer nets to repair. That is under the 52.5% floor, so the outline is derived again from run 024's final
+database, with what was added after it: 0.0017 mm2 for the spare register sets and repair cells (583 spares against
+505) and 0.0014 mm2 for the combiner's Han-Carlson adders. The core at 53% is (0.996 + 0.958 + 0.0017 + 0.0014) /
+0.53 = 3.693 mm2, 2191.0 x 1685.4 um at 1.3:1. As whole sites and rows that is release 1.1's core again, 2190.72 x
+1685.88 um, 4564 sites by 446 rows (1.299:1), where the final database is expected at 53.0%. The die adds a margin
+of 10.08 um in x and 11.34 um in y for the pins: 2210.88 x 1708.56 um, exactly 3,777,421.1 um2, within the
+specification's limit of 3.99 mm2, and the project's die goal is at most 3,777,500 um2. Nothing is held for later
+changes on this outline, since the check's band of 0.5 point is narrower than the reserve's 0.1 point plus the
+estimate's error.
+
+The utilization check must read 53.0 +- 0.5% on the final database. The clock tree was 413 buf_2, 613 buf_4, 307
+buf_8 and 4 buf_16 on release 1.0's placement. The floorplan check holds the utilization within 4 points of 53%.
 
 The memories do not shrink with the logic. The buffer column and the correlator stack therefore keep their widths,
 and the logic bands take the change: the front band and the core band share the width that is left in the
@@ -1307,24 +1313,24 @@ proportion of release 1.0 (279 to 310 um), and the register band and the north b
      - Place
      - Contents
    * - Front
-     - west band, x below 261 um
+     - west band, x below 256 um
      - tuner capture, NCO, resampler, update receiver, clk_adc root beside its pin
    * - Buffer column
-     - x 261 to 1043 um, y 311 to 1553 um
+     - x 256 to 1038 um, y 306 to 1548 um
      - u_eb0 and u_eb1 across channel A, u_eb2 and u_eb3 across channel B, write logic and read registers in the
        channels
    * - Core
-     - x 1043 to 1333 um, and the band above the buffer column
+     - x 1038 to 1322 um, and the band above the buffer column
      - clk_dsp root, mux, gate and OCC beside its pin, aligner and FFT output registers at the north edge, correlator
        datapath, loop controller
    * - Combiner
-     - north-east, x above 1333 um, y above 792 um
+     - north-east, x above 1322 um, y above 792 um
      - readys and input registers under their pins, lanes, output registers beside the east pins
    * - Correlator memories
-     - south-east corner, x from 1333 um, y below 792 um
+     - south-east corner, x from 1322 um, y below 792 um
      - u_gdl1, u_gdl0 and u_gsum
    * - Registers and test
-     - south band, y below 311 um, x below 1333 um
+     - south band, y below 306 um, x below 1322 um
      - AHB slave and registers, hclk root, reset synchronizers, test pins
 
 Every macro keeps a 20 um halo, and rows are cut under macros and halos. Soft blockages keep the placer out of the
@@ -1347,7 +1353,7 @@ and written back, so their read registers, the merge logic and the write registe
 that channel. It is therefore 140 um wide. The stack reaches 191.34 + 140 + 191.34 + 40 + 118.78 = 681.5 um, plus the
 halo and a pin channel of 90 um above u_gsum, up to y = 792 um. u_gdl1 stands on the core's south edge, so its
 south halo lies outside the core. The stack is 784.48 + 20 + 60 = 864.5 um wide, and the region east of
-x = 1332.58 um gives 868.7 um.
+x = 1322.02 um gives 868.7 um.
 
 The interface registers of the buffer pairs are fenced into channels A and B. The correlator channel has no fence,
 because fencing only its registers pushed the merge logic out and sent every bit through the channel mouths twice
@@ -1363,22 +1369,22 @@ because fencing only its registers pushed the merge logic out and sent every bit
    * - West, from the south
      - tuners 2 and 3 toward the lower buffer pair; clk_adc and adc_rst_n; tun_strobe and tuners 0 and 1 toward the
        upper pair
-     - 346.8 to 925.7; 936.5 to 967.9; 977.9 to 1556.5
+     - 345.3 to 921.6; 932.4 to 963.6; 973.5 to 1549.7
      - 83
    * - North, from the west
      - FFT over the aligner; clk_dsp and dsp_rst_n; combiner inputs over the lanes
-     - 284.1 to 1295.5; 1306.4 to 1358.4; 1369.3 to 2201.0
+     - 282.8 to 1289.4; 1300.2 to 1352.0; 1362.8 to 2190.5
      - 311
    * - East, from the south
      - combiner outputs beside the output registers
-     - 831.3 to 1693.1
+     - 827.6 to 1685.7
      - 51
    * - South, from the west
      - AHB-Lite; hclk and hresetn; test_clk and the test pins under the register band
-     - 20.7 to 842.4; 853.3 to 895.5; 905.5 to 1332.9
+     - 20.6 to 838.4; 849.2 to 891.2; 901.2 to 1326.5
      - 127
 
-The ranges are set as fractions of each edge, so they keep release 1.0's proportions. The test pins end 10 um short
+The ranges are set as fractions of each edge, so they keep release 1.0's proportions. The test pins end 6 um short
 of the register band's east edge, clear of u_gdl1's halo. The AHB-Lite pins are those of the interface specification
 (a 12-bit address, no burst, protection or lock signals).
 Pins on the north and south edges are on Metal2, those on the west and east edges on Metal3. The combiner inputs are
@@ -1423,15 +1429,15 @@ larger, 13 buf_2 in front of early registers) and left clk_adc, at 0.480 ns, alo
 
 The registers ahead of each root gate (OCC, idle enable, wake-up and reset synchronizers, 22 on clk_adc and 27 on
 clk_dsp) are clocked from the port net and the mux output, ahead of the gate. They stand with the mux and the gate in
-a 70 x 70 um box against the core edge, centred on the clock pin. The clk_adc box spans y = 890.7 to 960.7 um at the
-west edge, and the clk_dsp box x = 1262.9 to 1332.9 um at the north edge, in the core band (the ``*_root`` regions of
-the placed database). hclk has
+a 70 x 70 um box against the core edge, centred on the clock pin (the ``*_root`` regions of the placed database):
+clk_adc's at the west edge around y = 921 um, clk_dsp's at the north edge under its pin, at the east end of the core
+band. hclk has
 no gate, and its mux stands beside its pin on the south edge. These registers must arrive 0.1 ns ahead of the gated
 registers' mean, so they get delay cells (dlygate4sd3, dlygate4sd2, dlygate4sd1 and buf_2, longest first) in place
-of a buf_16 chain. The clk_dsp box reaches 0.3 um into the combiner
-region, which starts at x = 1332.6 um, and lies under the last 22.5 um of the FFT pin range, where no FFT pin stands
-(the last is 68.7 um west of the box). The clk_adc box lies beside the top 24 um of the tuner 2 and 3 range. Both boxes
-therefore leave those pins' wiring free.
+of a buf_16 chain. The clk_dsp box reaches a few um into the combiner
+region, which starts at x = 1322 um, and lies under the east end of the FFT pin range, where no FFT pin stands. The
+clk_adc box lies beside the top 24 um of the tuner 2 and 3 range. Both boxes therefore leave those pins' wiring free.
+The spare stage reads the boxes from the database.
 
 The insertion and skew limits apply to the three functional clocks. In shift all three trees run from test_clk,
 which enters on the south edge about 1.7 mm from the clk_dsp and clk_adc roots. Each scan chain stays within one

@@ -15,7 +15,7 @@ gds = "$build/$final.gds"
 # ties (specification, Floorplan), and the workload power of release 1.1
 [[goal]]
 figure = "die_area_um2"
-max = 3812300
+max = 3777500
 
 [[goal]]
 figure = "power_mw"

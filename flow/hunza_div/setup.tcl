@@ -64,11 +64,10 @@ set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 
 # Floorplan
-# The core is sized by the specification's rule from the cell area at detailed placement, spare cells
-# and ties included, the memories and the growth that release 1.1 measured from there. It is a whole
-# number of sites and rows, 4586 by 448.
-set core_width 2201.28
-set core_height 1693.44
+# The core is sized by the specification's rule from the cell area of a final database, spare cells
+# and ties included, and the memories. It is a whole number of sites and rows, 4564 by 446.
+set core_width 2190.72
+set core_height 1685.88
 set die_margin_x 10.08
 set die_margin_y 11.34
 set utilization_target 53.0
