@@ -2255,7 +2255,7 @@ module hunza_div_tb;
   task automatic test_shift();
     logic [31:0] data;
     bit stitched;
-    watchdog_us = 2500.0;
+    watchdog_us = 4500.0;
 
     // The OCC flops see no clock edge in shift, so their reset must come from a falling edge of the pins. The
     // pulse ends before the first edge of test_clk.
@@ -2316,6 +2316,19 @@ module hunza_div_tb;
     // With the loops off the front keeps FREQ_INIT, which the pins' reset left at 0
     for (int b = 0; b < 4; b++)
       expect_reg(ADDR_FREQ + 12'(4 * b), 32'hFFFFFF, 32'h0, "frequency word in shift");
+
+    // Overflow and restart in test mode
+    // Test mode masks the restart's buffer reset, so here only the restart itself can clear the sticky flags.
+    // DVB-T strobes every fourth cycle write 0.14 samples a cycle against the core's 1/13, so every buffer fills.
+    u_fft.restarts_allowed += 4;
+    reg_write(ADDR_CTRL, ctrl_word(0, 0, 0, 0));
+    u_tuner.spacing = 4;
+    u_tuner.start(u_tuner.RANDOM);
+    wait_reg(ADDR_STATUS, 32'hF00, 32'hF00, 2000.0, "overflow of every branch in shift");
+    u_tuner.start(u_tuner.QUIET);
+    repeat (40) @(negedge test_clk);
+    reg_write(ADDR_CTRL, ctrl_word(0, 0, 1, 0));
+    wait_reg(ADDR_STATUS, 32'hF00, 0, 30.0, "restart in shift clears overflow");
   endtask
 
   // Register port

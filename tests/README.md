@@ -254,7 +254,7 @@ for bit under one BRANCH_EN value that the register port has written.
 | `ahb` | 0.34 ms | 0.3 s | reset values, lanes of byte and halfword writes, read-only and unmapped addresses, IRQ and overflow |
 | `combiner` | 0.29 ms | 0.3 s | the model's carrier lists, random valid and ready under random MRC_CTRL writes, all branches off, staggered carriers across a write |
 | `lockstep` | 4.98 ms | 5.4 s | identical branches with the frequency loop on: every FFT beat equal across the branches through every update, and through dsp_rst_n and adc_rst_n falling while an update is on its way |
-| `shift` | 1.44 ms | 0.2 s | scan flush, or without chains, traffic on all ports on test_clk; the frequency words stay at the reset FREQ_INIT |
+| `shift` | 2.07 ms | 0.3 s | scan flush, or without chains, traffic on all ports on test_clk; the frequency words stay at the reset FREQ_INIT; every buffer overflows, and a restart clears the sticky OVERFLOW flags although test mode masks its buffer reset |
 
 Simulated and wall times are those of one run each on the development machine. The twelve runs take 31 s of
 simulation together. The bench check of the sign-off command takes about 70 s, of which about 60 s is the C++ build
