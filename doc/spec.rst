@@ -1196,37 +1196,58 @@ arrived. A bus with other slaves can keep ``hready`` high while ``hreadyout`` is
 be taken on the third edge, one edge after the release. That read returns ADC_ON and DSP_ON as 0, and a read taken on
 the next edge returns the flags. The resets run checks both reads with a second, zero-wait slave on the bus.
 
-Four mutants of the sign-off mutants check cannot change any port in any mode, so no run is written for them. The
-check did not prove any of them equivalent, so it lists all four as survivors.
+The mutants check draws its mutants from the RTL's own text, so a change of the RTL moves some of them and renumbers
+others. The survivors below are those of release 1.3's RTL (commit 068cb31 onwards), in the release draw and in a
+second draw with ``--seed 2``. Each was read against the RTL, and none of them can change a port in any functional
+mode, except where a row says otherwise.
 
-Mutant 5 removes the reset of the loop update bank (``u_upd_tx.bank``). The front reads the bank only while a toggle
-of the request is pending, and the sender loads the bank on the same edge on which it toggles the request. Both ends
-of the crossing take the buffer reset, which clears the request and the receiver's copy of it at once. After any
-reset the front therefore sees no request until the sender has toggled again, and by then the bank holds the new
-update. The reset value of the bank is never read.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
 
-Mutant 27 ties the read enable of ``u_gdl1`` high (``A_REN`` at 1 instead of ``~we``), so each write-back also reads
-and the macro's output shows the word just written instead of the word read earlier in the slot. The correlator's
-read register loads every cycle but is used only on the second edge after a read, before the write-back of that
-slot. The next read comes a whole slot later, at least 13 cycles, and replaces the output before the register is
-used again. A read and a write-back could meet only if two slots started three cycles apart, which the aligner
-never does.
-
-Mutant 97 inverts ``start`` in the idle branch of the CORDIC's count logic (``u_loop.u_cordic.count``), so the count
-is cleared while no start comes and kept when one does. The state, x, y and z registers still see the real
-``start``. The count is zero whenever the CORDIC is idle, because reset clears it and ROTATE returns to IDLE only from
-count 15, where the four-bit increment wraps to zero. Clearing or keeping a zero gives the same register.
-
-Mutant 100 lets a held result write the slip (``u_loop.slip``). The hold count still counts down through its own
-logic, so held results still steer nothing. The update sender reads the slip only with the load strobe, and a load
-follows only a result that is not held. That result writes the slip in both designs before the load, and a restart
-clears it in both.
-
-For mutants 97 and 100 the argument was also run as a property check, outside the repository, on copies of
-``cordic_vector`` and ``loop_controller`` with the internal state brought out to ports and every input free (Yosys,
-then ABC's PDR). It proved that the count is zero in IDLE, and that no load comes between a held result and the
-next result that is not held. A reachable condition on each copy gave a counterexample, so the set-up can fail.
-
+   * - Mutant
+     - Why no port changes
+   * - 27
+     - Ties the read enable of ``u_gdl1`` high (``A_REN`` at 1 instead of ``~we``), so each write-back also reads and the
+       macro's output shows the word just written. The correlator's read register is used only on the second edge
+       after a read, before that slot's write-back, and the next read comes a whole slot later, at least 13 cycles,
+       and replaces the output before the register is used again.
+   * - 93
+     - Takes the reset off the first stage of ``u_cfg_rx_dsp``'s request synchronizer. The link reset ends on the
+       second clk_dsp edge after its release, and the root gate resets open, so the stage loads the request toggle,
+       still held at 0, at least twice before the second stage uses it.
+   * - 98 (seed 1), 20 and 109 (seed 2)
+     - Change the CORDIC's count logic (``u_loop.u_cordic.count``): ``start`` inverted in the idle branch, the wrap
+       test at 15 held, or the increment's constant. The count is zero whenever the CORDIC is idle, since reset clears
+       it and ROTATE returns to IDLE only from 15, where the four-bit increment wraps to zero. The other two differ
+       only on a zero or unit vector at every slot's peak, which the front cannot produce.
+   * - 99 (seed 1)
+     - Lets a held result write the slip (``u_loop.slip``). The update sender reads the slip only with the load strobe,
+       and a load follows only a result that is not held, which writes the slip in both designs first. A restart
+       clears it in both.
+   * - 108 (seed 1)
+     - Takes the reset off the correlator's ``delay_index``. ``restart_pending`` resets to 1 with it, so the first
+       slot after any reset zeroes the index before a stage reads it.
+   * - 8 (seed 2)
+     - Inverts ``u_cfg_rx_adc.cfg_load``, which moves a front restart by one clk_adc cycle, inside the crossing's own
+       uncertainty of one to three cycles.
+   * - 19 (seed 2)
+     - Takes the reset off ``u_cfg_tx_dsp.captured``, so a send cut by hresetn between its two edges still toggles.
+       The bank was written cleanly on the first edge, so the copy loads a written snapshot, and the ports see the
+       write that came just before the reset, which the specification allows for a write in that window.
+   * - 24, 99 (seed 2)
+     - Act in test mode only: the reset of the first stage of an OCC's scan_en synchronizer, and an OCC's dwell. The
+       OCC simulation (``make occ-sim``) checks the capture pulses on the netlists.
+   * - 107 (seed 2)
+     - Holds the clk_adc status sender's ``primed`` at 1, which only changes whether an unchanged snapshot is pushed
+       again after a reset.
+   * - 110 (seed 2)
+     - Holds buffer 3's ``armed`` at 1, which shows only with a full buffer at the start mark, 128 windows of a
+       stalled core later, about 29 ms.
+   * - 104 (seed 2)
+     - Takes the reset off ``u_upd_tx.blocked``. This one can change a port: an update staged while the update link
+       is in reset is lost instead of waiting, so FREQ stays at FREQ_INIT until the next update. No run checks it
+       yet.
 
 Floorplan
 ---------
