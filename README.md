@@ -7,102 +7,64 @@ controller steer every branch onto one common FFT window, and after the FFT a ma
 branches carrier by carrier. Registers sit on a 32-bit AHB-Lite port. The block is one flat level, `hunza_div`, with
 seven SRAM macros.
 
-![Routed layout of release 1.2 (run 021; run 022 gave the same frozen-check counts): release 1.1's layout with the 70 cells of the branch enable ECO circled, the elastic-buffer memories on the west and the correlator memories in the south-east corner](runs/021_eco.png)
+![Routed layout of release 1.3's development run 024, with the spare cells and their ties circled in blue, the elastic-buffer memories on the west and the correlator memories in the south-east corner](runs/024_final.png)
 
-**Release 1.2** adds a per-branch combining enable, `MRC_CTRL` at 0x034 (`BRANCH_EN`, reset 0xF), for the
-two-tuner product: a branch whose bit is 0 keeps its handshakes, issue order, throughput and latency but adds nothing
-to the combined carrier or the channel power, and every carrier is combined under one value. It comes as a
-functional ECO on release 1.1's routed database. `rtl/`, `tb/`, `model/`, `tests/cases/` and the flow of release 1.1
-are unchanged, so `make` still rebuilds 1.1's hand-off database, and the change lives in `eco/branch_enable/`: RTL,
-model, bench and case patches that make applies to a copy, and the ECO script that builds the patched logic on 1.1's
-database cell by cell (specification, Branch enable and Release 1.2 engineering change). It adds 70 cells, moves,
-removes and resizes none, and needed no timing round. **Release 1.1** (tag `v1.1`, run 020) stays buildable as the
-ECO's start, and **release 1.0** (tag `v1.0`, run 011) from its tag.
+**Release 1.3** is the block's next tape-out database, rebuilt from synthesis. It carries release 1.2's per-branch
+combining enable (`MRC_CTRL` at 0x034, `BRANCH_EN`, reset 0xF) in the committed RTL, configuration, status and loop
+update crossings whose handshake survives a reset of one domain alone (specification, Crossings and Resets), and spare
+cells in every floorplan region for a later metal-only change (specification, Spare cells). Release 1.2 was the branch
+enable as a functional ECO on release 1.1's routed database.
+
+## Releases
+
+| Release | Commit (tag) | Sign-off run | Rebuild |
+|---|---|---|---|
+| 1.3 | not yet released | development run 024 (not signed off) | `make signoff` on a clean checkout of its commit |
+| 1.2 | bec1e88 (`v1.2`), run at 48a1d2a | run 022 | `make signoff` at that commit: release 1.1's flow, then the ECO (`make eco-eco`) |
+| 1.1 | a0d5689 (`v1.1`) | run 020 | `make signoff` at that commit |
+| 1.0 | eca5c87 (`v1.0`) | run 011 | `make signoff` at that commit |
+
+Each rebuild needs the locked limits beside the checkout, as the sign-off command compares them.
 
 ## Targets and results
 
-Every limit is the specification's; the aims are release 1.1's own. The release 1.2 figures come from run 021
-(`runs/021_branch_enable_eco.rst`): the ECO made by `make eco-eco` on run 020's hand-off database in run 020's
-build, signed off with `signoff/hunza_div_branch_enable.toml`, the project's own scripts on `8_eco` and the view
-check. The clean-checkout run 022 (`runs/022_release_1_2.rst`) read the same figures for every row below that it
-prints (setup, hold, power, die area, frozen counts, skew, insertion, idle ratio, utilization). Release 1.1's come from run 020. `runs/runs.csv` lists every run with its commit.
+Every limit is the specification's; the aims are the project's own. Release 1.3's figures come from development run
+024 (`runs/024_development_run.rst`): commit f5bea87's flow on the RTL of commit 554fd76, built in a development
+folder and not from a clean checkout. The release's own outline, spare mix, combiner adders and senders changed after
+it (runs 023 and 024 say why), so its figures will come from the release run. Release 1.2's figures are run 022's.
 
-| Target | Limit or aim | Release 1.2 (run 021) | Release 1.1 (run 020) | Status |
+| Target | Limit or aim | Release 1.3 (run 024, development) | Release 1.2 (run 022) | Status |
 |---|---|---|---|---|
-| Setup, every mode, slow corner (1.08 V, 125 C), 5% OCV, extracted | slack >= 0 | +0.523 ns (func, cap_dsp), +0.904 ns (shift, cap_adc, cap_hclk) | +0.803 / +0.909 ns | met |
-| Hold, every mode and corner | slack >= 0 | +0.068 ns | +0.068 ns | met |
-| Insertion delay per domain, slow | <= 2.7 ns | 2.324 (clk_adc), 2.266 (clk_dsp), 2.082 ns (hclk) | 2.325, 2.266, 2.049 ns | met |
-| Skew per domain, slow | <= 0.6 ns, 0.5 ns aimed | 0.479, 0.450, 0.259 ns | 0.480, 0.450, 0.228 ns | met |
-| Clock-pin slew, typical | <= 150 ps | 102.1 ps worst (a new register 60 um from its leaf) | 82.9 ps | met |
-| No cell of release 1.1 moved or removed; ports, pins and outline kept | frozen check | 70 added, 0 removed, 0 resized, 0 moved, 234 nets rerouted | | met |
-| Cells added by the ECO | <= 86 (the patched synthesis's growth) | 70 | | met |
-| Die area (sign-off goal) | <= 3,780,000 um2 | 3,777,421 um2 | 3,777,421 um2 | met |
-| Utilization | 53% | 53.21% | 53.17% | met |
-| Routing, DRC with the kit's extra rules, LVS, antennas | clean | 0, 0 (862 rules), 12 of 12, 0 | the same | met |
-| Slew and capacitance | Liberty limits, 5% kept in hand | none within 5%; worst 0.470 of 0.595 ns, 50.1 of 64 fF | the same | met |
-| Fanout | Liberty limit of 8 | none over (worst 8) | none over | met |
-| Equivalence (patched synthesis and RTL), crossings, structure | pass | pass | pass | met |
-| Power, workload at the clk_dsp period | <= 58 mW | 52.34 mW | 52.24 mW | met |
-| Static IR drop per rail | <= 3% | 0.071% (VDD), 0.050% (VSS) | the same | met |
-| Idle standard-cell power | <= 15% of full load | 6.49% (3.440 of 53.026 mW) | 6.45% | met |
-| Core cycles per sample, DVB-T / ISDB-T | <= 13 / <= 15 | 13 / 13 | 13 / 13 | met |
-| Combiner cycles per carrier, combined carrier latency | <= 4, <= 6 clk_dsp cycles | 4, 5 | 4, 5 | met |
-| OCC pulses, scan flush (16 chains), X after reset | pass | pass | pass | met |
-| Coverage | 90% lines and branches | 97.54%, 96.69% (patched copy) | 97.52%, 96.67% | met |
-| Mutants | 85% of all, 70% in control | 28 of 30, 18 of 20 (patched copy) | 28 of 30, 18 of 20 | met |
-
-The idle power ratio compares the standard-cell power of two windows of the gate-level bench at the typical corner,
-on the final netlist with the sign-off extraction. The workload window is 80 us of the bench's workload run, and
-the idle window is 40 us with the tuners quiet, the registers polled over AHB and both root gates closed
-(CTRL.IDLE_EN set, and no pulse at the clk_adc and clk_dsp gate outputs). Memory power is left out of the ratio and
-reported beside it.
-
-## Release 1.2 against 1.1
-
-| | Release 1.1 (run 020) | Release 1.2 (run 021) |
-|---|---|---|
-| Function | | MRC_CTRL.BRANCH_EN; the combiner readys rise on the sixth clk_dsp edge after dsp_rst_n (third before) |
-| Registers | 6,668 | 6,684 |
-| Cells of the hand-off database | | 70 more: 16 scan registers, 47 gates, 6 buffer copies behind the select gates, 1 buffer |
-| Workload power | 52.24 mW | 52.34 mW |
-| Setup, func and cap_dsp | +0.803 ns | +0.523 ns (the gated lane select) |
-| Clock-pin slew, typical | 82.9 ps | 102.1 ps |
-| Views | `build/hunza_div/views/` (`make views`) | `build/hunza_div_branch_enable/views/` (`make eco-views`) |
-
-Release 1.1's own work (power and area recovery, the power tree, the skew trim) is described in
-`runs/013_synthesis_by_need.rst` to `runs/020_release_1_1.rst`, and its figures against release 1.0 in those records.
+| Setup, every mode, slow corner, 5% OCV, extracted | slack >= 0; func at least release 1.2's +0.523 ns | +0.419 ns (clk_dsp, the combiner's output adders) | +0.523 ns | setup met, below release 1.2 |
+| Hold, every mode and corner | slack >= 0 | +0.053 ns | +0.068 ns | met |
+| Insertion delay per domain, slow | <= 2.7 ns | 2.261 / 2.210 / 2.086 ns | 2.324 / 2.266 / 2.082 ns | met |
+| Register skew per domain, slow | <= 0.6 ns, 0.5 ns aimed | 0.441 / 0.463 / 0.255 ns | 0.479 / 0.450 / 0.259 ns | met |
+| Register skew after the tree, after detailed routing, after the ECO's trim | reported | 0.470 / 0.347 / 0.223 (estimate); 0.590 / 0.479 / 0.254; 0.441 / 0.463 / 0.255 ns | | reported |
+| Utilization | 53.0 +- 0.5% | 52.42% on the 2201.28 x 1693.44 um core | 53.21% | missed; outline derived again |
+| Spare cells, count, mix and reach | derived in the specification | run 024 holds the first spare stage (505 cells) | none | the release's stage measured 583 cells, reach 137.3 um |
 
 ## Status
 
-Release 1.2 is **signed off** (run 022, commit 48a1d2a, tag `v1.2`): a clean-checkout `make signoff THREADS=12`
-with the locked limits beside it read `SIGNOFF PASS hunza_div: 30 passed` (record matched) and `SIGNOFF PASS
-hunza_div_branch_enable: 30 passed` (written with `--record`), own scripts 8 of 8 on both hand-off netlists and
-`VIEWS PASS` for both databases; `make release THREADS=14` on the same build, at commit 544f919 with the record,
-read `SIGNOFF PASS hunza_div: 30 passed` and `SIGNOFF PASS hunza_div_branch_enable: 31 passed`.
+Release 1.3 is **not signed off**. Release 1.2 is signed off (run 022, tag `v1.2`), and release 1.1 (run 020) and
+1.0 (run 011) before it.
 
-Release 1.1 is **signed off** (run 020, `SIGNOFF PASS hunza_div: 29 passed` in a clean-checkout `make signoff`, and
-30 passed in `make release`, tag `v1.1`).
-
-Closed at release 1.2: the branch enable, specified with the outcome of each write and reset case (reviewed as
-cases E1 to E11 of `doc/design_review.rst`), its patches and bench, the ECO script with its frozen check, and the
-latent escaping of bracketed names in `flow/eco.tcl`, which now looks names up as the reports give them (release 1.1's
-rounds keep the old lookup, so that its database rebuilds unchanged).
+Done for release 1.3: the roll-in of the branch enable; the reset-safe crossings, which close review cases E2, E7 and
+E11 at their cause; their bench (bench 18 of 18; coverage 97.58% lines and 96.77% branches; the release mutant draw
+29 of 30 and 16 of 20 in control, the `--seed 2` draw passing after one more check); the spare stage and its check;
+shared ties; register skew after each stage; the review of the change (cases F1 to F11 of `doc/design_review.rst`) and
+its fixes.
 
 Open:
 
-- `make release` leaves out the kit's extra DRC rules for a design of this size (the command's own note); the
-  `make signoff` of run 022 ran them on both databases.
-- dsp_rst_n and adc_rst_n need a minimum pulse of 67 ns, and an hresetn within three clk_dsp cycles after a
-  configuration send can leave a mixed copy for three cycles (cases E2 and E7). Both windows exist for every
-  configuration field since release 1.0 and are stated for integration.
-- The bench now takes about 108 s at 8 threads for its twelve runs, against the 40 s that the sign-off command asks
-  for; most of it is Verilator's compile of the larger bench.
-- A mutant draw with another seed (`--seed 2`), on the bench before its last hresetn change, scored 23 of 30, with all
-  twelve survivors in release 1.1 logic.
-  The release's own draw scores 28 of 30.
-- As in release 1.1: register skew is met only after the ECO's trim, no metal fill and no density check, the release
-  run leaves out the kit's extra DRC rules (make signoff runs them), four mutant survivors (5, 27, 97, 100) that
-  change no port, and the bench does not check the step adjustments directly.
+- The clean-checkout `make signoff` and `make release` of the release commit, and tag `v1.3`.
+- Functional setup: run 024 read +0.419 ns against release 1.2's +0.523 ns, on the combiner's output adders, which
+  mapped as ripple chains. The release maps them with Han-Carlson carry trees (run 024's record).
+- Mutant 104 of the `--seed 2` draw changes a port and has no run yet.
+- The bench check takes about 210 to 240 s against the 40 s that the sign-off command asks for; about 60 s of it is
+  Verilator's build and 26 to 38 s the twelve runs.
+- CI's 20-minute aim has not been measured on an idle machine.
+- As in release 1.2: no metal fill and no density check, and the release run leaves out the kit's extra DRC rules
+  (make signoff runs them).
 
 The project's own scripts are listed in `tests/README.md` with the broken input on which each was seen to fail, and
 the hand-off views and their use are described in `doc/integration.rst`.
@@ -131,7 +93,7 @@ repository.
 
 | command | what it does |
 |---|---|
-| `bash tests/ci.sh` | the test command, which CI runs: function checks with coverage and mutants, the flow through global placement, early constraint checks on the placement and the floorplan check |
+| `bash tests/ci.sh` | the test command, which CI runs: function checks with coverage and mutants, the flow through global placement and the spare stage, early constraint checks on that placement and the floorplan check |
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make place` | synthesis, floorplan, scan swap, power grid and global placement |
 | `make place_spares` | the spare clusters and shared ties on the global placement (`3_1_place_spares`) |
