@@ -1246,8 +1246,10 @@ mode, except where a row says otherwise.
        stalled core later, about 29 ms.
    * - 104 (seed 2)
      - Takes the reset off ``u_upd_tx.blocked``. This one can change a port: an update staged while the update link
-       is in reset is lost instead of waiting, so FREQ stays at FREQ_INIT until the next update. No run checks it
-       yet.
+       is in reset is lost instead of waiting, so FREQ stays at FREQ_INIT until the next update. adc_rst_n alone does
+       not reset the update link, so the case needs a controller load inside the link reset that a front restart
+       gives, about four clk_dsp cycles long, and a run would have to place a restart within about 15 ns of a load
+       that the ports show only by polling SYMBOLS. No run checks it yet.
 
 Floorplan
 ---------
