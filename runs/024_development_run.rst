@@ -55,3 +55,28 @@ cells): 9 faults, among them 51 registers without a cluster holding both a free 
 150 um. The spare stage of the release measured 583 spares and a worst reach of 137.3 um (specification, Spare cells).
 
 Sign-off and the other own scripts, as far as they ran in this session:
+
+::
+
+    SIGNOFF FAIL hunza_div (not signed off): 28 passed; failed: rtl, record; not applicable: frozen, rebuilt, levels, faults
+    slack  setup/func/slow_1p08V_125C  0.50437 ns, u_corr/delay_index[1]$_DFFE_PN0P_/Q to u_corr/product_code[0]$_DFFE_PN0P_/D
+    slack  hold/cap_adc/fast_1p32V_m40C  0.013636 ns, haddr[9] to u_regs/data_addr[7]$_DFFE_PN0P_/D
+    power  total  52.21 mW on the run test=workload, mode func, corner typ_1p20V_25C
+    ir     drop/VDD 0.083083 %, drop/VSS 0.10983 %
+    fail registers: 811 of 6416 registers' next states differ from the RTL: u_cfg_tx_adc.bank[0], ...
+    fail setup_slack_ns: 0.50437, recorded as 0.80302 (within 0.164)
+
+The rtl check compared this netlist, synthesized from 554fd76, with the RTL of commit 068cb31 (review case F1: the
+senders' ``running`` and ``blocked`` flags and the registered status comparison), so its failure is the RTL change
+and not the flow. The record check compared with release 1.1's record, which the release renews. Every other group
+passed: lock, design, size, structure, placement, equivalence with the netlist's own synthesis, antennas, LVS 12 of
+12, crossings 15 of 15, bench 18 of 18, gate-level runs 24 of 24, coverage, mutants, parasitics, electrical, corners,
+slack 93 of 93, grid, power, routing, IR, macros, constraints, clocks, exceptions, SDC, DRC with 862 rules and goals.
+The worst setup path at sign-off is in the correlator, not in the combiner. Own scripts: 7 of 9 passed (xcheck on
+both netlists, OCC on the netlist and with SDF, scan flush, clock tree, idle power 6.83%); utilization and spares
+failed as above.
+
+A preview of the release configuration (Han-Carlson adders, release 1.1's core, the new spare stage) in a separate
+build reached global route at -1.426 ns before repair and -0.149 ns after it (14 endpoints). It was not routed.
+
+Not run here: ``make release``, and the view check finished after this record was written.

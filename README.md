@@ -35,13 +35,26 @@ it (runs 023 and 024 say why), so its figures will come from the release run. Re
 
 | Target | Limit or aim | Release 1.3 (run 024, development) | Release 1.2 (run 022) | Status |
 |---|---|---|---|---|
-| Setup, every mode, slow corner, 5% OCV, extracted | slack >= 0; func at least release 1.2's +0.523 ns | +0.419 ns (clk_dsp, the combiner's output adders) | +0.523 ns | setup met, below release 1.2 |
-| Hold, every mode and corner | slack >= 0 | +0.053 ns | +0.068 ns | met |
+| Setup, every mode, slow corner, 5% OCV, extracted | slack >= 0; func at least release 1.2's +0.523 ns | +0.504 ns (func, ``u_corr/delay_index`` to ``product_code``) | +0.523 ns | met, 0.019 ns below release 1.2 |
+| Hold, every mode and corner | slack >= 0 | +0.014 ns (cap_adc, fast, ``haddr[9]``) | +0.068 ns | met |
 | Insertion delay per domain, slow | <= 2.7 ns | 2.261 / 2.210 / 2.086 ns | 2.324 / 2.266 / 2.082 ns | met |
 | Register skew per domain, slow | <= 0.6 ns, 0.5 ns aimed | 0.441 / 0.463 / 0.255 ns | 0.479 / 0.450 / 0.259 ns | met |
 | Register skew after the tree, after detailed routing, after the ECO's trim | reported | 0.470 / 0.347 / 0.223 (estimate); 0.590 / 0.479 / 0.254; 0.441 / 0.463 / 0.255 ns | | reported |
+| Routing, DRC (862 rules), LVS, antennas | clean | 0, 0, 12 of 12, pass | the same | met |
+| Slew, capacitance, fanout | Liberty limits, 5% kept in hand | worst 0.543 of 0.595 ns, 47.8 of 64 fF, fanout 8 | | met |
+| Power, workload | <= 58 mW | 52.21 mW | 52.34 mW | met |
+| Static IR drop per rail | <= 3% | 0.083% (VDD), 0.110% (VSS) | 0.071%, 0.050% | met |
+| Idle standard-cell power | <= 15% of full load | 6.83% (3.609 of 52.874 mW) | 6.49% | met |
+| Throughput and latency | 13 / 15 cycles a sample, 4 cycles a carrier, 6 cycles | 13 / 13, 4, 5 | the same | met |
+| Bench, gate-level runs, coverage, mutants | pass; 90% lines and branches; 85% and 70% | 18 of 18, 24 of 24, pass, pass | pass | met |
+| Equivalence, crossings, structure | pass | pass, 15 of 15, pass | pass | met |
 | Utilization | 53.0 +- 0.5% | 52.42% on the 2201.28 x 1693.44 um core | 53.21% | missed; outline derived again |
-| Spare cells, count, mix and reach | derived in the specification | run 024 holds the first spare stage (505 cells) | none | the release's stage measured 583 cells, reach 137.3 um |
+| Spare cells, count, mix and reach | derived in the specification | the first spare stage (505 cells) | none | the release's stage measured 583 cells, reach 137.3 um |
+
+Run 024's sign-off read `SIGNOFF FAIL hunza_div: 28 passed; failed: rtl, record`. The rtl check compared the netlist,
+synthesized from commit 554fd76, with the later RTL of review case F1, and the record check compared the figures with
+release 1.1's record, which the release run renews with `--record`. Its own scripts passed 7 of 9: utilization above,
+and `make spares`, whose check was made stricter after this database was built.
 
 ## Status
 
@@ -57,8 +70,10 @@ its fixes.
 Open:
 
 - The clean-checkout `make signoff` and `make release` of the release commit, and tag `v1.3`.
-- Functional setup: run 024 read +0.419 ns against release 1.2's +0.523 ns, on the combiner's output adders, which
-  mapped as ripple chains. The release maps them with Han-Carlson carry trees (run 024's record).
+- Functional setup: run 024's sign-off read +0.504 ns against release 1.2's +0.523 ns (its ECO check had read +0.419 ns
+  on the combiner's output adders, which mapped as ripple chains). The release maps them with Han-Carlson carry trees.
+  A preview of the release configuration reached global route at -0.149 ns after repair, against -0.136 ns for run
+  024 on its larger core.
 - Mutant 104 of the `--seed 2` draw changes a port and has no run yet.
 - The bench check takes about 210 to 240 s against the 40 s that the sign-off command asks for; about 60 s of it is
   Verilator's build and 26 to 38 s the twelve runs.
