@@ -79,4 +79,5 @@ failed as above.
 A preview of the release configuration (Han-Carlson adders, release 1.1's core, the new spare stage) in a separate
 build reached global route at -1.426 ns before repair and -0.149 ns after it (14 endpoints). It was not routed.
 
-Not run here: ``make release``, and the view check finished after this record was written.
+The view check read ``VIEWS PASS: 15 views, 572 signal ports, clocks of 5 modes, 3 corners``. Not run here:
+``make release``.
