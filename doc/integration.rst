@@ -498,15 +498,14 @@ runs, and any failure fails the target. ``make release`` runs the sign-off comma
 Open items
 ----------
 
-Release 1.2 adds MRC_CTRL.BRANCH_EN as a functional ECO on release 1.1's database (``eco/branch_enable/``). Its
-hand-off database ``build/hunza_div_branch_enable/8_eco.odb`` passed every check of its sign-off configuration on
-run 020's build (run 021), with no cell of release 1.1 moved, but a clean-checkout ``make signoff`` and ``make
-release`` of it are still to come. Release 1.1 is signed off (run 020, tag ``v1.1``), and release 1.0 (run 011)
-stays at tag ``v1.0``. ``signoff/pending`` is empty. What integration should know is still open:
+Release 1.3 is not signed off yet: its development run 024 passed every sign-off group but the two that compare it
+with a later RTL and with release 1.1's record, and its utilization missed, so the outline was derived again
+(README, run 024). Release 1.2 (run 022, tag ``v1.2``) is the signed-off database until release 1.3's clean-checkout
+run. ``signoff/pending`` is empty. What integration should know is still open:
 
 - MRC_CTRL. The chip's software writes BRANCH_EN before the carriers that it must govern, at least 0.5 us ahead.
   Carriers that start within 0.5 us after a write take the old or the new value, each whole. After hresetn the
-  combiner takes 0xF again, during the reset or within 0.5 us after it.
+  combiner takes 0xF again within 0.5 us after the pin rises.
 - Resets. Each reset pin must stay low for at least one period of its own clock, and after dsp_rst_n the FFT and the
   other combiner stream sources must restart at a common carrier.
 - Metal fill and density. The GDS holds no fill, and the kit's density rules were not run on it. Fill the block's
