@@ -1245,11 +1245,14 @@ mode, except where a row says otherwise.
      - Holds buffer 3's ``armed`` at 1, which shows only with a full buffer at the start mark, 128 windows of a
        stalled core later, about 29 ms.
    * - 104 (seed 2)
-     - Takes the reset off ``u_upd_tx.blocked``. This one can change a port: an update staged while the update link
-       is in reset is lost instead of waiting, so FREQ stays at FREQ_INIT until the next update. adc_rst_n alone does
-       not reset the update link, so the case needs a controller load inside the link reset that a front restart
-       gives, about four clk_dsp cycles long, and a run would have to place a restart within about 15 ns of a load
-       that the ports show only by polling SYMBOLS. No run checks it yet.
+     - Takes the reset off ``u_upd_tx.blocked``. This one changes FREQ0 to FREQ3: an update staged while the update
+       link is in reset is lost instead of waiting, so the front stays on FREQ_INIT until the next update, at least
+       two symbols later because the restart also restarts the correlator. The link takes the front restart that
+       follows every adc_rst_n when the reload arrives, but with both clocks running it is in reset for only about
+       four clk_dsp cycles. The lockstep run therefore stops clk_dsp on a result and steps it two edges after each of
+       90 front restarts, which holds the link's clk_dsp end in reset until well past the staging, and then expects
+       the update on FREQ0 to FREQ3. The RTL passes that check and the mutant fails it, applied by hand and in the
+       seed 2 draw, which then catches 26 of 30 and 16 of 20.
 
 Floorplan
 ---------

@@ -2122,6 +2122,61 @@ module hunza_div_tb;
       fail($sformatf("no loop update within 1.5 ms after %s", pin == PIN_ADC ? "adc_rst_n" : "dsp_rst_n"));
   endtask
 
+  // A loop update staged while the front restarts again and again. We stop clk_dsp as soon as SYMBOLS shows the
+  // result, at most 0.5 us late, so the controller is still at least 95 cycles from staging. Then clk_dsp steps two
+  // edges after each front restart (adc_rst_n and the reload that follows it). The update link's clk_dsp end is
+  // released on the second edge after a restart, so no stepped edge finds the link out of reset, and the staging, at
+  // most 155 cycles after the result, falls among them. The update must wait for the link and reach the front after
+  // the last restart, long before the next result.
+  localparam int STEPPED_EDGES = 180;
+
+  task automatic update_under_restarts();
+    logic [31:0] data;
+    logic [15:0] symbols;
+    logic [23:0] freq [4];
+    real start;
+
+    // The branches apart from here, so that the four new words cannot all fall on FREQ_INIT
+    u_fft.lockstep = 0;
+    u_tuner.mirror = 0;
+    reg_read(ADDR_SYMBOLS, data);
+    symbols = data[15:0];
+    start = $realtime;
+    while (data[15:0] == symbols && $realtime - start < 600000.0)
+      reg_read(ADDR_SYMBOLS, data);
+    if (data[15:0] == symbols) begin
+      fail("no result to stage an update under front restarts");
+      return;
+    end
+    symbols = data[15:0];
+
+    dsp_hold = 1;
+    u_fft.restarts_allowed += 2;
+    for (int step = 0; step < STEPPED_EDGES; step += 2) begin
+      reset_pulse(PIN_ADC, 0.0);
+
+      // The restart follows the reload's load by one clk_adc edge
+      #(ADC_LOAD_NS + 2.0 * adc_period);
+      dsp_hold = 0;
+      repeat (2) @(posedge clk_dsp);
+      dsp_hold = 1;
+    end
+    dsp_hold = 0;
+
+    // Restarts clear the correlator, so no later result can have sent these words
+    wait_us(2.0);
+    expect_reg(ADDR_SYMBOLS, 32'hFFFF, 32'(symbols), "result count after the front restarts");
+    for (int b = 0; b < 4; b++) begin
+      reg_read(ADDR_FREQ + 12'(4 * b), data);
+      freq[b] = data[23:0];
+    end
+    if (freq[0] == 24'h001234 && freq[1] == 24'h001234 && freq[2] == 24'h001234 && freq[3] == 24'h001234)
+      fail("FREQ0 to FREQ3 still read FREQ_INIT: the update staged under the front restarts was lost");
+    else
+      $display("update staged under %0d front restarts: FREQ0 to FREQ3 %06h %06h %06h %06h", STEPPED_EDGES / 2,
+               freq[0], freq[1], freq[2], freq[3]);
+  endtask
+
   // Identical samples on all four branches with the frequency loop on. Each update reaches the four NCOs on one
   // tuner sample, so the branches of every beat stay equal through every change of the frequency word.
   task automatic test_lockstep();
@@ -2185,6 +2240,7 @@ module hunza_div_tb;
     $display("lockstep: %0d beats compared across the branches", u_fft.lockstep_beats);
     if (u_fft.lockstep_beats < 4 * 2048)
       fail("fewer than four windows compared across the branches");
+    update_under_restarts();
   endtask
 
   // Chain flush: every scan_in bit shifts its own random sequence, and a stitched chain must return it at its

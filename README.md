@@ -63,9 +63,9 @@ Release 1.3 is **not signed off**. Release 1.2 is signed off (run 022, tag `v1.2
 
 Done for release 1.3: the roll-in of the branch enable; the reset-safe crossings, which close review cases E2, E7 and
 E11 at their cause; their bench (bench 18 of 18; coverage 97.58% lines and 96.77% branches; the release mutant draw
-29 of 30 and 16 of 20 in control, the `--seed 2` draw passing after one more check); the spare stage and its check;
-shared ties; register skew after each stage; the review of the change (cases F1 to F11 of `doc/design_review.rst`) and
-its fixes.
+29 of 30 and 16 of 20 in control, the `--seed 2` draw 26 of 30 and 16 of 20, its mutant 104 now caught by the lockstep
+run); the spare stage and its check; shared ties; register skew after each stage; the review of the change (cases F1 to
+F11 of `doc/design_review.rst`) and its fixes.
 
 Open:
 
@@ -74,7 +74,6 @@ Open:
   on the combiner's output adders, which mapped as ripple chains). The release maps them with Han-Carlson carry trees.
   A preview of the release configuration reached global route at -0.149 ns after repair, against -0.136 ns for run
   024 on its larger core.
-- Mutant 104 of the `--seed 2` draw changes a port and has no run yet.
 - The bench check takes about 210 to 240 s against the 40 s that the sign-off command asks for; about 60 s of it is
   Verilator's build and 26 to 38 s the twelve runs.
 - CI's 20-minute aim has not been measured on an idle machine.
