@@ -1542,7 +1542,11 @@ Outside the channels a site also lies 30 um inside its region, so that its clust
 enters a fence. Region by region, the stage takes the site that reaches the most registers of the region not yet
 reached within 125 um, until every register is reached. The 25 um left to the 150 um limit cover the cluster's own
 size and the moves of repair and legalization. With 15 um, one register of a development build ended 150.0 um from
-its nearest free mux2_1 after detailed placement, with its register and multiplexer in two different clusters. Each cluster then gets a register set: a spare register, a mux2_1 and
+its nearest free mux2_1 after detailed placement, with its register and multiplexer in two different clusters.
+The registers of a clock root's box (the reset, wake-up and OCC synchronizers) all stand at the box's centre until
+the legalizer spreads them over the 70 um box, so each of them counts at the four corners of its box. Counted at
+the centre, one of them moved 25.8 um in detailed placement and ended 150.5 um from the nearest free spare register
+in release run 025, which stopped that run's spare check. Each cluster then gets a register set: a spare register, a mux2_1 and
 one gate (an a21o_1 or a nor2b_2, whichever has more left), so that a used register's enable logic stands in its own
 cluster. Where a region has more clusters than the mix holds, those counts are raised to one per cluster. The rest of
 the region's share is dealt out over its clusters, the busiest first. A cluster's cells stand in a block at half

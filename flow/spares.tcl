@@ -179,9 +179,27 @@ set registers {}
 set buckets [dict create]
 foreach inst [$block getInsts] {
   if {[$inst findITerm CLK] eq "NULL" || [$inst findITerm Q] eq "NULL"} continue
-  lassign [centre [$inst getBBox]] x y
-  lappend registers [list $x $y [region_of $x $y]]
-  dict lappend buckets "[expr {$x / $reach}] [expr {$y / $reach}]" [expr {[llength $registers] - 1}]
+  set points [list [centre [$inst getBBox]]]
+
+  # The cells of a clock root's box all stand at its centre until the legalizer spreads them over the
+  # box, so such a register counts at each corner of the box (run 025: one moved 25.8 um, and its
+  # nearest spare register ended 150.5 um away).
+  set region [$inst getRegion]
+  if {$region ne "NULL" && [string match *_root [$region getName]]} {
+    set points {}
+    foreach box [$region getBoundaries] {
+      foreach x [list [$box xMin] [expr {[$box xMax] - 1}]] {
+        foreach y [list [$box yMin] [expr {[$box yMax] - 1}]] {
+          lappend points [list $x $y]
+        }
+      }
+    }
+  }
+  foreach point $points {
+    lassign $point x y
+    lappend registers [list $x $y [region_of $x $y]]
+    dict lappend buckets "[expr {$x / $reach}] [expr {$y / $reach}]" [expr {[llength $registers] - 1}]
+  }
 }
 
 # Sites
@@ -296,7 +314,7 @@ while {1} {
 }
 set uncovered [expr {[llength $registers] - [dict size $done]}]
 if {$uncovered} {
-  utl::warn FLW 81 "$uncovered registers have no cluster site of their region within the reach"
+  utl::warn FLW 81 "$uncovered register points have no cluster site of their region within the reach"
 }
 
 # A region without a register still gets one cluster, at its site nearest the region's centre

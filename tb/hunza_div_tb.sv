@@ -2075,7 +2075,7 @@ module hunza_div_tb;
     end
   endtask
 
-  // A shortest reset that falls lead_ns old_word the next update would show on FREQ0. After dsp_rst_n the front keeps
+  // A shortest reset, lead_ns before the next update would show on FREQ0. After dsp_rst_n the front keeps
   // its words or takes the update whose toggle had left, never a cleared bank, so FREQ0 to FREQ3 never read 0.
   // After adc_rst_n the front restarts on FREQ_INIT and the update on its way is acknowledged. Either way a later
   // result moves the words again.
