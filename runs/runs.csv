@@ -29,3 +29,4 @@ run,commit,stage,clock,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 023b,554fd76,grt,clk_dsp,-0.136,-1.728,0.052,0,,3812258,new outline with spares and shared ties: before repair -1.636; tree skew 0.470/0.347/0.223 ns; 18.37% of tracks
 023c,554fd76,grt,clk_dsp,-0.489,-13.654,0.052,,,3812258,023b with rebuffer chains removed and repaired without buffering: worse and not taken
 024,f5bea87,signoff,clk_dsp,0.504,0,0.014,0,0,3812258,development run (RTL of 554fd76): routed clean; SIGNOFF FAIL 28 passed (rtl against the later F1 RTL; record against release 1.1); 52.21 mW; skew 0.441/0.463/0.255; utilization 52.42% missed; own scripts 7 of 9
+025,3604ef9,signoff,clk_dsp,0.636,0,0.037,0,0,3777421,first release run (clean checkout): SIGNOFF PASS 29 passed; setup in u_loop; 52.21 mW; skew 0.507/0.414/0.221; utilization 53.08%; own scripts 8 of 9 (spares: a root-box synchronizer 150.5 um from a free spare register)
