@@ -97,12 +97,32 @@ foreach line [split $report \n] {
     dict set drivers [get_full_name [$driver instance]] 1
   }
 }
+# A driver with no stronger cell gets a buf_4 beside it that takes all its loads. Run 026 kept
+# u_corr/_05733_, a nor3_2 on a long net, at 2.40 of 2.51 ns through three rounds, since repair_design
+# works on estimates that put the net under the margin.
+proc drive_buffer {name cell} {
+  set inst [get_cells $name]
+  set output [get_pins -of_objects $inst -filter "direction == output"]
+  set net [get_nets -of_objects $output]
+  if {[string match u_clk_* $name] || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+    puts "eco: no stronger cell than $cell for $name, on a clock path"
+    return
+  }
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  set box [[sta::sta_to_db_inst $inst] getBBox]
+  insert_buffer -buffer_cell $::eco_drive_cell -net [get_full_name $net] -load_pins $loads \
+    -location [list [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]]] \
+    -buffer_name ${name}_drive -net_name [get_full_name $net]_drive
+  puts "eco: no stronger cell than $cell for $name, [llength $loads] loads moved behind a $::eco_drive_cell"
+}
+set eco_drive_cell sg13g2_buf_4
+
 foreach name [dict keys $drivers] {
   set inst [get_cells $name]
   set cell [get_property $inst ref_name]
   set stronger [stronger_cell $cell]
   if {$stronger eq ""} {
-    puts "eco: no stronger cell than $cell for $name"
+    drive_buffer $name $cell
     continue
   }
   replace_cell $inst $stronger
@@ -262,12 +282,13 @@ proc trim_clock_skew {} {
 trim_clock_skew
 report_register_skew "$output, extraction with estimates for the trimmed nets"
 
-# Clock nets over the fanout limit
+# Nets over the fanout limit by their diodes
 #
 # The router's antenna repair puts its diodes on the net that it repairs, and each counts as a load.
 # Run 018 left clknet_1_1__leaf_dsp_clk, which clocks the three correlator memories, with six
-# diodes on it, a fanout of 9 against 8, and repair_design leaves clock nets alone. Such a net is
-# split: each diode goes with its nearest other load, and a buffer of the driver's size, beside them,
+# diodes on it, a fanout of 9 against 8, and repair_design leaves clock nets alone. In run 026 each
+# round's repair_design gave a signal net a new buffer with exactly 8 loads, and the round's antenna
+# repair then put a diode on it, three rounds running. Such a net is split: each diode goes with its nearest other load, and a buffer of the driver's size, beside them,
 # takes groups of loads until the net is within the limit.
 proc iterm_point {iterm} {
   set box [[$iterm getInst] getBBox]
@@ -283,7 +304,6 @@ foreach line [split $report \n] {
   set pin [report_pin $name]
   if {$pin eq ""} continue
   set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-  if {[$net getSigType] ne "CLOCK"} continue
   set driver [sta::sta_to_db_inst [$pin instance]]
   set groups {}
   set diodes {}
@@ -295,6 +315,7 @@ foreach line [split $report \n] {
       dict set groups $iterm [list $iterm]
     }
   }
+  if {[$net getSigType] ne "CLOCK" && ![llength $diodes]} continue
   foreach diode $diodes {
     lassign [iterm_point $diode] x y
     set best ""
