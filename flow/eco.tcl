@@ -288,8 +288,11 @@ report_register_skew "$output, extraction with estimates for the trimmed nets"
 # Run 018 left clknet_1_1__leaf_dsp_clk, which clocks the three correlator memories, with six
 # diodes on it, a fanout of 9 against 8, and repair_design leaves clock nets alone. In run 026 each
 # round's repair_design gave a signal net a new buffer with exactly 8 loads, and the round's antenna
-# repair then put a diode on it, three rounds running. Such a net is split: each diode goes with its nearest other load, and a buffer of the driver's size, beside them,
-# takes groups of loads until the net is within the limit.
+# repair then put a diode on it, three rounds running. A clock net, and a signal net whose other
+# loads alone are within the limit, is split: each diode goes with its nearest other load, and a
+# buffer beside them takes groups of loads until the net is within the limit. The buffer is of the
+# driver's size where the driver is a buffer and a buf_4 otherwise. Other signal nets are left to
+# repair_design (run 027 stopped on a register driving 13 loads and its diodes, RSZ-0211).
 proc iterm_point {iterm} {
   set box [[$iterm getInst] getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -315,7 +318,7 @@ foreach line [split $report \n] {
       dict set groups $iterm [list $iterm]
     }
   }
-  if {[$net getSigType] ne "CLOCK" && ![llength $diodes]} continue
+  if {[$net getSigType] ne "CLOCK" && (![llength $diodes] || [dict size $groups] > $limit)} continue
   foreach diode $diodes {
     lassign [iterm_point $diode] x y
     set best ""
@@ -338,7 +341,11 @@ foreach line [split $report \n] {
   }
   lassign [iterm_point [lindex $moved 0]] x y
   set buffer_name [$driver getName]_split
-  insert_buffer -buffer_cell [[$driver getMaster] getName] -net [$net getName] \
+  set buffer_cell [[$driver getMaster] getName]
+  if {![string match sg13g2_buf_* $buffer_cell]} {
+    set buffer_cell $eco_drive_cell
+  }
+  insert_buffer -buffer_cell $buffer_cell -net [$net getName] \
     -load_pins [lmap iterm $moved {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $buffer_name \
     -net_name [$net getName]_split
