@@ -498,10 +498,10 @@ runs, and any failure fails the target. ``make release`` runs the sign-off comma
 Open items
 ----------
 
-Release 1.3 is not signed off yet: its development run 024 passed every sign-off group but the two that compare it
-with a later RTL and with release 1.1's record, and its utilization missed, so the outline was derived again
-(README, run 024). Release 1.2 (run 022, tag ``v1.2``) is the signed-off database until release 1.3's clean-checkout
-run. ``signoff/pending`` is empty. What integration should know is still open:
+Release 1.3 is not signed off yet. Its first clean-checkout run (run 025) passed the sign-off command at +0.636 ns
+of functional setup and failed the project's spare check, and the two runs after it stopped in the ECO stage
+(README, runs 025 to 027). Release 1.2 (run 022, tag ``v1.2``) is the signed-off database until release 1.3's
+release run. ``signoff/pending`` is empty. What integration should know is still open:
 
 - MRC_CTRL. The chip's software writes BRANCH_EN before the carriers that it must govern, at least 0.5 us ahead.
   Carriers that start within 0.5 us after a write take the old or the new value, each whole. After hresetn the

@@ -1,0 +1,53 @@
+Run 027: third release run of release 1.3, stopped in the ECO stage
+====================================================================
+
+``make signoff THREADS=12`` in a fresh clone of commit 9a2fe25 (run 026's ECO fix), with the locked limits beside it
+and an empty home directory, started at 03:11 UTC. Its stages up to ``6_final`` had the same inputs as run 026's and
+routed clean again. The first ECO round stopped::
+
+    eco: u_corr/net26209 at a fanout of 18, 14 loads moved behind a buffer
+    eco: u_farrow/net21998 at a fanout of 14, 8 loads moved behind a buffer
+    eco: net26223 at a fanout of 14, 10 loads moved behind a buffer
+    eco: u_corr/net22129 at a fanout of 13, 8 loads moved behind a buffer
+    [ERROR RSZ-0211] sg13g2_sdfrbpq_1 is not a buffer.
+
+Cause and fix
+-------------
+
+Commit 9a2fe25 had widened the diode split from clock nets to every net with a diode on it. On ``6_final`` that took
+nets that are over the limit by their own loads, which repair_design had always buffered, and it used the driver's
+cell as the new buffer, which fails where the driver is a register. Run 026's test of 9a2fe25 had started from its
+``7_eco_3``, where no such net was left, so it did not show this. Commit 58e732b splits a signal net only when its
+loads other than diodes are within the limit, and it uses a buf_4 where the driver is not a buffer.
+
+Development check of 58e732b
+----------------------------
+
+The build of run 027 was carried on with 58e732b's ``flow/eco.tcl`` copied in (``make signoff`` again, which
+started at the ECO stage, since nothing before it had changed). This is a development check, not a release run::
+
+    eco check 7_eco_1: setup 0.367 ns, hold -0.007 ns, 0 slew and 0 capacitance pins inside a 5% margin, 1 fanout violations
+    eco check 7_eco_2: setup 0.359 ns, hold 0.030 ns, 0 slew and 0 capacitance pins inside a 5% margin, 1 fanout violations
+
+Round 1 split 21 nets and the slew misses of run 026 were gone. The fanout miss in both checks is one long net in the
+correlator, ``u_corr/net24088`` (driven by ``u_corr/place24105``). Round 1 split it from 9 loads, the round's antenna
+repair then put diodes on it again (12 loads at round 2), round 2 split it again, and round 3 found it at 9. Each
+split leaves the net one load under the limit, while the router may add several diodes to it after the reroute.
+
+Round 3 split it once more and was clean::
+
+    eco: u_corr/net24088 at a fanout of 9, 2 loads moved behind a buffer
+    eco check 7_eco_3: setup 0.368 ns, hold 0.029 ns, 0 slew and 0 capacitance pins inside a 5% margin, 0 fanout violations
+    eco: round 3 is clean
+
+So the ECO stage of 58e732b ends clean from this ``6_final``, but in the last of its three rounds, which leaves no
+round in hand. The views and the sign-off run of this development build were started after it and had not ended
+when this record was written.
+
+Next
+----
+
+A split should leave the net room for the diodes that the reroute can add to it, or the split buffer should take the
+net's far loads so that the long wire, and with it the antenna, moves off the net. Either would give the ECO a round
+in hand, and needs a test from ``6_final`` through all rounds before the next clean-checkout run, which is the
+release run of release 1.3.
