@@ -41,8 +41,16 @@ Round 3 split it once more and was clean::
     eco: round 3 is clean
 
 So the ECO stage of 58e732b ends clean from this ``6_final``, but in the last of its three rounds, which leaves no
-round in hand. The views and the sign-off run of this development build were started after it and had not ended
-when this record was written.
+round in hand. The views and the sign-off run of this development build followed. When this record was written the
+sign-off run had not ended (drc was still running), and it had already failed one group::
+
+    FAIL  parasitics   0 of 3 items passed, 618 s
+            fail slow_1p08V_125C: 1 of 58334 loaded nets have no or partial parasitics (unrouted or open?): net27190
+
+26 other groups had passed, gatesim, mutants and rtl among them. The own scripts passed 9 of 9, with ``SPARES PASS``
+(farthest register 146.2 um from a free spare register and multiplexer) and utilization 53.06%. Net ``net27190`` is
+not yet traced. It is probably a net that a split in the last ECO round made and the reroute left open, which the
+round check cannot see, since it reads timing only.
 
 Next
 ----

@@ -71,8 +71,9 @@ Three clean-checkout release runs were made in this round, and none is the relea
   9a2fe25, and one round on its database was clean).
 - Run 027 (9a2fe25) stopped in its first ECO round with RSZ-0211, since the widened diode split took a register's net
   (fixed in 58e732b). The rest of that build was carried on with 58e732b's ECO as a development check, whose third
-  and last ECO round was clean at setup 0.368 ns and hold 0.029 ns on the round check
-  (`runs/027_release_run_eco_error.rst`).
+  and last ECO round was clean at setup 0.368 ns and hold 0.029 ns on the round check. Its sign-off run then failed
+  the parasitics group on one net without parasitics (`net27190`, not yet traced), while its own scripts passed 9 of
+  9 (`runs/027_release_run_eco_error.rst`).
 
 Open:
 
