@@ -144,8 +144,9 @@ $(B)/6_final.gds: $(STAMPS)/6_final_gds
 
 # ECO on the routed database: the last timing and electrical violations, repaired on the sign-off
 # command's own extraction, in rounds until the extraction of a round shows none (flow/eco.sh). The
-# parasitics check can fail on its own (a net that extraction leaves partial), so the stage asks
-# only that the files were written. 7_eco is the hand-off database and the one that sign-off reads.
+# extraction of 6_final asks only that the files were written, and the nets that its parasitics
+# check names are rerouted by the first round; a round is clean only where that check passed.
+# 7_eco is the hand-off database and the one that sign-off reads.
 SPEF_DIR := $(B)/6_2_parasitics/parasitics
 
 $(STAMPS)/6_2_parasitics: $(B)/6_final.odb $(CONSTRAINTS) signoff/$(DESIGN).toml FORCE

@@ -379,6 +379,53 @@ repair_timing -setup -setup_margin 0.3 -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 report_hold
 
+# Buffers that drive only antenna diodes
+#
+# A diode guards the gates on its net, and a net with no gate needs none. In run 027, round 1 split
+# u_corr/net26209 (4 loads and 14 diodes) and repair_design then gave six of the diodes a buffer of
+# their own, fanout27207, whose output net27190 had no other load. The router joined that net's two
+# branches only through a diode's pin, and the sign-off extraction left it partial in every later
+# round. A buffer or inverter whose output has only diodes is removed with them, and then its input
+# net is looked at again; its nets are rerouted.
+set dead_cells 0
+set dead_diodes 0
+set cleared_nets {}
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]]} continue
+    set diodes {}
+    set driver ""
+    set gates 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[[[$iterm getInst] getMaster] getName] eq $antenna_diode} {
+        lappend diodes [$iterm getInst]
+      } else {
+        incr gates
+      }
+    }
+    if {$gates || ![llength $diodes] || $driver eq ""} continue
+    if {![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} continue
+    set input [[$driver findITerm A] getNet]
+    puts "eco: [$driver getName] ([[$driver getMaster] getName]) drives only [llength $diodes] diodes on [$net getName], removed with them"
+    foreach diode $diodes {
+      odb::dbInst_destroy $diode
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    if {$input ne "NULL"} {
+      dict set cleared_nets [$input getName] 1
+    }
+    incr dead_cells
+    incr dead_diodes [llength $diodes]
+    set changed 1
+  }
+}
+puts "eco: $dead_cells buffers with only diodes removed, with $dead_diodes diodes"
+
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -414,6 +461,16 @@ foreach inst [$block getInsts] {
       dict set nets [$net getName] $net
     }
   }
+}
+# Nets whose extraction the sign-off command left partial, and inputs of removed buffers
+set reroute [expr {[info exists ::env(ECO_REROUTE_NETS)] ? $::env(ECO_REROUTE_NETS) : ""}]
+foreach name [concat $reroute [dict keys $cleared_nets]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    puts "eco: net $name to reroute is no longer in the database"
+    continue
+  }
+  dict set nets $name $net
 }
 dict for {name net} $nets {
   set wire [$net getWire]
