@@ -426,6 +426,31 @@ while {$changed} {
 }
 puts "eco: $dead_cells buffers with only diodes removed, with $dead_diodes diodes"
 
+# The router's antenna repair names a new diode ANTENNA_<n> from the first free n upwards, and stops
+# on a name that is taken (a crash in its diode placement, seen on run 027's 6_final after the six
+# diodes above were removed). The highest-numbered diodes take the numbers that the removal freed.
+if {$dead_diodes} {
+  set numbers {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> number]} {
+      dict set numbers $number $inst
+    }
+  }
+  set sorted [lsort -integer -decreasing [dict keys $numbers]]
+  set renamed 0
+  for {set number 1} {$number <= [dict size $numbers]} {incr number} {
+    if {[dict exists $numbers $number]} continue
+    set top [lindex $sorted 0]
+    set sorted [lrange $sorted 1 end]
+    [dict get $numbers $top] rename ANTENNA_$number
+    dict unset numbers $top
+    dict set numbers $number 1
+    set sorted [lsearch -all -inline -not -exact $sorted $number]
+    incr renamed
+  }
+  puts "eco: $renamed diodes renumbered into the freed names, ANTENNA_1 to ANTENNA_[dict size $numbers] in use"
+}
+
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
