@@ -373,7 +373,13 @@ read_extraction
 # miss. On run 007 one such net read 277 fF routed, for 110 fF estimated, and kept the worst path
 # 0.77 ns short after the first ECO.
 repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
-repair_timing -setup -setup_margin 0.3 -repair_tns 100
+
+# Setup is repaired up to 0.55 ns on the flow's constraints. Release 1.3 aims at release 1.2's +0.523 ns
+# of functional setup at sign-off, and run 028's clean round read 0.367 ns here where sign-off read
+# 0.472 ns on the same extraction (u_corr/delay_index[0] to u_corr/product_code[5], behind buf_1
+# drivers of 244 and 186 fF), so a margin of 0.3 ns left that path alone. On run 028's last round, 13
+# endpoints lay under 0.55 ns.
+repair_timing -setup -setup_margin 0.55 -repair_tns 100
 
 # Hold again, for paths that the buffers and resizing above made faster
 repair_timing -hold -hold_margin $hold_margin

@@ -59,3 +59,22 @@ A split should leave the net room for the diodes that the reroute can add to it,
 net's far loads so that the long wire, and with it the antenna, moves off the net. Either would give the ECO a round
 in hand, and needs a test from ``6_final`` through all rounds before the next clean-checkout run, which is the
 release run of release 1.3.
+
+Trace of net27190
+-----------------
+
+Traced in the next session on this build's databases. ``net27190`` first appears in ``7_eco_1``: round 1's diode
+split moved 14 of the 18 loads of ``u_corr/net26209`` (4 gates and 14 diodes, all from the routing stage's antenna
+repair) behind a buffer, and that round's repair_design then split the new net by fanout and gave six of the diodes
+a buffer of their own, ``fanout27207`` (buf_1). Its output, ``net27190``, has no load other than the diodes
+``ANTENNA_283``, ``287``, ``289``, ``293``, ``295`` and ``296``. In the routed DEF its wires form two pieces that meet
+only inside the Metal1 pin of ``ANTENNA_287``, on two rectangles of that pin (vias at x 1881.12, y 263.34 um and x
+1881.60, y 261.66 um). The slow corner's SPEF of ``7_eco_3`` joins diode ``*113325:A`` only to node ``*52364:58``, cut
+off from the driver, and the sign-off command's parasitics group named the net in the reports of all three round
+extractions (``7_eco_1_parasitics`` to ``7_eco_3_parasitics``). ``flow/eco.sh`` read only the SPEF files of those
+extractions and the timing round check, so it took round 3.
+
+Fixes (run 028's record has their check): a round is clean only if the parasitics group passed on its extraction,
+and the nets that the group names are rerouted in the next round (4f97fb6); a buffer or inverter that drives only
+diodes is removed with them (4f97fb6); the remaining diodes are renumbered so that the router's antenna repair finds
+its next names free (4a7ee99).
