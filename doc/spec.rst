@@ -1554,8 +1554,9 @@ density around its site, with the register set in the block's middle row, and th
 the cells already there. The spares in channels A and B join the channel's fence. Rows of the buffer column outside
 the channels count with the band on the nearest side of the column.
 
-Measured with ``make spares``'s script on the spare stage's output (``3_1_place_spares``) of a development build of
-the current RTL:
+Clusters from the spare stage's log (``3_1_place_spares``) and free spares from ``make spares`` on the hand-off
+database, both of run 028, a clean-checkout ``make signoff`` of commit 4a7ee99 (the spare stage's inputs are the same
+in every later commit):
 
 .. list-table::
    :header-rows: 1
@@ -1565,7 +1566,7 @@ the current RTL:
      - Spare cells
      - Spare registers and multiplexers
    * - Front
-     - 16
+     - 14
      - 73
      - 16
    * - Channel A
@@ -1573,33 +1574,34 @@ the current RTL:
      - 73
      - 16
    * - Channel B
-     - 4
+     - 5
      - 73
      - 16
    * - Core
-     - 29
-     - 110
-     - 29
+     - 31
+     - 116
+     - 31
    * - Combiner
      - 20
      - 83
      - 20
    * - Correlator
-     - 14
+     - 13
      - 73
      - 16
    * - Registers and test
-     - 25
-     - 98
-     - 25
+     - 26
+     - 101
+     - 26
    * - Block
-     - 114
-     - 583
-     - 138
+     - 115
+     - 592
+     - 156
 
-The 583 spares take 14,887 um2, 1.63% of the 914,066 um2 of standard cells, and their inputs hold 268 tie cells more.
-The farthest register lies 137.3 um from a cluster with a free spare register and a free mux2_1. The sign-off run's
-figures on the final database are in the run record of the release.
+The 592 spares take 15,170 um2, 1.57% of the 963,612 um2 of standard cells of run 028's hand-off database, and the
+block has 1,268 tie cells, at most 8 loads to a tie and the farthest load 64.1 um from its tie. The farthest register
+lies 146.2 um from a free spare register and 134.2 um from a free mux2_1, and 146.2 um from a cluster with both
+(``u_rst_update_read/stage2``, a root-box register counted at its box's corners).
 
 In the base layout every spare input is tied low, at most 8 to a tie of the cluster, and every output is open. A
 spare register therefore sits in reset with its clock, data, scan data and scan enable low, and it is on no clock
