@@ -498,10 +498,9 @@ runs, and any failure fails the target. ``make release`` runs the sign-off comma
 Open items
 ----------
 
-Release 1.3 is not signed off yet. Its first clean-checkout run (run 025) passed the sign-off command at +0.636 ns
-of functional setup and failed the project's spare check, and the two runs after it stopped in the ECO stage
-(README, runs 025 to 027). Release 1.2 (run 022, tag ``v1.2``) is the signed-off database until release 1.3's
-release run. ``signoff/pending`` is empty. What integration should know is still open:
+Release 1.3 is signed off: release run 029, a clean-checkout ``make signoff`` and ``make release`` of commit 46a0262
+(tag ``v1.3``), SIGNOFF PASS in both, own scripts 9 of 9 and the view check passing (README, runs 025 to 029). Its
+views replace release 1.2's. ``signoff/pending`` is empty. What integration should know is still open:
 
 - MRC_CTRL. The chip's software writes BRANCH_EN before the carriers that it must govern, at least 0.5 us ahead.
   Carriers that start within 0.5 us after a write take the old or the new value, each whole. After hresetn the
@@ -512,7 +511,8 @@ release run. ``signoff/pending`` is empty. What integration should know is still
   area with the chip and check density there; keep fill out of the SRAMs' obstructions.
 - The kit's extra DRC rules ran in ``make signoff`` and in run 021 and passed; the release run leaves them out at this
   size.
-- Margins of release 1.2 (run 021): register skew 0.479 / 0.450 / 0.259 ns on clk_adc / clk_dsp / hclk against the
+- Margins of release 1.3 (run 029): functional setup +0.693 ns, fast-corner hold +0.070 ns, register skew 0.375 /
+  0.398 / 0.216 ns, clock-pin slew 94.5 ps at most. Margins of release 1.2 (run 021): register skew 0.479 / 0.450 / 0.259 ns on clk_adc / clk_dsp / hclk against the
   0.6 ns limit (0.5 ns aimed at), setup +0.523 ns in func and cap_dsp (the combiner's gated lane select), fast-corner
   hold +0.068 ns, the worst clock-pin slew 102 ps at a register that the ECO added, and the ``u_gsum`` memory input
   A_DIN[1] at 0.470 ns of slew against 0.595 ns at the slow corner. Every pin lies at least 5% inside its slew and

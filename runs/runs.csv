@@ -33,3 +33,4 @@ run,commit,stage,clock,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 026,95d28ed,eco,clk_dsp,0.416,0,0.057,0,0,3777421,second release run (clean checkout): grt -0.103 after repair; ECO stopped after 3 rounds on 4 slew pins (u_corr/_05733_ nor3_2) and 1 fanout miss (a diode on each new 8-load buffer); fixed in 9a2fe25 and tested on its 7_eco_3 (clean)
 027,9a2fe25,eco,clk_dsp,0.368,0,0.029,0,0,3777421,third release run (clean checkout): ECO round 1 stopped with RSZ-0211 (diode split on a register net); carried on with 58e732b as a development check: rounds 7_eco_1 to 7_eco_3 with one diode-fed fanout miss moving on u_corr/net24088, round 3 clean
 028,4a7ee99,signoff,clk_dsp,0.472,0,0.070,0,0,3777421,release run of release 1.3 (clean checkout): SIGNOFF PASS 29 passed and make release 30 passed; ECO clean in round 3 with the parasitics gate; functional setup +0.472 ns missed the +0.523 ns target (u_corr buf_1 drivers; ECO setup margin 0.3 ns); 52.15 mW; skew 0.375/0.391/0.216; utilization 53.06%; own scripts 9 of 9
+029,46a0262,signoff,clk_dsp,0.693,0,0.070,0,0,3777421,release run of release 1.3 (clean checkout; tag v1.3): SIGNOFF PASS 29 passed; ECO clean in round 2 with setup repaired to 0.55 ns; functional setup +0.693 ns; 52.15 mW; skew 0.375/0.398/0.216; utilization 53.06%; own scripts 9 of 9; views pass
