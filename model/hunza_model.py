@@ -193,16 +193,24 @@ def wrap(value, length):
 
 # Combiner
 
-def combine(y_i, y_q, h_i, h_q, branch_enable=0xF):
+def carrier_enable(branch_enable, drop_faded=0, faded=0):
+    """Branches combined in a carrier: BRANCH_EN without the faded ones while DROP_FADED is set."""
+    branch_enable = np.asarray(branch_enable, np.int64)
+    left_out = np.where(np.asarray(drop_faded, np.int64) != 0, np.asarray(faded, np.int64), 0)
+    return branch_enable & ~left_out & 0xF
+
+
+def combine(y_i, y_q, h_i, h_q, branch_enable=0xF, drop_faded=0, faded=0):
     """Arrays shaped (carriers, 4); returns mrc_out_i, mrc_out_q, mrc_out_power.
 
-    branch_enable is the BRANCH_EN value of each carrier, or one value for all of them.
+    branch_enable, drop_faded and faded (four flags, bit K for branch K) are the values that each carrier takes,
+    or one value for all of them.
     """
     y_i = np.asarray(y_i, np.int64)
     y_q = np.asarray(y_q, np.int64)
     h_i = np.asarray(h_i, np.int64)
     h_q = np.asarray(h_q, np.int64)
-    mask = np.broadcast_to(np.asarray(branch_enable, np.int64), (len(y_i),))
+    mask = np.broadcast_to(carrier_enable(branch_enable, drop_faded, faded), (len(y_i),))
     enabled = (mask[:, None] >> np.arange(4)) & 1
     acc_re = np.sum(enabled * (h_i * y_i + h_q * y_q), axis=1)
     acc_im = np.sum(enabled * (h_i * y_q - h_q * y_i), axis=1)
@@ -235,7 +243,7 @@ class System:
     """
 
     def __init__(self, std, fft_mode, guard, freq_init, gains=None, freq_loop=False, time_loop=False,
-                 align=False, threshold=64, update_lag=3, capacity=1 << 18):
+                 align=False, threshold=64, update_lag=3, capacity=1 << 18, threshold_writes=None):
         self.std = std
         self.n, self.ng, self.l = lengths(fft_mode, guard)
         self.freq_init = list(freq_init)
@@ -244,6 +252,7 @@ class System:
         self.time_loop = time_loop
         self.align = align
         self.threshold = threshold
+        self.threshold_writes = dict(threshold_writes or {})
         self.update_lag = update_lag
         self.front = [FrontBranch(std, fft_mode, guard, f) for f in freq_init]
         self.start_tag = (self.front[0].tag + 2) & 127
@@ -422,7 +431,12 @@ class System:
             result['faded'] = list(self.faded)
             result['slip'] = 0
             return
-        self.faded = [result['m'][b] < self.threshold for b in range(4)]
+        # A THRESHOLD write after k results acts from result k + 1 on
+        threshold = self.threshold
+        for seen, value in sorted(self.threshold_writes.items()):
+            if len(self.results) >= seen:
+                threshold = value
+        self.faded = [result['m'][b] < threshold for b in range(4)]
         result['faded'] = list(self.faded)
 
         slip = 0

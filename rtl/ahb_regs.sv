@@ -19,7 +19,7 @@ module ahb_regs (
   output logic [31:0]  hrdata,
   output logic         irq,
 
-  output logic [163:0] cfg_bank,
+  output logic [164:0] cfg_bank,
   output logic         cfg_write,
 
   input  logic [100:0] adc_status,
@@ -135,6 +135,7 @@ module ahb_regs (
   logic [12:0] threshold;
   logic [23:0] freq_init [4];
   logic [3:0]  branch_enable;
+  logic        drop_faded;
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
@@ -142,6 +143,7 @@ module ahb_regs (
       loop_gain <= 16'h4321;
       threshold <= 13'd64;
       branch_enable <= 4'hF;
+      drop_faded    <= 1'b0;
       cfg_write <= 1'b0;
     end else begin
       if (write_ctrl)
@@ -150,8 +152,10 @@ module ahb_regs (
         loop_gain <= (loop_gain & ~lane_mask[15:0]) | (hwdata[15:0] & lane_mask[15:0]);
       if (write_threshold)
         threshold <= (threshold & ~lane_mask[12:0]) | (hwdata[12:0] & lane_mask[12:0]);
-      if (write_mrc_ctrl)
+      if (write_mrc_ctrl) begin
         branch_enable <= (branch_enable & ~lane_mask[3:0]) | (hwdata[3:0] & lane_mask[3:0]);
+        drop_faded    <= (drop_faded & ~lane_mask[4]) | (hwdata[4] & lane_mask[4]);
+      end
       cfg_write <= write_ctrl || write_loop_gain || write_threshold || (|write_freq_init) || write_mrc_ctrl;
     end
   end
@@ -165,8 +169,9 @@ module ahb_regs (
     end
   end
 
-  // The fields fill 144 bits, and bits 159 to 144 are zero. The branch enables go to clk_dsp alone, above them.
-  assign cfg_bank = {branch_enable, 16'h0000, freq_init[3], freq_init[2], freq_init[1], freq_init[0],
+  // The fields fill 144 bits, and bits 159 to 144 are zero. The branch enables and DROP_FADED go to clk_dsp alone,
+  // above them.
+  assign cfg_bank = {drop_faded, branch_enable, 16'h0000, freq_init[3], freq_init[2], freq_init[1], freq_init[0],
                      3'b000, threshold, loop_gain, 6'b000000, ctrl};
 
   // status copies
@@ -259,7 +264,7 @@ module ahb_regs (
       ADDR_STATUS:     hrdata[14:0] = {dsp_on, adc_on, dsp_locked, adc_overflow, dsp_clamped, dsp_faded};
       ADDR_SYMBOLS:    hrdata[22:0] = {dsp_ref_tag, dsp_results};
       ADDR_TIMING:     hrdata[29:0] = {dsp_peak_pos, dsp_timing_error};
-      ADDR_MRC_CTRL:   hrdata[3:0] = branch_enable;
+      ADDR_MRC_CTRL:   hrdata[4:0] = {drop_faded, branch_enable};
       ADDR_FREQ0:      hrdata[23:0] = adc_freq[0];
       ADDR_FREQ1:      hrdata[23:0] = adc_freq[1];
       ADDR_FREQ2:      hrdata[23:0] = adc_freq[2];

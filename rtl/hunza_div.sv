@@ -287,7 +287,7 @@ module hunza_div #(
   // configuration crossings
   localparam logic [159:0] CFG_RESET = {16'h0000, 96'h0, 3'b000, 13'd64, 16'h4321, 6'b000000, 10'h000};
 
-  logic [163:0] cfg_bank;
+  logic [164:0] cfg_bank;
   logic         cfg_write;
   logic         adc_cfg_req;
   logic         adc_cfg_ack;
@@ -296,10 +296,10 @@ module hunza_div #(
   logic         dsp_cfg_req;
   logic         dsp_cfg_ack;
   logic         dsp_cfg_reload;
-  logic [163:0] dsp_cfg_held;
+  logic [164:0] dsp_cfg_held;
   logic [159:0] adc_cfg;
   logic         adc_cfg_load;
-  logic [163:0] dsp_cfg;
+  logic [164:0] dsp_cfg;
   logic         dsp_cfg_load;
   logic         dsp_cfg_primed;
 
@@ -320,8 +320,8 @@ module hunza_div #(
   );
 
   config_tx #(
-    .WIDTH       (164),
-    .RESET_VALUE ({4'hF, CFG_RESET})
+    .WIDTH       (165),
+    .RESET_VALUE ({1'b0, 4'hF, CFG_RESET})
   ) u_cfg_tx_dsp (
     .clk           (hclk_root),
     .rst_n         (hclk_rst_n),
@@ -351,8 +351,8 @@ module hunza_div #(
   );
 
   config_rx #(
-    .WIDTH       (164),
-    .RESET_VALUE ({4'hF, 160'h0})
+    .WIDTH       (165),
+    .RESET_VALUE ({1'b0, 4'hF, 160'h0})
   ) u_cfg_rx_dsp (
     .clk           (dsp_clk),
     .rst_n         (dsp_rst_sync_n),
@@ -405,6 +405,7 @@ module hunza_div #(
   logic [23:0] dsp_freq_init2;
   logic [23:0] dsp_freq_init3;
   logic [3:0]  dsp_branch_enable;
+  logic        dsp_drop_faded;
 
   assign dsp_std          = dsp_cfg[1];
   assign dsp_fft_mode     = dsp_cfg[3:2];
@@ -423,6 +424,7 @@ module hunza_div #(
   assign dsp_freq_init2   = dsp_cfg[119:96];
   assign dsp_freq_init3   = dsp_cfg[143:120];
   assign dsp_branch_enable = dsp_cfg[163:160];
+  assign dsp_drop_faded    = dsp_cfg[164];
 
   // Symbol lengths are registered, and the restart pulse is delayed with them so that every unit restarts
   // on the new lengths
@@ -1093,6 +1095,8 @@ module hunza_div #(
     .rst_n         (dsp_rst_sync_n),
     .ready_enable  (dsp_stay_next && dsp_cfg_primed),
     .branch_enable (dsp_branch_enable),
+    .drop_faded    (dsp_drop_faded),
+    .faded         (faded),
     .mrc_in0_valid (mrc_in0_valid),
     .mrc_in0_ready (mrc_in0_ready),
     .mrc_in0_first (mrc_in0_first),

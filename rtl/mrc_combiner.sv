@@ -10,6 +10,8 @@ module mrc_combiner #(
   input  logic        rst_n,
   input  logic        ready_enable,
   input  logic [3:0]  branch_enable,
+  input  logic        drop_faded,
+  input  logic [3:0]  faded,
 
   input  logic        mrc_in0_valid,
   output logic        mrc_in0_ready,
@@ -212,12 +214,13 @@ module mrc_combiner #(
   // Branch enables
   // A carrier takes the enables once, in the cycle before its first issue, and keeps them until its last issue,
   // so a configuration load in the middle of a carrier waits for the next one. A disabled branch still issues,
-  // but its lane select is gated off the operands, which then add nothing.
+  // but its lane select is gated off the operands, which then add nothing. With drop_faded set, a branch that the
+  // loop controller flags as faded is left out in the same way.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       carrier_enable <= 4'hF;
     end else if (issued_next == 4'b0000) begin
-      carrier_enable <= branch_enable;
+      carrier_enable <= branch_enable & ~({4{drop_faded}} & faded);
     end
   end
 

@@ -45,8 +45,16 @@ module mrc_agent #(
     longint           done_cycle;
     real              first_ns;
     longint           open_cycle;
+    real              open_ns;
     longint           index;
   } result_t;
+
+  typedef struct {
+    result_t     r;
+    logic [48:0] value;
+    real         out_ns;
+    bit          pressed;
+  } verdict_t;
 
   int     mode = OFF;
   int     valid_percent = 70;
@@ -56,8 +64,9 @@ module mrc_agent #(
   int     gap_cycles = 3;
   logic [3:0] held_back = 4'b0000;
 
-  // Carrier list of a combiner case, with the BRANCH_EN values before and after a write on each line
-  logic [223:0] list_in [0:DEPTH-1];
+  // Carrier list of a combiner case, with the MRC_CTRL values before and after a write on each line and, in the
+  // faded branch list, the faded flags that the line is played under
+  logic [231:0] list_in [0:DEPTH-1];
   logic [103:0] list_out [0:DEPTH-1];
   int     list_count = 0;
   int     list_stop = DEPTH;
@@ -65,24 +74,44 @@ module mrc_agent #(
   int     list_checked = 0;
   longint list_after = 0;
 
-  // BRANCH_EN as written on the register port, oldest first. The floor is the oldest value that a carrier may
-  // still take. A value binds every carrier whose first handshake comes 0.5 us after its write, or after the
-  // release of a dsp_rst_n that the write's transfer met.
+  // MRC_CTRL (BRANCH_EN and DROP_FADED) as written on the register port, oldest first. The floor is the oldest
+  // value that a carrier may still take. A value binds every carrier whose first handshake comes 0.5 us after its
+  // write, or after the release of a dsp_rst_n that the write's transfer met.
   localparam real MASK_SETTLE_NS = 500.0;
   localparam real MASK_MARGIN_NS = 25.0;
-  logic [3:0] mask_value [$];
+  logic [4:0] mask_value [$];
   real    mask_ns [$];
   real    mask_due [$];
   int     mask_floor = 0;
   real    reset_from_ns = -1.0;
   real    reset_to_ns = -1.0;
-  longint mask_carriers [16];
+  longint mask_carriers [32];
+  longint enable_carriers [16];
   longint mask_late = 0;
   longint mask_moves = 0;
   longint mask_cycle [$];
   longint mask_timed = 0;
   longint last_taken_cycle = -1;
+  real    last_taken_ns = -1.0;
+  real    cycle_ns = 8.2;
+  real    last_edge_ns = 0.0;
 
+  // Faded flags of the clk_dsp domain, oldest first, as the bench has seen them on the register port. Entry k
+  // took effect between fade_from[k] and fade_to[k], each branch at its own time after a result, all at once after
+  // a restart or a reset (fade_whole). Each branch's floor is the oldest entry whose flag a carrier may still take. While fade_tracking is off no flag can change, and a carrier
+  // is judged when it leaves. While it is on, a carrier waits for its verdict until the flags are known up to the
+  // cycle before its first issue.
+  bit         fade_tracking = 0;
+  real        fade_known_ns = 0.0;
+  logic [3:0] fade_value [$];
+  real        fade_from [$];
+  real        fade_to [$];
+  bit         fade_whole [$];
+  int         fade_floor [4];
+  longint     judged = 0;
+  longint     fade_open = 0;
+  longint     fade_late = 0;
+  verdict_t   verdicts [$];
   // hresetn with a mask set. The clk_dsp copy keeps its value through the reset and takes 0xF with the reset
   // snapshot after the release, whatever the parity of the sender's transfers before it.
   real    hreset_fall_ns = -1.0;
@@ -140,12 +169,20 @@ module mrc_agent #(
       index[b] = 0;
       list_sent[b] = 0;
     end
-    for (int m = 0; m < 16; m++)
+    for (int m = 0; m < 32; m++)
       mask_carriers[m] = 0;
-    mask_value.push_back(4'hF);
+    for (int m = 0; m < 16; m++)
+      enable_carriers[m] = 0;
+    mask_value.push_back(5'h0F);
     mask_ns.push_back(0.0);
     mask_due.push_back(-1.0);
     mask_cycle.push_back(0);
+    fade_value.push_back(4'b0000);
+    fade_from.push_back(0.0);
+    fade_to.push_back(0.0);
+    fade_whole.push_back(1'b1);
+    for (int b = 0; b < 4; b++)
+      fade_floor[b] = 0;
   end
 
   always @(negedge rst_n) reset_from_ns = $realtime;
@@ -177,7 +214,7 @@ module mrc_agent #(
   task automatic load_plain(input string in_file, input string out_file, input int count);
     load(in_file, out_file, count);
     for (int k = 0; k < count; k++) begin
-      list_in[k][223:208] = 16'h00FF;
+      list_in[k][231:208] = 24'h0000FF;
       list_out[k][103:52] = list_out[k][51:0];
     end
   endtask
@@ -205,6 +242,11 @@ module mrc_agent #(
     if (value < -32768)
       return 16'h8000;
     return 16'(value);
+  endfunction
+
+  // Branches combined in a carrier
+  function automatic logic [3:0] enable_of(input logic [4:0] control, input logic [3:0] faded);
+    return control[3:0] & ~(control[4] ? faded : 4'b0000);
   endfunction
 
   // Combined carrier from the formulas of the specification, over the enabled branches
@@ -246,7 +288,7 @@ module mrc_agent #(
     return from + MASK_SETTLE_NS + MASK_MARGIN_NS;
   endfunction
 
-  function automatic void mask_write(input logic [3:0] value, input real at_ns);
+  function automatic void mask_write(input logic [4:0] value, input real at_ns);
     mask_value.push_back(value);
     mask_ns.push_back(at_ns);
     mask_due.push_back(-1.0);
@@ -266,7 +308,7 @@ module mrc_agent #(
   // Internal release of hresetn, where the reset snapshot goes out. It binds 0.5 us after the pin rose.
   function automatic void hreset_release(input real at_ns, input real rise_ns);
     hreset_release_ns = at_ns;
-    mask_write(4'hF, at_ns);
+    mask_write(5'h0F, at_ns);
     mask_due[mask_due.size() - 1] = rise_ns + MASK_SETTLE_NS + MASK_MARGIN_NS;
   endfunction
 
@@ -275,37 +317,114 @@ module mrc_agent #(
            (hreset_release_ns < 0.0 || at_ns < hreset_release_ns + MASK_SETTLE_NS + MASK_MARGIN_NS);
   endfunction
 
-  // One BRANCH_EN value for the whole carrier: one written no earlier than the floor, and none older than the
-  // last that bound before the carrier's first handshake. The value found becomes the floor. Without
-  // back-pressure a carrier issues its first beat within five cycles of its first handshake or of the previous
-  // carrier's last one, so a value written after that cannot be its own.
-  function automatic void judge(input result_t r, input logic [48:0] value);
+  // Faded flags seen on the register port, changed at some time between from_ns and to_ns
+  function automatic void fade_change(input logic [3:0] value, input real from_ns, input real to_ns,
+                                     input bit whole = 0);
+    fade_value.push_back(value);
+    fade_from.push_back(from_ns);
+    fade_to.push_back(to_ns);
+    fade_whole.push_back(whole);
+  endfunction
+
+  // A new history from flags that have held for a while, with no verdict waiting
+  function automatic void fade_restart(input logic [3:0] value);
+    fade_value.delete();
+    fade_from.delete();
+    fade_to.delete();
+    fade_whole.delete();
+    fade_change(value, 0.0, 0.0, 1);
+    for (int b = 0; b < 4; b++)
+      fade_floor[b] = 0;
+  endfunction
+
+  // Latest time of the cycle in which a carrier takes its enables, the one before its first issue. Without
+  // back-pressure the first issue comes within five cycles of the carrier's first handshake or of the previous
+  // carrier's last one, and otherwise before the carrier leaves.
+  function automatic real enable_cycle_ns(input verdict_t v);
+    return v.pressed ? v.out_ns : v.r.open_ns + 6.0 * cycle_ns;
+  endfunction
+
+  // One MRC_CTRL value and one set of faded flags for the whole carrier. The value is one written no earlier than
+  // the floor and none older than the last that bound before the carrier's first handshake, and the value found
+  // becomes the floor. Without back-pressure a value written after the carrier's first issue cannot be its own.
+  // Each faded flag is the branch's value before or after a change whose window holds the cycle of the carrier's
+  // enables, and once a carrier has shown a branch's new flag every later one shows it too.
+  function automatic void judge(input verdict_t v);
+    result_t r;
+    logic [48:0] value;
     int bound;
     int top;
     int found;
+    int fade_bound;
+    int fade_top;
+    int lo [4];
+    int hi [4];
+    bit whole;
+    real enables_ns;
+    logic [3:0] base;
+    logic [3:0] moving;
+    logic [3:0] chosen;
+    logic [3:0] faded;
     string text;
+    r = v.r;
+    value = v.value;
+    judged++;
     bound = mask_floor;
     for (int k = mask_floor + 1; k < mask_value.size(); k++)
       if (mask_binds_ns(k) < r.first_ns)
         bound = k;
     top = mask_value.size() - 1;
-    if (ready_low_cycle < r.open_cycle - 8) begin
+    if (!v.pressed) begin
       while (top > bound && mask_cycle[top] > r.open_cycle + 5)
         top--;
       if (top < mask_value.size() - 1)
         mask_timed++;
     end
+
+    enables_ns = enable_cycle_ns(v);
+    fade_bound = 0;
+    fade_top = 0;
+    for (int j = 0; j < fade_value.size(); j++) begin
+      if (fade_to[j] < r.first_ns)
+        fade_bound = j;
+      if (fade_from[j] <= enables_ns)
+        fade_top = j;
+    end
+    moving = 4'b0000;
+    whole = 1;
+    for (int b = 0; b < 4; b++) begin
+      lo[b] = (fade_floor[b] > fade_bound) ? fade_floor[b] : fade_bound;
+      hi[b] = (fade_top > lo[b]) ? fade_top : lo[b];
+      base[b] = fade_value[lo[b]][b];
+      for (int j = lo[b] + 1; j <= hi[b]; j++) begin
+        if (fade_value[j][b] != base[b])
+          moving[b] = 1'b1;
+        if (!fade_whole[j])
+          whole = 0;
+      end
+    end
+
     found = -1;
+    chosen = base;
     for (int k = bound; k <= top && found < 0; k++)
-      if (combine(r, mask_value[k]) === value)
-        found = k;
+      for (int c = 0; c < 16 && found < 0; c++) begin
+        if ((4'(c) & ~moving) != 4'b0000 || (whole && c != 0 && 4'(c) != moving))
+          continue;
+        faded = base ^ 4'(c);
+        if (combine(r, enable_of(mask_value[k], faded)) === value) begin
+          found = k;
+          chosen = faded;
+        end
+      end
     if (found < 0) begin
       text = "";
       for (int k = bound; k <= top && k < bound + 4; k++)
-        text = {text, $sformatf(" %h under BRANCH_EN %h", combine(r, mask_value[k]), mask_value[k])};
+        text = {text, $sformatf(" %h under MRC_CTRL %h", combine(r, enable_of(mask_value[k], base)), mask_value[k])};
+      if (base != 4'b0000 || moving != 4'b0000)
+        text = {text, $sformatf(" with faded flags %b (%b changing)", base, moving)};
       for (int m = 0; m < 16; m++)
         if (combine(r, 4'(m)) === value)
-          text = {text, $sformatf(" (it is the value under %h)", 4'(m))};
+          text = {text, $sformatf(" (it is the value with branches %b combined)", 4'(m))};
       if (in_hreset(r.first_ns))
         text = {text, $sformatf(", first taken %0g ns after hresetn fell after an %s number of transfers",
                                 r.first_ns - hreset_fall_ns, hreset_parity == 1 ? "odd" : "even")};
@@ -313,6 +432,21 @@ module mrc_agent #(
       mask_floor = bound;
       return;
     end
+
+    // A new flag that alone explains the carrier binds every later carrier
+    if (moving != 4'b0000)
+      fade_open++;
+    for (int b = 0; b < 4; b++)
+      if (moving[b] && chosen[b] != base[b] &&
+          combine(r, enable_of(mask_value[found], chosen ^ (4'b0001 << b))) !== value) begin
+        for (int j = lo[b] + 1; j <= hi[b]; j++)
+          if (fade_value[j][b] == chosen[b]) begin
+            fade_floor[b] = j;
+            break;
+          end
+        fade_late++;
+      end
+
     if (hreset_fall_ns >= 0.0 && r.first_ns >= hreset_fall_ns &&
         (hreset_release_ns < 0.0 || r.first_ns < hreset_release_ns)) begin
       if (found >= hreset_base)
@@ -324,9 +458,18 @@ module mrc_agent #(
       mask_moves++;
     mask_floor = found;
     mask_carriers[mask_value[found]]++;
+    enable_carriers[enable_of(mask_value[found], chosen)]++;
     if (found < mask_value.size() - 1)
       mask_late++;
   endfunction
+
+  // Verdicts wait while the flags are not yet known up to a carrier's enable cycle
+  always @(negedge clk) begin
+    while (verdicts.size() > 0 && (!fade_tracking || enable_cycle_ns(verdicts[0]) < fade_known_ns)) begin
+      judge(verdicts[0]);
+      void'(verdicts.pop_front());
+    end
+  end
 
   function automatic beat_t new_beat(input int b, input longint carrier);
     beat_t beat;
@@ -386,6 +529,11 @@ module mrc_agent #(
       if (last_taken_cycle > r.open_cycle)
         r.open_cycle = last_taken_cycle;
       last_taken_cycle = done;
+      r.open_ns = (last_taken_ns > first_ns) ? last_taken_ns : first_ns;
+      last_taken_ns = first_ns;
+      for (int k = 0; k < 4; k++)
+        if (taken_ns[k][next_complete] > last_taken_ns)
+          last_taken_ns = taken_ns[k][next_complete];
       expected.push_back(r);
       for (int k = 0; k < 4; k++) begin
         stored[k].delete(next_complete);
@@ -410,6 +558,7 @@ module mrc_agent #(
     carriers_since_reset = 0;
     single_index = -1;
     last_taken_cycle = -1;
+    last_taken_ns = -1.0;
   endfunction
 
   function automatic bit may_offer(input int b);
@@ -435,12 +584,16 @@ module mrc_agent #(
     if (value === new_value && value !== old_value)
       list_after++;
     if (value !== old_value && value !== new_value)
-      fail($sformatf("list carrier %0d is %h, file has %h under BRANCH_EN %h and %h under %h", k, value, old_value,
-                     list_in[k][215:212], new_value, list_in[k][211:208]));
+      fail($sformatf("list carrier %0d is %h, file has %h under MRC_CTRL %h and %h under %h, faded flags %b", k,
+                     value, old_value, {list_in[k][225], list_in[k][215:212]}, new_value,
+                     {list_in[k][224], list_in[k][211:208]}, list_in[k][231:228]));
   endfunction
 
   // Sources: each branch holds its beat until the handshake
   always @(negedge clk) begin
+    if ($realtime - last_edge_ns < 50.0)
+      cycle_ns = $realtime - last_edge_ns;
+    last_edge_ns = $realtime;
     if (mode == OFF && rst_n && pending[0] == 0 && pending[1] == 0 && pending[2] == 0 && pending[3] == 0) begin
       in_valid = '0;
     end else begin
@@ -528,7 +681,10 @@ module mrc_agent #(
           end
         end
         if (out_ready) begin
-          judge(head, value);
+          if (fade_tracking || verdicts.size() != 0)
+            verdicts.push_back('{head, value, $realtime, ready_low_cycle >= head.open_cycle - 8});
+          else
+            judge('{head, value, $realtime, ready_low_cycle >= head.open_cycle - 8});
           if (mode == LIST) begin
             if (list_checked >= list_count)
               fail("more carriers than the list");

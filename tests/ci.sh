@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# CI steps; each one counts as a test and the last line gives the totals. Release 1.3's function
-# checks, the patched copy's (release 1.4) and the placement run go side by side.
+# CI steps; each one counts as a test and the last line gives the totals. The function checks and the
+# placement run go side by side.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -30,15 +30,9 @@ verdict() {
 }
 
 release=signoff/hunza_div.toml
-change=signoff/hunza_div_drop_faded.toml
-share=$(( (threads + 2) / 3 ))
+share=$(( (threads + 1) / 2 ))
 
 step function verdict $release build/ci/function -j $share --only lock,design,bench,coverage,mutants &
-(
-  step eco_synth make eco-synth THREADS=$share
-  step eco_early verdict $change build/ci/eco_early -j $share --early build/hunza_div_drop_faded/1_synth.v
-  step eco_function verdict $change build/ci/eco_function -j $share --only lock,design,bench,coverage,mutants
-) &
 (
   step flow make place_spares THREADS=$share
   step early verdict $release build/ci/early -j $share --early build/hunza_div/3_1_place_spares.odb
@@ -49,7 +43,7 @@ wait
 passed=0
 failed=0
 failures=""
-for name in function eco_synth eco_early eco_function flow early floorplan; do
+for name in function flow early floorplan; do
   result="build/ci/$name.result"
   if [ -f "$result" ] && read -r verdict _ seconds < "$result" && [ "$verdict" = pass ]; then
     passed=$((passed + 1))
