@@ -97,8 +97,8 @@ the pin rises, so the chip needs no synchronizer of its own. A reset of either c
 of the four elastic buffers. The configuration, status and loop update crossings keep their handshake through a reset
 of one domain alone and are cleared only when both of their domains are in reset together. No port accepts a transfer
 while the logic behind it is in reset. Each pin must stay low for at least one period of its own clock (15.4 ns for
-adc_rst_n, 8.2 ns for dsp_rst_n, 16.7 ns for hresetn). Two pins whose low times overlap must overlap by at least one
-period of the slower clock of the two, and at power-up all three are low together (specification, Resets).
+adc_rst_n, 8.2 ns for dsp_rst_n, 16.7 ns for hresetn). Two pins whose low times overlap must overlap by at least 1 ns,
+and at power-up all three are low together (specification, Resets).
 
 .. list-table:: Reset of one domain alone, as seen at the ports
    :header-rows: 1

@@ -660,7 +660,8 @@ snapshot it receives holds the final values of all writes. The fields take effec
      - A domain that loads a snapshot in which any of these differ from its previous snapshot restarts. The front
        restarts its NCOs and resamplers and resets both ends of the four buffers, so writing starts again with start
        tag 2 and the aligner restarts when its end is released. The core restarts its correlator and loop controller
-       (integrators, offsets, flags and SYMBOLS cleared).
+       (integrators, offsets, FADED, CLAMP, LOCKED, SYMBOLS.RESULTS and TIMING cleared). SYMBOLS.REF_TAG and the
+       PEAK_METRIC fields keep their values until the next reference word and result.
    * - FREQ_LOOP_EN, TIME_LOOP_EN, LOOP_GAIN, THRESHOLD
      - from the next correlator result
    * - FREQ_INITb
@@ -843,7 +844,8 @@ Where requests meet
      - The restart wins and the update is dropped.
    * - New branch offsets and a reference mark
      - Offsets become pending in every slot and take effect only at a reference mark, for that slot's data reads, so a
-       window never tears.
+       window never tears. A mark that comes while the controller is writing a result's offsets may take the new
+       offsets on some branches and the old ones on the others, each branch whole for the window.
    * - Buffer write and read of one word
      - Never at once. A sample is read only after its write pointer has crossed, and the full test holds back the
        write to the oldest position that may still be read, rd_common - 192, until rd_common has moved past it and
@@ -860,7 +862,8 @@ Where requests meet
      - Not possible, since ready is low until the previous beat has issued.
    * - Carrier finished while the previous one still waits at the output
      - The finished carrier stays in the accumulator, no beat issues, and it moves to the output on the cycle after the
-       handshake of the previous one.
+       handshake of the previous one. This includes a carrier whose last accumulate falls in the cycle of that
+       handshake, so no beat issues in that cycle.
 
 
 Reset behaviour per port

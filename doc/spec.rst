@@ -225,7 +225,7 @@ Each branch keeps its own symbol position pos_b (14 bits) and tag tag_b (7 bits)
 1) mod L, unless a slip is pending. The output whose new position equals Ng is the first sample of the FFT window and
 carries the mark. At a mark tag_b increments modulo 128, and the marked word already carries the new tag.
 
-A slip slip_b (14-bit signed, magnitude below L/2) arrives with a loop update and is applied on that branch's next
+A slip slip_b (14-bit signed, magnitude at most L/2) arrives with a loop update and is applied on that branch's next
 output as pos_b <= (pos_b + 1 - slip_b) mod L. The mark rule uses the new position, so a positive slip moves the window
 later. The slip is the same for all four branches.
 
@@ -237,7 +237,8 @@ its part when it takes branch 0: the NCO loads all four freq_b, and the resample
 Branch 0's own step in that cycle already uses the new value, and branches 1 to 3 follow in the same round, so within
 each stage all four branches change on the same tuner sample. The resampler sees branch 0 four edges after the NCO, so
 both stages see a branch 0 in the same clock cycles and load on the same edge, the NCO from tuner sample m on and the
-resampler from sample m - 1 on. Until the first update after a restart, freq_b is FREQ_INIT_b and step_adj_b is zero.
+resampler from sample m - 1 on. Until the first update after a restart, freq_b is FREQ_INIT_b and step_adj_b is zero. An update that the controller
+stages before its own restart may still be loaded by the front after the front's restart, or be dropped.
 
 Restart
 ~~~~~~~
@@ -555,7 +556,8 @@ each result that is not ignored:
         offset_b = clamp(offset_b + raw_b, -192, 192)
 
 The threshold of two samples keeps ties between neighbouring samples from churning the offset. With CTRL.ALIGN_EN = 0
-the offsets stay zero and the clamp flags stay clear. An offset goes straight to the aligner, which takes it at the
+the controller leaves the offsets and clamp flags as they are (zero after a restart), and the aligner reads with zero
+offsets. An offset goes straight to the aligner, which takes it at the
 next reference mark, at most half a symbol after the result. After an update in which any offset changed, the next
 two results are ignored, because the jump at the mark disturbs the correlation of the symbol that follows.
 

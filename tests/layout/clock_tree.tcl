@@ -94,9 +94,9 @@ proc clock_source {iterm} {
   return none
 }
 
-# The registers clocked ahead of the root gate of clk_adc and clk_dsp (OCC, idle enable, wake-up and the
-# buffer reset synchronizers) sit on their own branch, so they are left out of the skew and reported
-# apart, as the memories are. Both still count toward the insertion delay.
+# The skew limit holds over every sink of a domain: the registers behind the root gates, the registers
+# clocked ahead of them (OCC, idle enable, wake-up and the buffer reset synchronizers) and the memory clock
+# pins. The spread of the registers behind the root gates alone is printed beside it.
 set failed 0
 foreach domain $domains {
   set registers {}
@@ -130,9 +130,12 @@ foreach domain $domains {
     lappend faults "no clocked register"
     set insertion 0.0
     set skew 0.0
+    set register_skew 0.0
   } else {
     set insertion [lindex [dict get $flops last] 0]
-    set skew [expr {$insertion - [lindex [dict get $flops first] 0]}]
+    set register_skew [expr {$insertion - [lindex [dict get $flops first] 0]}]
+    set sinks [spread [concat $registers $root_registers $memory_pins]]
+    set skew [expr {[lindex [dict get $sinks last] 0] - [lindex [dict get $sinks first] 0]}]
   }
   foreach group {flops memories root} {
     if {[dict get [set $group] unclocked]} {
@@ -158,17 +161,15 @@ foreach domain $domains {
   if {[dict get $root last] ne ""} {
     puts [format "  %s root registers: %d, earliest %.3f ns at %s, latest %.3f ns at %s" $domain [dict get $root count] \
       {*}[dict get $root first] {*}[dict get $root last]]
-    set everyone [spread [concat $registers $root_registers]]
-    puts [format "  %s spread over all registers, root ones included: %.3f ns" $domain \
-      [expr {[lindex [dict get $everyone last] 0] - [lindex [dict get $everyone first] 0]}]]
   }
   if {[dict get $memories last] ne ""} {
     puts [format "  %s memories: %d clock pins, earliest %.3f ns at %s, latest %.3f ns at %s" $domain \
       [dict get $memories count] {*}[dict get $memories first] {*}[dict get $memories last]]
   }
   set verdict [expr {[llength $faults] ? "FAIL" : "PASS"}]
-  puts [format "%-8s insertion %.3f ns (limit %.1f), register skew %.3f ns (limit %.1f) %s%s" $domain $insertion \
-    $insertion_limit $skew $skew_limit $verdict [expr {[llength $faults] ? ": [join $faults {, }]" : ""}]]
+  puts [format "%-8s insertion %.3f ns (limit %.1f), skew over all sinks %.3f ns (limit %.1f), registers behind the root gate %.3f ns %s%s" \
+    $domain $insertion $insertion_limit $skew $skew_limit $register_skew $verdict \
+    [expr {[llength $faults] ? ": [join $faults {, }]" : ""}]]
   if {[llength $faults]} {
     incr failed
   }
