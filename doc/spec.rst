@@ -1803,258 +1803,3 @@ TopMetal1. TopMetal1 straps are 4.0 um wide at a pitch of 75.44 um. Metal5 strap
 the shortest, u_gsum's VDDARRAY! band of 73.3 um, is crossed at least twice. Signals route on Metal1 to Metal5 only.
 The block is flat, so it holds the whole limit of 3% static IR drop on each rail. Release 1.0 read 0.097% on VDD and
 0.079% on VSS with this grid (run 011).
-
-
-Release 1.2 engineering change
-------------------------------
-
-Release 1.2 adds the branch enable of the combiner as a functional ECO on release 1.1's routed database. The RTL,
-testbench, model, test cases and flow scripts of release 1.1 stay as they are, so that ``make`` still rebuilds 1.1's
-hand-off database ``build/hunza_div/7_eco.odb``. The change lives in ``eco/branch_enable/``: a patch each for the RTL,
-the model and the testbench, which make applies to a copy in ``build/hunza_div_branch_enable``, and the ECO script,
-which edits a copy of 1.1's database. The copy's RTL is synthesized by the flow's own synthesis script, and that netlist
-is the reference for the equivalence check of the ECO'd layout.
-
-Logic
-~~~~~
-
-The patch adds 16 registers, each reset to 1, and a few gates around them. The ECO builds the same logic cell by
-cell, with the register names of the patched synthesis, so that the final netlist can be compared register by
-register with both the patched synthesis and the patched RTL.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 12 66
-
-   * - Registers
-     - Clock
-     - Next state
-   * - ``u_regs.branch_enable[3:0]``
-     - hclk
-     - written with byte lane 0 when a write's data phase addresses word 0x00D (0x034)
-   * - ``u_cfg_tx_dsp.bank[163:160]``
-     - hclk
-     - loads ``branch_enable`` on the sender's send, like bits 159 to 0
-   * - ``u_cfg_rx_dsp.cfg_bank[163:160]``
-     - clk_dsp
-     - loads the held bits on the receiver's load, like bits 159 to 0
-   * - ``u_mrc.carrier_enable[3:0]``
-     - clk_dsp
-     - loads ``cfg_bank[163:160]`` when ``issued | issue`` is 0000 or 1111, that is when no carrier is left in progress
-
-Around them, the read mux ORs ``branch_enable`` into ``hrdata[3:0]`` for word 0x00D, which reads 0 in release 1.1, and
-the MRC_CTRL write joins the other configuration writes into ``cfg_write``. Each of the four lane selects is ANDed with
-its carrier enable before it reaches the lane's operand multiplexer, while ``issue`` itself still drives the issue
-logic. The combiner's ``ready_enable`` becomes ``dsp_stay_next`` AND the receiver's ``primed`` flag.
-
-Timing
-~~~~~~
-
-The new paths are short, except the gated select. In release 1.1 the lane path runs from the ``issue`` registers
-through the operand multiplexer and the 25-row reduction tree into the product registers in one clk_dsp cycle, and the
-AND adds one gate between the register and the select's buffer tree. Its carrier-enable input comes from a register
-that changes only between carriers. The MRC_CTRL decode and read data add two gates to hclk paths with half a period of
-budget. The receiver bits are a qualified crossing like the rest of the held bank. Their held bits change only on the
-sender's send, two synchronizer stages before the receiver loads.
-
-Placement, clock and scan
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-No cell of release 1.1 moves. Every new cell is put at the centre of the placed cells of its own unit that it
-connects to and legalized with every other cell locked, so it takes the nearest free sites. The design is at 53%
-utilization, which leaves free sites in every row near the registers that the new logic reads. Each new register is a
-scan flip-flop (``sdfrbpq_1``) whose clock pin joins the nearest leaf of the tree that clocks the unit's existing
-registers, behind the root gate (``clknet_leaf_*_hclk_root`` or ``clknet_leaf_*_dsp_clk_regs``). A leaf is taken only
-while it drives fewer than 8 sinks, counted again after each new register joins, so no leaf passes the fanout limit
-of 8. The nets ahead of the root gates are never candidates. The reset pin joins the nearest reset net of a register of
-the same unit with a free load, and the scan enable the nearest scan-enable net with a free load.
-
-The four registers of each unit are stitched together, nearest first, right after the register of the same domain
-that lies nearest to them, in that register's chain, which already holds only registers of that clock. Two groups
-could pick the same chain, which then grows by eight. The chain file of release 1.1 is written again with the new
-registers, and the scan flush runs on it. Each changed net is routed incrementally. The timing and electrical ECO
-rounds of release 1.1 follow only if the extraction of the changed database misses a limit, and then with every cell
-of release 1.1 locked.
-
-Timing of the change
-~~~~~~~~~~~~~~~~~~~~
-
-The gated select is the one path that the change lengthens. On release 1.1's database, with its sign-off extraction
-and the flow's constraints at the slow corner, the worst path into the lane's product registers had 0.599 ns of
-slack. The ECO puts a ``nor2b_2`` between each ``issue`` register and the lane's share of its buffer tree, which adds
-0.47 ns with its eight loads, and the same path then has 0.347 ns (run 021). The lane's share keeps its buffers: a
-buffer whose loads all lie in the lane moves behind the gate whole, and a buffer that also feeds issue logic or a scan
-input stays, with a copy of it behind the gate for its lane loads, so no net passes the fanout limit.
-
-Sign-off of the change
-~~~~~~~~~~~~~~~~~~~~~~
-
-The change has its own configuration, ``signoff/hunza_div_branch_enable.toml``, with the same locked limits and the
-settings shared with release 1.1 (``signoff/hunza_div.common.toml``). It names the patched copy's design and bench,
-the patched synthesis as the reference netlist and ``8_eco`` as the final database. Its ``[frozen]`` table holds the
-ports, the pin shapes and order, the outline and the placement of every cell against release 1.1's ``7_eco``. Its
-own goals come from the patched synthesis, which grows the four changed units and the top by 86 cells (16 registers
-among them) against release 1.1's. The ECO may add at most those 86 cells, removes none and moves none:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Goal
-     - Derivation
-   * - cells_added
-     - at most 86
-     - ahb_regs +16, config_tx (clk_dsp) +17, config_rx (clk_dsp) +26, mrc_combiner +21, top +6 in the patched synthesis
-   * - cells_removed
-     - 0
-     - the change only adds logic
-   * - cells_moved
-     - 0
-     - the change is made in free sites
-   * - die_area_um2, power_mw
-     - at most 3,780,000 um2 and 58 mW
-     - release 1.1's goals
-
-Release 1.4 engineering change
-------------------------------
-
-Release 1.4 adds ``MRC_CTRL.DROP_FADED`` (see Faded branches left out) as a metal-only change on release 1.3's hand-off
-database, under the rules of Changes after tape-out. Release 1.3's RTL, testbench, model, cases, constraints and flow
-stay as they are, so ``make`` still rebuilds ``build/hunza_div/7_eco.odb`` exactly. The patches in ``eco/drop_faded/``
-go onto a copy in ``build/hunza_div_drop_faded``, whose synthesis is the reference of the equivalence check.
-``eco/drop_faded/eco.tcl`` rewires the spare cells (``8_1_change``) and ``eco/drop_faded/route.tcl`` routes the
-changed nets with every other wire held (``8_eco``, release 1.4's hand-off database).
-
-Logic
-~~~~~
-
-The patched synthesis adds three registers, all reset to 0, so none needs inverted storage:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 12 60
-
-   * - Register
-     - Clock
-     - Next state
-   * - ``u_regs`` DROP_FADED
-     - hclk
-     - written with bit 4 of byte lane 0 when a write's data phase addresses MRC_CTRL
-   * - ``u_cfg_tx_dsp.bank[164]``
-     - hclk
-     - loads DROP_FADED on the sender's send, like bits 163 to 0
-   * - ``u_cfg_rx_dsp.cfg_bank[164]``
-     - clk_dsp
-     - loads the held bit on the receiver's load, like bits 163 to 0
-
-The carrier enable needs no new register. The receiver holds BRANCH_EN inverted in ``cfg_bank[163:160]``, and an
-inverter beside each bit drives ``dsp_cfg[160+k]``, whose only load is the carrier enable's update gate in the
-combiner, 322 to 384 um away. The change puts an a21o in front of each of these inverters, with the stored bit on B1,
-DROP_FADED on A1 and FADED[k] on A2. The inverter's input is then (DROP_FADED and FADED[k]) or not BRANCH_EN[k], so
-its output, on the existing wire to the combiner, is exactly the new carrier enable input. The combiner, its update
-gates and the wire are untouched. The nets keep their names, so ``dsp_cfg[160]`` to ``dsp_cfg[163]`` now carry
-BRANCH_EN[k] and not (DROP_FADED and FADED[k]), and a later change that looks them up by name must allow for that.
-
-The write enable of DROP_FADED is the hold select of BRANCH_EN (an or2 whose output is 1 when bits 3 to 0 keep their
-value), but that net already drives 8 loads, so a spare a21o with A1 and A2 joined copies the OR gate. The read-back
-ORs DROP_FADED into ``hrdata[4]`` while ``data_addr`` selects MRC_CTRL. The write decode's nand4 of ``data_addr``
-gives that select inverted, so a spare inv_1 restores it and an a21o moves in front of the ``hrdata[4]`` output
-buffer.
-
-No existing clk_dsp wire runs from the loop controller, where the faded flags are, to the receiver bits beside the
-combiner, about 0.8 to 1.2 mm away, and the held bank's new bit crosses about 1.2 mm from the sender to the receiver.
-Each of these five new wires gets a spare buf_4. FADED[0]'s net has a Metal5 wire in release 1.3, which a new pin
-would have the router take off, so its repeater takes the flag inverted from an inverter load of the net in
-``u_status_tx_dsp``, and a spare inv_1 beside the gate turns it back.
-
-.. list-table:: Spare cells of release 1.4 (``8_1_change_cells.txt``)
-   :header-rows: 1
-
-   * - Region
-     - Cells
-     - Function
-   * - Registers and test
-     - 2 sdfrbpq_1, 2 mux2_1, 2 a21o_1, 1 inv_1, 1 buf_4
-     - DROP_FADED and its update, hold-select copy and read-back, bit 164 of the sender and its mux, the crossing's
-       repeater
-   * - Core
-     - 1 sdfrbpq_1, 1 mux2_1, 4 a21o_1, 4 buf_4, 1 inv_1
-     - bit 164 of the receiver and its mux, the four carrier enable gates, the four FADED repeaters, FADED[0]'s inverter
-   * - Block
-     - 19
-     -
-
-Choice of spares
-~~~~~~~~~~~~~~~~
-
-``eco.tcl`` finds every object by query, from the registers that the change extends, and stops on any object that is
-missing or not of the expected cell. It takes spares nearest first from the region of the logic that they join, and
-stops on a spare that is missing, already used or farther than these limits:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Spare
-     - Limit
-   * - Register
-     - 300 um from the nearest register of the bank it extends, taken cluster by cluster, nearest first, until one has a
-       leaf within 80 um with fewer than 8 sinks (the clock rule). Near the sender every hclk leaf within 80 um of the
-       three nearest clusters drives 8 sinks already, so its bit comes from the fourth-nearest cluster, 186 um away
-   * - Multiplexer and gates of a register
-     - 150 um, the reach of the spare plan
-   * - Carrier enable gate
-     - 400 um from its inverter. The core region has a21o_1 in about every second cluster, and the four nearest stand
-       181 to 331 um from the receiver bits
-   * - Repeater buf_4
-     - for a new wire longer than 600 um, from the driver's or the load's region, at most 600 um from the weak driver
-       and 1,200 um from the load, the one that adds the least detour plus its distance from the driver
-   * - Net with a free load
-     - any net of the signal's buffer tree with fewer than 8 loads and no wire on Metal5 or Via4, the one whose
-       nearest pin is nearest
-
-A spare whose output pin the router cannot reach under the held wiring is skipped, and the next one is taken. Such
-spares are listed in ``eco/drop_faded/unreachable.txt`` with the router's violation. In the development route of
-the change, the mux2_1 nearest to the receiver's new bit (``spare_core_9_1``) had its output pin under a held Metal2
-wire of ``rs_tag[6]``, and the router left a short there on every pass, with and without Metal1, so the receiver's
-multiplexer is ``spare_core_21_1``, 148 um away.
-
-The reset of each register comes from the register that it extends: ``u_regs``'s reset for DROP_FADED, the
-sender's link reset for its bank bit and the receiver's reset (``dsp_rst_sync_n``) for the copy, each from a buffer of
-that reset's tree with a free load.
-The scan enable is the nearest scan-enable net with a free load. Each register is put into its domain's chain right
-after the nearest chain register on its own leaf, and ``build/hunza_div_drop_faded/scan_chains.txt`` is written again.
-
-Nets and masks
-~~~~~~~~~~~~~~
-
-A net is rerouted exactly when its set of pins changes, and it is routed whole. A changed net with a wire on Metal5
-or Via4 would therefore lose it, so the script gives a new pin only to nets routed on Metal1 to Metal4 in release
-1.3, and stops where a signal has no such net. The change connects 61 nets:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Nets
-     - Count
-   * - New nets between spare pins and the pins that they drive
-     - 19
-   * - Tie nets that lose the inputs of used spares
-     - 16
-   * - Clock leaves that gain a register
-     - 3
-   * - Scan hops split by a new register, and scan-enable nets that gain one
-     - 6
-   * - Reset nets that gain a register
-     - 3
-   * - FADED[3:1] and FADED[0] inverted, which gain a repeater
-     - 4
-   * - Receiver bits 163 to 160, whose inverters leave for the new gates
-     - 4
-   * - Hold, load and keep selects, the write data bit, the decode and the old ``hrdata[4]`` net
-     - 6
-   * - Total (``8_1_change_nets.txt``)
-     - 61
-
-No cell is added, removed, resized or moved, so the base layers and the cells' own shapes stay. The changed nets are
-routed on Metal1 to Metal4 with Via1 to Via3, so Metal5, Via4, TopVia1, TopMetal1, TopVia2 and TopMetal2 are held. The
-change therefore alters the masks of Metal1 to Metal4 and Via1 to Via3, seven masks.

@@ -39,7 +39,7 @@ scheme = "qualified"
 from = ["spare_registers_16_0"]
 reason = "bit 164 (DROP_FADED) of the clk_dsp sender's held bank: the receiver loads it only on a synchronized request toggle with bits 163 to 0, and the sender changes it only after the acknowledge, on the sender's link reset"
 
-# The change's size (specification, Release 1.4 engineering change)
+# The change's size (change.rst, Nets and masks)
 [[goal]]
 figure = "cells_added"
 max = 0

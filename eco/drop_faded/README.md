@@ -1,10 +1,13 @@
-# DROP_FADED (release 1.4)
+# DROP_FADED as a metal-only change (release 1.4)
 
-MRC_CTRL.DROP_FADED lets the combiner leave a faded branch out by itself. It is built in metal from the spare cells of
-release 1.3's routed database, so the committed `rtl/`, `tb/`, `model/` and `tests/cases/` stay release 1.3's. `make
-eco-copy` copies them to `build/hunza_div_drop_faded/` and applies the patches below in name order with `patch -p1`.
-`make eco-synth` then synthesizes the copy with the flow's own script, and that netlist is the reference of the
-equivalence check.
+MRC_CTRL.DROP_FADED lets the combiner leave a faded branch out by itself. This folder builds it in metal from the
+spare cells of release 1.3's routed database. The scripts run at commit 543c165, where `rtl/`, `tb/`, `model/` and
+`tests/cases/` are release 1.3's and the Makefile has the `eco-*` targets and the `tests/ci.sh` lanes that use them.
+Later commits carry DROP_FADED in the sources themselves and lay the block out again, so nothing here is part of their
+build or CI. At 543c165, `make eco-copy` copies the sources to `build/hunza_div_drop_faded/` and applies the patches
+below in name order with `patch -p1`, and `make eco-synth` synthesizes the copy with the flow's own script, which is
+the reference of the equivalence check. `change.rst` describes the change, its choice of spares and its masks, and
+`hunza_div_drop_faded.toml` is its sign-off configuration (at 543c165 it stood in `signoff/`).
 
 | File | Contents |
 |---|---|
@@ -19,8 +22,7 @@ The patched synthesis adds three registers and keeps the name of every other one
 `u_regs`, `bank[164]$_DFFE_PN0P_` in `u_cfg_tx_dsp` and `cfg_bank[164]$_DFFE_PN0P_` in `u_cfg_rx_dsp`. All three
 reset to 0, so they need no inverter.
 
-The specification's Faded branches left out section describes the change, and `signoff/hunza_div_drop_faded.toml`
-signs it off.
+The specification's Faded branches left out section describes the function.
 
 ## Testbench
 
