@@ -951,6 +951,11 @@ own capture mode it steps through these states:
      - Gate
      - Length
      - Next
+   * - ENTRY
+     - test_clk
+     - open
+     - until the synchronized scan_en is high
+     - SHIFT
    * - SHIFT
      - test_clk
      - open
@@ -981,6 +986,12 @@ own capture mode it steps through these states:
      - closed
      - 2 cycles
      - SHIFT
+
+The OCC is in ENTRY after its domain's reset and whenever test_cap is low. Its synchronizer holds 0 for two edges
+after such a reset, and holds the functional scan_en = 0 at test-mode entry, so a low scan_en counts as the start of a
+capture only after the synchronized scan_en has been high. No pulse then passes while scan_en is high, also when
+test_mode, scan_en and test_cap rise together. scan_en must be high for at least three cycles of the functional clock
+after test-mode entry or after a reset of the domain before it falls for a capture.
 
 The tester's dead time around the scan_en edges, during which test_clk stays low, is given in the integration notes.
 In cap_hclk the hclk root takes hclk, and the chip's test controller gives its two pulses. The idle enable is held at

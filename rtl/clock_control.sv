@@ -2,8 +2,9 @@
 // enable and the on-chip clock controller (OCC).
 // In func the gate follows a flop on the ungated root, fed by the domain's stay_on register and by the wake-up
 // flops. In test mode that flop is held at zero and the OCC, clocked by the functional clock ahead of the mux,
-// owns the gate and the mux select: it closes the gate, changes the mux over while test_clk is quiet, passes
-// exactly two functional pulses (launch and capture), and changes back once scan_en rises.
+// owns the gate and the mux select: once it has seen scan_en high, a fall of scan_en makes it close the gate,
+// change the mux over while test_clk is quiet, pass exactly two functional pulses (launch and capture), and change
+// back once scan_en rises.
 module clock_control #(
   parameter bit HAS_GATE    = 1'b1,
   parameter int ASYNC_WAKES = 1,
@@ -25,6 +26,7 @@ module clock_control #(
 );
 
   typedef enum logic [2:0] {
+    OCC_ENTRY,
     OCC_SHIFT,
     OCC_CLOSE,
     OCC_SWITCH,
@@ -64,18 +66,26 @@ module clock_control #(
     // Each of CLOSE, SWITCH, PULSE and BACK lasts two functional cycles, counted by occ_dwell
     always_ff @(posedge clk_func or negedge rst_n) begin
       if (!rst_n) begin
-        occ_state    <= OCC_SHIFT;
+        occ_state    <= OCC_ENTRY;
         occ_dwell    <= 1'b0;
         occ_sel_func <= 1'b0;
         occ_gate_en  <= 1'b1;
       end else if (!capture) begin
-        occ_state    <= OCC_SHIFT;
+        occ_state    <= OCC_ENTRY;
         occ_dwell    <= 1'b0;
         occ_sel_func <= 1'b0;
         occ_gate_en  <= 1'b1;
       end else begin
         occ_dwell <= !occ_dwell;
         case (occ_state)
+          // The synchronizer still holds a low scan_en for two edges after a reset or after test-mode entry,
+          // so a fall only counts once scan_en has been seen high
+          OCC_ENTRY: begin
+            occ_dwell <= 1'b0;
+            if (scan_en_sync) begin
+              occ_state <= OCC_SHIFT;
+            end
+          end
           OCC_SHIFT: begin
             occ_dwell <= 1'b0;
             if (!scan_en_sync) begin
@@ -115,7 +125,7 @@ module clock_control #(
             end
           end
           default: begin
-            occ_state    <= OCC_SHIFT;
+            occ_state    <= OCC_ENTRY;
             occ_dwell    <= 1'b0;
             occ_sel_func <= 1'b0;
             occ_gate_en  <= 1'b1;
