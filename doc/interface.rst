@@ -399,8 +399,11 @@ outcome is not defined.
 The port has no handshake, so a sample that the block cannot take is lost. That happens in these cases:
 
 * while adc_rst_n is low, and on the first two clk_adc edges after it rises, while the internal reset is released,
-* with CTRL.IDLE_EN = 1, for strobes that arrive while the front's clock is stopped, which is the first strobe after a
-  pause of more than 64 cycles. All four branches lose the same samples, so they stay aligned.
+* with CTRL.IDLE_EN = 1, for a strobe that arrives while the front's clock is stopped. A strobe at most 67 clk_adc
+  cycles after the strobe before it is always taken. One that comes 68 or more cycles after it may be lost, and is
+  lost unless a configuration transfer or a status push keeps the clock running. The lost strobe wakes the front, so a
+  tuner that resumes after a pause loses only its first strobe. All four branches lose the same samples, so they stay
+  aligned.
 * with CTRL.RUN = 0, when samples are taken but not written into the buffers,
 * after a restart of the front, until each branch reaches its start mark.
 

@@ -1040,9 +1040,9 @@ Idle gating and wake-up
 For handheld standby the idle standard-cell power (tuners quiet, registers polled) must stay at most 15% of full load,
 so with CTRL.IDLE_EN = 1 each of the clk_adc and clk_dsp domains stops its own root clock when it has nothing to do.
 The gate's enable is a flop on the ungated root placed beside the gate (``idle_gate_en``). It is fed by ``stay_on``, a
-register inside the gated domain, or by the wake-up flops. The deep logic behind stay_on has a whole cycle, and the path
-into the gate is a short flop-to-gate hop, which matters because the gate sits at the root, where the clock arrives
-early.
+register inside the gated domain, by the wake-up flops, and on clk_adc also by the tun_strobe port. The deep logic
+behind stay_on has a whole cycle, and the path into the gate is a short flop-to-gate hop, which matters because the
+gate sits at the root, where the clock arrives early.
 
 .. list-table::
    :header-rows: 1
@@ -1051,7 +1051,8 @@ early.
      - stay_on falls when
      - Wake-up sources (flops on the ungated root)
    * - clk_adc
-     - no tun_strobe for 64 cycles, no configuration transfer outstanding and no status push outstanding
+     - no strobe at the tun_strobe wake flop for 64 cycles, no configuration transfer outstanding and no status push
+       outstanding
      - tun_strobe (one flop), configuration transfer outstanding (two-flop synchronizer)
    * - clk_dsp
      - all four buffers empty at the read side, combiner holding nothing and no output pending, no mrc_inK_valid, no
@@ -1066,9 +1067,26 @@ close it pushes a final status snapshot, and polls are answered from the hclk co
 domain. hclk has no gate, so every AHB transfer is answered with no wait state, except in the two cycles after
 hresetn rises.
 
-A stopped front loses the tuner samples that arrive before its gate opens, normally the first strobe after the pause.
-All four branches lose the same samples, so they stay aligned, and the loops take up the timing step at the next
-symbol. A loop update that reaches a stopped front is loaded in the first round after the clock runs.
+The front's 64-cycle count restarts on the output of the tun_strobe wake flop, which sees every strobe, including one
+that finds the gate closed. tun_strobe also sets idle_gate_en directly on the edge that samples it. The gate therefore
+never closes on an edge on which the front registers a strobe, and the branch round that the strobe starts keeps its
+four edges. A strobe that finds the gate closed is lost on all four branches. It opens the gate for the next edge, on
+which the count restarts. With the strobe before at edge S, stay_on falls at S + 66 and the last gated edge is S + 67.
+
+.. list-table:: Strobe after a gap, with no configuration transfer or status push outstanding
+   :header-rows: 1
+
+   * - Gap from the strobe before (clk_adc cycles)
+     - Strobe
+   * - 4 to 67
+     - taken on all four branches
+   * - 68 or more
+     - lost on all four branches, and the strobes behind it are taken while they come at most 67 cycles apart
+
+A configuration transfer or a status push can only keep the gate open longer, so a strobe up to 67 cycles after the
+one before is always taken. A tuner that resumes after a pause, at any spacing up to 67 cycles, loses only its first
+strobe. All four branches lose the same samples, so they stay aligned, and the loops take up the timing step at the
+next symbol. A loop update that reaches a stopped front is loaded in the first round after the clock runs.
 
 
 Crossings

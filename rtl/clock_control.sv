@@ -8,7 +8,8 @@
 module clock_control #(
   parameter bit HAS_GATE    = 1'b1,
   parameter int ASYNC_WAKES = 1,
-  parameter int SYNC_WAKES  = 1
+  parameter int SYNC_WAKES  = 1,
+  parameter bit DIRECT_WAKE = 1'b0
 ) (
   input  logic                   clk_func,
   input  logic                   clk_test,
@@ -22,7 +23,8 @@ module clock_control #(
   output logic                   clk_root,
   output logic                   clk_gated,
   output logic                   clk_running,
-  output logic                   wake
+  output logic                   wake,
+  output logic [SYNC_WAKES-1:0]  wake_sync_seen
 );
 
   typedef enum logic [2:0] {
@@ -168,18 +170,26 @@ module clock_control #(
         wake_hold <= wake_hold - 3'd1;
     end
 
-    assign wake = wake_now || (wake_hold != 3'd0);
+    assign wake           = wake_now || (wake_hold != 3'd0);
+    assign wake_sync_seen = wake_sync_q;
 
     // Idle enable beside the gate. It resets open so that the domain sees clock edges while its reset is
     // released, and it stays at zero in test mode so that only the OCC drives the gate.
+    // With DIRECT_WAKE the synchronous wake inputs also set the enable on the edge that samples them. The front
+    // may register a tuner strobe on its last gated edge, and the round of branch slots that the strobe starts
+    // must not lose the edge after it. A strobe that finds the gate closed opens it for the next edge, which
+    // then sees that strobe in wake_sync_seen.
     logic idle_gate_en;
+    logic idle_request;
     logic gate_en;
+
+    assign idle_request = stay_on || wake || (DIRECT_WAKE && (|wake_sync));
 
     always_ff @(posedge clk_root or negedge rst_n) begin
       if (!rst_n)
         idle_gate_en <= 1'b1;
       else
-        idle_gate_en <= !test_mode && (stay_on || wake);
+        idle_gate_en <= !test_mode && idle_request;
     end
 
     assign gate_en     = test_mode ? occ_gate_en : idle_gate_en;
@@ -194,10 +204,11 @@ module clock_control #(
 
   end else begin : g_no_gate
 
-    assign sel_func    = !test_mode || (test_cap && !scan_en);
-    assign clk_gated   = clk_root;
-    assign clk_running = 1'b1;
-    assign wake        = 1'b0;
+    assign sel_func       = !test_mode || (test_cap && !scan_en);
+    assign clk_gated      = clk_root;
+    assign clk_running    = 1'b1;
+    assign wake           = 1'b0;
+    assign wake_sync_seen = '0;
 
   end
 

@@ -105,6 +105,7 @@ module hunza_div #(
   logic adc_running;
   logic adc_wake;
   logic adc_stay_on;
+  logic strobe_seen;
   logic dsp_root;
   logic dsp_clk;
   logic dsp_running;
@@ -121,21 +122,23 @@ module hunza_div #(
   clock_control #(
     .HAS_GATE    (1'b1),
     .ASYNC_WAKES (1),
-    .SYNC_WAKES  (1)
+    .SYNC_WAKES  (1),
+    .DIRECT_WAKE (1'b1)
   ) u_clk_adc (
-    .clk_func    (clk_adc),
-    .clk_test    (test_clk),
-    .rst_n       (adc_rst_sync_n),
-    .test_mode   (test_mode),
-    .scan_en     (scan_en),
-    .test_cap    (test_cap_adc),
-    .stay_on     (adc_stay_on),
-    .wake_async  (adc_cfg_busy),
-    .wake_sync   (tun_strobe),
-    .clk_root    (adc_root),
-    .clk_gated   (adc_clk),
-    .clk_running (adc_running),
-    .wake        (adc_wake)
+    .clk_func       (clk_adc),
+    .clk_test       (test_clk),
+    .rst_n          (adc_rst_sync_n),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .test_cap       (test_cap_adc),
+    .stay_on        (adc_stay_on),
+    .wake_async     (adc_cfg_busy),
+    .wake_sync      (tun_strobe),
+    .clk_root       (adc_root),
+    .clk_gated      (adc_clk),
+    .clk_running    (adc_running),
+    .wake           (adc_wake),
+    .wake_sync_seen (strobe_seen)
   );
 
   clock_control #(
@@ -143,19 +146,20 @@ module hunza_div #(
     .ASYNC_WAKES (2),
     .SYNC_WAKES  (4)
   ) u_clk_dsp (
-    .clk_func    (clk_dsp),
-    .clk_test    (test_clk),
-    .rst_n       (dsp_rst_sync_n),
-    .test_mode   (test_mode),
-    .scan_en     (scan_en),
-    .test_cap    (test_cap_dsp),
-    .stay_on     (dsp_stay_on),
-    .wake_async  ({dsp_cfg_busy, front_writing}),
-    .wake_sync   ({mrc_in3_valid, mrc_in2_valid, mrc_in1_valid, mrc_in0_valid}),
-    .clk_root    (dsp_root),
-    .clk_gated   (dsp_clk),
-    .clk_running (dsp_running),
-    .wake        (dsp_wake)
+    .clk_func       (clk_dsp),
+    .clk_test       (test_clk),
+    .rst_n          (dsp_rst_sync_n),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .test_cap       (test_cap_dsp),
+    .stay_on        (dsp_stay_on),
+    .wake_async     ({dsp_cfg_busy, front_writing}),
+    .wake_sync      ({mrc_in3_valid, mrc_in2_valid, mrc_in1_valid, mrc_in0_valid}),
+    .clk_root       (dsp_root),
+    .clk_gated      (dsp_clk),
+    .clk_running    (dsp_running),
+    .wake           (dsp_wake),
+    .wake_sync_seen ()
   );
 
   clock_control #(
@@ -163,19 +167,20 @@ module hunza_div #(
     .ASYNC_WAKES (1),
     .SYNC_WAKES  (1)
   ) u_clk_hclk (
-    .clk_func    (hclk),
-    .clk_test    (test_clk),
-    .rst_n       (hclk_rst_n),
-    .test_mode   (test_mode),
-    .scan_en     (scan_en),
-    .test_cap    (test_cap_hclk),
-    .stay_on     (1'b1),
-    .wake_async  (1'b0),
-    .wake_sync   (1'b0),
-    .clk_root    (hclk_root),
-    .clk_gated   (),
-    .clk_running (),
-    .wake        ()
+    .clk_func       (hclk),
+    .clk_test       (test_clk),
+    .rst_n          (hclk_rst_n),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .test_cap       (test_cap_hclk),
+    .stay_on        (1'b1),
+    .wake_async     (1'b0),
+    .wake_sync      (1'b0),
+    .clk_root       (hclk_root),
+    .clk_gated      (),
+    .clk_running    (),
+    .wake           (),
+    .wake_sync_seen ()
   );
 
   // resets
@@ -532,22 +537,23 @@ module hunza_div #(
   logic         upd_time_taken;
 
   tuner_capture u_capture (
-    .clk        (adc_clk),
-    .rst_n      (adc_rst_sync_n),
-    .tun_strobe (tun_strobe),
-    .tun0_i     (tun0_i),
-    .tun0_q     (tun0_q),
-    .tun1_i     (tun1_i),
-    .tun1_q     (tun1_q),
-    .tun2_i     (tun2_i),
-    .tun2_q     (tun2_q),
-    .tun3_i     (tun3_i),
-    .tun3_q     (tun3_q),
-    .cap_valid  (cap_valid),
-    .cap_branch (cap_branch),
-    .cap_i      (cap_i),
-    .cap_q      (cap_q),
-    .cap_active (cap_active)
+    .clk         (adc_clk),
+    .rst_n       (adc_rst_sync_n),
+    .tun_strobe  (tun_strobe),
+    .strobe_seen (strobe_seen),
+    .tun0_i      (tun0_i),
+    .tun0_q      (tun0_q),
+    .tun1_i      (tun1_i),
+    .tun1_q      (tun1_q),
+    .tun2_i      (tun2_i),
+    .tun2_q      (tun2_q),
+    .tun3_i      (tun3_i),
+    .tun3_q      (tun3_q),
+    .cap_valid   (cap_valid),
+    .cap_branch  (cap_branch),
+    .cap_i       (cap_i),
+    .cap_q       (cap_q),
+    .cap_active  (cap_active)
   );
 
   nco_derotator u_nco (

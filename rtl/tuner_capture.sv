@@ -3,6 +3,7 @@ module tuner_capture (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       tun_strobe,
+  input  logic       strobe_seen,
   input  logic [9:0] tun0_i,
   input  logic [9:0] tun0_q,
   input  logic [9:0] tun1_i,
@@ -71,11 +72,13 @@ module tuner_capture (
     end
   end
 
-  // Strobe activity over the last 64 cycles
+  // Strobe activity over the last 64 cycles. The count restarts on strobe_seen, the strobe registered one cycle
+  // later by the wake flop on the ungated root, which also sees a strobe that found the gate closed. That strobe
+  // is lost, but it keeps the front awake for the strobes behind it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       quiet_cycles <= 7'd64;
-    end else if (tun_strobe) begin
+    end else if (strobe_seen) begin
       quiet_cycles <= '0;
     end else if (quiet_cycles != 7'd64) begin
       quiet_cycles <= quiet_cycles + 7'd1;
