@@ -2,12 +2,14 @@
 // enable and the on-chip clock controller (OCC).
 // In func the gate follows a flop on the ungated root, fed by the domain's stay_on register and by the wake-up
 // flops. In test mode that flop is held at zero and the OCC, clocked by the functional clock ahead of the mux,
-// owns the gate and the mux select: it closes the gate, changes the mux over while test_clk is quiet, passes
-// exactly two functional pulses (launch and capture), and changes back once scan_en rises.
+// owns the gate and the mux select: once it has seen scan_en high, a fall of scan_en makes it close the gate,
+// change the mux over while test_clk is quiet, pass exactly two functional pulses (launch and capture), and change
+// back once scan_en rises.
 module clock_control #(
   parameter bit HAS_GATE    = 1'b1,
   parameter int ASYNC_WAKES = 1,
-  parameter int SYNC_WAKES  = 1
+  parameter int SYNC_WAKES  = 1,
+  parameter bit DIRECT_WAKE = 1'b0
 ) (
   input  logic                   clk_func,
   input  logic                   clk_test,
@@ -21,10 +23,12 @@ module clock_control #(
   output logic                   clk_root,
   output logic                   clk_gated,
   output logic                   clk_running,
-  output logic                   wake
+  output logic                   wake,
+  output logic [SYNC_WAKES-1:0]  wake_sync_seen
 );
 
   typedef enum logic [2:0] {
+    OCC_ENTRY,
     OCC_SHIFT,
     OCC_CLOSE,
     OCC_SWITCH,
@@ -64,18 +68,26 @@ module clock_control #(
     // Each of CLOSE, SWITCH, PULSE and BACK lasts two functional cycles, counted by occ_dwell
     always_ff @(posedge clk_func or negedge rst_n) begin
       if (!rst_n) begin
-        occ_state    <= OCC_SHIFT;
+        occ_state    <= OCC_ENTRY;
         occ_dwell    <= 1'b0;
         occ_sel_func <= 1'b0;
         occ_gate_en  <= 1'b1;
       end else if (!capture) begin
-        occ_state    <= OCC_SHIFT;
+        occ_state    <= OCC_ENTRY;
         occ_dwell    <= 1'b0;
         occ_sel_func <= 1'b0;
         occ_gate_en  <= 1'b1;
       end else begin
         occ_dwell <= !occ_dwell;
         case (occ_state)
+          // The synchronizer still holds a low scan_en for two edges after a reset or after test-mode entry,
+          // so a fall only counts once scan_en has been seen high
+          OCC_ENTRY: begin
+            occ_dwell <= 1'b0;
+            if (scan_en_sync) begin
+              occ_state <= OCC_SHIFT;
+            end
+          end
           OCC_SHIFT: begin
             occ_dwell <= 1'b0;
             if (!scan_en_sync) begin
@@ -115,7 +127,7 @@ module clock_control #(
             end
           end
           default: begin
-            occ_state    <= OCC_SHIFT;
+            occ_state    <= OCC_ENTRY;
             occ_dwell    <= 1'b0;
             occ_sel_func <= 1'b0;
             occ_gate_en  <= 1'b1;
@@ -158,18 +170,26 @@ module clock_control #(
         wake_hold <= wake_hold - 3'd1;
     end
 
-    assign wake = wake_now || (wake_hold != 3'd0);
+    assign wake           = wake_now || (wake_hold != 3'd0);
+    assign wake_sync_seen = wake_sync_q;
 
     // Idle enable beside the gate. It resets open so that the domain sees clock edges while its reset is
     // released, and it stays at zero in test mode so that only the OCC drives the gate.
+    // With DIRECT_WAKE the synchronous wake inputs also set the enable on the edge that samples them. The front
+    // may register a tuner strobe on its last gated edge, and the round of branch slots that the strobe starts
+    // must not lose the edge after it. A strobe that finds the gate closed opens it for the next edge, which
+    // then sees that strobe in wake_sync_seen.
     logic idle_gate_en;
+    logic idle_request;
     logic gate_en;
+
+    assign idle_request = stay_on || wake || (DIRECT_WAKE && (|wake_sync));
 
     always_ff @(posedge clk_root or negedge rst_n) begin
       if (!rst_n)
         idle_gate_en <= 1'b1;
       else
-        idle_gate_en <= !test_mode && (stay_on || wake);
+        idle_gate_en <= !test_mode && idle_request;
     end
 
     assign gate_en     = test_mode ? occ_gate_en : idle_gate_en;
@@ -184,10 +204,11 @@ module clock_control #(
 
   end else begin : g_no_gate
 
-    assign sel_func    = !test_mode || (test_cap && !scan_en);
-    assign clk_gated   = clk_root;
-    assign clk_running = 1'b1;
-    assign wake        = 1'b0;
+    assign sel_func       = !test_mode || (test_cap && !scan_en);
+    assign clk_gated      = clk_root;
+    assign clk_running    = 1'b1;
+    assign wake           = 1'b0;
+    assign wake_sync_seen = '0;
 
   end
 
