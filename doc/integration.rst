@@ -394,7 +394,9 @@ test_clk quiet around every scan_en edge.
 
 A capture of clk_adc or clk_dsp goes as follows, in the captured domain's clock cycles:
 
-#. Shift in with test_clk, ending with test_clk low. Keep it low from here to step 5.
+#. Shift in with test_clk, ending with test_clk low. Keep it low from here to step 5. scan_en must have been high
+   for at least 3 functional cycles since test-mode entry or the domain's last reset, since the OCC counts a fall of
+   scan_en only after it has seen scan_en high.
 #. After 4 cycles, lower scan_en.
 #. The OCC takes scan_en through two synchronizer flops, closes the gate for 2 cycles, moves the mux to the
    functional clock, and after 2 more cycles opens the gate for exactly 2 cycles. The launch and capture edges are
