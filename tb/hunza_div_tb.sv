@@ -1376,11 +1376,15 @@ module hunza_div_tb;
 
   // Register writes of the case after a count of results
   task automatic drop_writes(input string name);
+    logic [31:0] info [0:0];
     logic [59:0] lines [0:15];
     int count;
     need_file({cases_dir, name, "_writes_info.hex"});
-    $readmemh({cases_dir, name, "_writes_info.hex"}, case_info, 0, 0);
-    count = int'(case_info[0]);
+
+    // The count goes through a local array because Verilator 5.046, when tracing, crashes on a $readmemh into a
+    // module's memory from a forked process.
+    $readmemh({cases_dir, name, "_writes_info.hex"}, info, 0, 0);
+    count = int'(info[0]);
     need_file({cases_dir, name, "_writes.hex"});
     $readmemh({cases_dir, name, "_writes.hex"}, lines, 0, count - 1);
     for (int k = 0; k < count; k++) begin
