@@ -302,7 +302,8 @@ flag, when
 
 ::
 
-    occupancy = (wr_ptr - rd_common_sync) mod 1024 >= 320
+    distance = wr_ptr - rd_common_sync      (10-bit signed)
+    full     = distance >= 320
 
 The reserve of 192 words follows from the offsets. The oldest word that any branch may still read is at rd_common -
 192, and the newest word written is at wr_ptr - 1, so the words in use span wr_ptr - rd_common + 192 addresses, which
@@ -313,9 +314,19 @@ write pointer. That is why the holding test goes up to 512 rather than 511: a li
 a full buffer for good, and its writer would then drop every sample. The word 512 behind the write pointer is the next one
 to be written, and it stays intact, because the writer is full until the read position that follows the read has
 crossed back to clk_adc. So a word is never written while it may still be read. In normal
-operation the occupancy stays below the largest positive offset plus a few samples of synchronizer delay, far below
+operation the distance stays below the largest positive offset plus a few samples of synchronizer delay, far below
 320. A buffer reaches the limit only when reading stops, for example when another branch's buffer has nothing to give,
 and at 9.143 MS/s the 320 words last 35 us.
+
+The distance is signed because a writer may be behind rd_common. The aligner needs buffer b to hold rd_common +
+offset_b, not rd_common itself, so with a negative offset rd_common can step past a write pointer that is a few words
+behind branch 0's. Branch b's word n is written up to three clk_adc cycles after branch 0's, and one tuner sample
+later again when its own step adjustment makes its resampler emit on the next input. For example, with offset_2 = -163
+the aligner may step to rd_common = 572 while branch 2 has written up to word 570 (wr_ptr = 571), which gives a
+distance of -1. Such a writer has fewer words in use than one level with rd_common and goes on writing. A slot starts
+only when wr_ptr_sync_b > rd_common + offset_b >= rd_common - 192, so the distance stays within [-192, 320], and
+positions that lie ahead of the write pointer, by at most 384 words, give 640 to 1023 in the holding test and are not
+held.
 
 A front restart clears the sticky overflow flags.
 

@@ -26,14 +26,14 @@ module elastic_buffer (
   output logic [9:0]  wr_ptr_sync
 );
 
-  localparam logic [9:0] FillLimit = 10'd320;
+  localparam logic signed [9:0] FillLimit = 10'sd320;
 
   logic [9:0]  wr_ptr;
   logic [9:0]  wr_ptr_next;
   logic        armed;
   logic [9:0]  rd_gray_sync;
   logic [9:0]  rd_common_sync;
-  logic [9:0]  occupancy;
+  logic signed [9:0] distance;
   logic        full;
   logic        start_hit;
   logic        accept;
@@ -59,8 +59,10 @@ module elastic_buffer (
   );
 
   // Start and full tests
-  assign occupancy = wr_ptr - rd_common_sync;
-  assign full = (occupancy >= FillLimit);
+  // A branch that reads at a negative offset may lag the common read position by a few words, so the distance
+  // is signed and only a writer 320 or more words ahead of it is full.
+  assign distance = wr_ptr - rd_common_sync;
+  assign full = (distance >= FillLimit);
   assign start_hit = armed & w_valid & w_mark & (w_tag == start_tag) & ~start_arm;
   assign accept = start_hit | (writing & w_valid & ~full & ~start_arm);
   assign drop = writing & w_valid & full & ~start_arm;

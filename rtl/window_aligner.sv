@@ -112,6 +112,7 @@ module window_aligner (
 
   // A buffer holds the sample at a position when 1 to 512 words lie ahead of it. The full test lets the
   // writer reach 320 words past the common position, so a branch reading 192 behind it sees exactly 512.
+  // A writer behind the position, by at most 384 words, wraps to 640 or more and does not hold it.
   function automatic logic holds(input logic [9:0] written_ptr, input logic [9:0] position);
     logic [9:0] ahead;
     ahead = written_ptr - position;
