@@ -781,7 +781,9 @@ and once more before a domain stops its clock. A read never waits, never wakes a
    * - TIMING
      - 29:16
      - PEAK_POS
-     - symbol position of the summed metric's peak in the last result (L - 1 when the timing is right)
+     - symbol position of the summed metric's peak in the last result (L - 1 when the timing is right). It loads
+       together with TIMING_ERROR, so the two fields of a read always come from the same result. A restart of the
+       core clears both to 0 until the next result.
    * - FREQb
      - 23:0
      - FREQ

@@ -205,6 +205,7 @@ module loop_controller (
 
   // Loop state
   logic signed [13:0] common_error;
+  logic [13:0]        common_peak;
   logic signed [13:0] slip;
   logic [1:0]         hold_count;
   logic signed [13:0] raw_offset;
@@ -337,6 +338,7 @@ module loop_controller (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       common_error <= '0;
+      common_peak <= '0;
       slip <= '0;
       hold_count <= '0;
       locked <= 1'b0;
@@ -346,12 +348,14 @@ module loop_controller (
       ev_result <= 1'b0;
       if (cfg_restart) begin
         common_error <= '0;
+        common_peak <= '0;
         slip <= '0;
         hold_count <= '0;
         locked <= 1'b0;
         results <= '0;
       end else if (state == COMMON) begin
         common_error <= wrapped;
+        common_peak <= res_pos_sum;
         locked <= wrapped == 14'sd0;
         results <= results + 16'd1;
         ev_result <= 1'b1;
@@ -510,7 +514,7 @@ module loop_controller (
   assign freq_now2 = freq_word[2];
   assign freq_now3 = freq_word[3];
   assign timing_error = 16'(common_error);
-  assign peak_pos_sum = res_pos_sum;
+  assign peak_pos_sum = common_peak;
   assign peak_m0 = res_m0;
   assign peak_m1 = res_m1;
   assign peak_m2 = res_m2;
