@@ -487,11 +487,23 @@ The branch metric is the magnitude of M_b, approximated as
     m_s = m_0 + m_1 + m_2 + m_3                                          (15-bit unsigned)
 
 The peak search runs once F >= N + Ng. A search window opens at the slot whose sym_pos equals floor(L/2) and lasts L
-slots. In it, for each branch and for the sum, the first maximum is kept (a later slot replaces it only with a
-strictly greater metric) with its sym_pos, and for the branches also M_b at the peak. At the end of the window the
-correlator hands the result to the loop controller: peak_pos_b, peak_m_b, Re and Im of M_b at its peak, and
-peak_pos_s. With correct timing the peak falls on the last sample of the symbol, sym_pos = L - 1, and the result
-arrives half a symbol later, near sym_pos = floor(L/2) of the following symbol.
+slots. In it, for each branch and for the sum, the peak metric is kept with its sym_pos, and for the branches also M_b
+at the peak. A slot with sym_pos from floor(L/2) to L - 1 replaces the kept peak when its metric is greater or equal,
+and a slot with sym_pos from 0 to floor(L/2) - 1 only when its metric is greater. Of equal maxima the search thus
+keeps the last one up to L - 1, or else the first one after it. At the end of the window the correlator hands the
+result to the loop controller: peak_pos_b, peak_m_b, Re and Im of M_b at its peak, and peak_pos_s. With correct timing
+the peak falls on the last sample of the symbol, sym_pos = L - 1, and the result arrives half a symbol later, near
+sym_pos = floor(L/2) of the following symbol.
+
+The rule for equal metrics matters because sign quantization makes them common. A clean guard correlation reaches
+exactly Ng at the true peak. At k slots before the peak the moving sum still holds Ng - k of the same products, and
+its k other products, with samples of the previous symbol, are all +1 with probability 4^-k, which gives the same
+metric. The same holds k slots after the peak with samples of the next symbol. With the same signal on all four
+branches the summed metric ties with the same probability. The equal maxima therefore form one run of slots around the
+true peak, and the search takes the slot of that run nearest L - 1. With correct timing this is L - 1 itself, so e_t
+is zero. With a timing error a correction may fall short of the true peak by the length of the run but never
+overshoots it, and the next result takes up the rest. A first-maximum search would take the earliest slot of the run
+and slip a correctly timed window early.
 
 
 Loop controller

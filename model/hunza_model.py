@@ -149,6 +149,14 @@ def metric(re, im):
     return np.maximum(a, b) + (np.minimum(a, b) >> 1)
 
 
+def peak_index(values, ties):
+    """The slot that the peak search keeps: the first maximum, unless an equal one follows on a slot that
+    replaces on ties (sym_pos from floor(L/2) to L - 1), and then the last such one."""
+    top = values.max()
+    late = np.nonzero((values == top) & ties)[0]
+    return int(late[-1]) if len(late) else int(np.argmax(values))
+
+
 # CORDIC
 
 ARCTANGENT = [int(math.floor(math.atan(2.0 ** -i) / (2 * math.pi) * (1 << 18) + 0.5)) for i in range(16)]
@@ -392,8 +400,9 @@ class System:
         m = metric(re, im)
         m_sum = m.sum(axis=1)
         positions = self.slot_pos[start:end + 1]
-        peak = np.argmax(m, axis=0)
-        peak_sum = int(np.argmax(m_sum))
+        ties = positions >= self.l // 2
+        peak = [peak_index(m[:, b], ties) for b in range(4)]
+        peak_sum = peak_index(m_sum, ties)
         result = {
             'slot': end,
             'pos': [int(positions[peak[b]]) for b in range(4)],

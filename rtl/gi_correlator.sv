@@ -98,6 +98,7 @@ module gi_correlator (
   logic [14:0] window_count;
   logic        window_start;
   logic        window_last;
+  logic        tie_replaces;
   logic [12:0] best_metric [4];
   logic [13:0] best_position [4];
   logic [12:0] best_re [4];
@@ -294,11 +295,13 @@ module gi_correlator (
       subtract_enable <= 1'b0;
       window_start <= 1'b0;
       window_last <= 1'b0;
+      tie_replaces <= 1'b0;
     end else if (stage[0]) begin
       add_enable <= fill_count >= {1'b0, n_len};
       subtract_enable <= fill_count >= l_len;
       window_start <= !in_window && position == l_len[14:1];
       window_last <= window_count == l_len - 15'd1;
+      tie_replaces <= position >= l_len[14:1];
     end
   end
 
@@ -338,6 +341,9 @@ module gi_correlator (
   end
 
   // Peak search
+  // Up to sym_pos L - 1 an equal metric also replaces the kept peak, after it only a greater one, so a plateau of
+  // equal maxima gives its slot nearest L - 1, where the peak lies with correct timing. The extra low bit makes
+  // this one compare.
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -359,14 +365,14 @@ module gi_correlator (
           in_window <= 1'b0;
         end else if (in_window || window_start) begin
           for (int b = 0; b < 4; b++) begin
-            if (window_start || metric[b] > best_metric[b]) begin
+            if (window_start || {metric[b], tie_replaces} > {best_metric[b], 1'b0}) begin
               best_metric[b] <= metric[b];
               best_position[b] <= position;
               best_re[b] <= sum_re[b];
               best_im[b] <= sum_im[b];
             end
           end
-          if (window_start || metric_sum > best_sum) begin
+          if (window_start || {metric_sum, tie_replaces} > {best_sum, 1'b0}) begin
             best_sum <= metric_sum;
             best_sum_position <= position;
           end
