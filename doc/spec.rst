@@ -303,7 +303,8 @@ flag, when
 
 ::
 
-    occupancy = (wr_ptr - rd_common_sync) mod 1024 >= 320
+    distance = wr_ptr - rd_common_sync      (10-bit signed)
+    full     = distance >= 320
 
 The reserve of 192 words follows from the offsets. The oldest word that any branch may still read is at rd_common -
 192, and the newest word written is at wr_ptr - 1, so the words in use span wr_ptr - rd_common + 192 addresses, which
@@ -314,9 +315,19 @@ write pointer. That is why the holding test goes up to 512 rather than 511: a li
 a full buffer for good, and its writer would then drop every sample. The word 512 behind the write pointer is the next one
 to be written, and it stays intact, because the writer is full until the read position that follows the read has
 crossed back to clk_adc. So a word is never written while it may still be read. In normal
-operation the occupancy stays below the largest positive offset plus a few samples of synchronizer delay, far below
+operation the distance stays below the largest positive offset plus a few samples of synchronizer delay, far below
 320. A buffer reaches the limit only when reading stops, for example when another branch's buffer has nothing to give,
 and at 9.143 MS/s the 320 words last 35 us.
+
+The distance is signed because a writer may be behind rd_common. The aligner needs buffer b to hold rd_common +
+offset_b, not rd_common itself, so with a negative offset rd_common can step past a write pointer that is a few words
+behind branch 0's. Branch b's word n is written up to three clk_adc cycles after branch 0's, and one tuner sample
+later again when its own step adjustment makes its resampler emit on the next input. For example, with offset_2 = -163
+the aligner may step to rd_common = 572 while branch 2 has written up to word 570 (wr_ptr = 571), which gives a
+distance of -1. Such a writer has fewer words in use than one level with rd_common and goes on writing. A slot starts
+only when wr_ptr_sync_b > rd_common + offset_b >= rd_common - 192, so the distance stays within [-192, 320], and
+positions that lie ahead of the write pointer, by at most 384 words, give 640 to 1023 in the holding test and are not
+held.
 
 A front restart clears the sticky overflow flags.
 
@@ -477,11 +488,23 @@ The branch metric is the magnitude of M_b, approximated as
     m_s = m_0 + m_1 + m_2 + m_3                                          (15-bit unsigned)
 
 The peak search runs once F >= N + Ng. A search window opens at the slot whose sym_pos equals floor(L/2) and lasts L
-slots. In it, for each branch and for the sum, the first maximum is kept (a later slot replaces it only with a
-strictly greater metric) with its sym_pos, and for the branches also M_b at the peak. At the end of the window the
-correlator hands the result to the loop controller: peak_pos_b, peak_m_b, Re and Im of M_b at its peak, and
-peak_pos_s. With correct timing the peak falls on the last sample of the symbol, sym_pos = L - 1, and the result
-arrives half a symbol later, near sym_pos = floor(L/2) of the following symbol.
+slots. In it, for each branch and for the sum, the peak metric is kept with its sym_pos, and for the branches also M_b
+at the peak. A slot with sym_pos from floor(L/2) to L - 1 replaces the kept peak when its metric is greater or equal,
+and a slot with sym_pos from 0 to floor(L/2) - 1 only when its metric is greater. Of equal maxima the search thus
+keeps the last one up to L - 1, or else the first one after it. At the end of the window the correlator hands the
+result to the loop controller: peak_pos_b, peak_m_b, Re and Im of M_b at its peak, and peak_pos_s. With correct timing
+the peak falls on the last sample of the symbol, sym_pos = L - 1, and the result arrives half a symbol later, near
+sym_pos = floor(L/2) of the following symbol.
+
+The rule for equal metrics matters because sign quantization makes them common. A clean guard correlation reaches
+exactly Ng at the true peak. At k slots before the peak the moving sum still holds Ng - k of the same products, and
+its k other products, with samples of the previous symbol, are all +1 with probability 4^-k, which gives the same
+metric. The same holds k slots after the peak with samples of the next symbol. With the same signal on all four
+branches the summed metric ties with the same probability. The equal maxima therefore form one run of slots around the
+true peak, and the search takes the slot of that run nearest L - 1. With correct timing this is L - 1 itself, so e_t
+is zero. With a timing error a correction may fall short of the true peak by the length of the run but never
+overshoots it, and the next result takes up the rest. A first-maximum search would take the earliest slot of the run
+and slip a correctly timed window early.
 
 
 Loop controller
