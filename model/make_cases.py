@@ -690,6 +690,74 @@ def make_drop_list(faded_states):
     return count
 
 
+# Negative branch offsets with the aligner at the head of the data
+
+class EmitRecord(hm.System):
+    """The system with the tuner sample on which each branch emits each word that it writes."""
+
+    def __init__(self, *args, **kwargs):
+        super().__init__(*args, **kwargs)
+        self.emitted = [[], [], [], []]
+        for b, front in enumerate(self.front):
+            front.run = self._recorder(b, front.run)
+
+    def _recorder(self, b, run):
+        def recorded(x_i, x_q):
+            out = run(x_i, x_q)
+            _, _, mark, tag, emits = out
+            if not self.writing[b]:
+                hits = np.nonzero(mark & (tag == self.start_tag))[0]
+                emits = emits[hits[0]:] if len(hits) else emits[:0]
+            self.emitted[b].extend((emits + self.tuner_count).tolist())
+            return out
+        return recorded
+
+
+def make_offset_case():
+    """DVB-T 2K guard 1/32 with the timing loops and the offsets on, at the largest drift gains. Branches 0 and 1
+    carry the same signal and set the common timing, and branches 2 and 3 are 150 and 100 samples ahead of them, so
+    both read well behind the common position while the core waits at the head of the data. The symbols start one
+    sample early, so the first result slips the window and, through the drift loops of branches 0 and 1 alone, makes
+    their resamplers emit earlier than those of branches 2 and 3. Branch 3's delay also grows by 0.3 samples a
+    symbol, which its drift loop follows. Both make branches 2 and 3 write their words after branches 0 and 1.
+    """
+    name = 'dvbt_2k_g32_offsets'
+    description = 'DVB-T 2K guard 1/32, branches 2 and 3 read 150 and 100 samples behind and write late'
+    std, fft_mode, guard = 0, 0, 0
+    n, ng, l = hm.lengths(fft_mode, guard)
+    symbols = 10
+    count = int(symbols * l * 16 / 9)
+    out_time = np.arange(count) * 9 / 16
+    branches = [Branch(0.0, 0.0, 1.0, 0.3), Branch(0.0, 0.0, 0.8, 1.9), Branch(-150.0, 0.0, 0.9, -2.2),
+                Branch(-100.0 + 0.3 * out_time / l, 0.0, 0.7, 0.8)]
+    gains = hm.LoopGains(kp_f=1, ki_f=2, kp_t=0, ki_t=0)
+    threshold = 16
+    freq_init = [0, 0, 0, 0]
+    lead = -2 - 2 * 9 / 16 - 0.3
+    rng = np.random.default_rng(91)
+    x_i, x_q = tuner_signal(rng, std, fft_mode, guard, symbols + 2, branches, count, lead)
+    system = EmitRecord(std, fft_mode, guard, freq_init, gains, False, True, True, threshold).run(x_i, x_q)
+    summary(name, system)
+
+    # Words that branch 2 or 3 writes on a later tuner sample than both branches 0 and 1
+    words = min(len(e) for e in system.emitted)
+    emitted = np.array([e[:words] for e in system.emitted])
+    for b in (2, 3):
+        late = np.nonzero(emitted[b] > np.maximum(emitted[0], emitted[1]))[0]
+        print('  branch {} writes {} of {} words after branches 0 and 1, the first at word {}'.format(
+            b, len(late), words, late[0] if len(late) else None))
+
+    writes = config_writes(0, std, fft_mode, guard, freq_init, gains, threshold, 0, 1, 1)
+    checks = Checks()
+    checks.add(0, AT_END, ADDR_SYMBOLS, 0, 16, len(system.results) - 1, at_least=True, note='results seen')
+    checks.add(0, AT_END, ADDR_STATUS, 8, 4, 0, note='no overflow')
+    checks.add(0, AT_END, ADDR_BRANCH, 0, 9, 120, signed=True, at_least=True, reference=ADDR_BRANCH + 8,
+               note='branch 2 reads at least 120 samples behind branch 0')
+    checks.add(0, AT_END, ADDR_BRANCH, 0, 9, 70, signed=True, at_least=True, reference=ADDR_BRANCH + 12,
+               note='branch 3 reads at least 70 samples behind branch 0')
+    return write_case(name, description, x_i, x_q, writes, checks)
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     make_combiner_case()
@@ -700,6 +768,7 @@ def main():
     make_loop_cases()
     _, faded = make_drop_case()
     make_drop_list(list(dict.fromkeys(faded)))
+    make_offset_case()
 
 
 if __name__ == '__main__':

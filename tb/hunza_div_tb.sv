@@ -1726,13 +1726,68 @@ module hunza_div_tb;
 
   // Open loop: every FFT beat against the model
   task automatic test_open_loop();
-    watchdog_us = 2500.0;
+    watchdog_us = 5500.0;
     reset_all();
     start_polling(5000.0);
     run_case("dvbt_2k_g32_open");
     stop_polling();
     if (u_fft.expected_next < 3 * 2048)
       fail("fewer FFT beats compared than three windows");
+    offsets_case();
+  endtask
+
+  // Branches 2 and 3 read up to 150 samples behind the common position while the core waits at the head of the
+  // data, and they write their words after branches 0 and 1. The words in use fit the ring, so no buffer may drop a
+  // sample and the windows must go on.
+  bit offset_watching = 0;
+  bit offset_watch_done = 0;
+
+  task automatic offset_watch();
+    logic [31:0] data;
+    logic [31:0] branch [4];
+    longint beats;
+    while (offset_watching) begin
+      #(5000.0);
+      reg_read(ADDR_STATUS, data);
+      if (data[11:8] == 0)
+        continue;
+      for (int b = 0; b < 4; b++)
+        reg_read(ADDR_BRANCH + 12'(4 * b), branch[b]);
+      beats = u_fft.beats;
+      wait_us(30.0);
+      fail($sformatf("OVERFLOW %b with offsets %0d %0d %0d %0d, clk_dsp never held, and %0d FFT beats in the 30 us after",
+                     data[11:8], $signed(branch[0][8:0]), $signed(branch[1][8:0]), $signed(branch[2][8:0]),
+                     $signed(branch[3][8:0]), u_fft.beats - beats));
+      break;
+    end
+    offset_watch_done = 1;
+  endtask
+
+  task automatic offsets_case();
+    longint windows;
+    int expected;
+    u_fft.compare = 0;
+    u_fft.slips_possible = 1;
+    u_fft.restarts_allowed += 2;
+
+    // A restart first, since the case's CTRL word differs from the open-loop case's only in the loop enables
+    reg_write(ADDR_CTRL, 32'h0);
+    wait_us(1.0);
+    windows = u_fft.windows;
+    offset_watching = 1;
+    offset_watch_done = 0;
+    fork
+      offset_watch();
+    join_none
+    run_case("dvbt_2k_g32_offsets");
+    offset_watching = 0;
+    wait (offset_watch_done);
+
+    // Writing starts at the second mark, and a window starts every L samples from there
+    expected = int'($floor((real'(case_tuner_lines) * front_ratio(0) - real'(2112 + 64)) / 2112.0)) + 1;
+    $display("offsets case: %0d FFT windows, %0d expected from the stimulus", u_fft.windows - windows, expected);
+    if (u_fft.windows - windows < expected - 1)
+      fail($sformatf("%0d FFT windows from a stimulus of %0d", u_fft.windows - windows, expected));
   endtask
 
   // One branch turns to noise: windows go on, status flags that branch, no overflow
