@@ -257,6 +257,14 @@ module ahb_master (
     run_beats(plan, unused);
   endtask
 
+  // Reads of one address on every hclk edge
+  task automatic read_repeat(input logic [11:0] addr, input int count, output logic [31:0] read_data[$]);
+    beat_t plan[$];
+    repeat (count)
+      plan.push_back(beat(addr, 1'b0));
+    run_beats(plan, read_data);
+  endtask
+
   // Write-one-to-clear on every hclk edge for a stretch, while irq is watched
   task automatic clear_stream(input logic [11:0] addr, input logic [31:0] data, input int cycles);
     beat_t plan[$];

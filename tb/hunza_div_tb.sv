@@ -1686,7 +1686,7 @@ module hunza_div_tb;
     real fill_last;
     real ratio;
     int  l_len;
-    watchdog_us = 1500.0;
+    watchdog_us = 5000.0;
     dsp_period = dsp_period * 1.005;
     reset_all();
     start_polling(3000.0);
@@ -1722,6 +1722,78 @@ module hunza_div_tb;
     reg_read(ADDR_IRQ_STATUS, data);
     if (data[2])
       fail("IRQ_STATUS overflow");
+
+    // TIMING across results, then cleared by a restart of the core
+    timing_stream(l_len, 2, 1000.0);
+    reg_read(ADDR_TIMING, data);
+    if (data == 0)
+      fail("TIMING reads 0 before RUN is cleared, so its clearing cannot be judged");
+    reg_write(ADDR_CTRL, ctrl_word(1, 0, 0, 0) & ~CTRL_RUN);
+    wait_us(1.0);
+    timing_cleared(l_len, "CTRL.RUN cleared");
+
+  endtask
+
+  function automatic int wrap_timing(input int value, input int l_len);
+    int wrapped;
+    wrapped = (value + l_len / 2) % l_len;
+    if (wrapped < 0)
+      wrapped += l_len;
+    return wrapped - l_len / 2;
+  endfunction
+
+  // TIMING read on every hclk edge over several results. PEAK_POS and TIMING_ERROR come from one snapshot, so
+  // every read but the cleared value 0 has TIMING_ERROR = wrap(PEAK_POS - (L - 1)).
+  task automatic timing_stream(input int l_len, input int results, input real limit_us);
+    logic [31:0] reads[$];
+    logic [31:0] last;
+    int seen;
+    int torn;
+    int checked;
+    int peak;
+    int error;
+    real start;
+    seen = 0;
+    torn = 0;
+    checked = 0;
+    last = '0;
+    start = $realtime;
+    while (seen < results && $realtime - start < limit_us * 1000.0) begin
+      u_ahb.read_repeat(ADDR_TIMING, 3000, reads);
+      foreach (reads[k]) begin
+        checked++;
+        if (reads[k] == 0)
+          continue;
+        peak = int'(reads[k][29:16]);
+        error = int'($signed(reads[k][15:0]));
+        if (error != wrap_timing(peak - (l_len - 1), l_len)) begin
+          torn++;
+          if (torn <= 3)
+            fail($sformatf("TIMING reads %08h: PEAK_POS %0d with TIMING_ERROR %0d, which gives %0d", reads[k], peak,
+                           error, wrap_timing(peak - (l_len - 1), l_len)));
+        end else if (reads[k] != last) begin
+          if (last != 0)
+            seen++;
+          last = reads[k];
+        end
+      end
+    end
+    $display("TIMING read %0d times back to back, %0d new results, %0d reads with fields of two results", checked, seen,
+             torn);
+    if (seen < results)
+      fail($sformatf("TIMING changed %0d times in %0g us of reads, %0d wanted", seen, limit_us, results));
+  endtask
+
+  // A restart of the core clears TIMING, SYMBOLS.RESULTS and LOCKED
+  task automatic timing_cleared(input int l_len, input string text);
+    logic [31:0] data;
+    reg_read(ADDR_TIMING, data);
+    $display("TIMING %08h after %s", data, text);
+    if (data != 0)
+      fail($sformatf("TIMING reads %08h (PEAK_POS %0d, TIMING_ERROR %0d) after %s, which restarts the core", data,
+                     data[29:16], $signed(data[15:0]), text));
+    expect_reg(ADDR_SYMBOLS, 32'hFFFF, 0, {"SYMBOLS.RESULTS after ", text});
+    expect_reg(ADDR_STATUS, 32'h1000, 0, {"LOCKED after ", text});
   endtask
 
   // Open loop: every FFT beat against the model
