@@ -758,6 +758,52 @@ def make_offset_case():
     return write_case(name, description, x_i, x_q, writes, checks)
 
 
+# Ties of the summed metric with correct timing
+
+def make_tie_case():
+    """ISDB-T 2K guard 1/32, the same clean signal on all four ports with the symbols on the sample grid, so the
+    timing is right from the start and stays right. Sign-quantized, the guard correlation reaches exactly Ng at
+    L - 1, and positions before and after it tie with that peak when the products of the neighbouring symbol
+    happen to match. The seed gives ties after the peak in result 1, on both sides in result 2 and before it in
+    result 3. With the timing loop on, every result must still give e_t = 0 and no slip.
+    """
+    name = 'isdbt_2k_g32_ties'
+    description = 'ISDB-T 2K guard 1/32, one clean signal on all four ports, timing right, metric ties'
+    std, fft_mode, guard = 1, 0, 0
+    n, ng, l = hm.lengths(fft_mode, guard)
+    symbols = 6
+    count = symbols * l * 2
+    branches = [Branch(0.0, 0.0, 1.0, 0.5)] * 4
+    gains = hm.LoopGains()
+    threshold = 16
+    freq_init = [0, 0, 0, 0]
+
+    # Output k lies at output time k - 1, and output L - 1 is the first guard sample
+    lead = -2.0
+    rng = np.random.default_rng(25)
+    x_i, x_q = tuner_signal(rng, std, fft_mode, guard, symbols + 2, branches, count, lead)
+
+    # Positions that tie with the summed peak, from the correlator alone with the window where it belongs
+    system = hm.System(std, fft_mode, guard, freq_init, gains, threshold=threshold).run(x_i, x_q)
+    print('{}: {} results'.format(name, len(system.results)))
+    for k, result in enumerate(system.results):
+        end = result['slot']
+        total = hm.metric(system.history_re[end - l + 1:end + 1], system.history_im[end - l + 1:end + 1]).sum(axis=1)
+        positions = system.slot_pos[end - l + 1:end + 1]
+        ties = [int(hm.wrap(int(p) - (l - 1), l)) for p in positions[total == total.max()]]
+        print('  result {}: summed metric {} at e_t = {}'.format(k + 1, int(total.max()), sorted(ties)))
+
+    writes = config_writes(0, std, fft_mode, guard, freq_init, gains, threshold, 0, 1, 0)
+    checks = Checks()
+    for k in range(len(system.results)):
+        checks.add(0, k + 1, ADDR_TIMING, 0, 16, 0, signed=True, note='timing error')
+        checks.add(0, k + 1, ADDR_TIMING, 16, 14, l - 1, note='summed peak on the last sample of the symbol')
+        checks.add(0, k + 1, ADDR_STATUS, 12, 1, 1, note='LOCKED')
+    checks.add(0, AT_END, ADDR_SYMBOLS, 0, 16, len(system.results), note='results seen')
+    checks.add(0, AT_END, ADDR_STATUS, 8, 4, 0, note='no overflow')
+    return write_case(name, description, x_i, x_q, writes, checks)
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     make_combiner_case()
@@ -769,6 +815,7 @@ def main():
     _, faded = make_drop_case()
     make_drop_list(list(dict.fromkeys(faded)))
     make_offset_case()
+    make_tie_case()
 
 
 if __name__ == '__main__':

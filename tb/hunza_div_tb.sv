@@ -1732,6 +1732,15 @@ module hunza_div_tb;
     wait_us(1.0);
     timing_cleared(l_len, "CTRL.RUN cleared");
 
+    // The clean signal with the timing loop on, then hresetn, whose reset snapshot clears RUN
+    u_fft.restarts_allowed += 2;
+    run_case("isdbt_2k_g32_ties");
+    reg_read(ADDR_TIMING, data);
+    if (data == 0)
+      fail("TIMING reads 0 after the results of the clean case, so its clearing by hresetn cannot be judged");
+    reset_pulse(PIN_HCLK, 0.0);
+    wait_us(1.5);
+    timing_cleared(l_len, "hresetn");
   endtask
 
   function automatic int wrap_timing(input int value, input int l_len);
