@@ -2582,7 +2582,7 @@ module hunza_div_tb;
     longint sent;
     real lost;
     int pauses = 16;
-    watchdog_us = 2600.0;
+    watchdog_us = 4000.0;
     reset_all();
     u_mrc.mode = u_mrc.OFF;
     u_fft.n_len = 2048;
@@ -2658,9 +2658,69 @@ module hunza_div_tb;
       if (lost < pauses - 3.0 || lost > pauses + 3.0)
         fail($sformatf("%0.1f strobes lost over %0d pauses of the front, one a pause expected", lost, pauses));
     end
-    u_tuner.start(u_tuner.QUIET);
     stop_polling();
+
+    // ISDB-T with the same samples and frequency words on the four branches, each window 2L strobes
+    u_tuner.mirror = 1;
+    u_tuner.start(u_tuner.RANDOM);
+    u_fft.restarts_allowed += 2;
+    reg_write(ADDR_FREQ_INIT + 8, 32'h0);
+    reg_write(ADDR_FREQ_INIT + 12, 32'h0);
+    reg_write(ADDR_CTRL, ctrl_word(1, 0, 0, CTRL_IDLE));
+    wait_windows(1, 700.0, "ISDB-T windows with IDLE_EN");
+    u_fft.lockstep = 1;
+    idle_gap_sweep();
+    idle_slow_strobes(12);
+    idle_slow_strobes(40);
+    u_fft.lockstep = 0;
+    u_tuner.start(u_tuner.QUIET);
     check_carrier_count();
+  endtask
+
+  // A single strobe 60 to 72 cycles after the one before it, around the 64 cycles after which the front's gate
+  // closes. Whether it is taken or lost, all four branches must do the same, so their FFT beats stay equal.
+  task automatic idle_gap_sweep();
+    longint beats;
+    int fft_errors;
+    beats = u_fft.lockstep_beats;
+    for (int gap = 60; gap <= 72; gap++) begin
+      fft_errors = u_fft.errors;
+      u_tuner.gap_next = gap;
+      wait_us(20.0);
+      if (u_fft.errors != fft_errors) begin
+        fail($sformatf("a strobe %0d cycles after the one before it was taken on some branches and lost on others, so the FFT beats of identical inputs differ",
+                       gap));
+        break;
+      end
+    end
+    $display("gaps of 60 to 72 cycles: %0d beats compared across the branches", u_fft.lockstep_beats - beats);
+    if (u_fft.lockstep_beats - beats < 1000)
+      fail("too few FFT beats compared across the branches around the gaps");
+  endtask
+
+  // A pause of 150 cycles, in which the front's gate closes, then strobes spacing cycles apart for 8 us and every
+  // 4 cycles again. Only the first strobe after the pause may be lost, which the window period shows in strobes.
+  task automatic idle_slow_strobes(input int spacing);
+    int first;
+    longint sent;
+    longint lost;
+    wait_windows(1, 400.0, "window before the pause");
+    first = u_fft.start_strobes.size() - 1;
+    wait_us(20.0);
+    u_tuner.gap_next = 150;
+    wait (u_tuner.gap_left > 0);
+    u_tuner.spacing = spacing;
+    wait_us(150.0 * adc_period / 1000.0 + 8.0);
+    u_tuner.spacing = 4;
+    wait_windows(2, 700.0, "windows after the slow strobes");
+    if (u_fft.start_strobes.size() < first + 2)
+      return;
+    sent = u_fft.start_strobes[first + 1] - u_fft.start_strobes[first];
+    lost = sent - 2 * (2048 + 64);
+    $display("pause of 150 cycles, then strobes %0d cycles apart for 8 us: %0d strobes lost", spacing, lost);
+    if (lost < -1 || lost > 3)
+      fail($sformatf("%0d strobes lost after a pause of 150 cycles and strobes %0d cycles apart for 8 us, only the first after the pause may be",
+                     lost, spacing));
   endtask
 
   // Loop updates through a reset of either end. SYMBOLS and FREQ0 are read back to back, so the time from a result

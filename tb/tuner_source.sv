@@ -39,6 +39,10 @@ module tuner_source #(
   longint strobes = 0;
   bit     list_done = 0;
 
+  // The strobe after the next one comes gap_next cycles after it, once, out of the regular pattern
+  int     gap_next = 0;
+  int     gap_left = 0;
+
   initial begin
     tun_strobe = 1'b0;
     {tun3_q, tun3_i, tun2_q, tun2_i, tun1_q, tun1_i, tun0_q, tun0_i} = '0;
@@ -87,7 +91,11 @@ module tuner_source #(
   always @(negedge clk) begin
     logic [79:0] word;
     tun_strobe = 1'b0;
-    if (mode == BURST && pause_left > 0) begin
+    if (gap_left > 0) begin
+      gap_left = gap_left - 1;
+      if (gap_left == 0)
+        phase = 0;
+    end else if (mode == BURST && pause_left > 0) begin
       pause_left = pause_left - 1;
       if (pause_left == 0)
         phase = 0;
@@ -110,6 +118,10 @@ module tuner_source #(
             word = {4{word[19:0]}};
           {tun3_q, tun3_i, tun2_q, tun2_i, tun1_q, tun1_i, tun0_q, tun0_i} = word;
           strobes = strobes + 1;
+          if (gap_next > 0) begin
+            gap_left = gap_next - 1;
+            gap_next = 0;
+          end
         end
 
         // The pause counts from the last strobe of a burst
