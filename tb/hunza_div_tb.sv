@@ -1807,14 +1807,79 @@ module hunza_div_tb;
 
   // Open loop: every FFT beat against the model
   task automatic test_open_loop();
+    int mismatches;
+    bit entry_done;
     watchdog_us = 5500.0;
     reset_all();
     start_polling(5000.0);
+    mismatches = -1;
+    entry_done = 0;
+    fork
+      begin
+        wait (u_tuner.line >= 9000 || u_tuner.list_done);
+        if (!u_tuner.list_done) begin
+          stop_polling();
+          mismatches = u_fft.mismatches;
+          occ_entry_adc();
+          start_polling(5000.0);
+        end
+        entry_done = 1;
+      end
+    join_none
     run_case("dvbt_2k_g32_open");
+    wait (entry_done);
     stop_polling();
     if (u_fft.expected_next < 3 * 2048)
       fail("fewer FFT beats compared than three windows");
+    if (mismatches < 0)
+      fail("the stimulus ended before the test-mode entry");
+    else if (u_fft.mismatches != mismatches)
+      fail($sformatf("%0d FFT beats after the test-mode entry of clk_adc differ from the model, so the front did not take exactly the strobe of the capture's launch edge",
+                     u_fft.mismatches - mismatches));
     offsets_case();
+  endtask
+
+  // clk_adc, seen on the FFT beats of the open-loop case: the front stops between two strobes, a strobe is held on
+  // the port while scan_en is high, and the capture's launch edge takes the next tuner sample. Any further pulse
+  // would take a sample twice and shift every later beat.
+  task automatic occ_entry_adc();
+    @(posedge clk_adc);
+    u_tuner.stop_line = u_tuner.line + 1;
+    wait (u_tuner.line == u_tuner.stop_line);
+    repeat (12) @(negedge clk_adc);
+
+    // The core stops between beats
+    forever begin
+      @(negedge clk_dsp);
+      if (fft_valid === 1'b0)
+        break;
+    end
+    #(0.5);
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    test_cap_adc = 1'b1;
+    u_tuner.held = 1;
+    repeat (40) @(negedge clk_adc);
+    u_tuner.held = 0;
+    repeat (4) @(negedge clk_adc);
+
+    // Capture: the strobe comes for the eighth rising edge after scan_en falls
+    #(0.5);
+    scan_en = 1'b0;
+    repeat (7) @(posedge clk_adc);
+    u_tuner.stop_line = u_tuner.line + 1;
+    u_tuner.once = 1;
+    repeat (13) @(negedge clk_adc);
+    #(0.5);
+    scan_en = 1'b1;
+    repeat (8) @(negedge clk_adc);
+
+    all_clocks_low();
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    test_cap_adc = 1'b0;
+    repeat (4) @(negedge clk_adc);
+    u_tuner.stop_line = -1;
   endtask
 
   // Branches 2 and 3 read up to 150 samples behind the common position while the core waits at the head of the
@@ -3287,6 +3352,96 @@ module hunza_div_tb;
     mask_summary("at the end");
     if (u_mrc.mask_late == 0 || u_mrc.mask_moves < 40 || u_mrc.mask_timed == 0)
       fail("too few carriers around the writes to judge which value they take");
+    occ_entry_dsp();
+  endtask
+
+  //--------------------------------------------------------------------------------------------------------------
+  // Test-mode entry from functional operation, with test_clk held low: while scan_en is high no functional pulse
+  // may reach the captured domain, and a capture then gives exactly its launch and capture pulses, on the eighth and
+  // ninth rising edges after scan_en falls. The pins change in the low phase of the functional clocks, so the root
+  // muxes switch between low clocks.
+
+  task automatic all_clocks_low();
+    forever begin
+      @(negedge clk_dsp);
+      #(0.3);
+      if (clk_adc === 1'b0 && hclk === 1'b0)
+        break;
+    end
+  endtask
+
+  // clk_dsp, seen on the combiner readys: a beat is offered on all four branches with the readys high, so the first
+  // pulse takes it and the second issues branch 0
+  task automatic occ_entry_dsp();
+    logic [3:0] seen [64];
+    int changes;
+    int first_change;
+    drain_combiner();
+    u_mrc.mode = u_mrc.OFF;
+    wait_dsp(20);
+    if (mrc_in_ready !== 4'b1111)
+      fail($sformatf("combiner readys %b before test mode, all four high wanted", mrc_in_ready));
+
+    @(negedge clk_dsp);
+    #(0.5);
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    test_cap_dsp = 1'b1;
+    u_mrc.mode = u_mrc.HOLD;
+    for (int k = 1; k <= 40; k++) begin
+      @(negedge clk_dsp);
+      if (mrc_in_ready !== 4'b1111) begin
+        fail($sformatf("combiner readys %b on clk_dsp edge %0d after test_mode, scan_en and test_cap_dsp rose: a clk_dsp pulse reached the domain while scan_en is high",
+                       mrc_in_ready, k));
+        break;
+      end
+    end
+
+    // Capture: scan_en falls in the low phase, held low for 20 cycles, then high for 8 more
+    @(negedge clk_dsp);
+    #(0.5);
+    seen[0] = mrc_in_ready;
+    scan_en = 1'b0;
+    changes = 0;
+    first_change = 0;
+    for (int k = 1; k <= 28; k++) begin
+      @(negedge clk_dsp);
+      seen[k] = mrc_in_ready;
+      if (seen[k] !== seen[k - 1]) begin
+        changes++;
+        if (first_change == 0)
+          first_change = k;
+      end
+      if (k == 20) begin
+        #(0.5);
+        scan_en = 1'b1;
+      end
+    end
+    $display("capture of clk_dsp: readys change %0d times, first after edge %0d, then %b %b", changes, first_change,
+             seen[first_change == 0 ? 1 : first_change], seen[first_change == 0 ? 1 : first_change + 1]);
+
+    // Two pulses change the readys on two edges in a row. From four high readys the first takes the beats and the
+    // second issues branch 0.
+    if (changes != 2 || (first_change != 8 && first_change != 9) || seen[first_change + 1] === seen[first_change] ||
+        (seen[0] === 4'b1111 && (seen[first_change] !== 4'b0000 || seen[first_change + 1][0] !== 1'b1 ||
+                                 seen[first_change + 1][3] !== 1'b0)))
+      fail($sformatf("capture of clk_dsp: readys %b, then %b %b %b %b after edges 7 to 10 past the fall of scan_en, %0d changes; two pulses on the eighth and ninth edges wanted",
+                     seen[0], seen[7], seen[8], seen[9], seen[10], changes));
+
+    // Back to functional operation through a reset of the core, which drops the held beat
+    u_mrc.mode = u_mrc.OFF;
+    u_fft.restarts_allowed += 2;
+    dsp_rst_n = 1'b0;
+    all_clocks_low();
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    test_cap_dsp = 1'b0;
+    wait_us(0.2);
+    @(negedge clk_dsp);
+    dsp_rst_n = 1'b1;
+    check_ready_release();
+    idle_carrier(mrc_ctrl[3:0]);
+    check_carrier_count();
   endtask
 
   //--------------------------------------------------------------------------------------------------------------

@@ -28,6 +28,7 @@ module mrc_agent #(
   localparam int RANDOM = 3;
   localparam int LIST = 4;
   localparam int DRAIN = 5;
+  localparam int HOLD = 6;
 
   localparam int LATENCY_LIMIT = 6;
 
@@ -594,7 +595,11 @@ module mrc_agent #(
     if ($realtime - last_edge_ns < 50.0)
       cycle_ns = $realtime - last_edge_ns;
     last_edge_ns = $realtime;
-    if (mode == OFF && rst_n && pending[0] == 0 && pending[1] == 0 && pending[2] == 0 && pending[3] == 0) begin
+
+    // A beat on every branch for a core whose clock is stopped, outside the carrier accounting
+    if (mode == HOLD) begin
+      in_valid = 4'b1111;
+    end else if (mode == OFF && rst_n && pending[0] == 0 && pending[1] == 0 && pending[2] == 0 && pending[3] == 0) begin
       in_valid = '0;
     end else begin
     if (!rst_n) begin

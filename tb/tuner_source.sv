@@ -39,9 +39,13 @@ module tuner_source #(
   longint strobes = 0;
   bit     list_done = 0;
 
-  // The strobe after the next one comes gap_next cycles after it, once, out of the regular pattern
+  // Single strobes out of the regular pattern. The strobe after the next one comes gap_next cycles after it. While
+  // held is set the strobe stays high with the current line's sample, and once gives the current line on the next
+  // cycle whatever the phase and stop_line.
   int     gap_next = 0;
   int     gap_left = 0;
+  bit     held = 0;
+  bit     once = 0;
 
   initial begin
     tun_strobe = 1'b0;
@@ -91,7 +95,18 @@ module tuner_source #(
   always @(negedge clk) begin
     logic [79:0] word;
     tun_strobe = 1'b0;
-    if (gap_left > 0) begin
+    if (held || once) begin
+      word = samples[line];
+      if (mirror)
+        word = {4{word[19:0]}};
+      {tun3_q, tun3_i, tun2_q, tun2_i, tun1_q, tun1_i, tun0_q, tun0_i} = word;
+      tun_strobe = 1'b1;
+      if (once) begin
+        line = line + 1;
+        strobes = strobes + 1;
+        once = 0;
+      end
+    end else if (gap_left > 0) begin
       gap_left = gap_left - 1;
       if (gap_left == 0)
         phase = 0;
