@@ -243,23 +243,23 @@ for bit under one BRANCH_EN value that the register port has written.
 
 | Run | Simulated | Wall | Checks |
 |---|---|---|---|
-| `workload` | 3.09 ms | 3.8 s | DVB-T 2K case with both loops against the model, ignored results, busy combiner and polled registers; cycles per sample with a backlog (13), combiner interval (4) and latency (at most 6); the activity for power |
-| `isdbt` | 0.79 ms | 0.8 s | ISDB-T with clk_dsp 0.5% slow: cycles per sample with a backlog (at most 15), buffer fill steady, no overflow |
-| `open_loop` | 1.24 ms | 1.2 s | every FFT beat of three windows bit for bit against the model |
-| `fade` | 3.54 ms | 3.6 s | one branch turned to noise: FADED, ignored results, IRQ_STATUS write-one-to-clear against result events |
-| `mode_change` | 4.96 ms | 5.2 s | FFT size and guard changed mid-stream, restarts with tag 2, case checks after each phase |
-| `clean_8k` | 5.91 ms | 5.9 s | 8K guard 1/4 without offsets: the frequency words stay at FREQ_INIT |
-| `resets` | 2.67 ms | 3.0 s | each reset alone with a send outstanding, short and long, link resets, accesses in the first cycle after each (below) |
-| `idle` | 1.09 ms | 1.1 s | both root gates close under polling, wake-ups by configuration writes, carriers and tuner bursts, MRC_CTRL written while clk_dsp is stopped |
-| `ahb` | 0.34 ms | 0.3 s | reset values, lanes of byte and halfword writes, read-only and unmapped addresses, IRQ and overflow |
-| `combiner` | 0.29 ms | 0.3 s | the model's carrier lists, random valid and ready under random MRC_CTRL writes, all branches off, staggered carriers across a write |
-| `lockstep` | 4.98 ms | 5.4 s | identical branches with the frequency loop on: every FFT beat equal across the branches through every update, and through dsp_rst_n and adc_rst_n falling while an update is on its way |
-| `shift` | 2.07 ms | 0.3 s | scan flush, or without chains, traffic on all ports on test_clk; the frequency words stay at the reset FREQ_INIT; every buffer overflows, and a restart clears the sticky OVERFLOW flags although test mode masks its buffer reset |
+| `workload` | 3.09 ms | 5.1 s | DVB-T 2K case with both loops against the model, ignored results, busy combiner and polled registers; cycles per sample with a backlog (13), combiner interval (4) and latency (at most 6); the activity for power |
+| `isdbt` | 3.31 ms | 5.0 s | ISDB-T with clk_dsp 0.5% slow: cycles per sample with a backlog (at most 15), buffer fill steady, no overflow; TIMING read on every hclk edge across two results, each read PEAK_POS with its own TIMING_ERROR; TIMING, SYMBOLS.RESULTS and LOCKED 0 after RUN is cleared and after hresetn; one clean signal on all four ports, timing right, timing loop on, the summed metric tied with its peak on both sides: TIMING_ERROR 0, PEAK_POS L - 1 and LOCKED on every result |
+| `open_loop` | 3.85 ms | 8.4 s | every FFT beat of three windows bit for bit against the model, through a test-mode entry of clk_adc with a strobe held on the port while scan_en is high and a capture whose launch edge takes the next strobe; DVB-T with the timing loops at the largest gains, branches 2 and 3 reading 150 and 100 samples behind and writing after branches 0 and 1: no overflow and no window missing |
+| `fade` | 5.93 ms | 10.2 s | one branch turned to noise: FADED, ignored results, IRQ_STATUS write-one-to-clear against result events |
+| `mode_change` | 4.96 ms | 7.6 s | FFT size and guard changed mid-stream, restarts with tag 2, case checks after each phase |
+| `clean_8k` | 5.91 ms | 8.6 s | 8K guard 1/4 without offsets: the frequency words stay at FREQ_INIT |
+| `resets` | 6.15 ms | 10.6 s | each reset alone with a send outstanding, short and long, link resets, accesses in the first cycle after each (below) |
+| `idle` | 2.94 ms | 4.3 s | both root gates close under polling, wake-ups by configuration writes, carriers and tuner bursts, MRC_CTRL written while clk_dsp is stopped; identical ISDB-T branches: a strobe 60 to 72 cycles after the one before taken or lost on all four alike, and after a 150-cycle pause strobes 12 and 40 cycles apart lose only the first |
+| `ahb` | 0.34 ms | 0.6 s | reset values, lanes of byte and halfword writes, read-only and unmapped addresses, IRQ and overflow |
+| `combiner` | 0.30 ms | 0.6 s | the model's carrier lists, random valid and ready under random MRC_CTRL writes, all branches off, staggered carriers across a write; test-mode entry with test_clk low: the readys stay high under an offered beat while scan_en is high, then the capture's two pulses take the beat and issue branch 0 on the eighth and ninth edges |
+| `lockstep` | 5.24 ms | 7.3 s | identical branches with the frequency loop on: every FFT beat equal across the branches through every update, and through dsp_rst_n and adc_rst_n falling while an update is on its way |
+| `shift` | 2.07 ms | 0.4 s | scan flush, or without chains, traffic on all ports on test_clk; the frequency words stay at the reset FREQ_INIT; every buffer overflows, and a restart clears the sticky OVERFLOW flags although test mode masks its buffer reset |
 
-Simulated and wall times are those of one run each on the development machine. The twelve runs take 31 s of
-simulation together. The bench check of the sign-off command takes about 70 s, of which about 60 s is the C++ build
-of the Verilator model, so the wall time is set by the build and by the longest runs (`clean_8k`, `lockstep`,
-`mode_change`) at 8 jobs.
+Simulated and wall times are those of one run each in the sign-off command's bench check at 4 jobs on the
+development machine. The twelve runs take 44 ms of simulated time and 69 s together. That check took 577 s, most of it
+the C++ build of the Verilator model, so its wall time is set by the build and by the longest runs (`resets`, `fade`,
+`clean_8k`, `open_loop`).
 
 ## Reset runs
 
