@@ -1690,7 +1690,7 @@ module hunza_div_tb;
     real fill_last;
     real ratio;
     int  l_len;
-    watchdog_us = 1500.0;
+    watchdog_us = 5000.0;
     dsp_period = dsp_period * 1.005;
     reset_all();
     start_polling(3000.0);
@@ -1726,17 +1726,218 @@ module hunza_div_tb;
     reg_read(ADDR_IRQ_STATUS, data);
     if (data[2])
       fail("IRQ_STATUS overflow");
+
+    // TIMING across results, then cleared by a restart of the core
+    timing_stream(l_len, 2, 1000.0);
+    reg_read(ADDR_TIMING, data);
+    if (data == 0)
+      fail("TIMING reads 0 before RUN is cleared, so its clearing cannot be judged");
+    reg_write(ADDR_CTRL, ctrl_word(1, 0, 0, 0) & ~CTRL_RUN);
+    wait_us(1.0);
+    timing_cleared(l_len, "CTRL.RUN cleared");
+
+    // The clean signal with the timing loop on, then hresetn, whose reset snapshot clears RUN
+    u_fft.restarts_allowed += 2;
+    run_case("isdbt_2k_g32_ties");
+    reg_read(ADDR_TIMING, data);
+    if (data == 0)
+      fail("TIMING reads 0 after the results of the clean case, so its clearing by hresetn cannot be judged");
+    reset_pulse(PIN_HCLK, 0.0);
+    wait_us(1.5);
+    timing_cleared(l_len, "hresetn");
+  endtask
+
+  function automatic int wrap_timing(input int value, input int l_len);
+    int wrapped;
+    wrapped = (value + l_len / 2) % l_len;
+    if (wrapped < 0)
+      wrapped += l_len;
+    return wrapped - l_len / 2;
+  endfunction
+
+  // TIMING read on every hclk edge over several results. PEAK_POS and TIMING_ERROR come from one snapshot, so
+  // every read but the cleared value 0 has TIMING_ERROR = wrap(PEAK_POS - (L - 1)).
+  task automatic timing_stream(input int l_len, input int results, input real limit_us);
+    logic [31:0] reads[$];
+    logic [31:0] last;
+    int seen;
+    int torn;
+    int checked;
+    int peak;
+    int error;
+    real start;
+    seen = 0;
+    torn = 0;
+    checked = 0;
+    last = '0;
+    start = $realtime;
+    while (seen < results && $realtime - start < limit_us * 1000.0) begin
+      u_ahb.read_repeat(ADDR_TIMING, 3000, reads);
+      foreach (reads[k]) begin
+        checked++;
+        if (reads[k] == 0)
+          continue;
+        peak = int'(reads[k][29:16]);
+        error = int'($signed(reads[k][15:0]));
+        if (error != wrap_timing(peak - (l_len - 1), l_len)) begin
+          torn++;
+          if (torn <= 3)
+            fail($sformatf("TIMING reads %08h: PEAK_POS %0d with TIMING_ERROR %0d, which gives %0d", reads[k], peak,
+                           error, wrap_timing(peak - (l_len - 1), l_len)));
+        end else if (reads[k] != last) begin
+          if (last != 0)
+            seen++;
+          last = reads[k];
+        end
+      end
+    end
+    $display("TIMING read %0d times back to back, %0d new results, %0d reads with fields of two results", checked, seen,
+             torn);
+    if (seen < results)
+      fail($sformatf("TIMING changed %0d times in %0g us of reads, %0d wanted", seen, limit_us, results));
+  endtask
+
+  // A restart of the core clears TIMING, SYMBOLS.RESULTS and LOCKED
+  task automatic timing_cleared(input int l_len, input string text);
+    logic [31:0] data;
+    reg_read(ADDR_TIMING, data);
+    $display("TIMING %08h after %s", data, text);
+    if (data != 0)
+      fail($sformatf("TIMING reads %08h (PEAK_POS %0d, TIMING_ERROR %0d) after %s, which restarts the core", data,
+                     data[29:16], $signed(data[15:0]), text));
+    expect_reg(ADDR_SYMBOLS, 32'hFFFF, 0, {"SYMBOLS.RESULTS after ", text});
+    expect_reg(ADDR_STATUS, 32'h1000, 0, {"LOCKED after ", text});
   endtask
 
   // Open loop: every FFT beat against the model
   task automatic test_open_loop();
-    watchdog_us = 2500.0;
+    int mismatches;
+    bit entry_done;
+    watchdog_us = 5500.0;
     reset_all();
     start_polling(5000.0);
+    mismatches = -1;
+    entry_done = 0;
+    fork
+      begin
+        wait (u_tuner.line >= 9000 || u_tuner.list_done);
+        if (!u_tuner.list_done) begin
+          stop_polling();
+          mismatches = u_fft.mismatches;
+          occ_entry_adc();
+          start_polling(5000.0);
+        end
+        entry_done = 1;
+      end
+    join_none
     run_case("dvbt_2k_g32_open");
+    wait (entry_done);
     stop_polling();
     if (u_fft.expected_next < 3 * 2048)
       fail("fewer FFT beats compared than three windows");
+    if (mismatches < 0)
+      fail("the stimulus ended before the test-mode entry");
+    else if (u_fft.mismatches != mismatches)
+      fail($sformatf("%0d FFT beats after the test-mode entry of clk_adc differ from the model, so the front did not take exactly the strobe of the capture's launch edge",
+                     u_fft.mismatches - mismatches));
+    offsets_case();
+  endtask
+
+  // clk_adc, seen on the FFT beats of the open-loop case: the front stops between two strobes, a strobe is held on
+  // the port while scan_en is high, and the capture's launch edge takes the next tuner sample. Any further pulse
+  // would take a sample twice and shift every later beat.
+  task automatic occ_entry_adc();
+    @(posedge clk_adc);
+    u_tuner.stop_line = u_tuner.line + 1;
+    wait (u_tuner.line == u_tuner.stop_line);
+    repeat (12) @(negedge clk_adc);
+
+    // The core stops between beats
+    forever begin
+      @(negedge clk_dsp);
+      if (fft_valid === 1'b0)
+        break;
+    end
+    #(0.5);
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    test_cap_adc = 1'b1;
+    u_tuner.held = 1;
+    repeat (40) @(negedge clk_adc);
+    u_tuner.held = 0;
+    repeat (4) @(negedge clk_adc);
+
+    // Capture: the strobe comes for the eighth rising edge after scan_en falls
+    #(0.5);
+    scan_en = 1'b0;
+    repeat (7) @(posedge clk_adc);
+    u_tuner.stop_line = u_tuner.line + 1;
+    u_tuner.once = 1;
+    repeat (13) @(negedge clk_adc);
+    #(0.5);
+    scan_en = 1'b1;
+    repeat (8) @(negedge clk_adc);
+
+    all_clocks_low();
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    test_cap_adc = 1'b0;
+    repeat (4) @(negedge clk_adc);
+    u_tuner.stop_line = -1;
+  endtask
+
+  // Branches 2 and 3 read up to 150 samples behind the common position while the core waits at the head of the
+  // data, and they write their words after branches 0 and 1. The words in use fit the ring, so no buffer may drop a
+  // sample and the windows must go on.
+  bit offset_watching = 0;
+  bit offset_watch_done = 0;
+
+  task automatic offset_watch();
+    logic [31:0] data;
+    logic [31:0] branch [4];
+    longint beats;
+    while (offset_watching) begin
+      #(5000.0);
+      reg_read(ADDR_STATUS, data);
+      if (data[11:8] == 0)
+        continue;
+      for (int b = 0; b < 4; b++)
+        reg_read(ADDR_BRANCH + 12'(4 * b), branch[b]);
+      beats = u_fft.beats;
+      wait_us(30.0);
+      fail($sformatf("OVERFLOW %b with offsets %0d %0d %0d %0d, clk_dsp never held, and %0d FFT beats in the 30 us after",
+                     data[11:8], $signed(branch[0][8:0]), $signed(branch[1][8:0]), $signed(branch[2][8:0]),
+                     $signed(branch[3][8:0]), u_fft.beats - beats));
+      break;
+    end
+    offset_watch_done = 1;
+  endtask
+
+  task automatic offsets_case();
+    longint windows;
+    int expected;
+    u_fft.compare = 0;
+    u_fft.slips_possible = 1;
+    u_fft.restarts_allowed += 2;
+
+    // A restart first, since the case's CTRL word differs from the open-loop case's only in the loop enables
+    reg_write(ADDR_CTRL, 32'h0);
+    wait_us(1.0);
+    windows = u_fft.windows;
+    offset_watching = 1;
+    offset_watch_done = 0;
+    fork
+      offset_watch();
+    join_none
+    run_case("dvbt_2k_g32_offsets");
+    offset_watching = 0;
+    wait (offset_watch_done);
+
+    // Writing starts at the second mark, and a window starts every L samples from there
+    expected = int'($floor((real'(case_tuner_lines) * front_ratio(0) - real'(2112 + 64)) / 2112.0)) + 1;
+    $display("offsets case: %0d FFT windows, %0d expected from the stimulus", u_fft.windows - windows, expected);
+    if (u_fft.windows - windows < expected - 1)
+      fail($sformatf("%0d FFT windows from a stimulus of %0d", u_fft.windows - windows, expected));
   endtask
 
   // One branch turns to noise: windows go on, status flags that branch, no overflow
@@ -2450,7 +2651,7 @@ module hunza_div_tb;
     longint sent;
     real lost;
     int pauses = 16;
-    watchdog_us = 2600.0;
+    watchdog_us = 4000.0;
     reset_all();
     u_mrc.mode = u_mrc.OFF;
     u_fft.n_len = 2048;
@@ -2526,9 +2727,69 @@ module hunza_div_tb;
       if (lost < pauses - 3.0 || lost > pauses + 3.0)
         fail($sformatf("%0.1f strobes lost over %0d pauses of the front, one a pause expected", lost, pauses));
     end
-    u_tuner.start(u_tuner.QUIET);
     stop_polling();
+
+    // ISDB-T with the same samples and frequency words on the four branches, each window 2L strobes
+    u_tuner.mirror = 1;
+    u_tuner.start(u_tuner.RANDOM);
+    u_fft.restarts_allowed += 2;
+    reg_write(ADDR_FREQ_INIT + 8, 32'h0);
+    reg_write(ADDR_FREQ_INIT + 12, 32'h0);
+    reg_write(ADDR_CTRL, ctrl_word(1, 0, 0, CTRL_IDLE));
+    wait_windows(1, 700.0, "ISDB-T windows with IDLE_EN");
+    u_fft.lockstep = 1;
+    idle_gap_sweep();
+    idle_slow_strobes(12);
+    idle_slow_strobes(40);
+    u_fft.lockstep = 0;
+    u_tuner.start(u_tuner.QUIET);
     check_carrier_count();
+  endtask
+
+  // A single strobe 60 to 72 cycles after the one before it, around the 64 cycles after which the front's gate
+  // closes. Whether it is taken or lost, all four branches must do the same, so their FFT beats stay equal.
+  task automatic idle_gap_sweep();
+    longint beats;
+    int fft_errors;
+    beats = u_fft.lockstep_beats;
+    for (int gap = 60; gap <= 72; gap++) begin
+      fft_errors = u_fft.errors;
+      u_tuner.gap_next = gap;
+      wait_us(20.0);
+      if (u_fft.errors != fft_errors) begin
+        fail($sformatf("a strobe %0d cycles after the one before it was taken on some branches and lost on others, so the FFT beats of identical inputs differ",
+                       gap));
+        break;
+      end
+    end
+    $display("gaps of 60 to 72 cycles: %0d beats compared across the branches", u_fft.lockstep_beats - beats);
+    if (u_fft.lockstep_beats - beats < 1000)
+      fail("too few FFT beats compared across the branches around the gaps");
+  endtask
+
+  // A pause of 150 cycles, in which the front's gate closes, then strobes spacing cycles apart for 8 us and every
+  // 4 cycles again. Only the first strobe after the pause may be lost, which the window period shows in strobes.
+  task automatic idle_slow_strobes(input int spacing);
+    int first;
+    longint sent;
+    longint lost;
+    wait_windows(1, 400.0, "window before the pause");
+    first = u_fft.start_strobes.size() - 1;
+    wait_us(20.0);
+    u_tuner.gap_next = 150;
+    wait (u_tuner.gap_left > 0);
+    u_tuner.spacing = spacing;
+    wait_us(150.0 * adc_period / 1000.0 + 8.0);
+    u_tuner.spacing = 4;
+    wait_windows(2, 700.0, "windows after the slow strobes");
+    if (u_fft.start_strobes.size() < first + 2)
+      return;
+    sent = u_fft.start_strobes[first + 1] - u_fft.start_strobes[first];
+    lost = sent - 2 * (2048 + 64);
+    $display("pause of 150 cycles, then strobes %0d cycles apart for 8 us: %0d strobes lost", spacing, lost);
+    if (lost < -1 || lost > 3)
+      fail($sformatf("%0d strobes lost after a pause of 150 cycles and strobes %0d cycles apart for 8 us, only the first after the pause may be",
+                     lost, spacing));
   endtask
 
   // Loop updates through a reset of either end. SYMBOLS and FREQ0 are read back to back, so the time from a result
@@ -3095,6 +3356,96 @@ module hunza_div_tb;
     mask_summary("at the end");
     if (u_mrc.mask_late == 0 || u_mrc.mask_moves < 40 || u_mrc.mask_timed == 0)
       fail("too few carriers around the writes to judge which value they take");
+    occ_entry_dsp();
+  endtask
+
+  //--------------------------------------------------------------------------------------------------------------
+  // Test-mode entry from functional operation, with test_clk held low: while scan_en is high no functional pulse
+  // may reach the captured domain, and a capture then gives exactly its launch and capture pulses, on the eighth and
+  // ninth rising edges after scan_en falls. The pins change in the low phase of the functional clocks, so the root
+  // muxes switch between low clocks.
+
+  task automatic all_clocks_low();
+    forever begin
+      @(negedge clk_dsp);
+      #(0.3);
+      if (clk_adc === 1'b0 && hclk === 1'b0)
+        break;
+    end
+  endtask
+
+  // clk_dsp, seen on the combiner readys: a beat is offered on all four branches with the readys high, so the first
+  // pulse takes it and the second issues branch 0
+  task automatic occ_entry_dsp();
+    logic [3:0] seen [64];
+    int changes;
+    int first_change;
+    drain_combiner();
+    u_mrc.mode = u_mrc.OFF;
+    wait_dsp(20);
+    if (mrc_in_ready !== 4'b1111)
+      fail($sformatf("combiner readys %b before test mode, all four high wanted", mrc_in_ready));
+
+    @(negedge clk_dsp);
+    #(0.5);
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    test_cap_dsp = 1'b1;
+    u_mrc.mode = u_mrc.HOLD;
+    for (int k = 1; k <= 40; k++) begin
+      @(negedge clk_dsp);
+      if (mrc_in_ready !== 4'b1111) begin
+        fail($sformatf("combiner readys %b on clk_dsp edge %0d after test_mode, scan_en and test_cap_dsp rose: a clk_dsp pulse reached the domain while scan_en is high",
+                       mrc_in_ready, k));
+        break;
+      end
+    end
+
+    // Capture: scan_en falls in the low phase, held low for 20 cycles, then high for 8 more
+    @(negedge clk_dsp);
+    #(0.5);
+    seen[0] = mrc_in_ready;
+    scan_en = 1'b0;
+    changes = 0;
+    first_change = 0;
+    for (int k = 1; k <= 28; k++) begin
+      @(negedge clk_dsp);
+      seen[k] = mrc_in_ready;
+      if (seen[k] !== seen[k - 1]) begin
+        changes++;
+        if (first_change == 0)
+          first_change = k;
+      end
+      if (k == 20) begin
+        #(0.5);
+        scan_en = 1'b1;
+      end
+    end
+    $display("capture of clk_dsp: readys change %0d times, first after edge %0d, then %b %b", changes, first_change,
+             seen[first_change == 0 ? 1 : first_change], seen[first_change == 0 ? 1 : first_change + 1]);
+
+    // Two pulses change the readys on two edges in a row. From four high readys the first takes the beats and the
+    // second issues branch 0.
+    if (changes != 2 || (first_change != 8 && first_change != 9) || seen[first_change + 1] === seen[first_change] ||
+        (seen[0] === 4'b1111 && (seen[first_change] !== 4'b0000 || seen[first_change + 1][0] !== 1'b1 ||
+                                 seen[first_change + 1][3] !== 1'b0)))
+      fail($sformatf("capture of clk_dsp: readys %b, then %b %b %b %b after edges 7 to 10 past the fall of scan_en, %0d changes; two pulses on the eighth and ninth edges wanted",
+                     seen[0], seen[7], seen[8], seen[9], seen[10], changes));
+
+    // Back to functional operation through a reset of the core, which drops the held beat
+    u_mrc.mode = u_mrc.OFF;
+    u_fft.restarts_allowed += 2;
+    dsp_rst_n = 1'b0;
+    all_clocks_low();
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    test_cap_dsp = 1'b0;
+    wait_us(0.2);
+    @(negedge clk_dsp);
+    dsp_rst_n = 1'b1;
+    check_ready_release();
+    idle_carrier(mrc_ctrl[3:0]);
+    check_carrier_count();
   endtask
 
   //--------------------------------------------------------------------------------------------------------------
