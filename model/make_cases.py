@@ -66,8 +66,12 @@ class Branch:
         self.noise_to = noise_to
 
 
-def tuner_signal(rng, std, fft_mode, guard, symbols, branches, count, lead):
-    """Tuner samples (count, 4) of 10-bit I and Q. Symbol 0 starts at output time `lead` plus the branch delay."""
+def tuner_signal(rng, std, fft_mode, guard, symbols, branches, count, lead, steps=()):
+    """Tuner samples (count, 4) of 10-bit I and Q. Symbol 0 starts at output time `lead` plus the branch delay.
+
+    Each step (symbol, delays), in symbol order, adds delays[b] output samples to branch b's delay from the start of
+    that symbol in the branch's own stream on.
+    """
     n, ng, l = hm.lengths(fft_mode, guard)
     numerator, denominator = hm.RATIO[std]
     stream = ofdm_stream(rng, n, ng, symbols, ACTIVE_CARRIERS[(std, n)])
@@ -76,7 +80,10 @@ def tuner_signal(rng, std, fft_mode, guard, symbols, branches, count, lead):
     x_i = np.zeros((count, 4), np.int64)
     x_q = np.zeros((count, 4), np.int64)
     for b, branch in enumerate(branches):
-        value = sample_branch(stream, out_time - lead - branch.delay)
+        delay = np.full(count, float(branch.delay))
+        for symbol, delays in steps:
+            delay[out_time >= lead + delay[-1] + symbol * l] += delays[b]
+        value = sample_branch(stream, out_time - lead - delay)
         value = value * branch.gain * np.exp(1j * (branch.phase + 2 * np.pi * branch.offset * out_time / n))
         noise = (rng.standard_normal(count) + 1j * rng.standard_normal(count)) / np.sqrt(2)
         if branch.snr_db is not None:
@@ -262,7 +269,7 @@ def summary(name, system, true_words=None):
 
 # cases
 
-def loop_case(name, description, seed, std, guard, symbols, branches, threshold, fade=(), lead=None):
+def loop_case(name, description, seed, std, guard, symbols, branches, threshold, fade=(), lead=None, steps=()):
     rng = np.random.default_rng(seed)
     fft_mode = 0
     n, ng, l = hm.lengths(fft_mode, guard)
@@ -270,7 +277,7 @@ def loop_case(name, description, seed, std, guard, symbols, branches, threshold,
     count = int(symbols * l * denominator / numerator)
     if lead is None:
         lead = 0.4 * l
-    x_i, x_q = tuner_signal(rng, std, fft_mode, guard, symbols + 2, branches, count, lead)
+    x_i, x_q = tuner_signal(rng, std, fft_mode, guard, symbols + 2, branches, count, lead, steps)
     gains = hm.LoopGains(kp_f=1, ki_f=1)
     freq_init = [0, 0, 0, 0]
     system = hm.System(std, fft_mode, guard, freq_init, gains, True, True, True, threshold).run(x_i, x_q)
@@ -287,17 +294,24 @@ def make_loop_cases():
     sizes = {}
     workload = [Branch(0.0, 0.12, 1.0, 0.3, 22), Branch(37.4, -0.21, 0.8, 1.9, 20),
                 Branch(-61.8, 0.27, 0.9, -2.2, 24), Branch(92.3, -0.05, 0.7, 0.8, 20)]
+    # Delay steps give a slip alone, then a slip with an offset move
     sizes['dvbt_2k_g32'], _ = loop_case(
-        'dvbt_2k_g32', 'DVB-T 2K guard 1/32 workload, four branches with own delay, offset, gain and noise',
-        11, 0, 0, 12, workload, 40)
+        'dvbt_2k_g32', 'DVB-T 2K guard 1/32 workload, four branches with own delay, offset, gain and noise, '
+        'delay steps at symbols 5 and 7', 11, 0, 0, 12, workload, 40,
+        steps=[(5, (10, 10, 10, 10)), (7, (8, 14, 8, 8))])
     sizes['isdbt_2k_g32'], _ = loop_case(
         'isdbt_2k_g32', 'ISDB-T 2K guard 1/32, four branches with own delay, offset, gain and noise',
         12, 1, 0, 12, workload, 40)
     fading = [Branch(b.delay, b.offset, b.gain, b.phase, b.snr_db) for b in workload]
     fading[2].noise_from = 3
+    # Each step moves all branches and one branch further, so every result that acts slips and moves an offset.
+    # The first step is negative. Its slip shortens a symbol and skips one search window, so the 500 us clear
+    # stream of the fade run spans one result only. Two ignored results follow the last step, so the case ends on
+    # settled timing.
     sizes['dvbt_2k_g32_fade'], _ = loop_case(
-        'dvbt_2k_g32_fade', 'DVB-T 2K guard 1/32, branch 2 replaced by noise from symbol 3 on',
-        13, 0, 0, 14, fading, 40, fade=(2,))
+        'dvbt_2k_g32_fade', 'DVB-T 2K guard 1/32, branch 2 replaced by noise from symbol 3 on, delay steps at '
+        'symbols 4, 9 and 12', 13, 0, 0, 16, fading, 40, fade=(2,),
+        steps=[(4, (-10, -10, -10, -80)), (9, (10, 80, 10, 10)), (12, (6, 6, 6, 76))])
     return sizes
 
 
