@@ -80,7 +80,7 @@ def tuner_signal(rng, std, fft_mode, guard, symbols, branches, count, lead, step
     x_i = np.zeros((count, 4), np.int64)
     x_q = np.zeros((count, 4), np.int64)
     for b, branch in enumerate(branches):
-        delay = np.full(count, float(branch.delay))
+        delay = np.zeros(count) + branch.delay
         for symbol, delays in steps:
             delay[out_time >= lead + delay[-1] + symbol * l] += delays[b]
         value = sample_branch(stream, out_time - lead - delay)
