@@ -304,10 +304,18 @@ set report [utl::redirectStringEnd]
 set split_nets {}
 foreach line [split $report \n] {
   if {![regexp {^(\S+)\s+(\d+)\s+(\d+)\s} $line -> name limit fanout]} continue
-  set pin [report_pin $name]
-  if {$pin eq ""} continue
-  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-  set driver [sta::sta_to_db_inst [$pin instance]]
+  # An input port's net is named by its port, and its buffer by the net
+  if {[get_pins -quiet $name] eq "" && [get_ports -quiet $name] ne ""} {
+    set net [sta::sta_to_db_net [get_nets -of_objects [get_ports $name]]]
+    set driver_name [$net getName]
+    set driver_cell ""
+  } else {
+    set pin [report_pin $name]
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    set driver [sta::sta_to_db_inst [$pin instance]]
+    set driver_name [$driver getName]
+    set driver_cell [[$driver getMaster] getName]
+  }
   set groups {}
   set diodes {}
   foreach iterm [$net getITerms] {
@@ -340,8 +348,8 @@ foreach line [split $report \n] {
     set count [expr {$count - [llength [dict get $groups $load]]}]
   }
   lassign [iterm_point [lindex $moved 0]] x y
-  set buffer_name [$driver getName]_split
-  set buffer_cell [[$driver getMaster] getName]
+  set buffer_name ${driver_name}_split
+  set buffer_cell $driver_cell
   if {![string match sg13g2_buf_* $buffer_cell]} {
     set buffer_cell $eco_drive_cell
   }
