@@ -306,7 +306,7 @@ foreach line [split $report \n] {
   if {![regexp {^(\S+)\s+(\d+)\s+(\d+)\s} $line -> name limit fanout]} continue
   # An input port's net is named by its port, and its buffer by the net
   if {[get_pins -quiet $name] eq "" && [get_ports -quiet $name] ne ""} {
-    set net [sta::sta_to_db_net [get_nets -of_objects [get_ports $name]]]
+    set net [[[ord::get_db_block] findBTerm $name] getNet]
     set driver_name [$net getName]
     set driver_cell ""
   } else {
@@ -353,10 +353,25 @@ foreach line [split $report \n] {
   if {![string match sg13g2_buf_* $buffer_cell]} {
     set buffer_cell $eco_drive_cell
   }
-  insert_buffer -buffer_cell $buffer_cell -net [$net getName] \
-    -load_pins [lmap iterm $moved {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}] \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $buffer_name \
-    -net_name [$net getName]_split
+  if {$driver_cell eq ""} {
+    # insert_buffer takes no net that a port drives (STA-0100), so the buffer is made in the database
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] $buffer_name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set split_net [odb::dbNet_create $block [$net getName]_split]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $split_net
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $split_net
+    }
+  } else {
+    insert_buffer -buffer_cell $buffer_cell -net [$net getName] \
+      -load_pins [lmap iterm $moved {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $buffer_name \
+      -net_name [$net getName]_split
+  }
   lappend split_nets [$net getName]
   puts "eco: [$net getName] at a fanout of $fanout, [llength $moved] loads moved behind a buffer"
 }
