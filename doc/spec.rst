@@ -9,9 +9,10 @@ the timing and the fractional frequency offset of every branch. A loop controlle
 resampler and aligns all four branches to one FFT window. After the FFT, a maximum-ratio combiner merges the four
 branches carrier by carrier and returns the combined carrier and the summed channel power to the demapper.
 
-The block is implemented flat as one level, ``hunza_div``, in IHP SG13G2, with seven SRAMs. The plan expected about
-31,000 cells; the synthesized netlist holds about 61,000 logic cells, mostly in the front's ten multipliers and the
-combiner lane, as the first sizing run records.
+The block is implemented flat as one level, ``hunza_div``, in IHP SG13G2, with seven SRAMs. The requirements expect about
+31,000 cells. The synthesized netlist holds 50,202 standard cells, of which 47,424 are logic cells (buffers and ties
+left out), mostly in the front's ten multipliers and the combiner lane, so the block is about 1.5 times the planned
+size.
 What is seen at the ports and registers is specified in the interface specification (``interface.rst``), and what the
 chip has to provide in the integration notes (``integration.rst``).
 
