@@ -304,10 +304,11 @@ set report [utl::redirectStringEnd]
 set split_nets {}
 foreach line [split $report \n] {
   if {![regexp {^(\S+)\s+(\d+)\s+(\d+)\s} $line -> name limit fanout]} continue
-  # An input port's net is named by its port, and its buffer by the net
+  # An input port's net is named by its port. Its buffer takes the port's name with _port, since a
+  # buffer named like the new net left that net's extraction partial in run 031's first round.
   if {[get_pins -quiet $name] eq "" && [get_ports -quiet $name] ne ""} {
     set net [[[ord::get_db_block] findBTerm $name] getNet]
-    set driver_name [$net getName]
+    set driver_name [$net getName]_port
     set driver_cell ""
   } else {
     set pin [report_pin $name]

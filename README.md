@@ -130,6 +130,7 @@ the hand-off views and their use are described in `doc/integration.rst`.
 | `signoff/` | the sign-off configuration, its modes, crossings and structure settings, and the locked limits |
 | `doc/` | specification, interface, integration notes and the design review |
 | `runs/` | table of runs and a record of each run that decided something |
+| `eco/` | the metal-only DROP_FADED change on release 1.3 (release 1.4, not released), outside the build; its scripts run at commit 543c165 |
 
 ## Tools
 
@@ -141,7 +142,7 @@ repository.
 
 | command | what it does |
 |---|---|
-| `bash tests/ci.sh` | the test command, which CI runs: function checks with coverage and mutants of release 1.3 and of the patched copy of release 1.4, the copy's synthesis and early checks, the flow through global placement and the spare stage, early constraint checks on that placement and the floorplan check |
+| `bash tests/ci.sh` | the test command, which CI runs: function checks with coverage and mutants, the flow through global placement and the spare stage, early constraint checks on that placement and the floorplan check |
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make place` | synthesis, floorplan, scan swap, power grid and global placement |
 | `make place_spares` | the spare clusters and shared ties on the global placement (`3_1_place_spares`) |
@@ -150,8 +151,5 @@ repository.
 | `make views` | the hand-off views in `build/hunza_div/views/`: GDS, netlists with and without supply pins, SPEF at three corners, SDC of the five modes, abstract LEF and Liberty at three corners |
 | `make signoff` | every stage to GDS and the views, then the sign-off run with `--record`, the project's own scripts on the hand-off netlist and the view check |
 | `make release` | the sign-off command's release bars on the same build, after `make signoff` |
-| `make eco-copy`, `make eco-synth` | the patched copy of release 1.4 in `build/hunza_div_drop_faded/` and its synthesis |
-| `make eco-change`, `make eco-route` | the spare-cell change on release 1.3's `7_eco` (`8_1_change`) and its routing with every other wire held (`8_eco`) |
-| `make eco-gds`, `make eco-parasitics`, `make eco-images`, `make eco-views` | GDS, sign-off extraction, picture and hand-off views of release 1.4 |
 | `make check-views`, `make occ-sim`, `make occ-sdf`, `make idle-power`, `make clock-tree`, `make xcheck`, `make scan-flush`, `make utilization`, `make spares` | the project's own scripts one by one (`tests/README.md`) |
 | `make wire-estimates`, `make wire-rc` | wire load before routing against the sign-off extraction, and the fit of the layer capacitances |
