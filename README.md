@@ -7,29 +7,36 @@ controller steer every branch onto one common FFT window, and after the FFT a ma
 branches carrier by carrier. Registers sit on a 32-bit AHB-Lite port. The block is one flat level, `hunza_div`, with
 seven SRAM macros.
 
-![Routed layout of release 1.3, release run 029, with the spare cells and their ties circled in blue, the elastic-buffer memories on the west and the correlator memories in the south-east corner](runs/029_final.png)
+![Routed layout of release 1.5, release run 031, with the spare cells and their ties circled in blue, the elastic-buffer memories on the west and the correlator memories in the south-east corner](runs/031_final.png)
 
-**Release 1.3** is the block's next tape-out database, rebuilt from synthesis. It carries release 1.2's per-branch
-combining enable (`MRC_CTRL` at 0x034, `BRANCH_EN`, reset 0xF) in the committed RTL, configuration, status and loop
-update crossings whose handshake survives a reset of one domain alone (specification, Crossings and Resets), and spare
-cells in every floorplan region for a later metal-only change (specification, Spare cells). Release 1.2 was the branch
-enable as a functional ECO on release 1.1's routed database.
+**Release 1.5** is the block's next tape-out database, rebuilt from synthesis. It adds `MRC_CTRL.DROP_FADED` (bit 4),
+with which the combiner leaves a branch out while its FADED flag is set (specification, Faded branches left out), and
+mends seven defects of release 1.3's RTL:
 
-**Release 1.4**, in progress, adds `MRC_CTRL.DROP_FADED` (bit 4), with which the combiner leaves a branch out while
-its FADED flag is set (specification, Faded branches left out). It is a metal-only change on release 1.3's masks:
-the patches in `eco/drop_faded/` go onto a copy of the sources, `eco/drop_faded/eco.tcl` rewires 19 of release 1.3's
-spare cells, and `eco/drop_faded/route.tcl` routes the 61 changed nets on Metal1 to Metal4 with every other wire held
-(specification, Release 1.4 engineering change). Its development check, run 030, passed every sign-off group but the
-record, which only a `--record` run writes. It has had no release run.
+- a buffer whose branch reads at a negative offset no longer takes itself for full when its writer is a few words
+  behind the common read position, so the aligner no longer stalls (specification, Full and empty tests),
+- with CTRL.IDLE_EN, a strobe that wakes the stopped front restarts its 64-cycle count, so a tuner that resumes at a
+  slower rate after a pause loses only its first strobe, and the gate never closes on the edge that registers a
+  strobe, so every strobe is taken or lost on all four branches alike (specification, Idle gating and wake-up),
+- TIMING's two fields load together from one result and a core restart clears both (interface, Status registers),
+- of equal metric maxima the peak search keeps the one nearest the end of the symbol, so a correctly timed window no
+  longer slips early and back (specification, Metric and peak search),
+- each OCC counts a fall of scan_en only after it has seen scan_en high, so no functional pulse passes while scan_en
+  is high at test-mode entry (specification, OCC).
 
-![Release 1.4 change on release 1.3's layout, development check run 030: the 19 used spare cells circled in red, the
-61 changed nets in magenta, the other spares in blue](runs/030_eco.png)
+Release 1.4, the same `DROP_FADED` as a metal-only change on release 1.3's spare cells, was built and checked in
+development (run 030) but not released. Its patches and scripts stay in `eco/drop_faded/`, outside the build and CI,
+and run at commit 543c165 (`eco/drop_faded/README.md`).
+
+Release 1.3 (tag `v1.3`, run 029) carries the per-branch combining enable, the reset-safe crossings and the spare
+cells in every floorplan region, and stays the signed-off database until release 1.5 is signed off.
 
 ## Releases
 
 | Release | Commit (tag) | Sign-off run | Rebuild | Record in the tagged commit |
 |---|---|---|---|---|
-| 1.4 | none yet | none yet (run 030 is a development check) | `make signoff`, then `make release`: release 1.3 rebuilt and compared with its record, then the change with `--record` | |
+| 1.5 | not tagged (run at 6837bb8) | run 031, not signed off | `make signoff` | run 031's row, written with `--record` |
+| 1.4 | not released | run 030, a development check | `make eco-*` at 543c165 (`eco/drop_faded/README.md`) | |
 | 1.3 | 46a0262 (`v1.3`) | run 029 | `make signoff`, then `make release`, on a clean checkout of that commit | release 1.1's `hunza_div` row of run 020 and release 1.2's of run 022; run 029's renewed rows landed in 9cd5a69 after the tag. `make signoff` at the tag writes its own rows with `--record`, and `make release` compares with those |
 | 1.2 | bec1e88 (`v1.2`), run at 48a1d2a | run 022 | `make signoff` at that commit: release 1.1's flow, then the ECO (`make eco-eco`) | run 020's `hunza_div` row and run 022's `hunza_div_branch_enable` row (544f919) |
 | 1.1 | a0d5689 (`v1.1`) | run 020 | `make signoff` at that commit | run 018's row; run 020's landed in 0fe9f16 after the tag |
@@ -39,80 +46,48 @@ Each rebuild needs the locked limits beside the checkout, as the sign-off comman
 
 ## Targets and results
 
-Every limit is the specification's; the aims are the project's own. Release 1.3's figures come from its release
-run 029 (`runs/029_release_1_3.rst`), a clean-checkout `make signoff` of commit 46a0262 with the locked limits
-beside it, run to its end without a resume, and `make release` on the same build. Release 1.2's figures are run 022's.
+Every limit is the specification's; the aims are the project's own. Release 1.5's figures come from run 031
+(`runs/031_release_1_5.rst`), a clean-checkout `make signoff` whose ECO stage was restarted after a fix and whose
+fourth ECO round was not clean, so the third round was taken by hand. Release 1.3's figures come from its release run
+029.
 
-| Target | Limit or aim | Release 1.3 (run 029) | Release 1.2 (run 022) | Status |
+| Target | Limit or aim | Release 1.5 (run 031) | Release 1.3 (run 029) | Status of release 1.5 |
 |---|---|---|---|---|
-| Setup, every mode, slow corner, 5% OCV, extracted | slack >= 0; func at least release 1.2's +0.523 ns | +0.693 ns (func and cap_dsp, ``u_corr/delay_address[8]`` to ``u_corr/delay_address[2]``) | +0.523 ns | met; release 1.1 read +0.803 ns |
-| Hold, every mode and corner | slack >= 0 | +0.070 ns (func and shift, fast) | +0.068 ns | met |
-| Insertion delay per domain, slow | <= 2.7 ns | 2.326 / 2.248 / 2.055 ns | 2.324 / 2.266 / 2.082 ns | met |
-| Register skew per domain, slow | <= 0.6 ns, 0.5 ns aimed | 0.375 / 0.398 / 0.216 ns | 0.479 / 0.450 / 0.259 ns | met, within the aim |
-| Register skew after the tree, after detailed routing, after the ECO's trim | reported | 0.383 / 0.333 / 0.204 (estimate); 0.532 / 0.548 / 0.217; 0.375 / 0.398 / 0.216 ns | | reported |
-| Clock-pin slew | <= 150 ps | 94.5 ps | 102 ps (run 021) | met |
-| Routing, DRC (862 rules), LVS, antennas | clean | 0, 0, 12 of 12, pass | the same | met |
-| Power, workload | <= 58 mW | 52.15 mW | 52.34 mW | met |
-| Static IR drop | <= 3% | 0.064% (0.766 mV) | 0.071%, 0.050% | met |
-| Idle standard-cell power | <= 15% of full load | 6.90% | 6.49% | met |
-| Throughput and latency | 13 / 15 cycles a sample, 4 cycles a carrier, 6 cycles | 13 / 13, 4, 5 | the same | met |
-| Bench, gate-level runs, coverage, mutants | pass; 90% lines and branches; 85% and 70% | 18 of 18, 24 of 24, 97.60% / 96.89%, 29 of 30 and 16 of 20 | pass | met; the `--seed 2` draw read 26 of 30 and 16 of 20 (development check at c90fadc, not a sign-off run) |
-| Equivalence, crossings, structure | pass | pass, 15 of 15, pass | pass | met |
-| Utilization | 53.0 +- 0.5% | 53.06% on the 2190.72 x 1685.88 um core, die 3.777 mm2 | 53.21% | met |
-| Spare cells, count, mix and reach | derived in the specification | 592 cells in 115 clusters, 1.57% of the cell area; farthest register 146.2 um from a free spare register and multiplexer | none | met |
+| Insertion delay per domain, slow | <= 2.7 ns | 2.297 / 2.218 / 2.054 ns | 2.326 / 2.248 / 2.055 ns | met |
+| Skew over every clock sink per domain, memories and registers ahead of the root gates included, slow | <= 0.6 ns | 1.149 / 1.145 / 0.102 ns | not measured | **missed** on clk_adc and clk_dsp: the memory clock pins lead by 0.5 to 0.7 ns, since their read budget and input hold need the early clock |
+| Skew of the registers behind the root gates, slow | 0.5 ns aimed | 0.477 / 0.470 / 0.102 ns | 0.375 / 0.398 / 0.216 ns | within the aim |
+| Utilization | 53.0 +- 0.5% | 52.92%, die aspect 1.294:1 | 53.06% | met |
+| Spare cells, count, mix and reach | derived in the specification | 1.61% of the cell area; farthest register 137.9 um from a cluster with a free spare register and multiplexer | 592 cells in 115 clusters, 1.57%; 146.2 um | met |
+| Size | about 31,000 cells and seven SRAMs | 50,202 standard cells, 47,424 logic cells (buffers and ties left out), seven SRAMs | not recorded | **above the plan**, about 1.5 times |
 
-Run 029's sign-off read `SIGNOFF PASS hunza_div: 29 passed; not applicable: frozen, rebuilt, levels, faults,
-record`, with the lock compared and the record renewed, its own scripts passed 9 of 9 and the view check passed.
-`make release` on the same build then read `SIGNOFF PASS hunza_div: 30 passed; not applicable: frozen, rebuilt, levels,
-faults`, with the record compared.
+Insertion and skew are the own clock-tree script's on the sign-off extraction of `7_eco` (clk_adc / clk_dsp / hclk).
+Run 031's ECO check of `7_eco` read setup +0.557 ns and hold +0.045 ns on the flow's constraints; the sign-off
+command's groups and figures of the run are in its record.
 
 ## Status
 
-Release 1.3 is **signed off** (run 029, tag `v1.3`), with release 1.2 (run 022), 1.1 (run 020) and 1.0 (run 011)
-before it. Release 1.4 is **not signed off**: its change, bench and review are written and its development check
-(run 030, `runs/030_drop_faded_development.rst`) passed 30 sign-off groups, with setup +0.693 ns, hold +0.070 ns,
-52.17 mW, no cell added, removed, resized or moved, 61 nets rerouted and no change on Metal5, Via4 or above. The
-change alters Metal1 to Metal4 and Via1 to Via3, seven masks. Its review cases are G1 to G11 of
-`doc/design_review.rst`.
-
-Open for release 1.4:
-
-- The clean-checkout `make signoff` and `make release` of both releases, the `--record` row of
-  `hunza_div_drop_faded`, the view check of its hand-off views, the tag `v1.4`, and the README's targets table of
-  release 1.4 against 1.3 from that run.
-- The idle power script stops with a Verilator internal fault (exit 139) when it builds the patched bench with the
-  ECO netlist. With release 1.3's bench on the same netlist it read an idle ratio of 6.91%, so `make signoff` still
-  fails that own script on the change until the script or the bench is changed.
-- CI with the patched copy's lanes passed on a fresh clone in 1,205 s at 15 threads, 5 s over the 20-minute aim, on a
-  machine that was not idle.
-- A spare whose output pin lies under held Metal2 wiring is found only by the route and then listed in
-  `eco/drop_faded/unreachable.txt` (review case G2); the script has no pin-access test of its own.
-- After the change 25 registers lie more than 150 um from a cluster with a free spare register and multiplexer
-  (`make spares` on `8_eco` lists them), and the core region has 5 of its 9 buf_4 and 7 of its 8 inv_1 left.
-- The routing stage's result differs from run to run at a fixed thread count (its own finding on a test edit), so the
-  release run may route the change differently from run 030.
-
-Closed for release 1.3: the roll-in of the branch enable; the reset-safe crossings, which close review cases E2, E7
-and E11 at their cause; their bench; the spare stage and its check; shared ties; register skew after each stage; the
-review of the change (cases F1 to F11 of `doc/design_review.rst`) and its fixes; the functional setup target.
-
-Five clean-checkout release runs were made (records 025 to 029): run 025 missed the own spare check, runs 026 and
-027 stopped in the ECO stage, run 028 signed off with functional setup at +0.472 ns under the target, and run 029 is
-the release. The ECO stage now takes a round as clean only where the sign-off command's parasitics group passed on
-its extraction, removes buffers that drive only diodes, and repairs setup up to 0.55 ns.
+Release 1.5 is **not signed off**. Its sign-off run 031 missed the skew over every clock sink on clk_adc and clk_dsp
+(above, and `signoff/pending`), and its ECO stage ended its four rounds with a fanout miss on one net (below).
+Release 1.3 stays the signed-off database (run 029, tag `v1.3`), with release 1.2 (run 022), 1.1 (run 020) and 1.0
+(run 011) before it. Release 1.4 was not released.
 
 Open:
 
-- The correlator net `u_corr/net24088` takes new diodes after each reroute, so it needs a split in each ECO round
-  until a reroute adds none; run 029 was clean in round 2 of 4.
-- The bench check takes about 210 to 260 s against the 40 s that the sign-off command asks for; about 60 s of it is
-  Verilator's build.
-- As in release 1.2: no metal fill and no density check, and the release run leaves out the kit's extra DRC rules
+- Skew over every clock sink: 1.149 ns on clk_adc and 1.145 ns on clk_dsp against 0.6 ns. Meeting it needs the
+  memory clock pins about 0.5 ns later, which the memories' read paths and input hold do not allow in the present
+  floorplan and tree. No attempt to meet it has been made.
+- The ECO stage splits nets that antenna diodes take over the fanout limit of 8, and each round's antenna repair then
+  puts a new diode on some of them. In run 031 `net22761` was split in rounds 1, 3 and 4, and no round was clean. The
+  stage needs a rule that ends the loop (for example a diode-aware split after the round's antenna repair).
+- The flow's setup repair can string dozens of `sg13g2_buf_1` rebuffers in series on the loop update path into
+  `u_farrow/distance`. Run 031's `6_final` holds a 35-buffer chain there that did not miss, and a development build
+  of the RTL before the mends missed the path delay group by 0.439 ns with a 46-buffer chain, 3.9 ns after an ECO
+  round lengthened it to 70. Removing the chains read +0.59 to +0.62 ns on that build. The flow has no chain removal.
+- `make release` was not run on run 031's build, and release 1.5 has no tag.
+- The bench check takes about 10 minutes against the 40 s that the sign-off command asks for, and its twelve runs
+  67 s; CI with the function checks and the placement run side by side was not timed on an idle machine.
+- As in release 1.3: no metal fill and no density check, and the release run leaves out the kit's extra DRC rules
   (make signoff runs them).
-
-Settled in this session: the random-start failure at 9 ns ("fft_valid while dsp_rst_n is low") comes from the
-simulation start, not the design. A run with the reset pins driven low 40 ns after time zero never reports it, and
-the traced register keeps its random start value only because its reset never has an edge (run 030's record).
 
 The project's own scripts are listed in `tests/README.md` with the broken input on which each was seen to fail, and
 the hand-off views and their use are described in `doc/integration.rst`.

@@ -15,7 +15,7 @@ database.
 | occ-sim | Each OCC passes exactly one launch and one capture pulse at the functional period per capture, and only test_clk pulses in shift | `make occ-sim NETLIST=...` | `6_final.v` with the GATE pin of `u_clk_adc/g_gate.u_gate/u_cell` tied to `1'b1` | `occ: FAIL cap_adc phase 0/10 fall, 5/10 rise: clk_adc gate passed 19 pulses, expected a launch and a capture pulse` |
 | occ-sdf | The occ-sim rule with SDF delays from the sign-off extraction at the slow and the fast corner, and every SDF entry of the probes' cone placed by Icarus | `make occ-sdf NETLIST=... PARASITICS=...` | Run 008's `7_eco` extraction with the capacitance on the output net of `u_clk_adc/g_gate.u_gate/u_cell` raised from 0.0009 to 2.0 (SPEF units of 1.12 and 0.88 pF) in both corner files, which gives the gate 9.9 ns (slow) and 3.2 ns (fast) from CLK to GCLK | `occ: FAIL cap_adc phase 0/10 fall, 5/10 rise shift: clk_adc gate pulse at 310.860 ns in shift is not a test_clk pulse`, then `OCC SDF FAIL: at slow fast (build/run008/7_eco.v)` |
 | scan-flush | The chain file matches the netlist's stitching, and every chain shifts a pattern through before and after a capture | `make scan-flush SCAN_NETLIST=... SCAN_CHAINS=...` | `6_final.v` with RESET_B of `u_upd_tx/bank[70]$_DFFE_PN0P_` (chain 5, position 200) tied to `1'b0`; release 1.4's `8_eco.v`, whose used spare registers count as scan registers once clocked, with release 1.3's chain file | `scan: FAIL flush chain 5 (clk_dsp): 229 of 457 bits differ, first at cycle 409 (0, expected 1)`; `chains: 3 scan registers of the netlist are on no chain, first spare_core_9_0` |
-| clock-tree | Insertion delay at most 2.7 ns and register skew at most 0.6 ns per domain, slow corner with OCV | `make clock-tree DB=... SPEF=...` | none needed, since run 005's own database and extraction fail | `clk_adc  insertion 2.818 ns (limit 2.7), register skew 0.394 ns (limit 0.6) FAIL: insertion 2.818 ns over 2.7 ns` |
+| clock-tree | Insertion delay at most 2.7 ns and skew at most 0.6 ns per domain over every clock sink (registers behind and ahead of the root gates, memory clock pins), slow corner with OCV; the spread of the registers behind the root gates is printed beside it | `make clock-tree DB=... SPEF=...` | none needed, since run 031's own database and extraction fail | `clk_adc  insertion 2.297 ns (limit 2.7), skew over all sinks 1.149 ns (limit 0.6), registers behind the root gate 0.477 ns FAIL: skew 1.149 ns over 0.6 ns` |
 | utilization | Utilization within 0.5 point of 53% and die aspect within 1% of 1.3:1 | `make utilization DB=...` | `6_final.odb` with 2,432 unconnected `sg13g2_sdfrbpq_1` placed in the core (154,442 um2, 4 points of the core) | `utilization 57.14% (target 53% +/- 2 points) FAIL` (seen with the earlier 2-point band) |
 | spares | Every floorplan region holds release 1.2's change and its repair cells in free spare cells (16 `sdfrbpq_1`, 16 `mux2_1`, 14 `a21o_1`, 8 `inv_1`, 9 `buf_4`, 4 `nor2b_2`, 3 `nor4_1`, 2 `and4_1`, 1 `dlygate4sd3_1`), every register lies within 150 um of a free spare register, of a free `mux2_1`, and of one cluster that holds both, spare registers are not dont_touch and every other spare is, and no tie drives more than 8 loads. It prints the reach of every spare type, the spare area against the standard-cell area and the farthest tie load. On a database in which a change has used spares it lists them, and the count and reach shortfalls and the registers beyond reach are printed as findings after the change, not faults | `make spares DB=...` | the roll-in's `3_3_place_dp.odb` with the earlier mix and dealing (7 `buf_4`, no delay cell, the multiplexers dealt round the clusters) | `region core 79 free spares: ... buf_4 7, ... dlygate4sd3_1 0 FAIL`, `reach mux2_1 ... 39 registers beyond 150 um FAIL`, then `SPARES FAIL: 9 faults` |
 | idle-power | Idle standard-cell power at most 15% of the workload's, both root gates stopped in idle and running under load, activity annotated and not capped | `make idle-power NETLIST=... SPEF=...` | `1_synth.v` with the GATE pin of the clk_dsp root gate tied to `1'b1` | `FAIL: idle: gated clock u_clk_dsp/g_gate.u_gate/u_cell/GCLK toggles in the idle window` |
