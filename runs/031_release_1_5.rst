@@ -47,11 +47,19 @@ run's ``6_final`` holds a 35-buffer chain on the same path, which did not miss. 
 Sign-off
 --------
 
-The sign-off command runs beside the own scripts. When this record was written it had passed lock, design, size,
-structure, placement, antenna, equiv (compared with scan_en = 0), bench (18 of 18), grid, lvs (12 of 12), crossings
-(15 of 15) and routing, and was still running the rest.
+The sign-off command ran beside the own scripts::
 
-The own scripts read xcheck, occ-sim, occ-sdf, scan flush, utilization (52.92%, aspect 1.294:1) and spares (farthest
+    PASS  electrical   46 of 46 items passed, 1263 s
+            note: antenna diodes count as capacitance, and not as fanout
+    PASS  slack        93 of 93 items passed, 1266 s
+    PASS  mutants      2 of 2 items passed, 2759 s
+    SIGNOFF PASS hunza_div: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with the record renewed (``runs/signoff.csv``): setup +0.712 ns, hold +0.048 ns, workload power 52.051 mW, 50,202
+synthesized cells, die 3.7774 mm2. The ECO's fanout miss is its own count with diodes as loads, which the sign-off
+command does not share. Mutant survivors are the five of release 1.3's record.
+
+The own scripts read idle power (6.76%), xcheck, occ-sim, occ-sdf, scan flush, utilization (52.92%, aspect 1.294:1) and spares (farthest
 register 137.9 um from a cluster with a free spare register and multiplexer, spare area 1.61%) as passed. The
 clock-tree script fails on the skew over every clock sink, which it now judges::
 
@@ -65,5 +73,5 @@ the root gates at 1.85 to 1.94 ns, against 1.75 to 2.30 ns for the registers beh
 
 Layout: ``runs/031_final.png`` (``make images``, the spare clusters circled).
 
-Not done: a clean ECO round, ``make release``, a tag.
+Not done: a clean ECO round, ``make release``, a tag, and a reading of the view check.
 

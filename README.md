@@ -61,13 +61,17 @@ fourth ECO round was not clean, so the third round was taken by hand. Release 1.
 | Size | about 31,000 cells and seven SRAMs | 50,202 standard cells, 47,424 logic cells (buffers and ties left out), seven SRAMs | not recorded | **above the plan**, about 1.5 times |
 
 Insertion and skew are the own clock-tree script's on the sign-off extraction of `7_eco` (clk_adc / clk_dsp / hclk).
-Run 031's ECO check of `7_eco` read setup +0.557 ns and hold +0.045 ns on the flow's constraints; the sign-off
-command's groups and figures of the run are in its record.
+Run 031's sign-off read `SIGNOFF PASS hunza_div: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`,
+with the lock compared and the record renewed: setup +0.712 ns, hold +0.048 ns, workload power 52.05 mW, 50,202
+synthesized cells, bench 18 of 18, gate-level runs 24 of 24, LVS 12 of 12, crossings 15 of 15, DRC, IR drop, coverage
+and mutants passed (release 1.3: +0.693 ns, +0.070 ns, 52.15 mW). The own idle power script read 6.76% (limit 15%).
 
 ## Status
 
-Release 1.5 is **not signed off**. Its sign-off run 031 missed the skew over every clock sink on clk_adc and clk_dsp
-(above, and `signoff/pending`), and its ECO stage ended its four rounds with a fanout miss on one net (below).
+Release 1.5 is **not signed off**. Its sign-off run 031 gave SIGNOFF PASS, but the own clock-tree script missed the
+skew over every clock sink on clk_adc and clk_dsp (above, and `signoff/pending`), and the ECO stage ended its four
+rounds with a fanout miss of its own stricter count, in which diodes count as loads (below); the sign-off command counts
+diodes as capacitance and passed the electrical group.
 Release 1.3 stays the signed-off database (run 029, tag `v1.3`), with release 1.2 (run 022), 1.1 (run 020) and 1.0
 (run 011) before it. Release 1.4 was not released.
 
