@@ -282,17 +282,16 @@ proc trim_clock_skew {} {
 trim_clock_skew
 report_register_skew "$output, extraction with estimates for the trimmed nets"
 
-# Nets over the fanout limit by their diodes
+# Clock and port nets over the fanout limit
 #
-# The router's antenna repair puts its diodes on the net that it repairs, and each counts as a load.
-# Run 018 left clknet_1_1__leaf_dsp_clk, which clocks the three correlator memories, with six
-# diodes on it, a fanout of 9 against 8, and repair_design leaves clock nets alone. In run 026 each
-# round's repair_design gave a signal net a new buffer with exactly 8 loads, and the round's antenna
-# repair then put a diode on it, three rounds running. A clock net, and a signal net whose other
-# loads alone are within the limit, is split: each diode goes with its nearest other load, and a
-# buffer beside them takes groups of loads until the net is within the limit. The buffer is of the
-# driver's size where the driver is a buffer and a buf_4 otherwise. Other signal nets are left to
-# repair_design (run 027 stopped on a register driving 13 loads and its diodes, RSZ-0211).
+# The sign-off command counts a net's loads without its antenna diodes, while OpenSTA counts every
+# diode as a load, so the limit is judged here on the other loads alone. A net whose diodes alone
+# take it over the limit is left as it stands, since splitting it only gave the router's antenna
+# repair a new net to put a diode on, round after round (run 031, net22761). repair_design splits
+# other signal nets, and leaves clock nets and nets that a port drives, so those are split here.
+# Each diode goes with its nearest other load, and a buffer beside them takes groups of loads until
+# the net is within the limit. The buffer is of the driver's size where the driver is a buffer and
+# a buf_4 otherwise.
 proc iterm_point {iterm} {
   set box [[$iterm getInst] getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -327,7 +326,8 @@ foreach line [split $report \n] {
       dict set groups $iterm [list $iterm]
     }
   }
-  if {[$net getSigType] ne "CLOCK" && (![llength $diodes] || [dict size $groups] > $limit)} continue
+  if {[dict size $groups] <= $limit} continue
+  if {[$net getSigType] ne "CLOCK" && $driver_cell ne ""} continue
   foreach diode $diodes {
     lassign [iterm_point $diode] x y
     set best ""
@@ -342,11 +342,11 @@ foreach line [split $report \n] {
     dict lappend groups $best $diode
   }
   set moved {}
-  set count [expr {[llength $diodes] + [dict size $groups]}]
+  set count [dict size $groups]
   foreach load [lsort -command {apply {{a b} {expr {[llength [dict get $::groups $b]] - [llength [dict get $::groups $a]]}}}} [dict keys $groups]] {
     if {$count <= $limit - 1} break
     set moved [concat $moved [dict get $groups $load]]
-    set count [expr {$count - [llength [dict get $groups $load]]}]
+    incr count -1
   }
   lassign [iterm_point [lindex $moved 0]] x y
   set buffer_name ${driver_name}_split
@@ -374,7 +374,7 @@ foreach line [split $report \n] {
       -net_name [$net getName]_split
   }
   lappend split_nets [$net getName]
-  puts "eco: [$net getName] at a fanout of $fanout, [llength $moved] loads moved behind a buffer"
+  puts "eco: [$net getName] at a fanout of $fanout, [dict size $groups] without diodes, [llength $moved] loads moved behind a buffer"
 }
 if {[llength $split_nets]} {
   estimate_parasitics -placement

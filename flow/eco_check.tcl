@@ -46,7 +46,40 @@ proc pins_inside_margin {check} {
 }
 set slew [pins_inside_margin -max_slew]
 set capacitance [pins_inside_margin -max_capacitance]
-set fanout [sta::max_fanout_violation_count]
+
+# Fanout without antenna diodes, as the sign-off command counts it
+source $block_dir/route.tcl
+utl::redirectStringBegin
+report_check_types -max_fanout -violators -max_count 10000 -no_line_splits
+set report [utl::redirectStringEnd]
+set fanout 0
+foreach line [split $report \n] {
+  if {![regexp {^(\S+)\s+(\d+)\s+(\d+)\s} $line -> name limit count]} continue
+  if {[get_pins -quiet $name] eq ""} {
+    set port [[ord::get_db_block] findBTerm $name]
+    if {$port eq "NULL"} {
+      utl::error FLW 54 "fanout report names $name, which is neither a pin nor a port"
+    }
+    set net [$port getNet]
+  } else {
+    set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $name]]]
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $antenna_diode} {
+      incr loads
+    }
+  }
+  foreach port [$net getBTerms] {
+    if {[$port getIoType] eq "OUTPUT"} {
+      incr loads
+    }
+  }
+  if {$loads > $limit} {
+    puts "fanout over the limit: $name $loads loads without diodes, limit $limit"
+    incr fanout
+  }
+}
 foreach {name pins} [list slew $slew capacitance $capacitance] {
   foreach line [lrange [dict values $pins] 0 19] {
     puts "inside the $electrical_margin% $name margin: $line"
