@@ -280,6 +280,91 @@ proc trim_clock_skew {} {
   unset_case_analysis [get_ports test_mode]
 }
 trim_clock_skew
+
+# Memory clock pins
+#
+# The tree builder balances the memories to the early end of their domain, 0.5 to 0.8 ns ahead of
+# its latest register on run 031's extraction, and the skew limit holds over every sink. A memory
+# clock pin that leads its domain's latest register by more than clock_memory_lead gets one delay
+# cell in front of it, the longest that keeps it at or before that point. A second cell behind the
+# first read 0.2 to 0.3 ns more on the extraction than on the placement estimate, in an ECO on run
+# 031's routed database, while one dlygate4sd3_1 read within 0.02 ns of its estimate. On run 031 the
+# pins led by 1.06 to 1.15 ns, so the gaps to a lead of 0.48 ns were 0.58 to 0.67 ns, and one
+# dlygate4sd3_1 of about 0.58 ns leaves each pin within 0.6 ns of the latest register. Run 031 had
+# 0.92 ns or more of read slack on every memory at the slow corner. The inputs' hold at the fast
+# corner falls by about 0.4 ns, which the hold repair below takes up against over 4.9 ns of setup slack.
+set clock_memory_lead 0.48
+proc delay_memory_clocks {} {
+  set block [ord::get_db_block]
+  set_case_analysis 0 [get_ports test_mode]
+  sta::worst_slack_cmd max
+  set gaps {}
+  set domains {}
+  foreach {domain name} $::clock_roots {
+    set root [[[$block findInst $name] findITerm [expr {[string match *u_mux* $name] ? "X" : "GCLK"}]] getNet]
+    lassign [clock_sinks $root] registers memories
+    set latest [tcl::mathfunc::max {*}[lmap pin $registers {clock_arrival $pin}]]
+    foreach pin $memories {
+      set arrival [clock_arrival $pin]
+      set gap [expr {$latest - $::clock_memory_lead - $arrival}]
+      puts [format "eco clock %s: %s at %.3f ns, %.3f ns ahead of the latest register" $domain $pin $arrival \
+        [expr {$latest - $arrival}]]
+      if {$gap > 0} {
+        dict set gaps $pin $gap
+        dict set domains $pin $domain
+      }
+    }
+  }
+
+  # Each cell's delay is read on placement estimates, against the pin's arrival before the first
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set start {}
+  set added {}
+  dict for {pin gap} $gaps {
+    dict set start $pin [clock_arrival $pin]
+    dict set added $pin {}
+  }
+  set open [dict keys $gaps]
+  foreach cell $::clock_delay_cells {
+    if {![llength $open]} break
+    foreach pin $open {
+      set iterm [sta::sta_to_db_pin [get_pins $pin]]
+      set box [$iterm getBBox]
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] \
+        -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+        -buffer_name [dict get $domains $pin]_memory_delay -net_name [dict get $domains $pin]_memory_delay
+    }
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set over {}
+    set cells {}
+    foreach pin $open {
+      if {[clock_arrival $pin] - [dict get $start $pin] > [dict get $gaps $pin]} {
+        lappend over $pin
+        lappend cells [[driver_inst [sta::sta_to_db_pin [get_pins $pin]]] getName]
+      } else {
+        dict lappend added $pin $cell
+      }
+    }
+    if {[llength $cells]} {
+      remove_buffers {*}$cells
+      estimate_parasitics -placement
+      sta::worst_slack_cmd max
+    }
+    set open $over
+  }
+  dict for {pin cells} $added {
+    puts [format "eco clock %s: %s %.3f ns later on estimates, behind %s" [dict get $domains $pin] $pin \
+      [expr {[clock_arrival $pin] - [dict get $start $pin]}] [expr {[llength $cells] ? $cells : "no delay cell"}]]
+  }
+  unset_case_analysis [get_ports test_mode]
+  return [dict size $gaps]
+}
+if {[delay_memory_clocks]} {
+  estimate_parasitics -placement
+  read_extraction
+}
 report_register_skew "$output, extraction with estimates for the trimmed nets"
 
 # Clock and port nets over the fanout limit

@@ -21,6 +21,29 @@ report_clock_slack
 report_hold
 source $flow_dir/report.tcl
 report_register_skew "$round, sign-off extraction"
+
+# Memory clock pins against the latest register of their domain. The router's antenna diodes on the
+# clock nets are no sinks and are left out.
+set_case_analysis 0 [get_ports test_mode]
+sta::worst_slack_cmd max
+foreach {domain name} $::clock_roots {
+  set root [[[[ord::get_db_block] findInst $name] findITerm [expr {[string match *u_mux* $name] ? "X" : "GCLK"}]] getNet]
+  lassign [clock_sinks $root] registers memories
+  set arrivals {}
+  foreach pin $registers {
+    if {![string match sg13g2_antenna* [get_property [get_cells -of_objects [get_pins $pin]] ref_name]]} {
+      lappend arrivals [clock_arrival $pin]
+    }
+  }
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set earliest [tcl::mathfunc::min {*}$arrivals]
+  puts [format "clock %-8s %d registers %.3f to %.3f ns" $domain [llength $arrivals] $earliest $latest]
+  foreach pin $memories {
+    puts [format "clock %-8s %s at %.3f ns, %.3f ns ahead of the latest register" $domain $pin [clock_arrival $pin] \
+      [expr {$latest - [clock_arrival $pin]}]]
+  }
+}
+unset_case_analysis [get_ports test_mode]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -slack_max 0 -group_path_count 5 -format end
 report_checks -path_delay min -slack_max 0 -group_path_count 5 -format end
