@@ -818,6 +818,49 @@ def make_tie_case():
     return write_case(name, description, x_i, x_q, writes, checks)
 
 
+# A looped stream for the restart runs
+
+def make_loop_stream_case():
+    """ISDB-T 2K guard 1/16, eight symbols that the bench plays in a loop. The branch delays wrap with the stream,
+    and every branch offset turns its phase by whole turns over the eight symbols (an offset of 2k/17 carriers
+    gives 8.5 x 2k/17 = k turns), so the loop has no seam. There are no checks: the bench judges the front by its
+    restarts and its update timing.
+    """
+    name = 'isdbt_2k_g16_loop'
+    description = 'ISDB-T 2K guard 1/16, eight symbols played in a loop, four branches with own delay, offset and gain'
+    std, fft_mode, guard = 1, 0, 1
+    n, ng, l = hm.lengths(fft_mode, guard)
+    symbols = 8
+    period = symbols * l
+    count = period * 2
+    branches = [Branch(0.0, 2 / 17, 1.0, 0.3, 24), Branch(5.3, -4 / 17, 0.8, 1.9, 22),
+                Branch(-7.8, 6 / 17, 0.9, -2.2, 24), Branch(11.2, -2 / 17, 0.7, 0.8, 22)]
+    gains = hm.LoopGains(kp_f=1, ki_f=1)
+    threshold = 40
+    freq_init = [0, 0, 0, 0]
+    lead = 0.3 * l
+
+    rng = np.random.default_rng(31)
+    stream = ofdm_stream(rng, n, ng, symbols, ACTIVE_CARRIERS[(std, n)])
+    stream = np.concatenate([stream, stream[:1]])
+    out_time = np.arange(count) / 2
+    level = 150.0
+    x_i = np.zeros((count, 4), np.int64)
+    x_q = np.zeros((count, 4), np.int64)
+    for b, branch in enumerate(branches):
+        value = sample_branch(stream, np.mod(out_time - lead - branch.delay, period))
+        value = value * branch.gain * np.exp(1j * (branch.phase + 2 * np.pi * branch.offset * out_time / n))
+        noise = (rng.standard_normal(count) + 1j * rng.standard_normal(count)) / np.sqrt(2)
+        value = (value + noise * branch.gain * 10 ** (-branch.snr_db / 20)) * level
+        x_i[:, b] = np.clip(np.round(value.real), -512, 511)
+        x_q[:, b] = np.clip(np.round(value.imag), -512, 511)
+    print('{}: {} tuner lines, true words {}'.format(
+        name, count, [offset_word(std, n, branch.offset) for branch in branches]))
+
+    writes = config_writes(0, std, fft_mode, guard, freq_init, gains, threshold, 1, 1, 1)
+    return write_case(name, description, x_i, x_q, writes, Checks())
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     make_combiner_case()
@@ -830,6 +873,7 @@ def main():
     make_drop_list(list(dict.fromkeys(faded)))
     make_offset_case()
     make_tie_case()
+    make_loop_stream_case()
 
 
 if __name__ == '__main__':

@@ -2872,6 +2872,21 @@ module hunza_div_tb;
   // the last restart, long before the next result.
   localparam int STEPPED_EDGES = 180;
 
+  // clk_dsp stopped, then two edges after each of STEPPED_EDGES / 2 front restarts, and stopped again
+  task automatic restarts_stepped();
+    dsp_hold = 1;
+    u_fft.restarts_allowed += 2;
+    for (int step = 0; step < STEPPED_EDGES; step += 2) begin
+      reset_pulse(PIN_ADC, 0.0);
+
+      // The restart follows the reload's load by one clk_adc edge
+      #(ADC_LOAD_NS + 2.0 * adc_period);
+      dsp_hold = 0;
+      repeat (2) @(posedge clk_dsp);
+      dsp_hold = 1;
+    end
+  endtask
+
   task automatic update_under_restarts();
     logic [31:0] data;
     logic [15:0] symbols;
@@ -2892,17 +2907,7 @@ module hunza_div_tb;
     end
     symbols = data[15:0];
 
-    dsp_hold = 1;
-    u_fft.restarts_allowed += 2;
-    for (int step = 0; step < STEPPED_EDGES; step += 2) begin
-      reset_pulse(PIN_ADC, 0.0);
-
-      // The restart follows the reload's load by one clk_adc edge
-      #(ADC_LOAD_NS + 2.0 * adc_period);
-      dsp_hold = 0;
-      repeat (2) @(posedge clk_dsp);
-      dsp_hold = 1;
-    end
+    restarts_stepped();
     dsp_hold = 0;
 
     // Restarts clear the correlator, so no later result can have sent these words
@@ -2919,6 +2924,197 @@ module hunza_div_tb;
                freq[0], freq[1], freq[2], freq[3]);
   endtask
 
+  // Loop updates staged just after a restart of the front, on the looped ISDB-T 2K guard 1/16 stream with every
+  // loop on. After a reset or restart the resampler holds no sample, so its first branch 0 comes a round after the
+  // NCO's. The RTL's own assertion judges the load timing, and the frequency words show whether the update was
+  // kept.
+  localparam real RELEASE_PULSE_NS = 52.0;
+  localparam real STAGE_AFTER_RISE_NS = 26.0;
+
+  logic [31:0] loop_ctrl;
+  logic [31:0] loop_threshold;
+  logic [23:0] loop_freq_init [4];
+  logic [15:0] symbols_seen;
+  logic [8:0]  offsets_seen [4];
+  int          results_ignored;
+
+  // The controller's hold rules as the ports show them: the result after an update with a slip sends nothing,
+  // and neither do the two after an update that moved an offset. Called a few microseconds after each result.
+  task automatic result_settled();
+    logic [31:0] data;
+    logic [31:0] timing;
+    bit moved;
+    reg_read(ADDR_TIMING, timing);
+    moved = 0;
+    for (int b = 0; b < 4; b++) begin
+      reg_read(ADDR_BRANCH + 12'(4 * b), data);
+      if (data[8:0] != offsets_seen[b])
+        moved = 1;
+      offsets_seen[b] = data[8:0];
+    end
+    if (results_ignored > 0)
+      results_ignored--;
+    else if (moved)
+      results_ignored = 2;
+    else if (timing[15:0] != 16'h0)
+      results_ignored = 1;
+  endtask
+
+  // Waits for the next result that sends an update and stops clk_dsp as soon as SYMBOLS shows it, at least
+  // 95 cycles before the controller stages the update
+  task automatic sending_result(output bit found);
+    logic [31:0] data;
+    real start;
+    found = 0;
+    start = $realtime;
+    while (!found && $realtime - start < 3000000.0) begin
+      reg_read(ADDR_SYMBOLS, data);
+      if (data[15:0] == symbols_seen)
+        continue;
+      if (data[15:0] != symbols_seen + 16'd1)
+        fail($sformatf("SYMBOLS went from %0d to %0d between two reads", symbols_seen, data[15:0]));
+      symbols_seen = data[15:0];
+      if (results_ignored == 0) begin
+        dsp_hold = 1;
+        found = 1;
+      end else begin
+        wait_us(5.0);
+        result_settled();
+      end
+    end
+    if (!found)
+      fail("no result sending a loop update within 3 ms");
+  endtask
+
+  // The controller waits to send while the update link is reset by every stepped restart, and the last two
+  // stepped edges release the link. One more edge unblocks the sender and the next one lets the controller ask,
+  // so the first edge after that stages the update and the second sends its toggle.
+  task automatic send_waiting();
+    restarts_stepped();
+    dsp_hold = 0;
+    repeat (2) @(posedge clk_dsp);
+    dsp_hold = 1;
+  endtask
+
+  task automatic freq_restarted(input string text);
+    for (int b = 0; b < 4; b++)
+      expect_reg(ADDR_FREQ + 12'(4 * b), 32'hFFFFFF, 32'(loop_freq_init[b]), text);
+  endtask
+
+  // adc_rst_n low for 52 ns, rising lead_ns before the clk_adc edge that registers a strobe, which the reset then
+  // loses. The update is staged about 30 ns after the pin rises, and the reload's restart discards it, so the
+  // front runs on FREQ_INIT after it.
+  task automatic staged_after_release(input real lead_ns);
+    bit found;
+    real rise_at;
+    real staged_at;
+    real toggle_at;
+    sending_result(found);
+    if (!found)
+      return;
+    send_waiting();
+
+    // The source raises a strobe at a falling edge, and the next strobe comes four cycles later
+    u_fft.restarts_allowed += 2;
+    @(posedge tun_strobe);
+    #(4.5 * adc_period - lead_ns - RELEASE_PULSE_NS);
+    adc_rst_n = 1'b0;
+    #(RELEASE_PULSE_NS);
+    adc_rst_n = 1'b1;
+    rise_at = $realtime;
+    #(STAGE_AFTER_RISE_NS);
+    dsp_hold = 0;
+    @(posedge clk_dsp);
+    staged_at = $realtime;
+    @(posedge clk_dsp);
+    toggle_at = $realtime;
+    $display("%0t adc_rst_n rises %0.1f ns before a strobe edge: update staged %0.1f ns and sent %0.1f ns after it",
+             $time, lead_ns, staged_at - rise_at, toggle_at - rise_at);
+
+    wait_us(5.0);
+    freq_restarted($sformatf("update staged %0.1f ns after adc_rst_n rises", staged_at - rise_at));
+    result_settled();
+  endtask
+
+  task automatic loop_restarted();
+    symbols_seen = 16'h0;
+    results_ignored = 0;
+    for (int b = 0; b < 4; b++)
+      offsets_seen[b] = 9'h0;
+  endtask
+
+  // A configuration restart of the front (RUN cleared) with the update staged on the fifth clk_dsp edge after it.
+  // The clk_dsp copy of CTRL waits behind a THRESHOLD write whose transfer clk_dsp has not taken yet, so the
+  // controller restarts only after it has staged the update. The restarted front loads the update and keeps it,
+  // since no result follows with RUN = 0.
+  task automatic staged_after_config(input real start_ns);
+    logic [31:0] data;
+    logic [23:0] freq_words [4];
+    bit found;
+    bit kept;
+    sending_result(found);
+    if (!found)
+      return;
+    restarts_stepped();
+
+    u_fft.restarts_allowed += 2;
+    reg_write(ADDR_THRESHOLD, loop_threshold);
+    wait_us(0.5);
+    reg_write(ADDR_CTRL, loop_ctrl & ~CTRL_RUN);
+    #(start_ns);
+    dsp_hold = 0;
+
+    wait_us(5.0);
+    expect_reg(ADDR_SYMBOLS, 32'hFFFF, 32'h0, "results after the configuration restart");
+    kept = 1;
+    for (int b = 0; b < 4; b++) begin
+      reg_read(ADDR_FREQ + 12'(4 * b), data);
+      if (data[23:0] == loop_freq_init[b])
+        kept = 0;
+      freq_words[b] = data[23:0];
+    end
+    if (!kept)
+      fail($sformatf("update staged %0.0f ns after the CTRL write dropped: FREQ0 to FREQ3 %06h %06h %06h %06h",
+                     start_ns, freq_words[0], freq_words[1], freq_words[2], freq_words[3]));
+    else
+      $display("%0t update staged %0.0f ns after the CTRL write kept: FREQ0 to FREQ3 %06h %06h %06h %06h", $time,
+               start_ns, freq_words[0], freq_words[1], freq_words[2], freq_words[3]);
+
+    reg_write(ADDR_CTRL, loop_ctrl);
+    wait_us(2.0);
+    loop_restarted();
+  endtask
+
+  task automatic updates_after_restarts();
+    u_tuner.start(u_tuner.QUIET);
+    repeat (8) @(negedge clk_adc);
+    load_case("isdbt_2k_g16_loop");
+    for (int k = 0; k < case_reg_lines; k++) begin
+      reg_write(case_regs[k][43:32], case_regs[k][31:0]);
+      if (case_regs[k][43:32] == ADDR_CTRL)
+        loop_ctrl = case_regs[k][31:0];
+      if (case_regs[k][43:32] == ADDR_THRESHOLD)
+        loop_threshold = case_regs[k][31:0];
+      if (case_regs[k][43:36] == ADDR_FREQ_INIT[11:4])
+        loop_freq_init[case_regs[k][35:34]] = case_regs[k][23:0];
+    end
+    u_fft.lockstep = 0;
+    u_fft.slips_possible = 1;
+    u_fft.restarts_allowed += 2;
+    u_tuner.mirror = 0;
+    u_tuner.looped = 1;
+    u_tuner.stop_line = -1;
+    u_tuner.start(u_tuner.LIST);
+    wait_us(2.0);
+    loop_restarted();
+
+    staged_after_release(8.0);
+    staged_after_release(11.0);
+    staged_after_release(14.0);
+    staged_after_config(120.0);
+    staged_after_config(140.0);
+  endtask
+
   // Identical samples on all four branches with the frequency loop on. Each update reaches the four NCOs on one
   // tuner sample, so the branches of every beat stay equal through every change of the frequency word.
   task automatic test_lockstep();
@@ -2929,7 +3125,7 @@ module hunza_div_tb;
     real start;
     real symbol_ns;
     real freq_ns;
-    watchdog_us = 7000.0;
+    watchdog_us = 14000.0;
     reset_all();
     start_polling(3000.0);
     for (int b = 0; b < 4; b++)
@@ -2983,6 +3179,7 @@ module hunza_div_tb;
     if (u_fft.lockstep_beats < 4 * 2048)
       fail("fewer than four windows compared across the branches");
     update_under_restarts();
+    updates_after_restarts();
   endtask
 
   // Chain flush: every scan_in bit shifts its own random sequence, and a stitched chain must return it at its

@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// Tuner ADC ports: quiet, random samples or a case's sample list
+// Tuner ADC ports: quiet, random samples or a case's sample list, once or in a loop
 module tuner_source #(
   parameter int DEPTH = 262144
 ) (
@@ -31,6 +31,7 @@ module tuner_source #(
   int     noise_branch = -1;
   int     spacing = 4;
   bit     mirror = 0;
+  bit     looped = 0;
   int     burst_length = 16;
   int     pause_cycles = 300;
   int     bursts_left = 0;
@@ -115,6 +116,8 @@ module tuner_source #(
       if (pause_left == 0)
         phase = 0;
     end else if (mode != QUIET) begin
+      if (looped && line >= last_line)
+        line = 0;
       if (phase == 0) begin
         if (mode == RANDOM || mode == BURST) begin
           word = noise_word();

@@ -253,11 +253,13 @@ for bit under one BRANCH_EN value that the register port has written.
 | `idle` | 2.94 ms | 4.3 s | both root gates close under polling, wake-ups by configuration writes, carriers and tuner bursts, MRC_CTRL written while clk_dsp is stopped; identical ISDB-T branches: a strobe 60 to 72 cycles after the one before taken or lost on all four alike, and after a 150-cycle pause strobes 12 and 40 cycles apart lose only the first |
 | `ahb` | 0.34 ms | 0.6 s | reset values, lanes of byte and halfword writes, read-only and unmapped addresses, IRQ and overflow |
 | `combiner` | 0.30 ms | 0.6 s | the model's carrier lists, random valid and ready under random MRC_CTRL writes, all branches off, staggered carriers across a write; test-mode entry with test_clk low: the readys stay high under an offered beat while scan_en is high, then the capture's two pulses take the beat and issue branch 0 on the eighth and ninth edges |
-| `lockstep` | 5.24 ms | 7.3 s | identical branches with the frequency loop on: every FFT beat equal across the branches through every update, and through dsp_rst_n and adc_rst_n falling while an update is on its way |
+| `lockstep` | 11.69 ms | 24.7 s | identical branches with the frequency loop on: every FFT beat equal across the branches through every update, and through dsp_rst_n and adc_rst_n falling while an update is on its way; then ISDB-T 2K guard 1/16 with every loop on (the looped case `isdbt_2k_g16_loop`): an update staged just after a front restart, three times 30 ns after a 52 ns adc_rst_n pulse and twice five clk_dsp edges after a CTRL write that clears RUN, is loaded in time for the RTL's own assertion, discarded by the reload after adc_rst_n and kept after the configuration restart |
 | `shift` | 2.07 ms | 0.4 s | scan flush, or without chains, traffic on all ports on test_clk; the frequency words stay at the reset FREQ_INIT; every buffer overflows, and a restart clears the sticky OVERFLOW flags although test mode masks its buffer reset |
 
 Simulated and wall times are those of one run each in the sign-off command's bench check at 4 jobs on the
-development machine. The twelve runs take 44 ms of simulated time and 69 s together. That check took 577 s, most of it
+development machine, except for `lockstep`, whose figures come from one run of a local Verilator build of the same
+sources (two other runs beside it). The other eleven runs took 38.8 ms of simulated time and 62 s together in the
+sign-off check. That check took 577 s, most of it
 the C++ build of the Verilator model, so its wall time is set by the build and by the longest runs (`resets`, `fade`,
 `clean_8k`, `open_loop`).
 
@@ -277,6 +279,7 @@ front restarts with (FREQ0 to FREQ3 with the loops off), and the status copies i
 | hresetn with no status push outstanding | one hclk period | CARRIERS and FREQ0 read 0 in the first cycle and the domain's value 0.5 us after the pin |
 | hresetn with dsp_rst_n (link reset), registers released first, and twice with clk_dsp released first | 0.5 us overlap | readys stay low while hresetn is low, every carrier after under F |
 | dsp_rst_n and adc_rst_n 200 and 300 ns before a loop update shows on FREQ0 (`lockstep`) | one period | branches stay equal on every beat, FREQ0 to FREQ3 never 0 after dsp_rst_n, FREQ_INIT after adc_rst_n, and a later update still arrives |
+| adc_rst_n with a loop update staged 27 to 30 ns after the pin rises, its toggle on the next clk_dsp edge (`lockstep`) | 52 ns, rising 8, 11 and 14 ns before the clk_adc edge that registers a strobe | the update loads within the RTL's own 9-cycle assertion or is exempt from it, and FREQ0 to FREQ3 read FREQ_INIT after the reload's restart |
 
 The bench counts the transfers of the clk_dsp configuration sender from its own writes and resets, including the reset
 snapshot after hresetn and the answer to each reload request, and knows the count again after a link reset. The odd and
