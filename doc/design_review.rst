@@ -142,7 +142,8 @@ version of the change script had run and before its nets were routed.
      - Each stage loads its own registers when it takes branch 0, so all four branches change on the same tuner
        sample in every stage, within 7 clk_adc cycles of the write.
      - ``test=lockstep``: four equal branches with the frequency loop on must give four equal samples in every
-       beat, and an RTL assertion bounds every load at 9 clk_adc cycles in every run
+       beat, and an RTL assertion bounds every load at 9 clk_adc cycles in every run (a resampler load on the
+       NCO's first sample after a restart by the NCO's count)
    * - S6
      - Status fetched by request wakes the gated domains at every poll, so idle power is lost in exactly the state
        that the gates were meant to stop.

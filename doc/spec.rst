@@ -653,6 +653,12 @@ The toggle leaves one clk_dsp period (8.2 ns) after the write, less than one clk
 worst edge to miss it and the count stays at 7. Seven cycles are 107.7 ns. There is no room for another register stage
 in the receiver. While the front is in reset the receiver acknowledges an update without a load.
 
+After a reset or a restart of the front the resampler holds no sample until the NCO's first sample reaches it, four
+edges after the NCO took it. An update that the NCO loads with that first sample therefore reaches the resampler with
+the same sample, four edges later, up to edge 11 of the timeline. No sample passes the resampler in between, so both
+stages change on that sample, and the budget is met at the NCO's load. The assertion in ``rtl/hunza_div.sv`` judges
+such a resampler load by the NCO's count.
+
 
 Maximum-ratio combiner
 ----------------------

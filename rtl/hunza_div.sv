@@ -654,15 +654,26 @@ module hunza_div #(
   // Loop update budget: with the tuners streaming, both front stages load an update within 9 clk_adc cycles of
   // the clk_dsp edge that wrote it. The toggle leaves one clk_dsp cycle after that write, and the first clk_adc
   // edge that sees it comes less than one clk_adc period later, so one edge is added to the count.
-  logic update_done_toggle;
-  logic update_freq_done;
-  logic update_time_done;
-  logic update_clean;
-  int   update_edges;
-  int   strobe_gap;
-  logic update_monitor_rst_n;
+  // After a reset or restart of the front the resampler holds no sample until the NCO's first one reaches it,
+  // four edges later. A resampler load on the very sample that the NCO loaded on is judged by the NCO's count.
+  logic       update_done_toggle;
+  logic       update_freq_done;
+  logic       update_time_done;
+  logic       update_clean;
+  logic       update_same_sample;
+  logic [3:0] update_nco_age;
+  int         update_edges;
+  int         update_freq_edges;
+  int         update_time_edges;
+  int         strobe_gap = 1000;
+  logic       update_monitor_rst_n;
 
   assign update_monitor_rst_n = adc_rst_sync_n & update_wrst_n;
+
+  // Tuner strobe gap at the port, kept through every reset of the front
+  always_ff @(posedge adc_clk) begin
+    strobe_gap <= tun_strobe ? 0 : (strobe_gap < 1000 ? strobe_gap + 1 : strobe_gap);
+  end
 
   always_ff @(posedge adc_clk or negedge update_monitor_rst_n) begin
     if (!update_monitor_rst_n) begin
@@ -670,10 +681,15 @@ module hunza_div #(
       update_freq_done <= 1'b0;
       update_time_done <= 1'b0;
       update_clean <= 1'b0;
+      update_same_sample <= 1'b0;
+      update_nco_age <= '0;
       update_edges <= 0;
-      strobe_gap <= 0;
+      update_freq_edges <= 0;
+      update_time_edges <= 0;
     end else begin
-      strobe_gap <= tun_strobe ? 0 : strobe_gap + 1;
+      // NCO loads still in its pipeline, one bit per edge
+      update_nco_age <= adc_restart ? '0 : {update_nco_age[2:0], upd_freq_taken};
+
       if (upd_req != update_done_toggle) begin
         if (update_edges == 0) begin
           update_clean <= 1'b1;
@@ -684,17 +700,25 @@ module hunza_div #(
         update_edges <= update_edges + 1;
         if (upd_freq_taken) begin
           update_freq_done <= 1'b1;
+          update_freq_edges <= update_edges + 2;
         end
         if (upd_time_taken) begin
           update_time_done <= 1'b1;
+          update_time_edges <= update_edges + 2;
+          update_same_sample <= update_nco_age[3];
         end
         if ((update_freq_done || upd_freq_taken) && (update_time_done || upd_time_taken)) begin
           update_done_toggle <= upd_req;
           update_freq_done <= 1'b0;
           update_time_done <= 1'b0;
           update_edges <= 0;
-          assert (!update_clean || update_edges + 2 <= 9)
-            else $error("loop update loaded %0d clk_adc edges after its write", update_edges + 2);
+          assert (!update_clean || (update_freq_done ? update_freq_edges : update_edges + 2) <= 9)
+            else $error("loop update loaded by the NCO %0d clk_adc edges after its write",
+                        update_freq_done ? update_freq_edges : update_edges + 2);
+          assert (!update_clean || (update_time_done ? update_same_sample : update_nco_age[3]) ||
+                  (update_time_done ? update_time_edges : update_edges + 2) <= 9)
+            else $error("loop update loaded by the resampler %0d clk_adc edges after its write",
+                        update_time_done ? update_time_edges : update_edges + 2);
         end
       end
     end

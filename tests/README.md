@@ -279,7 +279,7 @@ front restarts with (FREQ0 to FREQ3 with the loops off), and the status copies i
 | hresetn with no status push outstanding | one hclk period | CARRIERS and FREQ0 read 0 in the first cycle and the domain's value 0.5 us after the pin |
 | hresetn with dsp_rst_n (link reset), registers released first, and twice with clk_dsp released first | 0.5 us overlap | readys stay low while hresetn is low, every carrier after under F |
 | dsp_rst_n and adc_rst_n 200 and 300 ns before a loop update shows on FREQ0 (`lockstep`) | one period | branches stay equal on every beat, FREQ0 to FREQ3 never 0 after dsp_rst_n, FREQ_INIT after adc_rst_n, and a later update still arrives |
-| adc_rst_n with a loop update staged 27 to 30 ns after the pin rises, its toggle on the next clk_dsp edge (`lockstep`) | 52 ns, rising 8, 11 and 14 ns before the clk_adc edge that registers a strobe | the update loads within the RTL's own 9-cycle assertion or is exempt from it, and FREQ0 to FREQ3 read FREQ_INIT after the reload's restart |
+| adc_rst_n with a loop update staged 27 to 30 ns after the pin rises, its toggle on the next clk_dsp edge (`lockstep`) | 52 ns, rising 8, 11 and 14 ns before the clk_adc edge that registers a strobe | the RTL's 9-cycle assertion on the loop update holds, and FREQ0 to FREQ3 read FREQ_INIT after the reload's restart |
 
 The bench counts the transfers of the clk_dsp configuration sender from its own writes and resets, including the reset
 snapshot after hresetn and the answer to each reload request, and knows the count again after a link reset. The odd and
