@@ -917,10 +917,10 @@ against the clk_dsp period of 8.203 ns. A read of a 512-word macro therefore nee
 
 of the 8.203 ns, which leaves 0.55 ns. This is less than the 0.6 ns of skew allowed in the domain, so read data goes
 straight into a register placed at the macro pins, with no logic in between, and that register loads every cycle
-without an enable. The macros' clock pins are balanced to the early end of the tree rather than the late end. An
-early macro clock adds to the read path's margin, and the paths into the macro, which come straight from registers
-and meet a negative address setup, can afford it. The 256-word macro has 2.0 ns to spare. On clk_adc the buffers are
-only written, with a period of 15.38 ns.
+without an enable. The macros' clock pins lead the domain's latest register by up to 0.57 ns (Clock tree), and
+the read register at the pins of ``u_eb2``, the tightest, kept +0.25 ns at the slow corner in run 033. The paths into
+the macro come straight from registers and meet a negative address setup. The 256-word macro has 2.0 ns to spare. On
+clk_adc the buffers are only written, with a period of 15.38 ns.
 
 
 Clocks and modes
@@ -1556,8 +1556,9 @@ south-east corner, about 2.1 mm of wire from the root, which at the same rate is
 root cells and the leaf buffers. The farthest register of the domain is the read register at the east end of
 u_gdl1's pin edge, 0.84 + 1.50 = 2.34 mm from the root, or 0.72 to 1.08 ns of wire. Release 1.0 met the limit with
 2.546 ns on its larger outline (run 011), and each run's clock-tree check measures it again. The stack cannot move
-west, since only 4 um are left before the register band. The memory clock pins are
-balanced early, as the read budget above requires, which shortens rather than lengthens the longest branch.
+west, since only 4 um are left before the register band. The tree builder balances the memory clock pins to the
+early end of the tree, which shortens rather than lengthens the longest branch, and the ECO then moves them later
+(below).
 
 The tree is built for power. The tree builder clusters at most 8 registers on a leaf (the Liberty fanout limit) and
 puts a buffer every 300 um on the trunks. The tree stage then takes out every buffer that drives only one other
@@ -1569,8 +1570,8 @@ loads more than 0.03 ns sooner. buf_8 trunks make the deepest branches late, so 
 arrive more than 0.15 ns after their domain's mean is then made one size larger, for up to three rounds. Registers
 that the tree builder hangs on a trunk buffer, its own net-repair buffers included, move to the nearest leaf net
 of their tree. In release 1.0 every clock buffer was a buf_16, and they drew 29.6 of the 70.2 mW of
-workload power (run 012). Without their chains the memories lead their domain's registers by 0.75 to 0.85 ns, the
-early clock that their read budget and their input hold need.
+workload power (run 012). Without their chains the memory clock pins lead their domain's latest register by 1.06 to
+1.15 ns after routing (run 031), more than the skew limit allows.
 
 The tree stage balances on placement estimates, and those miss each branch's extracted arrival by -0.13 to +0.21 ns
 (run 018 on clk_dsp: 0.389 ns of register skew estimated at the tree, 0.577 ns extracted after routing). The skew aim
@@ -1582,6 +1583,15 @@ the whole leaf is that early. Those early registers are mostly single registers 
 trunk buffer, which miss a leaf level. The nets of every changed clock cell are routed again, and the ECO's hold and
 setup repairs follow on the new arrivals. In run 020 the first round took clk_dsp from 0.571 to 0.451 ns (32 buffers one size
 larger, 13 buf_2 in front of early registers) and left clk_adc, at 0.480 ns, alone.
+
+The skew limit holds over every sink, the memory clock pins included. In the same step, a memory clock pin that leads
+its domain's latest register by more than 0.48 ns gets one delay cell in front of it, the longest of dlygate4sd3,
+dlygate4sd2, dlygate4sd1 and buf_2 that keeps it at or before that point on placement estimates. In run 033 one
+dlygate4sd3 moved each of the eleven pins by 0.58 to 0.76 ns, against 0.39 to 0.57 ns estimated, and left them 0.31 to
+0.57 ns ahead of the latest register. The estimate fell 0.18 to 0.31 ns short on nine of the pins, and held within
+0.02 ns only on the A_CLK pins of ``u_eb0`` and ``u_eb1``, so a lead near the limit is read again on the next round's
+extraction. The memory inputs' hold at the fast corner then
+failed by up to 0.144 ns, and the second round's hold repair took it up.
 
 The registers ahead of each root gate (OCC, idle enable, wake-up and reset synchronizers, 22 on clk_adc and 27 on
 clk_dsp) are clocked from the port net and the mux output, ahead of the gate. They stand with the mux and the gate in

@@ -37,3 +37,4 @@ run,commit,stage,clock,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 030,2623e4c,eco,clk_dsp,0.693,0,0.070,0,0,3777421,development check of release 1.4 (DROP_FADED metal-only change on run 029's 7_eco): 19 spares and 61 nets; routes 1 and 2 stopped on blocked spare outputs and removed Metal5 of two nets; route 3 clean; sign-off 30 passed and the record failed (no --record row); frozen 0 cells added/removed/resized/moved and Metal5 and above unchanged; 52.17 mW; own scripts: scan flush and spare check after fixes pass, idle power stopped with a Verilator internal fault on the patched bench
 031,6837bb8,eco,clk_dsp,0.557,0,0.045,0,0,,release run of release 1.5 (clean checkout of dedfbf5; ECO stage restarted at 6837bb8 after a port-net split whose buffer shared its net's name): ECO 4 rounds with diode fanout misses on net22761, round 3 (setup 0.557 hold 0.045 on the flow's constraints, 1 fanout miss) taken by hand; own clock-tree fails on skew over every sink (1.149/1.145/0.102 ns); other own scripts pass; utilization 52.92%
 032,fae775e,signoff,clk_dsp,0.731,0,0.053,0,0,3777421,release run of release 1.5 with the diode-free ECO fanout count (clean checkout): 6_final identical to run 031's; ECO clean in round 2 (setup 0.557 hold 0.049); SIGNOFF PASS 29 passed (setup +0.731 ns hold +0.053 ns 52.03 mW); own clock-tree fails on skew over every sink (1.135/1.146/0.102 ns); other own scripts pass; utilization 52.91%; idle 6.77%
+033,48b4e63,signoff,clk_dsp,0.270,0,0.042,0,0,3777421,release run of release 1.5 (tag v1.5): ECO with one delay cell per memory clock pin on run 032's 6_final (b8ceaa7) then sign-off at 48b4e63; ECO clean in round 2 (setup 0.248 hold 0.025); SIGNOFF PASS 29 passed (setup +0.270 ns on the u_eb2 read hold +0.042 ns 52.11 mW); own scripts 9 of 9 with skew over every sink 0.569/0.482/0.102 ns; utilization 53.03%; idle 6.76%; views pass

@@ -7,11 +7,11 @@ controller steer every branch onto one common FFT window, and after the FFT a ma
 branches carrier by carrier. Registers sit on a 32-bit AHB-Lite port. The block is one flat level, `hunza_div`, with
 seven SRAM macros.
 
-![Routed layout of release 1.5, release run 031, with the spare cells and their ties circled in blue, the elastic-buffer memories on the west and the correlator memories in the south-east corner](runs/031_final.png)
+![Routed layout of release 1.5, release run 033, with the spare cells and their ties circled in blue, the elastic-buffer memories on the west and the correlator memories in the south-east corner](runs/033_final.png)
 
-**Release 1.5** is the block's next tape-out database, rebuilt from synthesis. It adds `MRC_CTRL.DROP_FADED` (bit 4),
-with which the combiner leaves a branch out while its FADED flag is set (specification, Faded branches left out), and
-mends seven defects of release 1.3's RTL:
+**Release 1.5** is the block's tape-out database, rebuilt from synthesis and signed off in run 033 (tag `v1.5`). It
+adds `MRC_CTRL.DROP_FADED` (bit 4), with which the combiner leaves a branch out while its FADED flag is set
+(specification, Faded branches left out), and mends seven defects of release 1.3's RTL:
 
 - a buffer whose branch reads at a negative offset no longer takes itself for full when its writer is a few words
   behind the common read position, so the aligner no longer stalls (specification, Full and empty tests),
@@ -24,18 +24,19 @@ mends seven defects of release 1.3's RTL:
 - each OCC counts a fall of scan_en only after it has seen scan_en high, so no functional pulse passes while scan_en
   is high at test-mode entry (specification, OCC).
 
+Its ECO delays the memory clock pins to meet the skew limit over every clock sink (specification, Clock tree). The
+RTL's simulation assertion on the loop update latency judges a resampler load after a restart of the front by the
+NCO's count (specification, Update to the front), which leaves the synthesized netlist unchanged.
+
 Release 1.4, the same `DROP_FADED` as a metal-only change on release 1.3's spare cells, was built and checked in
 development (run 030) but not released. Its patches and scripts stay in `eco/drop_faded/`, outside the build and CI,
 and run at commit 543c165 (`eco/drop_faded/README.md`).
-
-Release 1.3 (tag `v1.3`, run 029) carries the per-branch combining enable, the reset-safe crossings and the spare
-cells in every floorplan region, and stays the signed-off database until release 1.5 is signed off.
 
 ## Releases
 
 | Release | Commit (tag) | Sign-off run | Rebuild | Record in the tagged commit |
 |---|---|---|---|---|
-| 1.5 | not tagged (run at 6837bb8) | run 031, not signed off | `make signoff` | run 031's row, written with `--record` |
+| 1.5 | the commit tagged `v1.5`, run at 48b4e63 | run 033 | `make signoff`, then `make release`, on a clean checkout of that commit | run 031's `hunza_div` row; run 033's renewed row landed with the tag. `make signoff` at the tag writes its own row with `--record`, and `make release` compares with it |
 | 1.4 | not released | run 030, a development check | `make eco-*` at 543c165 (`eco/drop_faded/README.md`) | |
 | 1.3 | 46a0262 (`v1.3`) | run 029 | `make signoff`, then `make release`, on a clean checkout of that commit | release 1.1's `hunza_div` row of run 020 and release 1.2's of run 022; run 029's renewed rows landed in 9cd5a69 after the tag. `make signoff` at the tag writes its own rows with `--record`, and `make release` compares with those |
 | 1.2 | bec1e88 (`v1.2`), run at 48a1d2a | run 022 | `make signoff` at that commit: release 1.1's flow, then the ECO (`make eco-eco`) | run 020's `hunza_div` row and run 022's `hunza_div_branch_enable` row (544f919) |
@@ -46,50 +47,62 @@ Each rebuild needs the locked limits beside the checkout, as the sign-off comman
 
 ## Targets and results
 
-Every limit is the specification's; the aims are the project's own. Release 1.5's figures come from run 031
-(`runs/031_release_1_5.rst`), a clean-checkout `make signoff` whose ECO stage was restarted after a fix and whose
-fourth ECO round was not clean, so the third round was taken by hand. Release 1.3's figures come from its release run
-029.
+Every limit is the specification's; the aims are the project's own. Release 1.5's figures come from run 033
+(`runs/033_release_1_5.rst`), whose ECO and sign-off ran on run 032's databases up to `6_final`, and from `make
+release` on the same build. Release 1.3's figures come from its release run 029. Clock figures are given per domain as
+clk_adc / clk_dsp / hclk.
 
-| Target | Limit or aim | Release 1.5 (run 031) | Release 1.3 (run 029) | Status of release 1.5 |
+| Target | Limit or aim | Release 1.5 (run 033) | Release 1.3 (run 029) | Status of release 1.5 |
 |---|---|---|---|---|
-| Insertion delay per domain, slow | <= 2.7 ns | 2.297 / 2.218 / 2.054 ns | 2.326 / 2.248 / 2.055 ns | met |
-| Skew over every clock sink per domain, memories and registers ahead of the root gates included, slow | <= 0.6 ns | 1.149 / 1.145 / 0.102 ns | not measured | **missed** on clk_adc and clk_dsp: the memory clock pins lead by 0.5 to 0.7 ns, since their read budget and input hold need the early clock |
-| Skew of the registers behind the root gates, slow | 0.5 ns aimed | 0.477 / 0.470 / 0.102 ns | 0.375 / 0.398 / 0.216 ns | within the aim |
-| Utilization | 53.0 +- 0.5% | 52.92%, die aspect 1.294:1 | 53.06% | met |
+| Setup, every mode (functional, shift, capture of each domain), slow corner, 5% OCV, extracted, at 65.016 / 121.905 / 60 MHz and 25 MHz shift | slack >= 0 | +0.270 ns (func and cap_dsp, `u_eb2/u_ram/u_macro/B_DOUT[8]` to `u_eb2/rd_word[8]`) | +0.693 ns | met |
+| Hold, every mode, slow and fast corners | slack >= 0 | +0.042 ns (fast), +0.232 ns (slow) | +0.070 ns | met |
+| Insertion delay per domain, slow | <= 2.7 ns | 2.305 / 2.228 / 2.054 ns | 2.326 / 2.248 / 2.055 ns | met |
+| Skew over every clock sink per domain, memories and registers ahead of the root gates included, slow | <= 0.6 ns | 0.569 / 0.482 / 0.102 ns | not measured | met |
+| Skew of the registers behind the root gates, slow | 0.5 ns aimed | 0.476 / 0.463 / 0.102 ns | 0.375 / 0.398 / 0.216 ns | within the aim |
+| Clock-pin slew, typical corner | <= 150 ps | 131.0 ps (`u_farrow/rs_q[10]`) | 94.5 ps | met |
+| Routing, DRC (862 rules), LVS, antennas | clean | 0, 0, 12 of 12, pass | the same | met |
+| Static IR drop per rail | <= 3% | 0.065% (0.784 mV) on VSS, the worse rail | 0.064% (0.766 mV) | met |
+| Workload power | reported; 58 mW aimed (release 1.1's) | 52.11 mW | 52.15 mW | within the aim |
+| Idle standard-cell power, tuners quiet and registers polled | <= 15% of full load | 6.76% | 6.90% | met |
+| Throughput, one sample per branch | every 13 core cycles in DVB-T, 15 in ISDB-T | 13 and 13 cycles | 13 and 13 | met |
+| Combiner, one lane | a carrier every 4 core cycles; leaves within 6 core cycles of its last branch | 4 cycles; 5 cycles | 4; 5 | met |
+| Loop update to all four branches, same sample | within 9 clk_adc cycles of the write | 7 cycles by design (specification, Update to the front); the RTL's assertion held on every update of the 12 bench runs, and no latency figure is recorded | the same design value; that assertion then also judged the resampler's register load after a restart | met in simulation, not measured as a figure |
+| OCC pulses on the netlist | one launch and one capture at the functional period per capture, none in shift | pass, with and without SDF delays (`occ-sim`, `occ-sdf` on `7_eco.v`) | pass | met |
+| Bench, gate-level runs, coverage, mutants | pass; 90% lines and branches; 85% of all mutants and 70% of control mutants | 18 of 18, 24 of 24, 99.42% / 99.38%, 29 of 30 and 16 of 20 | 18 of 18, 24 of 24, 97.60% / 96.89%, 29 of 30 and 16 of 20 | met |
+| Equivalence, crossings, structure | pass | pass, 15 of 15, pass | the same | met |
+| Utilization and outline | 53.0 +- 0.5%, 1.3:1 rectangle | 53.03%, aspect 1.294:1, die 3.777 mm2 | 53.06% | met |
+| Pin sides, signal layers, grid | tuners west, FFT and combiner input north, combiner output east, AHB and test south; signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | placement 3 of 3, routing 6 of 6 and grid 7 of 7 passed; signal wire on Metal2 to Metal5 | the same | met |
 | Spare cells, count, mix and reach | derived in the specification | 1.61% of the cell area; farthest register 137.9 um from a cluster with a free spare register and multiplexer | 592 cells in 115 clusters, 1.57%; 146.2 um | met |
 | Size | about 31,000 cells and seven SRAMs | 50,202 standard cells, 47,424 logic cells (buffers and ties left out), seven SRAMs | not recorded | **above the plan**, about 1.5 times |
+| Hand-off views | GDS, netlist, SDC of every mode, abstract and timing views | 15 views, 572 signal ports, clocks of 5 modes, 3 corners (view check) | the same | met |
 
-Insertion and skew are the own clock-tree script's on the sign-off extraction of `7_eco` (clk_adc / clk_dsp / hclk).
-Run 031's sign-off read `SIGNOFF PASS hunza_div: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`,
-with the lock compared and the record renewed: setup +0.712 ns, hold +0.048 ns, workload power 52.05 mW, 50,202
-synthesized cells, bench 18 of 18, gate-level runs 24 of 24, LVS 12 of 12, crossings 15 of 15, DRC, IR drop, coverage
-and mutants passed (release 1.3: +0.693 ns, +0.070 ns, 52.15 mW). The own idle power script read 6.76% (limit 15%).
+Insertion and skew are the own clock-tree script's on the sign-off extraction of `7_eco`. Run 033's sign-off read
+`SIGNOFF PASS hunza_div: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with the lock compared
+and the record renewed, its own scripts passed 9 of 9 and the view check passed. `make release` on the same build
+then read `SIGNOFF PASS hunza_div: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with the record
+compared. The bench figures (throughput, combiner interval and latency) are the sign-off command's, from
+the `workload` and `isdbt` runs.
 
 ## Status
 
-Release 1.5 is **not signed off**. Its sign-off run 031 gave SIGNOFF PASS, but the own clock-tree script missed the
-skew over every clock sink on clk_adc and clk_dsp (above, and `signoff/pending`), and the ECO stage ended its four
-rounds with a fanout miss of its own stricter count, in which diodes count as loads (below); the sign-off command counts
-diodes as capacitance and passed the electrical group.
-Release 1.3 stays the signed-off database (run 029, tag `v1.3`), with release 1.2 (run 022), 1.1 (run 020) and 1.0
-(run 011) before it. Release 1.4 was not released.
+Release 1.5 is **signed off** (run 033, tag `v1.5`). It supersedes release 1.3 (run 029, tag `v1.3`), with release
+1.2 (run 022), 1.1 (run 020) and 1.0 (run 011) before it. Release 1.4 was not released.
 
 Open:
 
-- Skew over every clock sink: 1.149 ns on clk_adc and 1.145 ns on clk_dsp against 0.6 ns. Meeting it needs the
-  memory clock pins about 0.5 ns later, which the memories' read paths and input hold do not allow in the present
-  floorplan and tree. No attempt to meet it has been made.
-- The ECO stage splits nets that antenna diodes take over the fanout limit of 8, and each round's antenna repair then
-  puts a new diode on some of them. In run 031 `net22761` was split in rounds 1, 3 and 4, and no round was clean. The
-  stage needs a rule that ends the loop (for example a diode-aware split after the round's antenna repair).
+- The size is about 1.5 times the planned 31,000 cells (above).
 - The flow's setup repair can string dozens of `sg13g2_buf_1` rebuffers in series on the loop update path into
-  `u_farrow/distance`. Run 031's `6_final` holds a 35-buffer chain there that did not miss, and a development build
-  of the RTL before the mends missed the path delay group by 0.439 ns with a 46-buffer chain, 3.9 ns after an ECO
-  round lengthened it to 70. Removing the chains read +0.59 to +0.62 ns on that build. The flow has no chain removal.
-- `make release` was not run on run 031's build, and release 1.5 has no tag.
-- The bench check takes about 10 minutes against the 40 s that the sign-off command asks for, and its twelve runs
-  67 s; CI with the function checks and the placement run side by side was not timed on an idle machine.
+  `u_farrow/distance`. Run 033's `6_final` (the same database as runs 031 and 032) holds a 35-buffer chain there that
+  did not miss, and a development build of the RTL before the mends missed the path delay group by 0.439 ns with a
+  46-buffer chain. The flow has no chain removal.
+- The memory clock delay cells are chosen on placement estimates, which fell 0.18 to 0.31 ns short of the
+  extraction on nine of the eleven pins in run 033. The ECO's comment puts the shortfall down to a second cell in
+  series, from run 032's development ECO, but run 033 shows it behind a single cell too. `u_eb0` and `u_eb1` A_CLK,
+  whose estimates held, end 0.569 ns ahead of clk_adc's latest register, 0.031 ns inside the skew limit.
+- The twelve bench runs take 81.5 s (run 033) to 90 s (a bench check at 48b4e63 beside other runs) against the 40 s
+  that `design.json` allows them, which makes gate-level runs and mutants slow. The bench check took about 12 minutes,
+  most of it the C++ build of the Verilator model. CI with the function checks and the placement run side by side was
+  not timed on an idle machine.
 - As in release 1.3: no metal fill and no density check, and the release run leaves out the kit's extra DRC rules
   (make signoff runs them).
 
