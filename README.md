@@ -101,8 +101,9 @@ Open:
   whose estimates held, end 0.569 ns ahead of clk_adc's latest register, 0.031 ns inside the skew limit.
 - The twelve bench runs take 81.5 s (run 033) to 90 s (a bench check at 48b4e63 beside other runs) against the 40 s
   that `design.json` allows them, which makes gate-level runs and mutants slow. The bench check took about 12 minutes,
-  most of it the C++ build of the Verilator model. CI with the function checks and the placement run side by side was
-  not timed on an idle machine.
+  most of it the C++ build of the Verilator model. CI on a clean clone of the commit tagged `v1.5` took
+  28 minutes on an idle 15-core machine (function checks 1609 s beside the flow 340 s, early checks 118 s,
+  floorplan 3 s; 4 passed, 0 failed).
 - As in release 1.3: no metal fill and no density check, and the release run leaves out the kit's extra DRC rules
   (make signoff runs them).
 
