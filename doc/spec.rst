@@ -504,8 +504,9 @@ metric. The same holds k slots after the peak with samples of the next symbol. W
 branches the summed metric ties with the same probability. The equal maxima therefore form one run of slots around the
 true peak, and the search takes the slot of that run nearest L - 1. With correct timing this is L - 1 itself, so e_t
 is zero. With a timing error a correction may fall short of the true peak by the length of the run but never
-overshoots it, and the next result takes up the rest. A first-maximum search would take the earliest slot of the run
-and slip a correctly timed window early.
+overshoots it, and a later result takes up the rest. Until then a result whose run still reaches L - 1 reads e_t = 0,
+with LOCKED set and the window off by up to the run's length. A first-maximum search would take the earliest slot of
+the run and slip a correctly timed window early.
 
 
 Loop controller
