@@ -239,7 +239,9 @@ module loop_controller (
 
   assign active = !faded_now;
   assign freq_error_used = (freq_loop_en && active) ? freq_error : 14'sd0;
-  assign branch_error = 15'(common_error) + 15'(raw_offset);
+  // A branch reading under the offsets' threshold is a near tie, to the drift loop as to the offsets. Taken as a
+  // fine error, a whole sample left by the threshold would walk the step for as long as it stands.
+  assign branch_error = 15'(common_error) + (offset_move ? 15'(raw_offset) : 15'sd0);
   assign branch_error_sign = branch_error > 15'sd0 ? 2'sd1 : (branch_error < 15'sd0 ? -2'sd1 : 2'sd0);
   assign branch_error_fine = branch_error >= -15'sd2 && branch_error <= 15'sd2;
 
