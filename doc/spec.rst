@@ -492,21 +492,37 @@ The peak search runs once F >= N + Ng. A search window opens at the slot whose s
 slots. In it, for each branch and for the sum, the peak metric is kept with its sym_pos, and for the branches also M_b
 at the peak. A slot with sym_pos from floor(L/2) to L - 1 replaces the kept peak when its metric is greater or equal,
 and a slot with sym_pos from 0 to floor(L/2) - 1 only when its metric is greater. Of equal maxima the search thus
-keeps the last one up to L - 1, or else the first one after it. At the end of the window the correlator hands the
-result to the loop controller: peak_pos_b, peak_m_b, Re and Im of M_b at its peak, and peak_pos_s. With correct timing
-the peak falls on the last sample of the symbol, sym_pos = L - 1, and the result arrives half a symbol later, near
-sym_pos = floor(L/2) of the following symbol.
+keeps the last one up to L - 1, or else the first one after it. The metrics and sums of the slot at L - 1 are kept
+aside as well. At the end of the window the correlator hands on, for each branch and for the sum, the slot at L - 1
+instead of the peak when its metric lies within a margin of the peak metric: two units of a branch metric, and eight
+units of the summed metric. The result for the loop controller is peak_pos_b, peak_m_b, Re and Im of M_b at the slot
+handed on, and peak_pos_s. With correct timing the peak falls on the last sample of the symbol, sym_pos = L - 1, and
+the result arrives half a symbol later, near sym_pos = floor(L/2) of the following symbol. A slip inside the window
+can bring sym_pos L - 1 twice or not at all; the last one counts, and without one the peak is handed on.
 
-The rule for equal metrics matters because sign quantization makes them common. A clean guard correlation reaches
-exactly Ng at the true peak. At k slots before the peak the moving sum still holds Ng - k of the same products, and
-its k other products, with samples of the previous symbol, are all +1 with probability 4^-k, which gives the same
-metric. The same holds k slots after the peak with samples of the next symbol. With the same signal on all four
-branches the summed metric ties with the same probability. The equal maxima therefore form one run of slots around the
-true peak, and the search takes the slot of that run nearest L - 1. With correct timing this is L - 1 itself, so e_t
-is zero. With a timing error a correction may fall short of the true peak by the length of the run but never
-overshoots it, and a later result takes up the rest. Until then a result whose run still reaches L - 1 reads e_t = 0,
-with LOCKED set and the window off by up to the run's length. A first-maximum search would take the earliest slot of
-the run and slip a correctly timed window early.
+The margin is there because a neighbour of the true peak differs from it only in the products at the two ends of
+the window. A clean guard correlation reaches exactly Ng at the true peak only where the guard and its copy are
+sampled alike, as in ISDB-T at the nominal step. Wherever the resampler interpolates, in DVB-T always and in ISDB-T
+once the drift loop has moved a step, the guard sample and its copy lie at different fractions of a tuner sample,
+and the samples next to a symbol boundary are interpolated partly from the neighbouring symbol. A product or two at
+the ends of the window then turn, each by one or two units of the branch metric, and a neighbouring slot can beat the
+true peak by that much. With the same signal on every branch the summed metric moves four times as far. Sign
+quantization also makes exact ties common: at k slots before the peak the moving sum still holds Ng - k of the same
+products, and its k other products, with samples of the previous symbol, are all +1 with probability 4^-k.
+
+The rule gives the following, for every branch and for the sum:
+
+- Whenever the metric at L - 1 lies within the margin of the peak, the slot handed on is L - 1. With correct timing
+  and a clean signal, e_t and raw_b therefore read zero unless a neighbouring slot beats L - 1 by more than the
+  margin.
+- Otherwise the slot handed on is the peak itself, the one of equal maxima nearest L - 1. A correction then moves
+  the window onto the peak and never past it, and it is not biased toward L - 1.
+
+The price is a dead band. A window that is a sample off reads e_t = 0, with LOCKED set, for as long as its metric at
+L - 1 stays within the margin of the true peak, and a later result whose peak stands out by more than the margin takes
+it up. With a clean signal a branch metric falls by about one unit a slot on either side of the true peak, so the dead
+band is one or two slots on each side. A first-maximum search without the margin would slip a correctly timed window
+whenever a neighbour ties or wins.
 
 
 Loop controller
@@ -565,7 +581,10 @@ The common timing error is the distance of the summed peak from the end of the s
     e_t = wrap(peak_pos_s - (L - 1))
 
 With CTRL.TIME_LOOP_EN = 1 and e_t not zero, the update carries slip = e_t for all four branches. The next result
-after an update with a slip is ignored, because the buffers still hold samples with the old timing.
+after an update with a slip is ignored, because the buffers still hold samples with the old timing. Since the summed
+peak stays at L - 1 while its metric lies within the margin of the maximum (Metric and peak search), a correctly
+timed window slips only on a result in which a neighbouring slot beats L - 1 by more than eight units of the summed
+metric.
 
 Branch offsets
 ~~~~~~~~~~~~~~
@@ -580,7 +599,10 @@ each result that is not ignored:
         clamp flag of branch b = (offset_b + raw_b > 192) or (offset_b + raw_b < -192)
         offset_b = clamp(offset_b + raw_b, -192, 192)
 
-The threshold of two samples keeps ties between neighbouring samples from churning the offset. With CTRL.ALIGN_EN = 0
+The branch peaks follow the margin rule, so a branch that is aligned with the common window reads raw_b = 0 while its
+metric at L - 1 lies within two units of its peak. The threshold of two samples keeps a branch that sits
+between two samples, or whose peak is widened by noise, from churning the offset. A branch can therefore stay one
+sample off the common window. With CTRL.ALIGN_EN = 0
 the controller leaves the offsets and clamp flags as they are (zero after a restart), and the aligner reads with zero
 offsets. An offset goes straight to the aligner, which takes it at the
 next reference mark, at most half a symbol after the result. After an update in which any offset changed, the next
@@ -591,12 +613,15 @@ Timing drift loop
 
 The resampler's step follows the slow drift between the tuner clock and the transmitter. Whole samples are taken by the
 slip and the offsets, and would pull the resampler far off its rate, so the drift loop uses only the fine error of the
-branch. That is its own timing error e_t + raw_b, clipped to plus or minus one sample and taken only while it lies
-within two samples. One sample of error counts as 2^10 in the 2.24 step, or 2^-14 of a tuner sample:
+branch. That is its own timing error, clipped to plus or minus one sample and taken only while it lies within two
+samples. The branch offset counts in it only from the offsets' threshold on. A reading of one sample is a tie to the
+drift loop as it is to the offsets, because a branch that the offsets leave one sample off would otherwise walk its
+step for as long as the sample stands. One sample of error counts as 2^10 in the 2.24 step, or 2^-14 of a tuner
+sample:
 
 ::
 
-    e_b        = e_t + raw_b
+    e_b        = e_t + raw_b               when raw_b >= 2 or raw_b <= -2, else e_t
     e_d,b      = clip(e_b, -1, 1) * 2^10   when -2 <= e_b <= 2, else 0
     integ_t,b  = sat_22(integ_t,b + (e_d,b >>> KI_T))
     step_adj_b = sat_22(integ_t,b + (e_d,b >>> KP_T))

@@ -149,10 +149,17 @@ def metric(re, im):
     return np.maximum(a, b) + (np.minimum(a, b) >> 1)
 
 
-def peak_index(values, ties):
-    """The slot that the peak search keeps: the first maximum, unless an equal one follows on a slot that
-    replaces on ties (sym_pos from floor(L/2) to L - 1), and then the last such one."""
+BRANCH_MARGIN = 2
+SUM_MARGIN = 8
+
+
+def peak_index(values, ties, last, margin):
+    """The slot that the peak search keeps. Of equal maxima it is the last one up to L - 1 (ties), or else the first
+    one after it. The slot at L - 1 (`last`, None if the window holds none) is kept instead when its metric lies
+    within the margin of the maximum."""
     top = values.max()
+    if last is not None and int(values[last]) + margin >= int(top):
+        return last
     late = np.nonzero((values == top) & ties)[0]
     return int(late[-1]) if len(late) else int(np.argmax(values))
 
@@ -401,8 +408,10 @@ class System:
         m_sum = m.sum(axis=1)
         positions = self.slot_pos[start:end + 1]
         ties = positions >= self.l // 2
-        peak = [peak_index(m[:, b], ties) for b in range(4)]
-        peak_sum = peak_index(m_sum, ties)
+        ends = np.nonzero(positions == self.l - 1)[0]
+        last = int(ends[-1]) if len(ends) else None
+        peak = [peak_index(m[:, b], ties, last, BRANCH_MARGIN) for b in range(4)]
+        peak_sum = peak_index(m_sum, ties, last, SUM_MARGIN)
         result = {
             'slot': end,
             'pos': [int(positions[peak[b]]) for b in range(4)],
@@ -458,7 +467,8 @@ class System:
                 self.freq_word[b] = self.freq_init[b] + self.integ_f[b] + (e_f >> gains.kp_f)
             if self.time_loop:
                 # Only the fine error steers the step; whole samples are taken by the slip and the offsets.
-                error = e_t + raw[b]
+                # A reading under the offsets' threshold is a near tie, to the drift loop as to the offsets.
+                error = e_t + (raw[b] if abs(raw[b]) >= 2 else 0)
                 drift = max(-1, min(1, error)) * gains.time_unit if abs(error) <= 2 else 0
                 self.integ_t[b] += drift >> gains.ki_t
                 self.step_adjust[b] = self.integ_t[b] + (drift >> gains.kp_t)

@@ -818,6 +818,105 @@ def make_tie_case():
     return write_case(name, description, x_i, x_q, writes, checks)
 
 
+# Near ties with correct timing
+
+def carrier_signal(rng, std, fft_mode, guard, symbols, delays, count, lead, rate=0.0, snr_db=None):
+    """Tuner samples (count, 4) of a clean signal: each symbol is the sum of 64 carriers on random bins within
+    0.4 of the sample rate, with random phases, and its guard is an exact cyclic copy. Symbol 0 starts at output
+    time `lead` plus the branch delay, and the signal is evaluated exactly at the tuner sample times, which run
+    `rate` (relative) fast against the transmitter. With snr_db, white noise is added."""
+    n, ng, l = hm.lengths(fft_mode, guard)
+    numerator, denominator = hm.RATIO[std]
+    bins = rng.integers(-int(0.4 * n), int(0.4 * n) + 1, (symbols, 64))
+    phases = rng.uniform(0.0, 2 * np.pi, (symbols, 64))
+    out_time = np.arange(count) * numerator / denominator * (1.0 + rate)
+    x_i = np.zeros((count, 4), np.int64)
+    x_q = np.zeros((count, 4), np.int64)
+    for b in range(4):
+        time = out_time - lead - delays[b]
+        symbol = np.floor(time / l).astype(np.int64)
+        value = np.zeros(count, complex)
+        for k in range(symbols):
+            inside = symbol == k
+            useful = time[inside] - k * l - ng
+            value[inside] = np.exp(1j * (2 * np.pi * np.outer(useful, bins[k]) / n + phases[k])).sum(axis=1) / 8.0
+        if snr_db is not None:
+            noise = rng.standard_normal(count) + 1j * rng.standard_normal(count)
+            value = value + noise * np.sqrt(0.5) * 10 ** (-snr_db / 20)
+        value = value * 150.0
+        x_i[:, b] = np.clip(np.round(value.real), -512, 511)
+        x_q[:, b] = np.clip(np.round(value.imag), -512, 511)
+    return x_i, x_q
+
+
+def near_tie_system(seed, std, guard, placement, delays, symbols, align, threshold, rate=0.0, snr_db=None):
+    """The window's first sample (sym_pos Ng) lands `placement` samples after the end of the guard once the first
+    slip has acted. Output k of the front lies at output time k - 9/8 (DVB-T) or k - 1 (ISDB-T)."""
+    fft_mode = 0
+    n, ng, l = hm.lengths(fft_mode, guard)
+    numerator, denominator = hm.RATIO[std]
+    first_output = 2 * numerator / denominator
+    lead = int(0.4 * l) + (-first_output - placement) % 1.0
+    count = int((symbols + 1) * l * denominator / numerator)
+    rng = np.random.default_rng(seed)
+    x_i, x_q = carrier_signal(rng, std, fft_mode, guard, symbols + 2, delays, count, lead, rate, snr_db)
+    gains = hm.LoopGains()
+    system = hm.System(std, fft_mode, guard, [0, 0, 0, 0], gains, False, True, align, threshold).run(x_i, x_q)
+    return system, x_i, x_q, gains
+
+
+def settled_from(system):
+    """First result after which the timing loop slips nothing and no offset moves."""
+    results = system.results
+    start = len(results)
+    while start > 0 and results[start - 1]['e_t'] == 0 and not results[start - 1]['ignored'] and \
+            (start < 2 or results[start - 1]['offset'] == results[start - 2]['offset']):
+        start -= 1
+    return start + 1
+
+
+def make_near_tie_cases():
+    """A clean signal whose guard is an exact copy, with correct timing once the loop has acquired it. In DVB-T
+    the resampler interpolates, and the same four branches let the summed peak alone decide. In ISDB-T the
+    resampler reproduces the tuner samples, and the branches sit whole samples apart, so a branch that the offsets
+    leave a sample off the common window reads one slot from L - 1 on every result. Once settled, every result
+    must read e_t = 0 with LOCKED set, and no offset may move. The seeds were picked so that release 1.5, whose
+    search kept L - 1 only among equal metrics and whose drift loop took a one-sample branch reading as a fine
+    error, fails both cases.
+    """
+    sizes = {}
+    plans = [
+        ('dvbt_2k_g16_near_ties', 'DVB-T 2K guard 1/16, one clean 64-carrier signal on all four ports, window '
+         '0.47 samples after the guard', 0, 1, 0.47, (0, 0, 0, 0), False, 32, 347),
+        ('isdbt_2k_g32_aligned', 'ISDB-T 2K guard 1/32, one clean 64-carrier signal, branches 1 to 3 delayed by '
+         'whole samples', 1, 0, 0.0, (0, 4, -6, -3), True, 16, 314),
+    ]
+    for name, description, std, guard, placement, delays, align, threshold, seed in plans:
+        symbols = 16
+        n, ng, l = hm.lengths(0, guard)
+        system, x_i, x_q, gains = near_tie_system(seed, std, guard, placement, delays, symbols, align, threshold)
+        summary(name, system)
+        start = settled_from(system)
+        count = len(system.results)
+        assert start <= 8 and count >= start + 6, (start, count)
+        print('  settled from result {} of {}'.format(start, count))
+        writes = config_writes(0, std, 0, guard, [0, 0, 0, 0], gains, threshold, 0, 1, int(align))
+        checks = Checks()
+        for k in range(start, count + 1):
+            checks.add(0, k, ADDR_TIMING, 0, 16, 0, signed=True, note='timing error')
+            checks.add(0, k, ADDR_TIMING, 16, 14, l - 1, note='summed peak on the last sample of the symbol')
+            checks.add(0, k, ADDR_STATUS, 12, 1, 1, note='LOCKED')
+            settled = system.results[start - 1]['offset']
+            for b in range(1, 4):
+                expected = settled[b] - settled[0]
+                checks.add(0, k, ADDR_BRANCH + 4 * b, 0, 9, expected, signed=True, reference=ADDR_BRANCH,
+                           note='branch {} offset against branch 0'.format(b))
+        checks.add(0, AT_END, ADDR_SYMBOLS, 0, 16, count, note='results seen')
+        checks.add(0, AT_END, ADDR_STATUS, 8, 4, 0, note='no overflow')
+        sizes[name] = write_case(name, description, x_i, x_q, writes, checks)
+    return sizes
+
+
 # A looped stream for the restart runs
 
 def make_loop_stream_case():
@@ -873,6 +972,7 @@ def main():
     make_drop_list(list(dict.fromkeys(faded)))
     make_offset_case()
     make_tie_case()
+    make_near_tie_cases()
     make_loop_stream_case()
 
 

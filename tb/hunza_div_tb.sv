@@ -1994,6 +1994,13 @@ module hunza_div_tb;
     start_polling(3000.0);
     run_case("dvbt_2k_mode_change");
     stop_polling();
+
+    // A clean window 0.47 samples after the guard, with the timing loop on: no slip once settled
+    watchdog_us = $realtime / 1000.0 + 4500.0;
+    reset_all();
+    start_polling(3000.0);
+    run_case("dvbt_2k_g16_near_ties");
+    stop_polling();
   endtask
 
   // 8K guard 1/4, clean: the frequency estimate stays at FREQ_INIT
@@ -2002,6 +2009,14 @@ module hunza_div_tb;
     reset_all();
     start_polling(5000.0);
     run_case("dvbt_8k_g4_clean");
+    stop_polling();
+
+    // Branches whole samples apart with the offsets on: no slip or offset move once settled
+    watchdog_us = $realtime / 1000.0 + 5000.0;
+    reset_all();
+    u_fft.slips_possible = 1;
+    start_polling(3000.0);
+    run_case("isdbt_2k_g32_aligned");
     stop_polling();
   endtask
 
