@@ -1353,9 +1353,9 @@ be taken on the third edge, one edge after the release. That read returns ADC_ON
 the next edge returns the flags. The resets run checks both reads with a second, zero-wait slave on the bus.
 
 The mutants check draws its mutants from the RTL's own text, so a change of the RTL moves some of them and renumbers
-others. The survivors below are those of release 1.3's RTL (commit 068cb31 onwards), in the release draw and in a
-second draw with ``--seed 2``. Each was read against the RTL, and none of them can change a port in any functional
-mode, except where a row says otherwise.
+others. The survivors of the release draw below are those of release 1.6's RTL, and those of a second draw with
+``--seed 2`` are of release 1.3's RTL (commit 068cb31 onwards), which was not drawn again. Each was read against the
+RTL, and none of them can change a port in any functional mode, except where a row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -1363,27 +1363,33 @@ mode, except where a row says otherwise.
 
    * - Mutant
      - Why no port changes
+   * - 4
+     - Sets bit 0 of the position that the correlator keeps at L - 1 (``u_corr.end_position``). Every symbol length
+       L = N + Ng is even, so that bit is 1 already.
    * - 27
      - Ties the read enable of ``u_gdl1`` high (``A_REN`` at 1 instead of ``~we``), so each write-back also reads and the
        macro's output shows the word just written. The correlator's read register is used only on the second edge
        after a read, before that slot's write-back, and the next read comes a whole slot later, at least 13 cycles,
        and replaces the output before the register is used again.
-   * - 93
+   * - 94
      - Takes the reset off the first stage of ``u_cfg_rx_dsp``'s request synchronizer. The link reset ends on the
        second clk_dsp edge after its release, and the root gate resets open, so the stage loads the request toggle,
        still held at 0, at least twice before the second stage uses it.
-   * - 98 (seed 1), 20 and 109 (seed 2)
+   * - 95
+     - Inverts the slot test of the aligner's read position that the write side sees (``u_aligner.rd_common_gray``),
+       so between two reads the writers see the common read position one word ahead. This one can change a port:
+       a full writer may then write one word more and overwrite the oldest word, which a branch reading 192 words
+       behind may still need (Full and empty tests). It shows only with a full buffer and an offset near -192, which
+       no bench run reaches, and no run checks the data after a full buffer.
+   * - 100 (seed 1), 20 and 109 (seed 2)
      - Change the CORDIC's count logic (``u_loop.u_cordic.count``): ``start`` inverted in the idle branch, the wrap
        test at 15 held, or the increment's constant. The count is zero whenever the CORDIC is idle, since reset clears
        it and ROTATE returns to IDLE only from 15, where the four-bit increment wraps to zero. The other two differ
        only on a zero or unit vector at every slot's peak, which the front cannot produce.
-   * - 99 (seed 1)
+   * - 101 (seed 1)
      - Lets a held result write the slip (``u_loop.slip``). The update sender reads the slip only with the load strobe,
        and a load follows only a result that is not held, which writes the slip in both designs first. A restart
        clears it in both.
-   * - 108 (seed 1)
-     - Takes the reset off the correlator's ``delay_index``. ``restart_pending`` resets to 1 with it, so the first
-       slot after any reset zeroes the index before a stage reads it.
    * - 8 (seed 2)
      - Inverts ``u_cfg_rx_adc.cfg_load``, which moves a front restart by one clk_adc cycle, inside the crossing's own
        uncertainty of one to three cycles.
