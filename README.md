@@ -7,11 +7,22 @@ controller steer every branch onto one common FFT window, and after the FFT a ma
 branches carrier by carrier. Registers sit on a 32-bit AHB-Lite port. The block is one flat level, `hunza_div`, with
 seven SRAM macros.
 
-![Routed layout of release 1.5, release run 033, with the spare cells and their ties circled in blue, the elastic-buffer memories on the west and the correlator memories in the south-east corner](runs/033_final.png)
+![Routed layout of release 1.6, release run 034, with the spare cells and their ties circled in blue, the elastic-buffer memories on the west and the correlator memories in the south-east corner](runs/034_final.png)
 
-**Release 1.5** is the block's tape-out database, rebuilt from synthesis and signed off in run 033 (tag `v1.5`). It
-adds `MRC_CTRL.DROP_FADED` (bit 4), with which the combiner leaves a branch out while its FADED flag is set
-(specification, Faded branches left out), and mends seven defects of release 1.3's RTL:
+**Release 1.6** was rebuilt from synthesis in run 034. The sign-off command passed it, but two of the project's own
+scripts did not: the utilization reads 53.89% against 53.0 +- 0.5%, and one register lies 3.9 um beyond the spare
+cells' reach. It is therefore **not signed off**, and release 1.5 (run 033, tag `v1.5`) stays the signed-off
+database. Release 1.6 mends one defect of release 1.5's RTL. Wherever the resampler interpolates, a slot next to L - 1 could beat the true peak of a
+clean, correctly timed signal by a unit or two of each branch metric, and the loop then slipped the window and
+back. The same cause walked the step of a branch that the offsets had left a sample off the common window. The
+correlator now hands on L - 1 while its metric lies within two units of the peak (eight for the summed metric), and
+the drift loop reads a branch offset only from the offsets' threshold of two on (specification, Metric and peak
+search, Timing drift loop). A correctly timed window therefore slips only when a neighbour beats L - 1 by more than
+that margin. In exchange, a window that is a sample off can stay there, with LOCKED set, until a result whose peak
+stands out by more than the margin (the dead band, `runs/034_release_1_6.rst`).
+
+Release 1.5 (run 033, tag `v1.5`) added `MRC_CTRL.DROP_FADED` (bit 4), with which the combiner leaves a branch out
+while its FADED flag is set (specification, Faded branches left out), and mended seven defects of release 1.3's RTL:
 
 - a buffer whose branch reads at a negative offset no longer takes itself for full when its writer is a few words
   behind the common read position, so the aligner no longer stalls (specification, Full and empty tests),
@@ -19,14 +30,14 @@ adds `MRC_CTRL.DROP_FADED` (bit 4), with which the combiner leaves a branch out 
   slower rate after a pause loses only its first strobe, and the gate never closes on the edge that registers a
   strobe, so every strobe is taken or lost on all four branches alike (specification, Idle gating and wake-up),
 - TIMING's two fields load together from one result and a core restart clears both (interface, Status registers),
-- of equal metric maxima the peak search keeps the one nearest the end of the symbol, so a correctly timed window no
-  longer slips early and back (specification, Metric and peak search),
+- of equal metric maxima the peak search keeps the one nearest the end of the symbol, so an exact tie no longer slips
+  a correctly timed window (a near tie still did, until release 1.6),
 - each OCC counts a fall of scan_en only after it has seen scan_en high, so no functional pulse passes while scan_en
   is high at test-mode entry (specification, OCC).
 
-Its ECO delays the memory clock pins to meet the skew limit over every clock sink (specification, Clock tree). The
-RTL's simulation assertion on the loop update latency judges a resampler load after a restart of the front by the
-NCO's count (specification, Update to the front), which leaves the synthesized netlist unchanged.
+Its ECO delays the memory clock pins to meet the skew limit over every clock sink (specification, Clock tree), as
+release 1.6's does. The RTL's simulation assertion on the loop update latency judges a resampler load after a restart
+of the front by the NCO's count (specification, Update to the front).
 
 Release 1.4, the same `DROP_FADED` as a metal-only change on release 1.3's spare cells, was built and checked in
 development (run 030) but not released. Its patches and scripts stay in `eco/drop_faded/`, outside the build and CI,
@@ -36,6 +47,7 @@ and run at commit 543c165 (`eco/drop_faded/README.md`).
 
 | Release | Commit (tag) | Sign-off run | Rebuild | Record in the tagged commit |
 |---|---|---|---|---|
+| 1.6, not signed off | run at 9867379 (RTL of 2648d4f) | run 034 | `make signoff` on a clean checkout of that commit | run 034's renewed `hunza_div` row, landed with its record |
 | 1.5 | the commit tagged `v1.5`, run at 48b4e63 | run 033 | `make signoff`, then `make release`, on a clean checkout of that commit | run 031's `hunza_div` row; run 033's renewed row landed with the tag. `make signoff` at the tag writes its own row with `--record`, and `make release` compares with it |
 | 1.4 | not released | run 030, a development check | `make eco-*` at 543c165 (`eco/drop_faded/README.md`) | |
 | 1.3 | 46a0262 (`v1.3`) | run 029 | `make signoff`, then `make release`, on a clean checkout of that commit | release 1.1's `hunza_div` row of run 020 and release 1.2's of run 022; run 029's renewed rows landed in 9cd5a69 after the tag. `make signoff` at the tag writes its own rows with `--record`, and `make release` compares with those |
@@ -47,50 +59,61 @@ Each rebuild needs the locked limits beside the checkout, as the sign-off comman
 
 ## Targets and results
 
-Every limit is the specification's; the aims are the project's own. Release 1.5's figures come from run 033
-(`runs/033_release_1_5.rst`), whose ECO and sign-off ran on run 032's databases up to `6_final`, and from `make
-release` on the same build. Release 1.3's figures come from its release run 029. Clock figures are given per domain as
-clk_adc / clk_dsp / hclk.
+Every limit is the specification's; the aims are the project's own. Release 1.6's figures come from run 034
+(`runs/034_release_1_6.rst`), a clean-checkout `make signoff` from synthesis, and release 1.5's from run 033. Clock
+figures are given per domain as clk_adc / clk_dsp / hclk.
 
-| Target | Limit or aim | Release 1.5 (run 033) | Release 1.3 (run 029) | Status of release 1.5 |
+| Target | Limit or aim | Release 1.6 (run 034) | Release 1.5 (run 033) | Status of release 1.6 |
 |---|---|---|---|---|
-| Setup, every mode (functional, shift, capture of each domain), slow corner, 5% OCV, extracted, at 65.016 / 121.905 / 60 MHz and 25 MHz shift | slack >= 0 | +0.270 ns (func and cap_dsp, `u_eb2/u_ram/u_macro/B_DOUT[8]` to `u_eb2/rd_word[8]`) | +0.693 ns | met |
-| Hold, every mode, slow and fast corners | slack >= 0 | +0.042 ns (fast), +0.232 ns (slow) | +0.070 ns | met |
-| Insertion delay per domain, slow | <= 2.7 ns | 2.305 / 2.228 / 2.054 ns | 2.326 / 2.248 / 2.055 ns | met |
-| Skew over every clock sink per domain, memories and registers ahead of the root gates included, slow | <= 0.6 ns | 0.569 / 0.482 / 0.102 ns | not measured | met |
-| Skew of the registers behind the root gates, slow | 0.5 ns aimed | 0.476 / 0.463 / 0.102 ns | 0.375 / 0.398 / 0.216 ns | within the aim |
-| Clock-pin slew, typical corner | <= 150 ps | 131.0 ps (`u_farrow/rs_q[10]`) | 94.5 ps | met |
-| Routing, DRC (862 rules), LVS, antennas | clean | 0, 0, 12 of 12, pass | the same | met |
-| Static IR drop per rail | <= 3% | 0.065% (0.784 mV) on VSS, the worse rail | 0.064% (0.766 mV) | met |
-| Workload power | reported; 58 mW aimed (release 1.1's) | 52.11 mW | 52.15 mW | within the aim |
-| Idle standard-cell power, tuners quiet and registers polled | <= 15% of full load | 6.76% | 6.90% | met |
+| Setup, every mode (functional, shift, capture of each domain), slow corner, 5% OCV, extracted, at 65.016 / 121.905 / 60 MHz and 25 MHz shift | slack >= 0 | +0.403 ns (func and cap_dsp, `u_eb3/u_ram/u_macro/B_DOUT[8]` to `u_eb3/rd_word[8]`) | +0.270 ns | met |
+| Hold, every mode, slow and fast corners | slack >= 0 | +0.023 ns (fast), +0.097 ns (slow) | +0.042 ns (fast) | met |
+| Insertion delay per domain, slow | <= 2.7 ns | 2.161 / 2.218 / 2.041 ns | 2.305 / 2.228 / 2.054 ns | met |
+| Skew over every clock sink per domain, memories and registers ahead of the root gates included, slow | <= 0.6 ns | 0.481 / 0.454 / 0.111 ns | 0.569 / 0.482 / 0.102 ns | met |
+| Skew of the registers behind the root gates, slow | 0.5 ns aimed | 0.355 / 0.385 / 0.111 ns | 0.476 / 0.463 / 0.102 ns | within the aim |
+| Clock-pin slew | <= 150 ps | 111.3 ps | 131.0 ps | met |
+| Routing, DRC, LVS, antennas | clean | routing 6 of 6, DRC 3 of 3, LVS 12 of 12, antennas pass | the same | met |
+| Static IR drop per rail | <= 3% | 0.062% (0.742 mV) on VDD, the worse rail | 0.065% (0.784 mV) on VSS | met |
+| Workload power | reported; 58 mW aimed (release 1.1's) | 53.19 mW | 52.11 mW | within the aim |
+| Idle standard-cell power, tuners quiet and registers polled | <= 15% of full load | 6.59% | 6.76% | met |
 | Throughput, one sample per branch | every 13 core cycles in DVB-T, 15 in ISDB-T | 13 and 13 cycles | 13 and 13 | met |
 | Combiner, one lane | a carrier every 4 core cycles; leaves within 6 core cycles of its last branch | 4 cycles; 5 cycles | 4; 5 | met |
-| Loop update to all four branches, same sample | within 9 clk_adc cycles of the write | 7 cycles by design (specification, Update to the front); the RTL's assertion held on every update of the 12 bench runs, and no latency figure is recorded | the same design value; that assertion then also judged the resampler's register load after a restart | met in simulation, not measured as a figure |
+| Loop update to all four branches, same sample | within 9 clk_adc cycles of the write | 7 cycles by design (specification, Update to the front); the RTL's assertion held on every update of the 12 bench runs, and no latency figure is recorded | the same | met in simulation, not measured as a figure |
 | OCC pulses on the netlist | one launch and one capture at the functional period per capture, none in shift | pass, with and without SDF delays (`occ-sim`, `occ-sdf` on `7_eco.v`) | pass | met |
-| Bench, gate-level runs, coverage, mutants | pass; 90% lines and branches; 85% of all mutants and 70% of control mutants | 18 of 18, 24 of 24, 99.42% / 99.38%, 29 of 30 and 16 of 20 | 18 of 18, 24 of 24, 97.60% / 96.89%, 29 of 30 and 16 of 20 | met |
+| Bench, gate-level runs, coverage, mutants | pass; 90% lines and branches; 85% of all mutants and 70% of control mutants | 18 of 18, 24 of 24, 99.43% / 99.41%, 28 of 30 and 16 of 20 | 18 of 18, 24 of 24, 99.42% / 99.38%, 29 of 30 and 16 of 20 | met |
 | Equivalence, crossings, structure | pass | pass, 15 of 15, pass | the same | met |
-| Utilization and outline | 53.0 +- 0.5%, 1.3:1 rectangle | 53.03%, aspect 1.294:1, die 3.777 mm2 | 53.06% | met |
-| Pin sides, signal layers, grid | tuners west, FFT and combiner input north, combiner output east, AHB and test south; signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | placement 3 of 3, routing 6 of 6 and grid 7 of 7 passed; signal wire on Metal2 to Metal5 | the same | met |
-| Spare cells, count, mix and reach | derived in the specification | 1.61% of the cell area; farthest register 137.9 um from a cluster with a free spare register and multiplexer | 592 cells in 115 clusters, 1.57%; 146.2 um | met |
-| Size | about 31,000 cells and seven SRAMs | 50,202 standard cells, 47,424 logic cells (buffers and ties left out), seven SRAMs | not recorded | **above the plan**, about 1.5 times |
+| Utilization and outline | 53.0 +- 0.5%, 1.3:1 rectangle | **53.89%**, aspect 1.294:1, die 3.777 mm2 | 53.03% | **missed** by 0.39 point |
+| Pin sides, signal layers, grid | tuners west, FFT and combiner input north, combiner output east, AHB and test south; signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | placement 3 of 3, routing 6 of 6 and grid 7 of 7 passed | the same | met |
+| Spare cells, count, mix and reach | derived in the specification | 1.53% of the cell area; **`u_capture/hold_i[32]` 153.9 um** from a cluster with a free spare register and multiplexer, against 150 um | 1.61%; 137.9 um | **missed** for one register |
+| Size | about 31,000 cells and seven SRAMs | 51,707 synthesized standard cells, seven SRAMs | 50,202 | **above the plan**, about 1.7 times |
 | Hand-off views | GDS, netlist, SDC of every mode, abstract and timing views | 15 views, 572 signal ports, clocks of 5 modes, 3 corners (view check) | the same | met |
 
-Insertion and skew are the own clock-tree script's on the sign-off extraction of `7_eco`. Run 033's sign-off read
-`SIGNOFF PASS hunza_div: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with the lock compared
-and the record renewed, its own scripts passed 9 of 9 and the view check passed. `make release` on the same build
-then read `SIGNOFF PASS hunza_div: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with the record
-compared. The bench figures (throughput, combiner interval and latency) are the sign-off command's, from
-the `workload` and `isdbt` runs.
+Insertion and skew are the own clock-tree script's on the sign-off extraction of `7_eco`. Run 034's sign-off read
+`SIGNOFF PASS hunza_div: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`, with the record
+renewed. The locked limits were not beside the clone when it started, so the lock item was run alone on the same
+checkout afterwards and passed. The own scripts passed 7 of 9: utilization and spares failed. The view check passed.
+`make release` was not run on release 1.6. The bench figures (throughput, combiner interval and latency) are the
+sign-off command's, from the `workload` and `isdbt` runs.
 
 ## Status
 
-Release 1.5 is **signed off** (run 033, tag `v1.5`). It supersedes release 1.3 (run 029, tag `v1.3`), with release
-1.2 (run 022), 1.1 (run 020) and 1.0 (run 011) before it. Release 1.4 was not released.
+Release 1.6 (run 034) is **not signed off**: the sign-off command passed, and two of the project's own scripts failed,
+as listed in `signoff/pending`. Release 1.5 (run 033, tag `v1.5`) is the last signed-off release. It superseded
+release 1.3 (run 029, tag `v1.3`), with release 1.2 (run 022), 1.1 (run 020) and 1.0 (run 011) before it. Release
+1.4 was not released.
 
 Open:
 
-- The size is about 1.5 times the planned 31,000 cells (above).
+- Release 1.6's utilization is 53.89%, 0.39 point over the band, because the correlator keeps the metrics and sums at
+  L - 1 (186 registers) on release 1.3's outline. The outline must be derived again from run 034's final database
+  (specification, Floorplan), which needs a new layout. One register, `u_capture/hold_i[32]`, lies 153.9 um from a
+  cluster with a free spare register and multiplexer.
+- The correlator's margin leaves a dead band: a window a sample off can stay there with LOCKED set. In the model
+  sweep of run 034, 28 of 124 runs ended one sample early and 6 one sample late. The drift loop follows a tuner clock
+  40 ppm off more slowly than release 1.5's did (step adjustments of 64 to 128 in size after 60 symbols, against 192
+  to 448).
+- Mutant 95 of the release draw (the read position that the writers see) survives. It shows only with a full buffer,
+  and no bench run fills one and checks the data after it.
+- The size is about 1.7 times the planned 31,000 cells (above).
 - The flow's setup repair can string dozens of `sg13g2_buf_1` rebuffers in series on the loop update path into
   `u_farrow/distance`. Run 033's `6_final` (the same database as runs 031 and 032) holds a 35-buffer chain there that
   did not miss, and a development build of the RTL before the mends missed the path delay group by 0.439 ns with a
@@ -99,7 +122,7 @@ Open:
   extraction on nine of the eleven pins in run 033. The ECO's comment puts the shortfall down to a second cell in
   series, from run 032's development ECO, but run 033 shows it behind a single cell too. `u_eb0` and `u_eb1` A_CLK,
   whose estimates held, end 0.569 ns ahead of clk_adc's latest register, 0.031 ns inside the skew limit.
-- The twelve bench runs take 81.5 s (run 033) to 90 s (a bench check at 48b4e63 beside other runs) against the 40 s
+- The twelve bench runs take 73 s (run 034) to 90 s (a bench check at 48b4e63 beside other runs) against the 40 s
   that `design.json` allows them, which makes gate-level runs and mutants slow. The bench check took about 12 minutes,
   most of it the C++ build of the Verilator model. CI on a clean clone of the commit tagged `v1.5` took
   28 minutes on an idle 15-core machine (function checks 1609 s beside the flow 340 s, early checks 118 s,
