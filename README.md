@@ -168,4 +168,5 @@ repository.
 | `make signoff` | every stage to GDS and the views, then the sign-off run with `--record`, the project's own scripts on the hand-off netlist and the view check |
 | `make release` | the sign-off command's release bars on the same build, after `make signoff` |
 | `make check-views`, `make occ-sim`, `make occ-sdf`, `make idle-power`, `make clock-tree`, `make xcheck`, `make scan-flush`, `make utilization`, `make spares` | the project's own scripts one by one (`tests/README.md`) |
+| `python3 model/near_tie_sweep.py [processes]` | the loops of the reference model with release 1.5's and the present peak rule on clean and noisy signals (run 034's sweep), outside CI |
 | `make wire-estimates`, `make wire-rc` | wire load before routing against the sign-off extraction, and the fit of the layer capacitances |
