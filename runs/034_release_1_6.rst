@@ -61,7 +61,9 @@ correct timing is one made while the window's error, from the slips and branch 0
      - 15 / 0
      - 17 / 10
 
-The runs that end off are the dead band of the margin. Of the 1.6 runs, 28 ended one sample early (the window's first
+The sweep also counts corrections that went past correct timing: release 1.5 made 1, 2 and 7 in the three groups,
+release 1.6 none, 1 and none. With the offsets on, the window's error is judged by branch 0's offset, which only
+stands in for the common window. The runs that end off are the dead band of the margin. Of the 1.6 runs, 28 ended one sample early (the window's first
 sample inside the guard), 6 one sample late and 1 five samples early. With the tuner clock 40 ppm off, release 1.6
 slipped twice in 60 symbols in each of the four runs and its step adjustment reached -64, 64, -128 and 128 (release 1.5:
 4 to 12 slips, -448 to 320). About 1200 (DVB-T) and 1340 (ISDB-T) would match 40 ppm, so the drift loop follows in
