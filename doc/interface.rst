@@ -671,8 +671,10 @@ snapshot it receives holds the final values of all writes. The fields take effec
      - in the loop controller from the next update, in the front at the next restart. With both loops off the front
        keeps its frequency word until a restart.
    * - ALIGN_EN
-     - the aligner takes the offsets (or zero) from the next slot, and applies them at the next reference mark. With
-       ALIGN_EN = 0 the loop controller also leaves the offsets, CLAMP flags and BRANCHb offset fields unchanged.
+     - the aligner samples the offsets (or zero) in every slot, after the slot's reference read, and applies the last
+       sample at the next reference mark. A value that arrives while the aligner waits for the sample that carries a
+       mark first applies at the mark after it. With ALIGN_EN = 0 the loop controller also leaves the offsets, CLAMP
+       flags and BRANCHb offset fields unchanged.
    * - IDLE_EN
      - at once. A domain stops its clock after 64 idle cycles.
    * - BRANCH_EN, DROP_FADED

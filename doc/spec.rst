@@ -383,7 +383,9 @@ FFT has no back-pressure. Every slot, inside or outside windows, also gives the 
 and a restart flag on the first slot after a buffer restart.
 
 The offsets come from the loop controller and become pending in cycle 3 of every slot. With CTRL.ALIGN_EN = 0 the
-pending offsets are forced to zero.
+pending offsets are forced to zero. A mark therefore applies the offsets and the ALIGN_EN value that the slot before
+it sampled. A change that arrives later, for example while the aligner waits for the sample of the mark, is sampled in
+the mark's own slot and first applies at the next mark, one window later.
 
 With a backlog the FFT port carries one beat every 13 clk_dsp cycles, which meets the limit of 13 cycles per sample in
 DVB-T and 15 in ISDB-T. The slot reads 121.905 / 13 = 9.377 MS/s against 9.143 MS/s written in DVB-T, a spare of
@@ -1351,6 +1353,15 @@ the slave alone on the bus, the first transfer after hresetn is taken on the fou
 arrived. A bus with other slaves can keep ``hready`` high while ``hreadyout`` is still low, and then a STATUS read can
 be taken on the third edge, one edge after the release. That read returns ADC_ON and DSP_ON as 0, and a read taken on
 the next edge returns the flags. The resets run checks both reads with a second, zero-wait slave on the bus.
+
+The moment at which the aligner samples ALIGN_EN shows at the ports only when a change arrives between the last
+sample slot before a mark and the mark's own slot. The ISDB-T run checks it on a case whose branches carry one clean
+signal 0, 4, -6 and 2 samples apart. Once the offsets have settled to those delays, the run stops the timing loop and
+holds the tuner one line before each of four marks. That line is known exactly, since with the loop stopped the marks
+come every 2L tuner lines, and SYMBOLS.REF_TAG shows whether the aligner has read a mark. While the tuner is held,
+ALIGN_EN is cleared or set, and the mark must then be read with the very next line. The window of that mark must keep
+the offsets from before the write, which gives the same beats on all four branches with the settled offsets and
+different ones with zero, and the window after it must show the change.
 
 The mutants check draws its mutants from the RTL's own text, so a change of the RTL moves some of them and renumbers
 others. The survivors of the release draw below are those of release 1.6's RTL, and those of a second draw with

@@ -919,6 +919,39 @@ def make_near_tie_cases():
 
 # A looped stream for the restart runs
 
+def make_align_switch_case():
+    """ISDB-T 2K guard 1/32, one clean signal with branches 1 to 3 delayed by 4, -6 and 2 samples. The settled
+    offsets equal the delays, so every window carries the same beats on all four branches, and with ALIGN_EN = 0
+    branches 1 to 3 differ from branch 0. The case checks three settled results. The testbench then stops the loops
+    and switches ALIGN_EN while the aligner waits for the first sample of a window.
+    """
+    name = 'isdbt_2k_g32_align_switch'
+    description = ('ISDB-T 2K guard 1/32, one clean 64-carrier signal, branches 1 to 3 delayed by 4, -6 and 2 '
+                   'samples')
+    std, guard, delays, threshold, seed = 1, 0, (0, 4, -6, 2), 16, 301
+    symbols = 18
+    system, x_i, x_q, gains = near_tie_system(seed, std, guard, 0.0, delays, symbols, True, threshold)
+    summary(name, system)
+    start = settled_from(system)
+    count = len(system.results)
+    settled = system.results[start - 1]['offset']
+    assert start <= 5 and count >= start + 10, (start, count)
+    assert [settled[b] - settled[0] for b in range(4)] == list(delays), settled
+    print('  settled from result {} of {}, offsets {}'.format(start, count, settled))
+    n, ng, l = hm.lengths(0, guard)
+    writes = config_writes(0, std, 0, guard, [0, 0, 0, 0], gains, threshold, 0, 1, 1)
+    checks = Checks()
+    for k in range(start, start + 3):
+        checks.add(0, k, ADDR_TIMING, 0, 16, 0, signed=True, note='timing error')
+        checks.add(0, k, ADDR_TIMING, 16, 14, l - 1, note='summed peak on the last sample of the symbol')
+        checks.add(0, k, ADDR_STATUS, 12, 1, 1, note='LOCKED')
+        for b in range(4):
+            checks.add(0, k, ADDR_BRANCH + 4 * b, 0, 9, settled[b], signed=True, note='branch {} offset'.format(b))
+    checks.add(0, AT_END, ADDR_SYMBOLS, 0, 16, count, note='results seen')
+    checks.add(0, AT_END, ADDR_STATUS, 8, 4, 0, note='no overflow')
+    return write_case(name, description, x_i, x_q, writes, checks)
+
+
 def make_loop_stream_case():
     """ISDB-T 2K guard 1/16, eight symbols that the bench plays in a loop. The branch delays wrap with the stream,
     and every branch offset turns its phase by whole turns over the eight symbols (an offset of 2k/17 carriers
@@ -973,6 +1006,7 @@ def main():
     make_offset_case()
     make_tie_case()
     make_near_tie_cases()
+    make_align_switch_case()
     make_loop_stream_case()
 
 

@@ -742,6 +742,143 @@ module hunza_div_tb;
         case_check(k);
   endtask
 
+  //--------------------------------------------------------------------------------------------------------------
+  // ALIGN_EN switched while the aligner waits for the first sample of a window
+
+  // Beats of each window, by tag, and those on which branches 1 to 3 differ from branch 0
+  bit switch_watch = 0;
+  int switch_tag = -1;
+  int switch_beats [128];
+  int switch_differs [128];
+
+  always @(negedge core_clk) begin
+    if (switch_watch && dsp_rst_n && fft_valid) begin
+      if (fft_start) begin
+        switch_tag = int'(fft_tag);
+        switch_beats[switch_tag] = 0;
+        switch_differs[switch_tag] = 0;
+      end
+      if (switch_tag >= 0) begin
+        switch_beats[switch_tag]++;
+        if ({fft_b1_q, fft_b1_i} !== {fft_b0_q, fft_b0_i} || {fft_b2_q, fft_b2_i} !== {fft_b0_q, fft_b0_i} ||
+            {fft_b3_q, fft_b3_i} !== {fft_b0_q, fft_b0_i})
+          switch_differs[switch_tag]++;
+      end
+    end
+  end
+
+  task automatic read_ref_tag(output int tag);
+    logic [31:0] data;
+    reg_read(ADDR_SYMBOLS, data);
+    tag = int'(data[22:16]);
+  endtask
+
+  // Holds the tuner once it has given this many lines, and lets the aligner read all it can
+  task automatic hold_tuner_at(input int line);
+    if (u_tuner.line > line)
+      fail($sformatf("tuner already past line %0d", line));
+    u_tuner.stop_line = line;
+    wait (u_tuner.line >= line);
+    wait_us(2.0);
+  endtask
+
+  // One tuner line at a time until REF_TAG shows the mark of the tag, giving the number of lines it took
+  task automatic step_to_mark(input int tag, input int limit, output int steps);
+    int seen;
+    steps = 0;
+    forever begin
+      read_ref_tag(seen);
+      if (seen == tag)
+        break;
+      if (steps == limit) begin
+        fail($sformatf("REF_TAG still %0d after %0d single tuner lines, waiting for %0d", seen, limit, tag));
+        break;
+      end
+      u_tuner.stop_line = u_tuner.line + 1;
+      wait (u_tuner.line == u_tuner.stop_line);
+      wait_us(2.0);
+      steps++;
+    end
+  endtask
+
+  // The case's branches carry one signal at the delays that the settled offsets take up, so an aligned window has the
+  // same beats on all four branches and one with zero offsets has different ones. With the loops stopped the marks
+  // come every 2L tuner lines. The first mark is found line by line, and each later one is held exactly one line
+  // short of its known line while ALIGN_EN changes. The aligner then has read everything before the mark and has
+  // taken its next offsets, so the change must wait for the window after.
+  localparam int SWITCH_TRIALS = 4;
+
+  task automatic align_switch();
+    int lines_per_symbol;
+    logic [31:0] ctrl;
+    longint windows;
+    int first_tag;
+    int tag;
+    int mark_line;
+    int steps;
+    bit aligned;
+    real start;
+
+    lines_per_symbol = 2 * (2048 + 64);
+    ctrl = case_regs[case_reg_lines - 1][31:0] & ~CTRL_TIME_LOOP;
+    if ((ctrl & CTRL_ALIGN) == 0)
+      fail("the case leaves ALIGN_EN off");
+    reg_write(ADDR_CTRL, ctrl);
+    for (int t = 0; t < 128; t++) begin
+      switch_beats[t] = 0;
+      switch_differs[t] = 0;
+    end
+    switch_tag = -1;
+    switch_watch = 1;
+
+    // First mark, found line by line from 24 lines ahead of one symbol after a window start
+    windows = u_fft.windows;
+    wait (u_fft.windows > windows);
+    first_tag = (u_fft.last_tag + 1) % 128;
+    mark_line = u_tuner.line + lines_per_symbol - 24;
+    hold_tuner_at(mark_line);
+    step_to_mark(first_tag, 48, steps);
+    if (steps == 0)
+      fail($sformatf("the aligner read mark %0d by line %0d", first_tag, mark_line));
+    mark_line = u_tuner.line;
+    $display("align switch: mark %0d read with line %0d", first_tag, mark_line);
+
+    // ALIGN_EN off, on, off, on, each one line before a mark
+    for (int k = 1; k <= SWITCH_TRIALS; k++) begin
+      tag = (first_tag + k) % 128;
+      mark_line += lines_per_symbol;
+      hold_tuner_at(mark_line - 1);
+      aligned = (k % 2 == 0);
+      reg_write(ADDR_CTRL, aligned ? ctrl : ctrl & ~CTRL_ALIGN);
+      wait_us(2.0);
+      step_to_mark(tag, 8, steps);
+      if (steps != 1)
+        fail($sformatf("mark %0d read after %0d more lines from line %0d, expected 1", tag, steps, mark_line - 1));
+      u_tuner.stop_line = -1;
+    end
+
+    // Windows: the change of each trial shows from the window after its mark on
+    start = $realtime;
+    tag = (first_tag + SWITCH_TRIALS + 1) % 128;
+    while (switch_beats[tag] < 2048 && $realtime - start < 700000.0)
+      #(1000.0);
+    for (int k = 0; k <= SWITCH_TRIALS + 1; k++) begin
+      tag = (first_tag + k) % 128;
+      aligned = (k % 2 == 1) || (k == 0);
+      $display("align switch: window %0d, %0d beats, %0d differ between branches, %s offsets expected", tag,
+               switch_beats[tag], switch_differs[tag], aligned ? "settled" : "zero");
+      if (switch_beats[tag] != 2048)
+        fail($sformatf("window %0d has %0d beats", tag, switch_beats[tag]));
+      else if (aligned && switch_differs[tag] != 0)
+        fail($sformatf("window %0d: %0d beats differ between branches, expected the settled offsets", tag,
+                       switch_differs[tag]));
+      else if (!aligned && switch_differs[tag] < 1024)
+        fail($sformatf("window %0d: %0d beats differ between branches, expected the offsets of zero", tag,
+                       switch_differs[tag]));
+    end
+    switch_watch = 0;
+  endtask
+
   // Drives a whole case: write groups between tuner lines, checks by result count, end checks per phase
   task automatic run_case(input string name);
     int group_start;
@@ -770,6 +907,8 @@ module hunza_div_tb;
       u_tuner.stop_line = (group_end < case_reg_lines) ? int'(case_regs[group_end][75:44]) : -1;
       case_group_applied(phase, case_regs[group_end - 1][31:0]);
       case_result_checks(phase);
+      if (name == "isdbt_2k_g32_align_switch")
+        align_switch();
       group_start = group_end;
       phase++;
     end
@@ -1745,6 +1884,14 @@ module hunza_div_tb;
     reset_pulse(PIN_HCLK, 0.0);
     wait_us(1.5);
     timing_cleared(l_len, "hresetn");
+
+    // ALIGN_EN switched one tuner line before a mark
+    watchdog_us = $realtime / 1000.0 + 6000.0;
+    reset_all();
+    u_fft.slips_possible = 1;
+    start_polling(3000.0);
+    run_case("isdbt_2k_g32_align_switch");
+    stop_polling();
   endtask
 
   function automatic int wrap_timing(input int value, input int l_len);
