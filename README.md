@@ -123,8 +123,10 @@ Open:
   series, from run 032's development ECO, but run 033 shows it behind a single cell too. `u_eb0` and `u_eb1` A_CLK,
   whose estimates held, end 0.569 ns ahead of clk_adc's latest register, 0.031 ns inside the skew limit.
 - The twelve bench runs take 73 s (run 034) to 90 s (a bench check at 48b4e63 beside other runs) against the 40 s
-  that `design.json` allows them, which makes gate-level runs and mutants slow. The bench check took about 12 minutes,
-  most of it the C++ build of the Verilator model. CI on a clean clone of the commit tagged `v1.5` took
+  that `design.json` allows them, and 124 s in the function check of commit 346ad13 at 8 jobs, whose `isdbt` run
+  adds the ALIGN_EN switch case (8.6 ms simulated instead of 3.3 ms). This makes gate-level runs and mutants slow.
+  The bench check took about 12 minutes, most of it the C++ build of the Verilator model, and that function check
+  (lock, design, bench, coverage, mutants) took 46 minutes. CI on a clean clone of the commit tagged `v1.5` took
   28 minutes on an idle 15-core machine (function checks 1609 s beside the flow 340 s, early checks 118 s,
   floorplan 3 s; 4 passed, 0 failed).
 - As in release 1.3: no metal fill and no density check, and the release run leaves out the kit's extra DRC rules

@@ -244,7 +244,7 @@ for bit under one BRANCH_EN value that the register port has written.
 | Run | Simulated | Wall | Checks |
 |---|---|---|---|
 | `workload` | 3.09 ms | 5.1 s | DVB-T 2K case with both loops against the model and two tuner delay steps (a slip alone, a slip with an offset move), ignored results, busy combiner and polled registers; cycles per sample with a backlog (13), combiner interval (4) and latency (at most 6); the activity for power |
-| `isdbt` | 3.31 ms | 5.0 s | ISDB-T with clk_dsp 0.5% slow: cycles per sample with a backlog (at most 15), buffer fill steady, no overflow; TIMING read on every hclk edge across two results, each read PEAK_POS with its own TIMING_ERROR; TIMING, SYMBOLS.RESULTS and LOCKED 0 after RUN is cleared and after hresetn; one clean signal on all four ports, timing right, timing loop on, the summed metric tied with its peak on both sides: TIMING_ERROR 0, PEAK_POS L - 1 and LOCKED on every result; branches 0, 4, -6 and 2 samples apart with the offsets settled and the timing loop stopped, ALIGN_EN cleared and set while the tuner is held one line before each of four marks: each mark read with the next line (SYMBOLS.REF_TAG), its window on the offsets from before the write and the next window on the new ones (four branches equal or not) |
+| `isdbt` | 8.62 ms | 19.6 s | ISDB-T with clk_dsp 0.5% slow: cycles per sample with a backlog (at most 15), buffer fill steady, no overflow; TIMING read on every hclk edge across two results, each read PEAK_POS with its own TIMING_ERROR; TIMING, SYMBOLS.RESULTS and LOCKED 0 after RUN is cleared and after hresetn; one clean signal on all four ports, timing right, timing loop on, the summed metric tied with its peak on both sides: TIMING_ERROR 0, PEAK_POS L - 1 and LOCKED on every result; branches 0, 4, -6 and 2 samples apart with the offsets settled and the timing loop stopped, ALIGN_EN cleared and set while the tuner is held one line before each of four marks: each mark read with the next line (SYMBOLS.REF_TAG), its window on the offsets from before the write and the next window on the new ones (four branches equal or not) |
 | `open_loop` | 3.85 ms | 8.4 s | every FFT beat of three windows bit for bit against the model, through a test-mode entry of clk_adc with a strobe held on the port while scan_en is high and a capture whose launch edge takes the next strobe; DVB-T with the timing loops at the largest gains, branches 2 and 3 reading 150 and 100 samples behind and writing after branches 0 and 1: no overflow and no window missing |
 | `fade` | 6.39 ms | 10.8 s | one branch turned to noise and three tuner delay steps, each slipping the window and moving an offset: FADED, ignored results, IRQ_STATUS write-one-to-clear against result events; the DROP_FADED case |
 | `mode_change` | 4.96 ms | 7.6 s | FFT size and guard changed mid-stream, restarts with tag 2, case checks after each phase |
@@ -258,7 +258,8 @@ for bit under one BRANCH_EN value that the register port has written.
 
 Simulated and wall times are those of one run each in the sign-off command's bench check at 4 jobs on the
 development machine, except for `lockstep`, whose figures come from one run of a local Verilator build of the same
-sources (two other runs beside it). The other eleven runs took 38.8 ms of simulated time and 62 s together in the
+sources (two other runs beside it), and `isdbt`, whose figures come from the function check at 8 jobs that first ran
+the ALIGN_EN switch case (commit 346ad13), where the twelve runs took 124 s together beside the coverage build. The other eleven runs took 38.8 ms of simulated time and 62 s together in the
 sign-off check. That check took 577 s, most of it
 the C++ build of the Verilator model, so its wall time is set by the build and by the longest runs (`resets`, `fade`,
 `clean_8k`, `open_loop`).
