@@ -787,8 +787,9 @@ and once more before a domain stops its clock. A read never waits, never wakes a
    * - TIMING
      - 29:16
      - PEAK_POS
-     - symbol position of the summed metric's peak in the last result, or L - 1 where the metric there lies within
-       eight units of the peak (specification, Metric and peak search). It loads
+     - symbol position handed on for the summed metric's peak in the last result: L - 1 for a peak on L - 1 or next
+       to it, or two slots after it while the metric at L - 1 lies within eight units of the peak, and otherwise
+       the peak's position moved one slot toward L - 1 (specification, Metric and peak search). It loads
        together with TIMING_ERROR, so the two fields of a read always come from the same result. A restart of the
        core clears both to 0 until the next result.
    * - FREQb
@@ -802,8 +803,8 @@ and once more before a domain stops its clock. A read never waits, never wakes a
    * - BRANCHb
      - 28:16
      - PEAK_METRIC
-     - peak metric of branch b in the last result (unsigned), or its metric at L - 1 where that lies within two
-       units of the peak (specification, Metric and peak search)
+     - peak metric of branch b in the last result (unsigned), the metric of the kept peak itself, whatever position
+       is handed on for it (specification, Metric and peak search)
    * - CARRIERS
      - 31:0
      - CARRIERS

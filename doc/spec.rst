@@ -494,37 +494,54 @@ The peak search runs once F >= N + Ng. A search window opens at the slot whose s
 slots. In it, for each branch and for the sum, the peak metric is kept with its sym_pos, and for the branches also M_b
 at the peak. A slot with sym_pos from floor(L/2) to L - 1 replaces the kept peak when its metric is greater or equal,
 and a slot with sym_pos from 0 to floor(L/2) - 1 only when its metric is greater. Of equal maxima the search thus
-keeps the last one up to L - 1, or else the first one after it. The metrics and sums of the slot at L - 1 are kept
-aside as well. At the end of the window the correlator hands on, for each branch and for the sum, the slot at L - 1
-instead of the peak when its metric lies within a margin of the peak metric: two units of a branch metric, and eight
-units of the summed metric. The result for the loop controller is peak_pos_b, peak_m_b, Re and Im of M_b at the slot
-handed on, and peak_pos_s. With correct timing the peak falls on the last sample of the symbol, sym_pos = L - 1, and
-the result arrives half a symbol later, near sym_pos = floor(L/2) of the following symbol. A slip inside the window
-can bring sym_pos L - 1 twice or not at all; the last one counts, and without one the peak is handed on.
+keeps the last one up to L - 1, or else the first one after it. The metrics of the slot at L - 1 are kept aside as
+well. At the end of the window the correlator hands on, for each branch and for the sum, a position derived from the
+kept peak's in slots:
 
-The margin is there because a neighbour of the true peak differs from it only in the products at the two ends of
-the window. A clean guard correlation reaches exactly Ng at the true peak only where the guard and its copy are
-sampled alike, as in ISDB-T at the nominal step. Wherever the resampler interpolates, in DVB-T always and in ISDB-T
-once the drift loop has moved a step, the guard sample and its copy lie at different fractions of a tuner sample,
-and the samples next to a symbol boundary are interpolated partly from the neighbouring symbol. A product or two at
-the ends of the window then turn, each by one or two units of the branch metric, and a neighbouring slot can beat the
-true peak by that much. With the same signal on every branch the summed metric moves four times as far. Sign
-quantization also makes exact ties common: at k slots before the peak the moving sum still holds Ng - k of the same
-products, and its k other products, with samples of the previous symbol, are all +1 with probability 4^-k.
+- A peak at sym_pos L - 2, L - 1 or 0, on L - 1 or next to it, is handed on as L - 1.
+- A peak at sym_pos 1, two slots after L - 1, is handed on as L - 1 while the metric at L - 1 lies within a margin of
+  the peak metric, two units of a branch metric or eight of the summed metric, and as 0 otherwise.
+- Any other peak is handed on one slot nearer L - 1: a peak from floor(L/2) to L - 3 lies before L - 1 and is handed
+  on one slot later, a peak from 2 to floor(L/2) - 1 lies after it and is handed on one slot earlier.
 
-The rule gives the following, for every branch and for the sum:
+The result for the loop controller is peak_pos_b, the peak metric peak_m_b and Re and Im of M_b at the kept peak, and
+peak_pos_s with the summed peak metric: the positions are derived as above, the metrics and sums are the kept peak's
+own. With correct timing the peak falls on the last sample of the symbol, sym_pos = L - 1, and the result arrives
+half a symbol later, near sym_pos = floor(L/2) of the following symbol. A slip inside the window can bring sym_pos
+L - 1 twice or not at all; the last one counts, and without one the margin holds nothing.
 
-- Whenever the metric at L - 1 lies within the margin of the peak, the slot handed on is L - 1. With correct timing
-  and a clean signal, e_t and raw_b therefore read zero unless a neighbouring slot beats L - 1 by more than the
-  margin.
-- Otherwise the slot handed on is the peak itself, the one of equal maxima nearest L - 1. A correction then moves
-  the window onto the peak and never past it, and it is not biased toward L - 1.
+The rule counts slots because the kept peak is not always the true peak. A neighbour of the true peak differs from it
+only in the products at the two ends of the window. A clean guard correlation reaches exactly Ng at the true peak only
+where the guard and its copy are sampled alike, as in ISDB-T at the nominal step. Wherever the resampler
+interpolates, in DVB-T always and in ISDB-T once the drift loop has moved a step, the guard sample and its copy lie at
+different fractions of a tuner sample, and the samples next to a symbol boundary are interpolated partly from the
+neighbouring symbol. A product or two at the ends of the window then turn, and the slot next to the true peak can
+beat it, by three units of a branch metric or more. With the same signal on every branch the summed metric moves four
+times as far. A margin in metric units cannot tell how far from the true peak a slot lies either: at k slots from it
+the moving sum loses k products of the symbol and gains k products of unrelated samples, which are +1, -1, +j or -j
+with about equal chance, so three or four slots off a branch metric can still lie one unit below the peak or equal
+it. Sign quantization makes exact ties common, and the search's rule for equal maxima keeps the one nearest L - 1.
+The margin is kept only two slots after L - 1, where the window is early and takes guard samples, a cyclic copy of
+the symbol's end, so that a correctly timed window whose broad peak puts a slot there ahead does not slip for it.
 
-The price is a dead band. A window that is a sample off reads e_t = 0, with LOCKED set, for as long as its metric at
-L - 1 stays within the margin of the true peak, and a later result whose peak stands out by more than the margin takes
-it up. With a clean signal a branch metric falls by about one unit a slot on either side of the true peak, so the dead
-band is one or two slots on each side. A first-maximum search without the margin would slip a correctly timed window
-whenever a neighbour ties or wins.
+Where t is the distance of the true peak from L - 1 in slots, positive after L - 1, and the kept peak is the true peak
+or one of its two neighbours, the rule gives, for every branch and for the sum:
+
+- No correction passes the true peak. A kept peak one slot beyond the true peak is handed on as the true peak or
+  as L - 1, and a kept peak on the true peak or on its neighbour toward L - 1 falls short by one or two slots.
+- With correct timing (t = 0) the slot handed on is L - 1, so e_t and raw_b read zero.
+- With |t| = 1 the slot handed on is L - 1, or the true peak when the kept peak lies beyond it. With |t| = 2 it is
+  L - 1, or one slot toward the true peak when the kept peak lies on it or beyond it, except that with t = 2 the
+  margin can hold it at L - 1.
+- With |t| >= 3 the result reads a correction of at least one slot toward the true peak, except where t = 3, the kept
+  peak is the neighbour at sym_pos 1 and the metric at L - 1 lies within the margin.
+
+The price is a dead band of one or two slots on each side: a window one sample off, and often one two samples off,
+reads e_t = 0 with LOCKED set, and a correction from further away ends one or two slots short of the true peak, so a
+window that is taken up from the late side often ends a sample late. Where the kept peak lies two or more slots beyond
+the true peak, or two or more slots nearer L - 1 through a tie, the guarantees above do not hold: a correction can
+then pass the true peak, or a window three slots off read zero. The model sweep of run 035 counts how often each of
+these happened.
 
 
 Loop controller
@@ -601,10 +618,12 @@ each result that is not ignored:
         clamp flag of branch b = (offset_b + raw_b > 192) or (offset_b + raw_b < -192)
         offset_b = clamp(offset_b + raw_b, -192, 192)
 
-The branch peaks follow the margin rule, so a branch that is aligned with the common window reads raw_b = 0 while its
-metric at L - 1 lies within two units of its peak. The threshold of two samples keeps a branch that sits
-between two samples, or whose peak is widened by noise, from churning the offset. A branch can therefore stay one
-sample off the common window. With CTRL.ALIGN_EN = 0
+The branch peaks follow the same rule as the summed peak, so a branch and the sum whose peaks lie on the same side of
+L - 1, and two or more slots from it, read their whole distance, and a branch whose window is aligned with the common
+one reads raw_b = 0 while its peak and the summed peak lie on L - 1 or next to it. The threshold of two samples keeps
+a branch that sits between two samples, or whose peak is widened by noise, from churning the offset. With both rules
+a branch can stay one or two samples off the common window: a branch two samples off reads raw_b = 1 unless its kept
+peak lies beyond its true peak. With CTRL.ALIGN_EN = 0
 the controller leaves the offsets and clamp flags as they are (zero after a restart), and the aligner reads with zero
 offsets. An offset goes straight to the aligner, which takes it at the
 next reference mark, at most half a symbol after the result. After an update in which any offset changed, the next

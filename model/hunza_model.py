@@ -149,19 +149,28 @@ def metric(re, im):
     return np.maximum(a, b) + (np.minimum(a, b) >> 1)
 
 
+def peak_index(values, ties):
+    """The slot that the peak search keeps: of equal maxima the last one up to L - 1 (ties), or else the first one
+    after it."""
+    top = values.max()
+    late = np.nonzero((values == top) & ties)[0]
+    return int(late[-1]) if len(late) else int(np.argmax(values))
+
+
 BRANCH_MARGIN = 2
 SUM_MARGIN = 8
 
 
-def peak_index(values, ties, last, margin):
-    """The slot that the peak search keeps. Of equal maxima it is the last one up to L - 1 (ties), or else the first
-    one after it. The slot at L - 1 (`last`, None if the window holds none) is kept instead when its metric lies
-    within the margin of the maximum."""
-    top = values.max()
-    if last is not None and int(values[last]) + margin >= int(top):
-        return last
-    late = np.nonzero((values == top) & ties)[0]
-    return int(late[-1]) if len(late) else int(np.argmax(values))
+def hand_position(values, positions, peak, last, l, margin):
+    """The position handed on for the kept peak (index `peak`). A peak on L - 1 or next to it is handed on as L - 1.
+    A peak two slots after L - 1 is handed on as L - 1 while the metric at L - 1 (index `last`, None if the window
+    holds none) lies within the margin of the peak. Any other peak is handed on one slot nearer L - 1; positions from
+    L / 2 on lie before L - 1, the others after it."""
+    position = int(positions[peak])
+    hold = last is not None and int(values[last]) + margin >= int(values[peak])
+    if position in (l - 1, l - 2, 0) or (position == 1 and hold):
+        return l - 1
+    return position + 1 if position >= l // 2 else position - 1
 
 
 # CORDIC
@@ -410,15 +419,15 @@ class System:
         ties = positions >= self.l // 2
         ends = np.nonzero(positions == self.l - 1)[0]
         last = int(ends[-1]) if len(ends) else None
-        peak = [peak_index(m[:, b], ties, last, BRANCH_MARGIN) for b in range(4)]
-        peak_sum = peak_index(m_sum, ties, last, SUM_MARGIN)
+        peak = [peak_index(m[:, b], ties) for b in range(4)]
+        peak_sum = peak_index(m_sum, ties)
         result = {
             'slot': end,
-            'pos': [int(positions[peak[b]]) for b in range(4)],
+            'pos': [hand_position(m[:, b], positions, peak[b], last, self.l, BRANCH_MARGIN) for b in range(4)],
             'm': [int(m[peak[b], b]) for b in range(4)],
             're': [int(re[peak[b], b]) for b in range(4)],
             'im': [int(im[peak[b], b]) for b in range(4)],
-            'pos_sum': int(positions[peak_sum]),
+            'pos_sum': hand_position(m_sum, positions, peak_sum, last, self.l, SUM_MARGIN),
             'm_sum': int(m_sum[peak_sum]),
         }
         self._loop(result)

@@ -849,14 +849,15 @@ def carrier_signal(rng, std, fft_mode, guard, symbols, delays, count, lead, rate
     return x_i, x_q
 
 
-def near_tie_system(seed, std, guard, placement, delays, symbols, align, threshold, rate=0.0, snr_db=None):
-    """The window's first sample (sym_pos Ng) lands `placement` samples after the end of the guard once the first
-    slip has acted. Output k of the front lies at output time k - 9/8 (DVB-T) or k - 1 (ISDB-T)."""
+def near_tie_system(seed, std, guard, placement, delays, symbols, align, threshold, rate=0.0, snr_db=None, shift=0):
+    """The window's first sample (sym_pos Ng) lands `placement` samples after the end of the guard once the slips
+    have taken up the start's error of about 0.4 L + `shift` samples. Output k of the front lies at output time
+    k - 9/8 (DVB-T) or k - 1 (ISDB-T)."""
     fft_mode = 0
     n, ng, l = hm.lengths(fft_mode, guard)
     numerator, denominator = hm.RATIO[std]
     first_output = 2 * numerator / denominator
-    lead = int(0.4 * l) + (-first_output - placement) % 1.0
+    lead = int(0.4 * l) + shift + (-first_output - placement) % 1.0
     count = int((symbols + 1) * l * denominator / numerator)
     rng = np.random.default_rng(seed)
     x_i, x_q = carrier_signal(rng, std, fft_mode, guard, symbols + 2, delays, count, lead, rate, snr_db)
@@ -912,6 +913,69 @@ def make_near_tie_cases():
                 checks.add(0, k, ADDR_BRANCH + 4 * b, 0, 9, expected, signed=True, reference=ADDR_BRANCH,
                            note='branch {} offset against branch 0'.format(b))
         checks.add(0, AT_END, ADDR_SYMBOLS, 0, 16, count, note='results seen')
+        checks.add(0, AT_END, ADDR_STATUS, 8, 4, 0, note='no overflow')
+        sizes[name] = write_case(name, description, x_i, x_q, writes, checks)
+    return sizes
+
+
+def window_errors(system, std, guard, placement, shift):
+    """Distance in slots of the common window from correct timing when each result's window was taken, from the
+    slips before it and branch 0's offset (near_tie_system's signal); positive is late, so a correction e_t = -error
+    takes it up."""
+    n, ng, l = hm.lengths(0, guard)
+    numerator, denominator = hm.RATIO[std]
+    first_output = 2 * numerator / denominator
+    fraction = (-first_output - placement) % 1.0
+    correct = int(0.4 * l) + shift + int(round(1 + first_output + fraction + placement))
+    errors = []
+    slipped = 0
+    offset = 0
+    for result in system.results:
+        errors.append(hm.wrap(slipped + offset - correct, l))
+        offset = result['offset'][0]
+        slipped += result.get('slip', 0) or 0
+    return errors
+
+
+def make_acquire_cases():
+    """A clean signal on all four ports, the timing loop on from the start and the window first several hundred
+    samples off. Once the first slip has taken up most of the error, a correction must never pass correct timing,
+    and a window three or more samples off must read a correction. The seeds were picked in a model scan as runs in
+    which release 1.6's correlator, which handed on L - 1 while its metric lay within a margin of the peak at any
+    distance, failed: in DVB-T a result one sample early read e_t = +2, and in ISDB-T two results three samples
+    early read e_t = 0.
+    Every result that is not ignored must read the model's e_t and summed peak, and the run must end locked.
+    """
+    sizes = {}
+    plans = [
+        ('dvbt_2k_g32_acquire', 'DVB-T 2K guard 1/32, one clean 64-carrier signal on all four ports, window first '
+         'about 0.4 L - 200 samples off', 0, 0.543, -200, 32, 9598),
+        ('isdbt_2k_g32_acquire', 'ISDB-T 2K guard 1/32, one clean 64-carrier signal on all four ports, window first '
+         'about 0.4 L + 189 samples off', 1, 0.0, 189, 16, 9719),
+    ]
+    for name, description, std, placement, shift, threshold, seed in plans:
+        guard = 0
+        symbols = 12
+        n, ng, l = hm.lengths(0, guard)
+        system, x_i, x_q, gains = near_tie_system(seed, std, guard, placement, (0, 0, 0, 0), symbols, False,
+                                                  threshold, shift=shift)
+        summary(name, system)
+        errors = window_errors(system, std, guard, placement, shift)
+        used = [k for k, r in enumerate(system.results) if not r['ignored'] and abs(errors[k]) < 50]
+        print('  window errors', errors)
+        for k in used:
+            e_t = system.results[k]['e_t']
+            assert (errors[k] + e_t) * errors[k] >= 0 and abs(errors[k] + e_t) <= abs(errors[k]), (k, errors[k], e_t)
+            assert abs(errors[k]) < 3 or e_t != 0, (k, errors[k], e_t)
+        assert len(used) >= 4 and abs(errors[-1]) <= 2, (used, errors)
+        writes = config_writes(0, std, 0, guard, [0, 0, 0, 0], gains, threshold, 0, 1, 0)
+        checks = Checks()
+        for k in used:
+            result = system.results[k]
+            checks.add(0, k + 1, ADDR_TIMING, 0, 16, result['e_t'], signed=True, note='timing error')
+            checks.add(0, k + 1, ADDR_TIMING, 16, 14, result['pos_sum'], note='summed peak position handed on')
+        checks.add(0, AT_END, ADDR_STATUS, 12, 1, 1, note='LOCKED')
+        checks.add(0, AT_END, ADDR_SYMBOLS, 0, 16, len(system.results), note='results seen')
         checks.add(0, AT_END, ADDR_STATUS, 8, 4, 0, note='no overflow')
         sizes[name] = write_case(name, description, x_i, x_q, writes, checks)
     return sizes
@@ -1007,6 +1071,7 @@ def main():
     make_tie_case()
     make_near_tie_cases()
     make_align_switch_case()
+    make_acquire_cases()
     make_loop_stream_case()
 
 

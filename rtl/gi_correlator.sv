@@ -107,13 +107,12 @@ module gi_correlator (
   logic [13:0] best_sum_position;
   logic        at_end;
   logic        end_seen;
-  logic [13:0] end_position;
   logic [12:0] end_metric [4];
-  logic [12:0] end_re [4];
-  logic [12:0] end_im [4];
   logic [14:0] end_sum;
   logic        hold_end [4];
   logic        hold_end_sum;
+  logic [13:0] hand_position [4];
+  logic [13:0] hand_sum_position;
 
   logic [11:0] slot_i [4];
   logic [11:0] slot_q [4];
@@ -401,33 +400,30 @@ module gi_correlator (
     end
   end
 
-  // Metrics at L - 1
-  // Interpolation and the samples next to the symbol boundaries turn a product or two at the ends of the window,
-  // so a neighbour of the true peak can beat it by a unit or two of a branch metric. The slot at L - 1 is kept
-  // aside and handed on instead of the maximum while its metric lies within a margin of it, so a correctly timed
-  // window stays where it is. A slip inside the window can repeat L - 1, and the last one counts.
+  // Position handed on
+  // A neighbour of the true peak differs from it only in the products at the two ends of the window, and where the
+  // resampler interpolates a product or two there turn, so the kept peak can lie a slot past the true peak. The
+  // position handed on is therefore the peak's moved one slot toward L - 1, and L - 1 itself for a peak on it or
+  // next to it. A peak two slots after L - 1, where the window is early and takes only guard samples, is handed on
+  // as L - 1 while the metric at L - 1 lies within a margin of it. Positions from L / 2 on lie before L - 1, the
+  // others after it. The metrics and sums handed on are the peak's own. A slip inside the window can repeat L - 1,
+  // and the last one counts.
   localparam logic [12:0] BRANCH_MARGIN = 13'd2;
   localparam logic [14:0] SUM_MARGIN = 15'd8;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       end_seen <= 1'b0;
-      end_position <= '0;
       end_sum <= '0;
       for (int b = 0; b < 4; b++) begin
         end_metric[b] <= '0;
-        end_re[b] <= '0;
-        end_im[b] <= '0;
       end
     end else if (stage[6] && subtract_enable && (in_window || window_start)) begin
       if (at_end) begin
         end_seen <= 1'b1;
-        end_position <= position;
         end_sum <= metric_sum;
         for (int b = 0; b < 4; b++) begin
           end_metric[b] <= metric[b];
-          end_re[b] <= sum_re[b];
-          end_im[b] <= sum_im[b];
         end
       end else if (window_start) begin
         end_seen <= 1'b0;
@@ -435,11 +431,23 @@ module gi_correlator (
     end
   end
 
+  function automatic logic [13:0] toward_end(input logic [13:0] peak, input logic [14:0] length, input logic hold);
+    if (15'(peak) == length - 15'd1 || 15'(peak) == length - 15'd2 || peak == 14'd0 || (peak == 14'd1 && hold)) begin
+      return 14'(length - 15'd1);
+    end
+    if (peak >= length[14:1]) begin
+      return peak + 14'd1;
+    end
+    return peak - 14'd1;
+  endfunction
+
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       hold_end[b] = end_seen && 14'(end_metric[b]) + 14'(BRANCH_MARGIN) >= 14'(best_metric[b]);
+      hand_position[b] = toward_end(best_position[b], l_len, hold_end[b]);
     end
     hold_end_sum = end_seen && 16'(end_sum) + 16'(SUM_MARGIN) >= 16'(best_sum);
+    hand_sum_position = toward_end(best_sum_position, l_len, hold_end_sum);
   end
 
   // Result hand-off
@@ -468,24 +476,24 @@ module gi_correlator (
     end else begin
       res_valid <= window_done;
       if (window_done) begin
-        res_pos0 <= hold_end[0] ? end_position : best_position[0];
-        res_pos1 <= hold_end[1] ? end_position : best_position[1];
-        res_pos2 <= hold_end[2] ? end_position : best_position[2];
-        res_pos3 <= hold_end[3] ? end_position : best_position[3];
-        res_m0 <= hold_end[0] ? end_metric[0] : best_metric[0];
-        res_m1 <= hold_end[1] ? end_metric[1] : best_metric[1];
-        res_m2 <= hold_end[2] ? end_metric[2] : best_metric[2];
-        res_m3 <= hold_end[3] ? end_metric[3] : best_metric[3];
-        res_re0 <= hold_end[0] ? end_re[0] : best_re[0];
-        res_re1 <= hold_end[1] ? end_re[1] : best_re[1];
-        res_re2 <= hold_end[2] ? end_re[2] : best_re[2];
-        res_re3 <= hold_end[3] ? end_re[3] : best_re[3];
-        res_im0 <= hold_end[0] ? end_im[0] : best_im[0];
-        res_im1 <= hold_end[1] ? end_im[1] : best_im[1];
-        res_im2 <= hold_end[2] ? end_im[2] : best_im[2];
-        res_im3 <= hold_end[3] ? end_im[3] : best_im[3];
-        res_pos_sum <= hold_end_sum ? end_position : best_sum_position;
-        res_m_sum <= hold_end_sum ? end_sum : best_sum;
+        res_pos0 <= hand_position[0];
+        res_pos1 <= hand_position[1];
+        res_pos2 <= hand_position[2];
+        res_pos3 <= hand_position[3];
+        res_m0 <= best_metric[0];
+        res_m1 <= best_metric[1];
+        res_m2 <= best_metric[2];
+        res_m3 <= best_metric[3];
+        res_re0 <= best_re[0];
+        res_re1 <= best_re[1];
+        res_re2 <= best_re[2];
+        res_re3 <= best_re[3];
+        res_im0 <= best_im[0];
+        res_im1 <= best_im[1];
+        res_im2 <= best_im[2];
+        res_im3 <= best_im[3];
+        res_pos_sum <= hand_sum_position;
+        res_m_sum <= best_sum;
       end
     end
   end

@@ -2148,6 +2148,13 @@ module hunza_div_tb;
     start_polling(3000.0);
     run_case("dvbt_2k_g16_near_ties");
     stop_polling();
+
+    // The window first several hundred samples off: no correction past correct timing, none left at three off
+    watchdog_us = $realtime / 1000.0 + 4000.0;
+    reset_all();
+    start_polling(3000.0);
+    run_case("dvbt_2k_g32_acquire");
+    stop_polling();
   endtask
 
   // 8K guard 1/4, clean: the frequency estimate stays at FREQ_INIT
@@ -2164,6 +2171,13 @@ module hunza_div_tb;
     u_fft.slips_possible = 1;
     start_polling(3000.0);
     run_case("isdbt_2k_g32_aligned");
+    stop_polling();
+
+    // The window first several hundred samples off: no correction past correct timing, none left at three off
+    watchdog_us = $realtime / 1000.0 + 4000.0;
+    reset_all();
+    start_polling(3000.0);
+    run_case("isdbt_2k_g32_acquire");
     stop_polling();
   endtask
 

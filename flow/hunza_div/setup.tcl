@@ -113,7 +113,8 @@ set tie_square 40.0
 # Spare cells: every region holds one change of release 1.2's size, cell for cell, with a delay cell
 # and two buffers more for its own repair. Each cluster first gets a register with its multiplexer
 # and a gate, raising those counts where a region has more clusters, and then a share of the rest.
-# Clusters are placed within the reach of every register, less a margin for the legalizer.
+# Clusters are placed within the reach of every register, less a margin for the moves of repair and
+# the legalizer after them (run 034: one register ended 3.9 um past the reach with a margin of 25 um).
 set spare_cells {
   sg13g2_sdfrbpq_1     16
   sg13g2_mux2_1        16
@@ -127,7 +128,7 @@ set spare_cells {
 }
 set spare_set {sg13g2_sdfrbpq_1 sg13g2_mux2_1 {sg13g2_a21o_1 sg13g2_nor2b_2}}
 set spare_reach 150.0
-set spare_reach_margin 25.0
+set spare_reach_margin 35.0
 set spare_site_step 30.0
 
 # Clock domains by the root cell that drives their registers
