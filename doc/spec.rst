@@ -601,9 +601,9 @@ The common timing error is the distance of the summed peak from the end of the s
 
 With CTRL.TIME_LOOP_EN = 1 and e_t not zero, the update carries slip = e_t for all four branches. The next result
 after an update with a slip is ignored, because the buffers still hold samples with the old timing. Since the summed
-peak stays at L - 1 while its metric lies within the margin of the maximum (Metric and peak search), a correctly
-timed window slips only on a result in which a neighbouring slot beats L - 1 by more than eight units of the summed
-metric.
+peak is handed on as L - 1 while it lies on L - 1 or next to it, or two slots after it within the margin, and
+otherwise one slot nearer L - 1 (Metric and peak search), a correctly timed window slips only on a result whose
+summed peak lies two or more slots from L - 1, and a slip ends one slot short of the summed peak.
 
 Branch offsets
 ~~~~~~~~~~~~~~
@@ -1381,6 +1381,16 @@ come every 2L tuner lines, and SYMBOLS.REF_TAG shows whether the aligner has rea
 ALIGN_EN is cleared or set, and the mark must then be read with the very next line. The window of that mark must keep
 the offsets from before the write, which gives the same beats on all four branches with the settled offsets and
 different ones with zero, and the window after it must show the change.
+
+The position handed on for a peak (Metric and peak search) is checked on two cases in which one clean signal on all
+four ports starts with the window several hundred samples off and the timing loop on: DVB-T 2K guard 1/32 in the
+mode-change run and ISDB-T 2K guard 1/32 in the 8K run. Their generator (``model/make_cases.py``) asserts, on the
+model's results, that no correction passes correct timing and that no window three or more samples off reads
+e_t = 0, and the bench requires every result that is not ignored to read the model's TIMING_ERROR and PEAK_POS, and
+the run to end locked. The seeds are ones on which the model with release 1.6's hand-off failed those assertions.
+The bench sees the window only through the registers: in the DVB-T case release 1.6's RTL differs at the first
+result alone, and the correction past correct timing that follows reads the same e_t from a window one sample
+further on.
 
 The mutants check draws its mutants from the RTL's own text, so a change of the RTL moves some of them and renumbers
 others. The survivors of the release draw below are those of release 1.6's RTL, and those of a second draw with

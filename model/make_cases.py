@@ -944,7 +944,8 @@ def make_acquire_cases():
     which release 1.6's correlator, which handed on L - 1 while its metric lay within a margin of the peak at any
     distance, failed: in DVB-T a result one sample early read e_t = +2, and in ISDB-T two results three samples
     early read e_t = 0.
-    Every result that is not ignored must read the model's e_t and summed peak, and the run must end locked.
+    Every result that is not ignored, the first one included, must read the model's e_t and summed peak, and the run
+    must end locked.
     """
     sizes = {}
     plans = [
@@ -970,8 +971,9 @@ def make_acquire_cases():
         assert len(used) >= 4 and abs(errors[-1]) <= 2, (used, errors)
         writes = config_writes(0, std, 0, guard, [0, 0, 0, 0], gains, threshold, 0, 1, 0)
         checks = Checks()
-        for k in used:
-            result = system.results[k]
+        for k, result in enumerate(system.results):
+            if result['ignored']:
+                continue
             checks.add(0, k + 1, ADDR_TIMING, 0, 16, result['e_t'], signed=True, note='timing error')
             checks.add(0, k + 1, ADDR_TIMING, 16, 14, result['pos_sum'], note='summed peak position handed on')
         checks.add(0, AT_END, ADDR_STATUS, 12, 1, 1, note='LOCKED')

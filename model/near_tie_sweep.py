@@ -1,6 +1,11 @@
 """Loop behaviour on clean and noisy signals, release 1.6's peak hand-off against the present one, in the reference
 model (front and correlator bit-true, loops behavioural). Not part of CI.
 
+The window's error at each result is counted from the slips and branch 0's offset. It leaves out the phase that the
+drift loop adds through the resampler's step, so after the step has moved it can be a slot or more off; the counts
+from it are a rough guide. For one signal on all four branches the sweep also counts from the summed metric itself
+(metric_truth), which needs no such bookkeeping.
+
     python3 model/near_tie_sweep.py [processes]
 
 Release 1.6 handed on the slot at L - 1, with its metrics, while its metric lay within two units (branch) or eight
@@ -54,11 +59,50 @@ def use_rule(rule):
     hm.System._search = release_1_6_search if rule == 'release 1.6' else PRESENT_SEARCH
 
 
+def metric_truth(system, windows, guard):
+    """Counts from the summed metric itself, for one signal on all four branches: in a window whose summed metric
+    reaches 4 Ng exactly, every product of the guard correlates, and those slots are the true peak. Corrections past
+    them, zero readings with all of them three or more slots from L - 1, slips with L - 1 among them, and where the
+    last such window lies."""
+    n, ng, l = hm.lengths(0, guard)
+    row = {'windows with an exact peak': 0, 'exact: past the true peak': 0, 'exact: zero at 3 or more off': 0,
+           'exact: slip with L - 1 on the peak': 0, 'exact: last late': 0, 'exact: last early': 0}
+    last = None
+    for k, result in enumerate(system.results):
+        if k == 0 or result['ignored']:
+            continue
+        values, positions = windows[k]
+        exact = [hm.wrap(int(p) - (l - 1), l) for p in positions[values == 4 * ng]]
+        exact = [d for d in exact if abs(d) < 50]
+        if not exact:
+            continue
+        low, high, e_t = min(exact), max(exact), result['e_t']
+        row['windows with an exact peak'] += 1
+        row['exact: past the true peak'] += int((e_t > 0 and e_t > high) or (e_t < 0 and e_t < low))
+        row['exact: zero at 3 or more off'] += int(e_t == 0 and (low >= 3 or high <= -3))
+        row['exact: slip with L - 1 on the peak'] += int(e_t != 0 and low <= 0 <= high)
+        last = (low, high)
+    if last:
+        row['exact: last late'] = int(last[1] < 0)
+        row['exact: last early'] = int(last[0] > 0)
+    return row
+
+
 def run(job):
     rule, kind, seed, std, guard, placement, delays, symbols, align, rate, snr_db, shift = job
     use_rule(rule)
+    search = hm.System._search
+    windows = []
+
+    def recording_search(self, start, end):
+        m = hm.metric(self.history_re[start:end + 1], self.history_im[start:end + 1])
+        windows.append((m.sum(axis=1), self.slot_pos[start:end + 1].copy()))
+        search(self, start, end)
+
+    hm.System._search = recording_search
     system, _, _, _ = mc.near_tie_system(seed, std, guard, placement, delays, symbols, align, 32 if std == 0 else 16,
                                          rate, snr_db, shift)
+    hm.System._search = search
     results = system.results
     used = [k for k, r in enumerate(results) if not r['ignored']]
     slips = [k for k in used if results[k].get('slip', 0)]
@@ -75,6 +119,8 @@ def run(job):
         row['zero read 3 or more off'] = len([k for k in used if abs(errors[k]) >= 3 and results[k]['e_t'] == 0])
         row['ending off'] = int(errors[-1] != 0)
         row['ending late'] = int(errors[-1] > 0)
+        if not any(delays):
+            row.update(metric_truth(system, windows, guard))
     return rule, kind, row
 
 

@@ -247,8 +247,8 @@ for bit under one BRANCH_EN value that the register port has written.
 | `isdbt` | 8.62 ms | 19.6 s | ISDB-T with clk_dsp 0.5% slow: cycles per sample with a backlog (at most 15), buffer fill steady, no overflow; TIMING read on every hclk edge across two results, each read PEAK_POS with its own TIMING_ERROR; TIMING, SYMBOLS.RESULTS and LOCKED 0 after RUN is cleared and after hresetn; one clean signal on all four ports, timing right, timing loop on, the summed metric tied with its peak on both sides: TIMING_ERROR 0, PEAK_POS L - 1 and LOCKED on every result; branches 0, 4, -6 and 2 samples apart with the offsets settled and the timing loop stopped, ALIGN_EN cleared and set while the tuner is held one line before each of four marks: each mark read with the next line (SYMBOLS.REF_TAG), its window on the offsets from before the write and the next window on the new ones (four branches equal or not) |
 | `open_loop` | 3.85 ms | 8.4 s | every FFT beat of three windows bit for bit against the model, through a test-mode entry of clk_adc with a strobe held on the port while scan_en is high and a capture whose launch edge takes the next strobe; DVB-T with the timing loops at the largest gains, branches 2 and 3 reading 150 and 100 samples behind and writing after branches 0 and 1: no overflow and no window missing |
 | `fade` | 6.39 ms | 10.8 s | one branch turned to noise and three tuner delay steps, each slipping the window and moving an offset: FADED, ignored results, IRQ_STATUS write-one-to-clear against result events; the DROP_FADED case |
-| `mode_change` | 4.96 ms | 7.6 s | FFT size and guard changed mid-stream, restarts with tag 2, case checks after each phase |
-| `clean_8k` | 5.91 ms | 8.6 s | 8K guard 1/4 without offsets: the frequency words stay at FREQ_INIT |
+| `mode_change` | 13 ms | 23.3 s | FFT size and guard changed mid-stream, restarts with tag 2, case checks after each phase; DVB-T 2K guard 1/16, one clean signal 0.47 samples after the guard, timing loop on: TIMING_ERROR 0, PEAK_POS L - 1 and LOCKED on every settled result; DVB-T 2K guard 1/32, one clean signal with the window first several hundred samples off: every used result's TIMING_ERROR and PEAK_POS as the model's (no correction past correct timing, none zero three or more samples off, by the generator's assertion), LOCKED at the end |
+| `clean_8k` | 14 ms | 23.3 s | 8K guard 1/4 without offsets: the frequency words stay at FREQ_INIT; ISDB-T 2K guard 1/32, branches 0, 4, -6 and -3 samples apart with the offsets on: no slip or offset move once settled; ISDB-T 2K guard 1/32, one clean signal with the window first several hundred samples off: every used result's TIMING_ERROR and PEAK_POS as the model's, LOCKED at the end |
 | `resets` | 6.15 ms | 10.6 s | each reset alone with a send outstanding, short and long, link resets, accesses in the first cycle after each (below) |
 | `idle` | 2.94 ms | 4.3 s | both root gates close under polling, wake-ups by configuration writes, carriers and tuner bursts, MRC_CTRL written while clk_dsp is stopped; identical ISDB-T branches: a strobe 60 to 72 cycles after the one before taken or lost on all four alike, and after a 150-cycle pause strobes 12 and 40 cycles apart lose only the first |
 | `ahb` | 0.34 ms | 0.6 s | reset values, lanes of byte and halfword writes, read-only and unmapped addresses, IRQ and overflow |
@@ -257,7 +257,9 @@ for bit under one BRANCH_EN value that the register port has written.
 | `shift` | 2.07 ms | 0.4 s | scan flush, or without chains, traffic on all ports on test_clk; the frequency words stay at the reset FREQ_INIT; every buffer overflows, and a restart clears the sticky OVERFLOW flags although test mode masks its buffer reset |
 
 Simulated and wall times are those of one run each in the sign-off command's bench check at 4 jobs on the
-development machine, except for `lockstep`, whose figures come from one run of a local Verilator build of the same
+development machine, except for `mode_change` and `clean_8k`, whose figures come from one run each of a local
+Verilator build of commit 25a3c1d's sources beside three other runs and a layout run (the twelve runs of that build
+took 128 s together), `lockstep`, whose figures come from one run of a local Verilator build of the same
 sources (two other runs beside it), and `isdbt`, whose figures come from the function check at 8 jobs that first ran
 the ALIGN_EN switch case (commit 346ad13), where the twelve runs took 124 s together beside the coverage build. The other eleven runs took 38.8 ms of simulated time and 62 s together in the
 sign-off check. That check took 577 s, most of it
