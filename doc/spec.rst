@@ -1393,7 +1393,7 @@ result alone, and the correction past correct timing that follows reads the same
 further on.
 
 The mutants check draws its mutants from the RTL's own text, so a change of the RTL moves some of them and renumbers
-others. The survivors of the release draw below are those of release 1.6's RTL, and those of a second draw with
+others. The survivors of the release draw below are those of release 1.7's RTL (run 035), and those of a second draw with
 ``--seed 2`` are of release 1.3's RTL (commit 068cb31 onwards), which was not drawn again. Each was read against the
 RTL, and none of them can change a port in any functional mode, except where a row says otherwise.
 
@@ -1403,9 +1403,6 @@ RTL, and none of them can change a port in any functional mode, except where a r
 
    * - Mutant
      - Why no port changes
-   * - 4
-     - Sets bit 0 of the position that the correlator keeps at L - 1 (``u_corr.end_position``). Every symbol length
-       L = N + Ng is even, so that bit is 1 already.
    * - 27
      - Ties the read enable of ``u_gdl1`` high (``A_REN`` at 1 instead of ``~we``), so each write-back also reads and the
        macro's output shows the word just written. The correlator's read register is used only on the second edge

@@ -39,3 +39,4 @@ run,commit,stage,clock,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 032,fae775e,signoff,clk_dsp,0.731,0,0.053,0,0,3777421,release run of release 1.5 with the diode-free ECO fanout count (clean checkout): 6_final identical to run 031's; ECO clean in round 2 (setup 0.557 hold 0.049); SIGNOFF PASS 29 passed (setup +0.731 ns hold +0.053 ns 52.03 mW); own clock-tree fails on skew over every sink (1.135/1.146/0.102 ns); other own scripts pass; utilization 52.91%; idle 6.77%
 033,48b4e63,signoff,clk_dsp,0.270,0,0.042,0,0,3777421,release run of release 1.5 (tag v1.5): ECO with one delay cell per memory clock pin on run 032's 6_final (b8ceaa7) then sign-off at 48b4e63; ECO clean in round 2 (setup 0.248 hold 0.025); SIGNOFF PASS 29 passed (setup +0.270 ns on the u_eb2 read hold +0.042 ns 52.11 mW); own scripts 9 of 9 with skew over every sink 0.569/0.482/0.102 ns; utilization 53.03%; idle 6.76%; views pass
 034,9867379,signoff,clk_dsp,0.403,0,0.023,0,0,3777421,release run of release 1.6 (clean checkout of 2648d4f then 9867379): correlator hands on L - 1 within a margin of the peak; ECO clean in round 2 (setup 0.381 hold 0.010); SIGNOFF PASS 28 passed with the lock compared alone afterwards (setup +0.403 ns on the u_eb3 read hold +0.023 ns 53.19 mW); own scripts 7 of 9: utilization 53.89% and spare reach 153.9 um fail; skew over every sink 0.481/0.454/0.111 ns; idle 6.59%; views pass; not signed off
+035,c07e17e,signoff,clk_dsp,0.112,0,0.064,0,0,3777421,release run of release 1.7 (clean checkout of 25a3c1d then c07e17e): peak positions handed on in slots; ECO clean in round 3 (setup 0.092 hold 0.051); SIGNOFF PASS 29 passed (setup +0.112 ns hold +0.064 ns 52.56 mW); own scripts 8 of 9: utilization 53.75% fails; spares pass (129.8 um); skew over every sink 0.482/0.437/0.228 ns; idle 6.85%; not signed off

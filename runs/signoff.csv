@@ -7,19 +7,19 @@ hunza_div,bench_load_from_ns,538
 hunza_div,bench_load_to_ns,3.07683e+06
 hunza_div,bench_mrc_cycles_per_carrier,4
 hunza_div,bench_mrc_latency_cycles,5
-hunza_div,cell_area_um2,994329
+hunza_div,cell_area_um2,989218
 hunza_div,core_area_um2,3.69329e+06
 hunza_div,die_area_um2,3.77742e+06
-hunza_div,excepted_endpoints,61772
+hunza_div,excepted_endpoints,60790
 hunza_div,exceptions,63
-hunza_div,hold_slack_ns,0.022895
+hunza_div,hold_slack_ns,0.064475
 hunza_div,max_delays_ns,103.832
 hunza_div,period_ns,8.203
-hunza_div,power_mw,53.191
-hunza_div,setup_slack_ns,0.40307
-hunza_div,synth_cells,51707
-hunza_div,timed_endpoints,112911
-hunza_div,wire_length_um,3.12492e+06
+hunza_div,power_mw,52.5549
+hunza_div,setup_slack_ns,0.11179
+hunza_div,synth_cells,51785
+hunza_div,timed_endpoints,111004
+hunza_div,wire_length_um,3.14147e+06
 hunza_div_branch_enable,bench_dvbt_cycles_per_sample,13
 hunza_div_branch_enable,bench_idle_from_ns,1705
 hunza_div_branch_enable,bench_idle_to_ns,41705

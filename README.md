@@ -7,19 +7,22 @@ controller steer every branch onto one common FFT window, and after the FFT a ma
 branches carrier by carrier. Registers sit on a 32-bit AHB-Lite port. The block is one flat level, `hunza_div`, with
 seven SRAM macros.
 
-![Routed layout of release 1.6, release run 034, with the spare cells and their ties circled in blue, the elastic-buffer memories on the west and the correlator memories in the south-east corner](runs/034_final.png)
+![Routed layout of release 1.7, release run 035, with the spare cells and their ties circled in blue, the elastic-buffer memories on the west and the correlator memories in the south-east corner](runs/035_final.png)
 
-**Release 1.6** was rebuilt from synthesis in run 034. The sign-off command passed it, but two of the project's own
-scripts did not: the utilization reads 53.89% against 53.0 +- 0.5%, and one register lies 3.9 um beyond the spare
-cells' reach. It is therefore **not signed off**, and release 1.5 (run 033, tag `v1.5`) stays the signed-off
-database. Release 1.6 mends one defect of release 1.5's RTL. Wherever the resampler interpolates, a slot next to L - 1 could beat the true peak of a
-clean, correctly timed signal by a unit or two of each branch metric, and the loop then slipped the window and
-back. The same cause walked the step of a branch that the offsets had left a sample off the common window. The
-correlator now hands on L - 1 while its metric lies within two units of the peak (eight for the summed metric), and
-the drift loop reads a branch offset only from the offsets' threshold of two on (specification, Metric and peak
-search, Timing drift loop). A correctly timed window therefore slips only when a neighbour beats L - 1 by more than
-that margin. In exchange, a window that is a sample off can stay there, with LOCKED set, until a result whose peak
-stands out by more than the margin (the dead band, `runs/034_release_1_6.rst`).
+**Release 1.7** was rebuilt from synthesis in run 035 (commit c07e17e, RTL of 25a3c1d). The sign-off command passed
+it (29 passed), and eight of the project's nine own scripts; the utilization reads 53.75% against 53.0 +- 0.5%. It is
+therefore **not signed off**, and release 1.5 (run 033, tag `v1.5`) stays the signed-off database. Release 1.6 (run
+034) was not signed off either and is superseded.
+
+Release 1.7 mends one defect of release 1.6's RTL. Release 1.6 handed on L - 1 while its metric lay within a margin of
+the kept peak at any distance, so a window three or four samples off could read e_t = 0, and a neighbour that beat the
+true peak by more than the margin took the window a slot past it. The correlator now counts slots: a kept peak on
+L - 1 or next to it is handed on as L - 1, one two slots after L - 1 as L - 1 while the metric there lies within the
+margin, and any other one slot nearer L - 1, for every branch and for the sum (specification, Metric and peak
+search). With the kept peak within a slot of the true peak, no correction passes the true peak and a window three or
+more slots off reads a correction. The price is a dead band of one or two slots on each side: a window a sample off
+stays there with LOCKED set, and a correction from further off ends a slot or two short, so in run 035's model sweep
+more runs ended a sample off than with release 1.6 (`runs/035_release_1_7.rst`).
 
 Release 1.5 (run 033, tag `v1.5`) added `MRC_CTRL.DROP_FADED` (bit 4), with which the combiner leaves a branch out
 while its FADED flag is set (specification, Faded branches left out), and mended seven defects of release 1.3's RTL:
@@ -47,6 +50,7 @@ and run at commit 543c165 (`eco/drop_faded/README.md`).
 
 | Release | Commit (tag) | Sign-off run | Rebuild | Record in the tagged commit |
 |---|---|---|---|---|
+| 1.7, not signed off | run at c07e17e (RTL of 25a3c1d) | run 035 | `make signoff` on a clean checkout of that commit | run 035's renewed `hunza_div` row, landed with its record |
 | 1.6, not signed off | run at 9867379 (RTL of 2648d4f) | run 034 | `make signoff` on a clean checkout of that commit | run 034's renewed `hunza_div` row, landed with its record |
 | 1.5 | the commit tagged `v1.5`, run at 48b4e63 | run 033 | `make signoff`, then `make release`, on a clean checkout of that commit | run 031's `hunza_div` row; run 033's renewed row landed with the tag. `make signoff` at the tag writes its own row with `--record`, and `make release` compares with it |
 | 1.4 | not released | run 030, a development check | `make eco-*` at 543c165 (`eco/drop_faded/README.md`) | |
@@ -59,58 +63,62 @@ Each rebuild needs the locked limits beside the checkout, as the sign-off comman
 
 ## Targets and results
 
-Every limit is the specification's; the aims are the project's own. Release 1.6's figures come from run 034
-(`runs/034_release_1_6.rst`), a clean-checkout `make signoff` from synthesis, and release 1.5's from run 033. Clock
+Every limit is the specification's; the aims are the project's own. Release 1.7's figures come from run 035
+(`runs/035_release_1_7.rst`), a clean-checkout `make signoff` from synthesis, and release 1.5's from run 033. Clock
 figures are given per domain as clk_adc / clk_dsp / hclk.
 
-| Target | Limit or aim | Release 1.6 (run 034) | Release 1.5 (run 033) | Status of release 1.6 |
+| Target | Limit or aim | Release 1.7 (run 035) | Release 1.5 (run 033) | Status of release 1.7 |
 |---|---|---|---|---|
-| Setup, every mode (functional, shift, capture of each domain), slow corner, 5% OCV, extracted, at 65.016 / 121.905 / 60 MHz and 25 MHz shift | slack >= 0 | +0.403 ns (func and cap_dsp, `u_eb3/u_ram/u_macro/B_DOUT[8]` to `u_eb3/rd_word[8]`) | +0.270 ns | met |
-| Hold, every mode, slow and fast corners | slack >= 0 | +0.023 ns (fast), +0.097 ns (slow) | +0.042 ns (fast) | met |
-| Insertion delay per domain, slow | <= 2.7 ns | 2.161 / 2.218 / 2.041 ns | 2.305 / 2.228 / 2.054 ns | met |
-| Skew over every clock sink per domain, memories and registers ahead of the root gates included, slow | <= 0.6 ns | 0.481 / 0.454 / 0.111 ns | 0.569 / 0.482 / 0.102 ns | met |
-| Skew of the registers behind the root gates, slow | 0.5 ns aimed | 0.355 / 0.385 / 0.111 ns | 0.476 / 0.463 / 0.102 ns | within the aim |
-| Clock-pin slew | <= 150 ps | 111.3 ps | 131.0 ps | met |
+| Setup, every mode (functional, shift, capture of each domain), slow corner, 5% OCV, extracted, at 65.016 / 121.905 / 60 MHz and 25 MHz shift | slack >= 0 | +0.112 ns (the sign-off command's worst setup slack) | +0.270 ns | met |
+| Hold, every mode, slow and fast corners | slack >= 0 | +0.064 ns | +0.042 ns (fast) | met |
+| Insertion delay per domain, slow | <= 2.7 ns | 2.236 / 2.219 / 2.053 ns | 2.305 / 2.228 / 2.054 ns | met |
+| Skew over every clock sink per domain, memories and registers ahead of the root gates included, slow | <= 0.6 ns | 0.482 / 0.437 / 0.228 ns | 0.569 / 0.482 / 0.102 ns | met |
+| Skew of the registers behind the root gates, slow | 0.5 ns aimed | 0.429 / 0.430 / 0.228 ns | 0.476 / 0.463 / 0.102 ns | within the aim |
+| Clock-pin slew | <= 150 ps | clocks 40 of 40 passed; the figure was not read from run 035 | 131.0 ps | met |
 | Routing, DRC, LVS, antennas | clean | routing 6 of 6, DRC 3 of 3, LVS 12 of 12, antennas pass | the same | met |
-| Static IR drop per rail | <= 3% | 0.062% (0.742 mV) on VDD, the worse rail | 0.065% (0.784 mV) on VSS | met |
-| Workload power | reported; 58 mW aimed (release 1.1's) | 53.19 mW | 52.11 mW | within the aim |
-| Idle standard-cell power, tuners quiet and registers polled | <= 15% of full load | 6.59% | 6.76% | met |
+| Static IR drop per rail | <= 3% | ir 2 of 2 passed; the figure was not read from run 035 | 0.065% (0.784 mV) on VSS | met |
+| Workload power | reported; 58 mW aimed (release 1.1's) | 52.56 mW | 52.11 mW | within the aim |
+| Idle standard-cell power, tuners quiet and registers polled | <= 15% of full load | 6.85% | 6.76% | met |
 | Throughput, one sample per branch | every 13 core cycles in DVB-T, 15 in ISDB-T | 13 and 13 cycles | 13 and 13 | met |
 | Combiner, one lane | a carrier every 4 core cycles; leaves within 6 core cycles of its last branch | 4 cycles; 5 cycles | 4; 5 | met |
 | Loop update to all four branches, same sample | within 9 clk_adc cycles of the write | 7 cycles by design (specification, Update to the front); the RTL's assertion held on every update of the 12 bench runs, and no latency figure is recorded | the same | met in simulation, not measured as a figure |
-| OCC pulses on the netlist | one launch and one capture at the functional period per capture, none in shift | pass, with and without SDF delays (`occ-sim`, `occ-sdf` on `7_eco.v`) | pass | met |
-| Bench, gate-level runs, coverage, mutants | pass; 90% lines and branches; 85% of all mutants and 70% of control mutants | 18 of 18, 24 of 24, 99.43% / 99.41%, 28 of 30 and 16 of 20 | 18 of 18, 24 of 24, 99.42% / 99.38%, 29 of 30 and 16 of 20 | met |
+| OCC pulses on the netlist | one launch and one capture at the functional period per capture, none in shift | pass, with and without SDF delays | pass | met |
+| Bench, gate-level runs, coverage, mutants | pass; 90% lines and branches; 85% of all mutants and 70% of control mutants | 18 of 18, 24 of 24, coverage 3 of 3, mutants 2 of 2 (survivors 27, 94, 95, 100, 101) | 18 of 18, 24 of 24, 99.42% / 99.38%, 29 of 30 and 16 of 20 | met |
 | Equivalence, crossings, structure | pass | pass, 15 of 15, pass | the same | met |
-| Utilization and outline | 53.0 +- 0.5%, 1.3:1 rectangle | **53.89%**, aspect 1.294:1, die 3.777 mm2 | 53.03% | **missed** by 0.39 point |
+| Utilization and outline | 53.0 +- 0.5%, 1.3:1 rectangle | **53.75%**, aspect 1.294:1, die 3.777 mm2 | 53.03% | **missed** by 0.25 point |
 | Pin sides, signal layers, grid | tuners west, FFT and combiner input north, combiner output east, AHB and test south; signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | placement 3 of 3, routing 6 of 6 and grid 7 of 7 passed | the same | met |
-| Spare cells, count, mix and reach | derived in the specification | 1.53% of the cell area; **`u_capture/hold_i[32]` 153.9 um** from a cluster with a free spare register and multiplexer, against 150 um | 1.61%; 137.9 um | **missed** for one register |
-| Size | about 31,000 cells and seven SRAMs | 51,707 synthesized standard cells, seven SRAMs | 50,202 | **above the plan**, about 1.7 times |
+| Spare cells, count, mix and reach | derived in the specification | 1.70% of the cell area; 129.8 um | 1.61%; 137.9 um | met |
+| Size | about 31,000 cells and seven SRAMs | 51,785 synthesized standard cells, seven SRAMs | 50,202 | **above the plan**, about 1.7 times |
 | Hand-off views | GDS, netlist, SDC of every mode, abstract and timing views | 15 views, 572 signal ports, clocks of 5 modes, 3 corners (view check) | the same | met |
 
-Insertion and skew are the own clock-tree script's on the sign-off extraction of `7_eco`. Run 034's sign-off read
-`SIGNOFF PASS hunza_div: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`, with the record
-renewed. The locked limits were not beside the clone when it started, so the lock item was run alone on the same
-checkout afterwards and passed. The own scripts passed 7 of 9: utilization and spares failed. The view check passed.
-`make release` was not run on release 1.6. The bench figures (throughput, combiner interval and latency) are the
+Insertion and skew are the own clock-tree script's on the sign-off extraction of `7_eco`. Run 035's sign-off read
+`SIGNOFF PASS hunza_div: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with the locked limits
+beside the clone and the record renewed. The own scripts passed 8 of 9: utilization failed. The view check passed.
+`make release` was not run on release 1.7. The bench figures (throughput, combiner interval and latency) are the
 sign-off command's, from the `workload` and `isdbt` runs.
 
 ## Status
 
-Release 1.6 (run 034) is **not signed off**: the sign-off command passed, and two of the project's own scripts failed,
-as listed in `signoff/pending`. Release 1.5 (run 033, tag `v1.5`) is the last signed-off release. It superseded
+Release 1.7 (run 035) is **not signed off**: the sign-off command passed, and one of the project's own scripts failed,
+as listed in `signoff/pending`. Release 1.6 (run 034) was not signed off either. Release 1.5 (run 033, tag `v1.5`) is the last signed-off release. It superseded
 release 1.3 (run 029, tag `v1.3`), with release 1.2 (run 022), 1.1 (run 020) and 1.0 (run 011) before it. Release
 1.4 was not released.
 
 Open:
 
-- Release 1.6's utilization is 53.89%, 0.39 point over the band, because the correlator keeps the metrics and sums at
-  L - 1 (186 registers) on release 1.3's outline. The outline must be derived again from run 034's final database
-  (specification, Floorplan), which needs a new layout. One register, `u_capture/hold_i[32]`, lies 153.9 um from a
-  cluster with a free spare register and multiplexer.
-- The correlator's margin leaves a dead band: a window a sample off can stay there with LOCKED set. In the model
-  sweep of run 034, 28 of 124 runs ended one sample early and 6 one sample late. The drift loop follows a tuner clock
-  40 ppm off more slowly than release 1.5's did (step adjustments of 64 to 128 in size after 60 symbols, against 192
-  to 448).
+- Release 1.7's utilization is 53.75%, 0.25 point over the band, on release 1.3's outline. The outline derived again
+  from run 035 by the specification's rule (2206.08 x 1697.22 um, die 3,828,910 um2, within the 3.99 mm2 limit but
+  over the project's die goal of 3,777,500 um2 in `signoff/hunza_div.toml`, which would follow it) passed `make
+  place_spares`, the early sign-off and `make check` on a clone, once u_eb0's corner was rounded down to the
+  manufacturing grid in `flow/hunza_div/floorplan.tcl`. Neither change is in the tree, and no layout was made with
+  them; run 035, of commit c07e17e, is the last finished layout.
+- The peak hand-off leaves a dead band of one or two slots: a window a sample off stays there with LOCKED set, and a
+  correction from further off ends a slot or two short. In run 035's model sweep (240 runs starting up to 300 samples
+  off), the last window with an exact peak lay late in 27 runs and early in 148 (release 1.6: 7 and 31). Where the
+  kept peak lies two or more slots from the true peak, a correction can still pass it or a window three slots off
+  read zero; the slip bookkeeping counted 4 and 2 such events in that group, the exact-peak count none. With the
+  offsets on and at 20 dB the sweep counted 2 slips at correct timing in 40 runs (release 1.6: none). The bench sees
+  the DVB-T acquisition case's difference from release 1.6 at its first result only.
 - Mutant 95 of the release draw (the read position that the writers see) survives. It shows only with a full buffer,
   and no bench run fills one and checks the data after it.
 - The size is about 1.7 times the planned 31,000 cells (above).
@@ -170,5 +178,5 @@ repository.
 | `make signoff` | every stage to GDS and the views, then the sign-off run with `--record`, the project's own scripts on the hand-off netlist and the view check |
 | `make release` | the sign-off command's release bars on the same build, after `make signoff` |
 | `make check-views`, `make occ-sim`, `make occ-sdf`, `make idle-power`, `make clock-tree`, `make xcheck`, `make scan-flush`, `make utilization`, `make spares` | the project's own scripts one by one (`tests/README.md`) |
-| `python3 model/near_tie_sweep.py [processes]` | the loops of the reference model with release 1.5's and the present peak rule on clean and noisy signals (run 034's sweep), outside CI |
+| `python3 model/near_tie_sweep.py [processes]` | the loops of the reference model with release 1.6's and the present peak hand-off on clean and noisy signals (run 035's sweep), outside CI |
 | `make wire-estimates`, `make wire-rc` | wire load before routing against the sign-off extraction, and the fit of the layer capacitances |
