@@ -130,7 +130,8 @@ Open:
   extraction on nine of the eleven pins in run 033. The ECO's comment puts the shortfall down to a second cell in
   series, from run 032's development ECO, but run 033 shows it behind a single cell too. `u_eb0` and `u_eb1` A_CLK,
   whose estimates held, end 0.569 ns ahead of clk_adc's latest register, 0.031 ns inside the skew limit.
-- The twelve bench runs take 73 s (run 034) to 90 s (a bench check at 48b4e63 beside other runs) against the 40 s
+- With the two acquisition cases of release 1.7, the twelve bench runs took 128 s in a local Verilator build of commit
+  25a3c1d beside a layout run (`mode_change` 13 ms and `clean_8k` 14 ms simulated). Before them they took 73 s (run 034) to 90 s (a bench check at 48b4e63 beside other runs) against the 40 s
   that `design.json` allows them, and 124 s in the function check of commit 346ad13 at 8 jobs, whose `isdbt` run
   adds the ALIGN_EN switch case (8.6 ms simulated instead of 3.3 ms). This makes gate-level runs and mutants slow.
   The bench check took about 12 minutes, most of it the C++ build of the Verilator model, and that function check
